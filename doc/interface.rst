@@ -1,0 +1,457 @@
+Pilinite-SHR interface
+======================
+
+Pilinite-SHR takes eight streams of newline-delimited JSON documents on its
+west edge and gives column pages on eight streams on its east edge. Software
+loads the schema and controls the block over AHB-Lite on the north edge. This
+note gives what is seen at the ports and registers, fully enough to verify
+from. The plan (``doc/plan.rst``) gives the pipeline, floorplan and budgets.
+
+Clocks and resets
+-----------------
+
+=============  =========  ==================================================
+Signal         Domain     Use
+=============  =========  ==================================================
+``clk``        core       1.0 GHz, every port except AHB-Lite
+``hclk``       fabric     400 MHz, asynchronous to ``clk``, AHB-Lite only
+``rst_n``      core       active low, asynchronous at the pin
+``hresetn``    fabric     active low, asserted and deasserted on an ``hclk``
+                          rising edge by the AHB system
+=============  =========  ==================================================
+
+A reset of one domain alone does the following.
+
+- ``rst_n`` clears every core register: the lanes, the tries' lookup state,
+  the banks, the crossbar and both bays. Data in flight is lost, and pages
+  that were not yet drained are lost. The applied configuration (hash byte,
+  ingest enable, last leaf) returns to zero, so software must load the
+  schema and apply the configuration again. The fabric registers keep their
+  values. A command in flight ends with an ERROR response.
+- After ``rst_n`` ends, every lane writes zeros to all 256 trie entries and
+  every bank to all 32 tail entries, because the macros power up with random
+  contents. This takes 260 ``clk`` cycles. ``STATUS.core_ready`` is low from
+  the assertion of ``rst_n`` until the clear has finished.
+- ``hresetn`` clears the fabric registers and returns the AHB-Lite slave to
+  idle. The core keeps running. A command in flight in the core completes
+  there, and its response is lost.
+
+Minimum reset lengths:
+
+- ``rst_n`` low for at least 8 ``clk`` cycles. It passes a two-stage
+  synchronizer and three pipeline stages before it reaches the last core
+  register, and the ``hclk`` side then sees ``core_ready`` low for at least
+  the 260 cycles of the clear.
+- ``hresetn`` low for at least 2 ``hclk`` cycles. The fabric registers reset
+  synchronously in the first cycle, and the core side of the command
+  handshake returns to idle within 4 ``clk`` cycles of the request falling.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ing_tready`` is low while ``rst_n`` is low, during the clear, and until
+software has applied ingest enable. ``egr_tvalid`` is low during reset.
+``ahb_hreadyout`` is high during ``hresetn``, as AHB-Lite expects, and no
+transfer can start then. A COMMAND write during ``rst_n`` or the clear ends
+with ERROR and has no effect.
+
+Top-level ports (``shr_top``)
+-----------------------------
+
+Lane n uses bits [128n+127:128n] of ``ing_tdata``, bits [16n+15:16n] of
+``ing_tkeep`` and bit n of the one-bit ingest signals. Bank n uses bits
+[64n+63:64n] of ``egr_tdata`` and bit n of the one-bit egress signals.
+
+======================  ====  ===========  ======  ==================================
+Port                    Dir   Width        Edge    Function
+======================  ====  ===========  ======  ==================================
+``ing_tvalid``          in    8            west    AXI4-Stream valid, per lane
+``ing_tready``          out   8            west    ready, from a register
+``ing_tdata``           in    1024         west    16 bytes a lane, byte 0 in [7:0]
+``ing_tkeep``           in    128          west    byte enables
+``ing_tlast``           in    8            west    end of document
+``egr_tvalid``          out   8            east    AXI4-Stream valid, per bank
+``egr_tready``          in    8            east    ready
+``egr_tdata``           out   512          east    one 64-bit page word a bank
+``egr_tlast``           out   8            east    last word of a page
+``ahb_hsel``            in    1            north   AHB-Lite slave select
+``ahb_haddr``           in    12           north   byte address
+``ahb_htrans``          in    2            north   IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``          in    1            north
+``ahb_hsize``           in    3            north   2 (word) only
+``ahb_hwdata``          in    32           north
+``ahb_hready``          in    1            north   bus ready
+``ahb_hreadyout``       out   1            north
+``ahb_hrdata``          out   32           north
+``ahb_hresp``           out   1            north   0 OKAY, 1 ERROR
+``clk``                 in    1            south
+``hclk``                in    1            south
+``rst_n``               in    1            south
+``hresetn``             in    1            south
+``scan_en``             in    1            south   scan shift enable
+``scan_mode``           in    1            south   test mode: core reset from the pin
+``scan_in``             in    43           south   chain inputs
+``scan_out``            out   43           south   chain outputs
+======================  ====  ===========  ======  ==================================
+
+Scan chains 0 to 31 run through the partitions (chain 4n+c is chain c of
+``u_lane_n``), chains 32 to 41 through the top's ``clk`` registers and chain
+42 through the ``hclk`` registers. In functional mode ``scan_en`` and
+``scan_mode`` are 0.
+
+Ingest
+~~~~~~
+
+Each lane takes one AXI4-Stream of documents. A document is a sequence of
+records, each a JSON object, separated by white space (space, tab, CR, LF),
+and ``tlast`` ends it. ``tkeep`` must be contiguous from byte 0, and all ones
+on every beat without ``tlast``. A beat with ``tlast`` and ``tkeep`` of zero
+is allowed and carries no byte. Any other ``tkeep`` makes the beat malformed.
+
+Egress
+~~~~~~
+
+Each bank gives its pages on one AXI4-Stream. ``egr_tvalid`` stays high
+until ``egr_tready`` takes the word, and ``egr_tdata`` and ``egr_tlast``
+hold meanwhile. A page is one header word, two level words and one value
+word a slot, and ``egr_tlast`` marks its last word.
+
+Partition ports (``shr_lane``)
+------------------------------
+
+The partition's ports are all on ``clk``. Every output is driven from a
+register, and every input is registered before it reaches logic, except
+``rst_n`` and ``scan_*``. ``CHUNK_BYTES`` is written C below.
+
+======================  ====  =========  ======  ===================================
+Port                    Dir   Width      Edge    Function
+======================  ====  =========  ======  ===================================
+``clk``                 in    1          spine
+``rst_n``               in    1          spine   synchronous, from the reset pipeline
+``ing_tvalid``          in    1          west    beat from the west bay
+``ing_tdata``           in    128        west
+``ing_tkeep``           in    16         west
+``ing_tlast``           in    1          west
+``ing_credit``          out   1          west    one pulse per freed L0 entry
+``egr_tvalid``          out   1          east    page word to the east bay
+``egr_tdata``           out   64         east
+``egr_tlast``           out   1          east
+``egr_credit``          in    1          east    one pulse per freed east-bay entry
+``xout_valid``          out   1          spine   token to the crossbar
+``xout_bank``           out   3          spine   leaf[2:0]
+``xout_column``         out   5          spine   leaf[7:3]
+``xout_rep``            out   4          spine   repetition level
+``xout_def``            out   4          spine   definition level
+``xout_len``            out   4          spine   length code
+``xout_last``           out   1          spine   last chunk of the value
+``xout_chunk``          out   8C         spine   value bytes, byte 0 in [7:0]
+``xout_credit``         in    1          spine   one pulse per freed crossbar FIFO entry
+``xin_valid``           in    1          spine   token from the crossbar
+``xin_lane``            in    3          spine   source lane
+``xin_column``          in    5          spine
+``xin_rep``             in    4          spine
+``xin_def``             in    4          spine
+``xin_len``             in    4          spine
+``xin_last``            in    1          spine
+``xin_chunk``           in    8C         spine
+``xin_credit``          out   1          spine   one pulse per freed bank FIFO entry
+``sch_valid``           in    1          spine   command, one cycle
+``sch_op``              in    2          spine   0 entry, 1 flush, 2 config, 3 clear status
+``sch_addr``            in    8          spine   trie address
+``sch_data``            in    63         spine   entry, or configuration in [31:0]
+``sch_ack``             out   1          spine   one pulse when the command has taken effect
+``sts_ready``           out   1          spine   clear finished
+``sts_idle``            out   1          spine   no beat or token held in the partition
+``sts_malformed``       out   1          spine   pulse per malformed document
+``sts_deep``            out   1          spine   pulse per document nested too deep
+``sts_skip``            out   1          spine   pulse per skipped key or element
+``scan_en``             in    1          spine
+``scan_in``             in    4          spine
+``scan_out``            out   4          spine
+======================  ====  =========  ======  ===================================
+
+Credits start at the receiving FIFO's depth after reset: 4 for L0
+(``ing_credit``), 4 for the east-bay FIFO (``egr_credit``), 4 for the
+crossbar input FIFO (``xout_credit``) and 6 for the bank FIFO
+(``xin_credit``). A sender sends only while it holds a credit.
+
+Tokens
+------
+
+A token carries one chunk of one value, or marks a null or an aborted value.
+
+=========  =====  =========================================================
+Field      Bits   Meaning
+=========  =====  =========================================================
+bank       3      leaf number [2:0]
+column     5      leaf number [7:3]
+rep        4      repetition level
+def        4      definition level
+len        4      0 no bytes, 1 to C bytes, 15 aborted value
+last       1      last chunk of the value
+chunk      8C     bytes of the chunk, byte 0 in [7:0], unused bytes zero
+=========  =====  =========================================================
+
+- A value of n bytes gives ceil(n/C) tokens. Every token but the last holds
+  C bytes, and the last has ``last`` set and the remaining bytes.
+- An empty string gives one token with len 0, last set and the leaf's own
+  definition level.
+- A null gives one token with len 0, last set and a definition level below
+  the leaf's own. So a reader tells a null from an empty string by the
+  definition level alone.
+- An aborted value gives one token with len 15 and last set, after any
+  chunks of that value already sent. A reader discards the whole value.
+
+Values are the raw bytes. A string value is the bytes between its quotes,
+with escape sequences left as they are. Any other value (number, ``true``,
+``false``, ``null``) is the bytes from its first byte up to the white space,
+comma, or closing bracket that ends it.
+
+Schema
+------
+
+The schema is a tree of keyed nodes under a root. Node 0 is the root, which
+has no entry. Every other node has one trie entry and a node number of 1 to
+255, chosen by software. A leaf node holds values and owns one leaf number
+(0 to 255). An interior node holds an object and owns the range of leaf
+numbers of the leaves below it, numbered in depth-first order, so that the
+range is contiguous. The root owns leaves 0 to ``CONFIG.last_leaf``.
+
+Trie entry (63 bits, ``ENTRY_HI`` bits [30:0] are entry bits [62:32]):
+
+=========  =========  ======================================================
+Field      Bits       Meaning
+=========  =========  ======================================================
+valid      [0]        entry in use
+interior   [1]        node holds an object; leaf node when 0
+parent     [9:2]      parent node number (0 for a top-level key)
+hash       [33:10]    24-bit key hash
+child      [41:34]    this node's own number, the parent of its children
+column     [49:42]    leaf number, or the first leaf for an interior node
+last       [57:50]    last leaf (interior nodes)
+maxdef     [61:58]    the node's definition level
+repeated   [62]       the node's value is an array
+=========  =========  ======================================================
+
+Software sets ``maxdef`` to the node's depth in the tree (1 for a top-level
+key) plus the number of repeated nodes above it, so that every level of the
+path counts. The lane uses it as given.
+
+Key hash
+~~~~~~~~
+
+For a key of n bytes b(0) to b(n-1), taken raw between its quotes:
+
+- g(b) = {b, bitreverse(b), b[3:0], b[7:4]}, 24 bits.
+- hash = {8'h00, n[7:0], 8'h00} XOR the XOR over i of rotl24(g(b(i)), (7 i) mod 24).
+
+The hash depends only on the key's bytes and their offsets from its opening
+quote, so it does not depend on where the key falls in a beat.
+
+Lookup
+~~~~~~
+
+A key with parent node P and hash H has the home address
+``H[8s+7:8s] XOR {P[3:0], P[7:4]}``, where s is ``CONFIG.hash_sel`` (0 to
+2). The lane reads the home address and the seven addresses after it,
+modulo 256, and stops at the first entry that is valid with parent P and
+hash H (found), or at the first invalid entry, or after eight reads (not
+found). Software places each entry within eight addresses of its home, and
+with no invalid entry between them.
+
+Records
+-------
+
+For each record the lane emits, to each leaf of the root's range, exactly
+one set of tokens per instance of the path, in the manner of the Dremel
+encoding. The rules below are exact, and the reference model follows them.
+
+Levels
+~~~~~~
+
+- Every open object and array has a repetition context. The record's root
+  object has context 0. An object that is the value of a key has its
+  parent's context. Element i of an array of repeated node N has the
+  array's parent context for i = 0, and otherwise N's repetition depth,
+  which is the number of repeated nodes on N's path, N included.
+- A value token takes the context of the object or array that holds the
+  value, and the leaf's ``maxdef``.
+- Opening an object of node N clears the written mask of N's leaf range (the
+  root's range for a record). Each value token sets the bit of its leaf.
+- Closing an object of node N emits a null token for each leaf of N's range
+  whose bit is still clear, in ascending leaf order, each with the object's
+  context and N's ``maxdef`` (0 for the root), and sets those bits.
+- Closing an array of node N that had no element emits a null token for each
+  leaf of N's range with the array's parent context and the definition level
+  of the object that holds N's key.
+
+Skipped input
+~~~~~~~~~~~~~
+
+Each of these is skipped whole, with anything nested in it, and pulses
+``sts_skip`` once:
+
+- a key that is not found (its parent is known);
+- a key whose ``column`` bit is already set in the written mask (a
+  duplicate key in one object, for an interior node its first leaf);
+- an element after the first of an array whose node is not repeated;
+- an element of an array that is itself an array;
+- an object or array value of a leaf node that is not repeated, an array
+  element of a repeated leaf that is an object, and a plain value of an
+  interior node.
+
+The leaves of a skipped part get their nulls when the enclosing object
+closes, as for a missing key.
+
+Errors
+~~~~~~
+
+A document is malformed when a beat breaks the ``tkeep`` rule, when a
+closing bracket does not match the open one or has none, or when a byte at
+nesting depth 0 is neither white space nor ``{``. It is too deep when an
+object or array would open at depth 16. The lane checks nothing else, and
+other grammar faults (a missing colon, say) give tokens that depend on the
+implementation.
+
+On an error, and on ``tlast`` while a record is open, the lane does this in
+order:
+
+1. If a value is open, it sends an aborted token for that value.
+2. It closes every open object and array from the innermost out, with their
+   null tokens, as if the matching closing brackets had arrived.
+3. It pulses ``sts_malformed`` (or ``sts_deep``) once, unless the cause was
+   only an early ``tlast``, which pulses ``sts_malformed`` as well.
+4. It discards the rest of the document up to ``tlast``.
+
+So every record that was started leaves exactly one entry in every leaf of
+the root's range. ``tlast`` always clears the parse state for the next
+document.
+
+Crossbar order
+--------------
+
+Tokens from one lane to one bank arrive at the bank in the order the lane
+sent them. Tokens from different lanes to one bank are interleaved by a
+round-robin allocator, and that order is free: a reader separates them by
+the source lane in the level entry. Per bank, one token a cycle is granted,
+only while the bank has a credit.
+
+Pages
+-----
+
+Each bank holds 32 columns (leaf numbers bank + 8 column), each with two
+pages of eight slots. A token takes the next slot of its column's filling
+page. A page is closed when its eighth slot is written, or by a flush while
+it holds at least one slot. The column then fills its other page. While both
+pages of a column are closed and not yet drained, tokens for that column
+wait in the bank FIFO and hold their crossbar credits, so the whole bank
+waits.
+
+Closed pages drain in the order they were closed. A page on the egress is:
+
+=====  ================================================================
+Word   Contents
+=====  ================================================================
+0      header: [4:0] column, [7:5] bank, [11:8] slot count (1 to 8),
+       [12] closed by flush, [31:16] page sequence, other bits zero
+1      level entries of slots 0 to 3, slot k in bits [16k+15:16k]
+2      level entries of slots 4 to 7, slot k in bits [16(k-4)+15:16(k-4)]
+3+k    value of slot k, for k below the slot count, byte 0 in [7:0]
+=====  ================================================================
+
+Level entries of unused slots are zero. ``egr_tlast`` is set on word
+2 + slot count. The page sequence counts the pages of one column from 0
+after reset, modulo 65536.
+
+Level entry (16 bits): [15:13] source lane, [12] last, [11:8] len,
+[7:4] rep, [3:0] def.
+
+Registers
+---------
+
+The register block is an AHB-Lite slave on ``hclk``. Only word transfers
+(``ahb_hsize`` = 2) are accepted. Any other size gets an ERROR response and
+has no effect. Addresses not listed read as zero and ignore writes, with
+OKAY. Every response but a COMMAND write has no wait state. An ERROR
+response takes two cycles, as AHB-Lite requires.
+
+======  ============  ====  =====================================================
+Offset  Name          Type  Fields
+======  ============  ====  =====================================================
+0x000   ID            RO    0x5348_5201
+0x004   CONFIG        RW    [1:0] hash_sel, [8] ingest_enable, [23:16] last_leaf
+0x008   ENTRY_ADDR    RW    [7:0] trie address
+0x00C   ENTRY_LO      RW    entry bits [31:0]
+0x010   ENTRY_HI      RW    [30:0] entry bits [62:32]
+0x014   COMMAND       WO    [2:0] 1 write entry, 2 flush, 3 apply config,
+                            4 clear status
+0x018   STATUS        RO    [0] core_ready, [1] idle, [2] ingest_enabled,
+                            [15:8] malformed per lane, [23:16] too deep per lane
+0x020   SKIPPED0      RO    [15:0] skipped keys and elements of lane 0
+...     ...           RO    one a lane, 4 bytes apart
+0x03C   SKIPPED7      RO    lane 7
+======  ============  ====  =====================================================
+
+All RW registers reset to zero. Reads of COMMAND give zero.
+
+Commands
+~~~~~~~~
+
+A COMMAND write holds ``ahb_hreadyout`` low in its data phase until the
+command has taken effect in all eight lanes, and then ends with OKAY. A code
+outside 1 to 4 ends with ERROR and does nothing. While ``core_ready`` is low
+a command ends with ERROR and does nothing. A command that is in flight when
+``rst_n`` is asserted ends with ERROR.
+
+- 1, write entry: writes ``ENTRY_HI:ENTRY_LO`` to address ``ENTRY_ADDR`` of
+  all eight tries in the same cycle, and clears every lookup cache.
+- 2, flush: every bank closes each page that holds at least one slot. The
+  command ends when every bank has queued its closed pages for drain. Their
+  words may still be leaving the east edge.
+- 3, apply config: copies CONFIG into every lane. ``ing_tready`` can rise
+  only while ``ingest_enable`` is applied.
+- 4, clear status: clears the malformed and too-deep bits and the skipped
+  counters.
+
+STATUS.idle is set when no accepted beat, key or token is held between the
+ingest ports and the bank pages: every skid buffer, lane pipeline, crossbar
+FIFO and bank FIFO is empty. Software waits for idle before the final flush
+of a stream, so that the flush closes every page of every record.
+``core_ready``, ``idle`` and ``ingest_enabled`` pass a synchronizer each and
+lag the core by up to three ``hclk`` cycles. The status bits and counters
+pass by a request and acknowledge snapshot and lag by up to 30 ``clk``
+cycles.
+
+Requests that meet
+------------------
+
+=======================================  ======================================
+Requests                                 Outcome
+=======================================  ======================================
+schema write and a lookup, same trie     The write takes the port for one
+                                         cycle and the lookup waits. A lookup
+                                         that was in progress restarts from
+                                         its home address, and no result read
+                                         before the write enters the cache.
+                                         So every read after the write sees
+                                         the new entry.
+flush and an append, same bank           The flush waits for the append in
+                                         progress and then scans the 32
+                                         columns, and appends wait during the
+                                         scan. A token appended before the
+                                         scan reaches its column is in the
+                                         flushed page.
+eight lanes to one bank                  One grant a cycle, round robin over
+                                         the lanes that hold a token for it.
+                                         Order per lane is kept.
+drain read and token write, one value    The drain wins. The append waits one
+macro                                    cycle. The token still meets the
+                                         crossbar bound of 7 cycles.
+AHB access during ``hresetn``            No transfer can start. ``hreadyout``
+                                         is high.
+COMMAND write during ``rst_n`` or the    ERROR, no effect.
+clear
+other AHB access during ``rst_n``        Registers read and write as usual.
+                                         STATUS reads with core_ready low.
+first AHB transfer after ``hresetn``     Taken as usual, with no extra wait.
+first beat after ``rst_n`` and the       Taken once ingest enable has been
+clear                                    applied again.
+=======================================  ======================================
