@@ -232,8 +232,9 @@ repeated   [62]       the node's value is an array
 =========  =========  ======================================================
 
 Software sets ``maxdef`` to the node's depth in the tree (1 for a top-level
-key) plus the number of repeated nodes above it, so that every level of the
-path counts. The lane uses it as given.
+key) plus the number of repeated nodes strictly above it, so that every
+level of the path counts. A leaf's entry gives its own leaf number as its
+last leaf. The lane uses the entry as given.
 
 Key hash
 ~~~~~~~~
@@ -270,10 +271,13 @@ Levels
 - Every open object and array has a repetition context. The record's root
   object has context 0. An object that is the value of a key has its
   parent's context. Element i of an array of repeated node N has the
-  array's parent context for i = 0, and otherwise N's repetition depth,
-  which is the number of repeated nodes on N's path, N included.
+  array's parent context for the first element that is not skipped, and
+  N's repetition depth for every later one. The repetition depth is the
+  number of repeated nodes on N's path, N included. The first element of an
+  array of a node that is not repeated also takes the parent context.
 - A value token takes the context of the object or array that holds the
-  value, and the leaf's ``maxdef``.
+  value, and the leaf's ``maxdef``. A plain value given for a repeated leaf
+  is taken as an array of one element.
 - Opening an object of node N clears the written mask of N's leaf range (the
   root's range for a record). Each value token sets the bit of its leaf.
 - Closing an object of node N emits a null token for each leaf of N's range
@@ -281,7 +285,8 @@ Levels
   context and N's ``maxdef`` (0 for the root), and sets those bits.
 - Closing an array of node N that had no element emits a null token for each
   leaf of N's range with the array's parent context and the definition level
-  of the object that holds N's key.
+  of the object that holds N's key, and sets those bits. An element that was
+  skipped still counts as an element here.
 
 Skipped input
 ~~~~~~~~~~~~~
@@ -294,32 +299,41 @@ Each of these is skipped whole, with anything nested in it, and pulses
   duplicate key in one object, for an interior node its first leaf);
 - an element after the first of an array whose node is not repeated;
 - an element of an array that is itself an array;
-- an object or array value of a leaf node that is not repeated, an array
-  element of a repeated leaf that is an object, and a plain value of an
-  interior node.
+- an object given for a leaf (as a value or as an array element), and a
+  plain value given for an interior node.
 
 The leaves of a skipped part get their nulls when the enclosing object
-closes, as for a missing key.
+closes, as for a missing key. Brackets inside skipped input are still
+tracked, so depth and bracket errors are found there too. A skip is pulsed
+at the key for an unknown or duplicate key, and at the first byte of the
+value or element otherwise.
 
 Errors
 ~~~~~~
 
 A document is malformed when a beat breaks the ``tkeep`` rule, when a
 closing bracket does not match the open one or has none, or when a byte at
-nesting depth 0 is neither white space nor ``{``. It is too deep when an
-object or array would open at depth 16. The lane checks nothing else, and
+nesting depth 0 is neither white space nor ``{``. It is too deep when a
+sixteenth object or array would be open at once, the record's own object
+counting as the first. The lane checks nothing else, and
 other grammar faults (a missing colon, say) give tokens that depend on the
 implementation.
 
 On an error, and on ``tlast`` while a record is open, the lane does this in
 order:
 
-1. If a value is open, it sends an aborted token for that value.
+1. If a value is open, it sends an aborted token for that value, with the
+   value's levels. Bytes not yet sent in a chunk are dropped. The aborted
+   token counts as the leaf's entry, so that leaf gets no null.
 2. It closes every open object and array from the innermost out, with their
    null tokens, as if the matching closing brackets had arrived.
-3. It pulses ``sts_malformed`` (or ``sts_deep``) once, unless the cause was
-   only an early ``tlast``, which pulses ``sts_malformed`` as well.
-4. It discards the rest of the document up to ``tlast``.
+3. It pulses ``sts_malformed`` (or ``sts_deep``) once. An early ``tlast``
+   pulses ``sts_malformed`` too. A container that opens too deep pulses
+   ``sts_deep`` and not ``sts_skip``.
+4. It discards the rest of the document up to ``tlast``, and a further
+   error there gives no second pulse.
+
+No byte of a beat that breaks the ``tkeep`` rule is parsed.
 
 So every record that was started leaves exactly one entry in every leaf of
 the root's range. ``tlast`` always clears the parse state for the next

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work, in two rounds. Each round read
+the requirements and the plan only and worked concrete cases through them.
+Each finding below names the case that failed, the fix that went into the
+plan and the specification, and the run that covers it. Runs named
+``test=...`` are runs of the top-level testbench (``tb/shr_tb.sv``), and
+``latency`` is the latency testbench in ``tests/latency``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The drain read ahead of a page while appends of the same parity held
+       the even macro, so a word left the east edge 8 to 9 cycles after its
+       read.
+     - serious
+     - The drain reads a page's words in order and wins the macro. An
+       append that meets it waits one cycle.
+     - ``latency`` (collision case)
+   * - R2
+     - Records ``{"a":{"b7":12}}`` one per beat need two dependent trie
+       reads, so a lane ran at half a beat a cycle and the cluster at 4.0
+       tokens a cycle.
+     - serious
+     - 8-entry lookup cache, 4-entry key queue, home placement by software
+       and a stated rate condition.
+     - ``test=rate``
+   * - R3
+     - The first AHB write after ``hresetn`` was lost behind a two-flop
+       synchronizer.
+     - serious
+     - ``hresetn`` is the register block's synchronous reset, timed as an
+       input.
+     - ``test=reset``
+   * - R4
+     - A commit in the first cycle after ``rst_n`` got OKAY and was then
+       erased by the trie clear.
+     - serious
+     - A command holds ``hreadyout`` until all lanes acknowledge, ends with
+       ERROR while the core is in reset or clearing, and STATUS shows core
+       ready.
+     - ``test=schema``
+   * - R5
+     - An unterminated value at ``tlast`` joined the next document's value
+       in the same column.
+     - serious
+     - The lane closes an open value with an aborted token (length 15).
+     - ``test=parse``
+   * - R6
+     - A record without a field left that column one entry short.
+     - serious
+     - Depth-first leaf numbering, leaf ranges in interior entries, a
+       written-leaf mask and null tokens at each close.
+     - ``test=parse``
+   * - R7
+     - One bank fed one column at one token a cycle sustains only 8/11 of
+       that.
+     - serious, bound stated
+     - None within the given macros and egress width. The bound and its
+       cause are specified.
+     - ``test=backpressure``
+   * - R8
+     - The top's cell estimate of 16,000 did not cover its 8,300 flip-flops.
+     - minor
+     - The plan derives the top from its flip-flop count (about 17,000
+       cells). Trial synthesis gives the real count.
+     - ``runs/synthesis.rst``
+   * - R9
+     - The reason given for capping ``CHUNK_BYTES`` at 8 did not hold for 9
+       to 11 bytes.
+     - minor
+     - The cap comes from the value macros having no write mask.
+     - plan
+   * - R10
+     - The trie loop budget used the macro's figures without the derate.
+     - minor
+     - 240 ps and 55 ps with the 10% derate, about 640 ps left, marked as
+       an estimate.
+     - placement timing
+   * - R11
+     - A key split across a beat boundary would hash differently if bytes
+       were weighted by beat position.
+     - minor
+     - The hash weights each byte by its offset from the opening quote.
+     - ``test=parse``
+   * - R12
+     - Null bytes from ``tkeep`` holes reached the parser.
+     - minor
+     - ``tkeep`` must be contiguous and full except on the ``tlast`` beat.
+       Any other beat is malformed.
+     - ``test=parse``
+   * - R13
+     - With at most 4 probes, about 60% of full-size schemas could not be
+       placed.
+     - minor
+     - Up to 8 probes, a selectable hash byte, and a limit of 255 keyed
+       nodes.
+     - ``test=parse``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``{"a":1`` with ``tlast``, then ``{"a":2,"b":3}``. The aborted record
+       left ``b`` without an entry, so every later record of the lane was
+       shifted. Nesting 16 deep did the same.
+     - serious
+     - On an error or early ``tlast`` the lane aborts the open value and
+       then closes every open object and array with its nulls.
+     - ``test=parse``
+   * - S2
+     - After ``rst_n`` the lanes accepted documents before software could
+       load the schema and dropped their keys as unknown.
+     - serious
+     - ``ing_tready`` stays low until software applies ``ingest_enable``
+       through the command path.
+     - ``test=schema``
+   * - S3
+     - ``{"a":1,"a":2,"b":3}`` and ``{"a":[1,2],"b":3}`` gave column ``a``
+       an extra record entry.
+     - serious
+     - A key whose leaf is already written, and any second element of a
+       node that is not repeated, is skipped and counted.
+     - ``test=parse``
+   * - S4
+     - An empty string, a null and an empty array gave the same token.
+     - serious
+     - An empty string has the leaf's own definition level. An empty array
+       gives its nulls at the definition level of the object that holds the
+       key.
+     - ``test=parse``
+   * - S5
+     - A flush right after the last beat closed the pages before the nulls
+       of the last record arrived.
+     - serious
+     - STATUS.idle shows that no beat or token is held between the ingest
+       ports and the pages. Software waits for it before the final flush.
+     - ``test=schema``
+   * - S6
+     - A lookup that read a retired key before a schema write and finished
+       its probe after it cached the new key as unknown.
+     - serious
+     - A schema write restarts any unfinished lookup from its home address,
+       and no result read before the write enters the cache.
+     - ``test=schema``

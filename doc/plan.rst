@@ -1,0 +1,373 @@
+Pilinite-SHR plan
+=================
+
+Pilinite-SHR turns eight streams of JSON documents into column pages. Each of
+its eight identical partitions (``shr_lane``) parses one stream into tokens
+and is also the column bank for 32 of the 256 columns. A token crossbar in
+the top level (``shr_top``) carries every token from the lane that made it to
+the bank that owns its column. Each bank appends tokens to pages and drains
+full pages on its own 64-bit AXI4-Stream. The block is built in ASAP7 with
+one core clock (``clk``, 1.0 GHz) and one fabric clock (``hclk``, 400 MHz)
+for the AHB-Lite register block.
+
+What is seen at the ports and registers is specified in
+``doc/interface.rst``. This note derives the pipeline, the sizes and the
+floorplan. The budgets of the partition ports are derived in
+``doc/budgets.rst``.
+
+Lane pipeline
+-------------
+
+==========  ================  ==============================================
+Stage       Unit              Work
+==========  ================  ==============================================
+L0          ``lane_ingress``  4-entry beat FIFO, filled by the west bay
+                              against credits, ``tkeep`` check
+L1          ``lane_classify`` quote, backslash, bracket, colon, comma and
+                              white-space bitmaps, 16 bits each
+L2          ``lane_string``   escaped quotes from odd backslash runs,
+                              in-string mask by prefix XOR, with the
+                              backslash and in-string carries
+L3          ``lane_depth``    structural mask, per-byte depth by prefix sum
+                              over the open and close bits, depth carry
+L4          ``lane_fields``   key and value boundaries, 24-bit key hash,
+                              value chunker, 4-entry key queue
+L5          ``lane_lookup``   lookup cache, trie read, tag compare, child
+                              select and next address, linear probe, schema
+                              writes
+L6          ``lane_stack``,   path stack by depth, repetition and definition
+            ``lane_emit``     levels, written-leaf mask and nulls, token
+                              register and crossbar credits
+==========  ================  ==============================================
+
+Each carry loop closes inside its own stage, so L2 and L3 hold one loop
+each and nothing else. The carries advance only with the beat.
+
+From L4 on, a cycle has three resources: one key resolved by the lookup
+cache, one trie read, and one token. A beat moves on in one cycle when it
+yields at most one token and its keys need at most one trie read beyond one
+cache hit. Every further trie read (a cold key, a probe, an unknown key)
+costs one cycle and stalls L0 to L3. Log records repeat their keys, so after
+the first record of a shape the outer keys hit the cache.
+
+The lookup cache holds eight recent results (parent and key hash to entry,
+unknown keys too) in flip-flops. It is looked up only with a registered
+parent, so it never lengthens the trie loop.
+
+Trie loop
+~~~~~~~~~
+
+The loop from the trie's read data through the tag compare, child select
+and home-address XOR back to the macro's address pins closes in one cycle,
+so that a key nested in the previous key's object is looked up in the next
+cycle. At SS the macro's view gives a clock-to-output of 218 ps and a setup
+of 50 ps. With the 10% derate for its typical-only view these are 240 ps and
+55 ps.
+
+===================================  ========
+Item                                 ps
+===================================  ========
+period                               1000
+setup uncertainty                    -30
+macro clock-to-output, derated       -240
+macro setup, derated                 -55
+OCV on the logic (5% of about 700)   -35
+left for wires, compare, select,     640
+XOR and address mux
+===================================  ========
+
+This is an estimate, because the macro has no slow-corner view.
+
+Bank
+----
+
+==========  ================  ==============================================
+Stage       Unit              Work
+==========  ================  ==============================================
+B0          ``bank_ingress``  6-entry token FIFO, bypassed when empty,
+                              credits to the crossbar
+B1          ``bank_append``   reads the column's tail entry, forwards
+                              in-flight updates, writes the value slot and
+                              the level entry
+B2          ``bank_drain``    full-page queue, reads the header, level and
+                              value words, egress register and credits to
+                              the east bay
+==========  ================  ==============================================
+
+Each column has two pages of 8 slots. Slot k of a page lies in
+``u_value_even`` or ``u_value_odd`` by the parity of k, at address
+{column, page, k[2:1]}, and its level entry lies in ``u_levels`` at
+{column, page, k[2]} under a 16-bit write mask. ``u_tail`` holds each
+column's filling page, slot count and page sequence, and only the append
+stage writes it. The page-full bits are flip-flops owned by the drain, so
+every macro has one writer.
+
+The drain reads the words of a page in order and wins the value macro. An
+append that meets it waits one cycle, which the bank FIFO absorbs. Because
+the drain alternates between the two macros, an append waits at most one
+cycle.
+
+The value macros have no write mask, so a slot is one whole word, and the
+two macros hold exactly 32 columns of 2 pages of 8 slots. This caps
+``CHUNK_BYTES`` at 8.
+
+Memories
+--------
+
+==================  ======================  ===============  =========  ===
+Instance            Macro                   Size (um)        Ports      n
+==================  ======================  ===============  =========  ===
+``u_trie``          ``fakeram_256x64``      16.72 x 42.0     1RW        1
+``u_value_even``,   ``fakeram_256x64``      16.72 x 42.0     1RW        2
+``u_value_odd``
+``u_levels``        ``fakeregfile_128x64``  8.36 x 33.6      1R 1W      1
+``u_tail``          ``fakeregfile_32x46``   6.08 x 16.8      1R 1W      1
+==================  ======================  ===============  =========  ===
+
+The eight partitions hold 40 macros. Each sits behind a wrapper
+(``sram_256x64``, ``rf_128x64``, ``rf_32x46``). The kit ships no usable
+behavioural model of the register files, and its RAM model ORs a write into
+the old word, so we simulate all three with models of our own in
+``tb/macros``. Clock gates (``cg_gate``, on ``ICGx1_ASAP7_75t_R``) and
+synchronizers (``sync_cell``) also sit behind wrappers.
+
+Top
+---
+
+- The west bay has a 2-entry skid buffer per lane at the ingest ports, so
+  ``ing_tready`` comes from a register, and then forwards beats to the
+  lane's L0 against credits.
+- The crossbar sits in the middle of the spine. Each lane has a 4-entry input
+  FIFO written against credits. Each bank has a round-robin allocator over
+  the eight FIFO heads that grants only with a bank credit, an 8:1 mux and
+  an output register.
+- The east bay has a 4-entry egress FIFO per bank, filled against credits,
+  and the AXI4-Stream output register.
+- The register block on ``hclk`` sits at the spine's centre. A command
+  crosses to ``clk`` by a request and acknowledge handshake, with its data
+  held in ``hclk`` registers, and is broadcast on ``sch_*`` to all eight
+  lanes in the same cycle.
+
+Latency
+-------
+
+Crossbar latency is counted from the edge that loads the lane's token
+register:
+
+=====  ===========================================================
+Edge   Register
+=====  ===========================================================
+E0     lane token register (``xout_``)
+E1     crossbar input FIFO, after the long haul from the partition
+E2     allocation and mux into the crossbar output register
+E3     bank input register, after the long haul to the partition
+E4     ``u_tail`` read data
+E5     append register (slot address, forwarded tail)
+E6     value and level write at the macros
+=====  ===========================================================
+
+That is six cycles against the bound of seven. Every pair crosses the same
+registers, so the count is the same for all 64 lane-bank pairs. A drain read
+on the same value macro delays the write to E7, which still meets the bound.
+
+Egress latency is counted from the edge that loads the read address (R0):
+R1 drain register, R2 east-bay FIFO after the long haul, R3 output register.
+That is three cycles against six. Words are read in page order and never
+wait between R0 and R1.
+
+Credits and FIFO depths
+-----------------------
+
+A FIFO that must pass one entry a cycle needs as many entries as its credit
+loop has cycles.
+
+==================  =========================================  =====  =====
+FIFO                Credit loop                                Loop   Depth
+==================  =========================================  =====  =====
+lane L0             bay register, L0 write, pop and credit     4      4
+                    register, bay counter
+crossbar input      E0 token, E1 write, E2 pop, credit         4      4
+                    register, lane counter
+bank input          E2 grant, E3 register, pop, credit         4      6
+                    register, crossbar counter, plus the
+                    append's wait on a drain read and on a
+                    full column
+east bay            R1 word, R2 write, R3 pop, credit          4      4
+                    register, drain counter
+==================  =========================================  =====  =====
+
+Throughput
+----------
+
+A lane takes one beat a cycle while each beat yields at most one token, and
+a bank accepts one token a cycle at its append stage.
+
+With uniform destinations an input-queued 8x8 crossbar that serves only the
+FIFO heads saturates at 0.618 tokens per input and cycle, because of
+head-of-line blocking (Karol, Hluchyj and Morgan, "Input Versus Output
+Queueing on a Space-Division Packet Switch", IEEE Transactions on
+Communications, 1987, the table for finite N). Eight inputs then give 4.95
+tokens a cycle against the required 4.5. If the workload measures below 4.7,
+allocation looks at the first two entries of each input FIFO, keeping order
+per lane and bank.
+
+At 4.5 tokens a cycle a bank takes 0.5625 tokens a cycle and drains 11 words
+per 8 tokens, which is 0.77 words a cycle on a port that carries one.
+
+One bank that receives tokens for one column only sustains 8/11 = 0.73
+tokens a cycle, since a page of 8 tokens needs 11 egress words. It takes one
+token a cycle for as long as the two pages and the FIFOs absorb the
+difference, about 30 tokens. A token needs more than one 64-bit word of
+egress, so no fix within the given macros and egress width exists.
+
+Clocks and crossings
+--------------------
+
+- ``clk`` enters at the middle of the south edge, runs to the spine's centre
+  and then through a balanced tree to the eight partition clock pins, the
+  bays and the crossbar. The top's tree is balanced against the partitions'
+  insertion delay from their timing views.
+- ``hclk`` serves only the register block.
+- Commands cross from ``hclk`` to ``clk`` by a four-phase request and
+  acknowledge handshake. The request and acknowledge pass ``sync_cell``
+  synchronizers, and the command's data is held in ``hclk`` registers until
+  the acknowledge returns. The data paths are bounded by
+  ``set_max_delay -ignore_clock_latency`` at one ``clk`` period, so they
+  settle before the synchronized request can select them.
+- ``core_ready``, ``idle`` and ``ingest_enabled`` cross to ``hclk`` through a
+  ``sync_cell`` each. The status snapshot (sticky bits and skipped counters)
+  crosses by a second request and acknowledge handshake.
+
+Resets
+------
+
+- ``rst_n`` is synchronized once at the spine's centre by a ``sync_cell`` on
+  the raw pin and then pipelined by two register stages to the partitions
+  and bays. Each partition registers it once more. Assertion and
+  deassertion both pass the synchronizer, so every core register sees a
+  synchronous reset five cycles after the pin. The minimum length of 8
+  cycles covers these five stages with margin. In ``scan_mode`` the core
+  reset comes straight from the pin, so the tester controls it.
+- ``hresetn`` is deasserted on an ``hclk`` edge by the AHB system, so the
+  register block uses it directly as a synchronous reset, timed as an input
+  of ``hclk``. A synchronizer there would hold the block in reset through
+  the first transfer after reset.
+- ASAP7's scan flip-flop has no asynchronous reset, so every reset in the
+  design is synchronous after its synchronizer.
+- After ``rst_n`` each lane clears its 256 trie entries and each bank its 32
+  tail entries before ``ing_tready`` can rise, because the macros power up
+  with random contents.
+
+Size
+----
+
+The value chunk width moves the size most. ``CHUNK_BYTES`` is 8 for the
+trial synthesis and may move within 4 to 8 to meet the planned size.
+
+==================  ============  ============================================
+Level               Cells         Basis
+==================  ============  ============================================
+``shr_lane``        24,000        planned, with scan and repair
+``shr_top`` (own)   17,000        about 8,300 flip-flops in the bays and the
+                                  crossbar, with muxes and long-haul
+                                  repeaters
+whole block         209,000       eight partitions and the top
+==================  ============  ============================================
+
+The top's flip-flops are 2,320 in the west skid buffers, 2,720 in the
+crossbar FIFOs, 688 in the crossbar output registers, 2,080 in the east
+FIFOs and 528 in the egress output registers. The trial synthesis gives the
+real counts (``runs/synthesis.rst``).
+
+Floorplan
+---------
+
+::
+
+                         north: ahb_*
+   +----+-------------+-------------+-------------+-------------+----+
+   |    |  u_lane_0   |  u_lane_1   |  u_lane_2   |  u_lane_3   |    |
+   | W  |  R0         |  R0         |  R0         |  R0         | E  |
+   |    +-------------+-------------+-------------+-------------+    |
+   | b  |   spine:         crossbar   regs    crossbar          | b  |
+   | a  +-------------+-------------+-------------+-------------+ a  |
+   | y  |  u_lane_4   |  u_lane_5   |  u_lane_6   |  u_lane_7   | y  |
+   |    |  MX         |  MX         |  MX         |  MX         |    |
+   +----+-------------+-------------+-------------+-------------+----+
+     west: ing_*       south: clk, hclk, resets, scan_*        east: egr_*
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+24,000 cells at about 0.15 um2 each with scan and repair take 3,600 um2.
+The five macros take 3 x 702 + 281 + 102 = 2,489 um2. At a starting
+utilization of 54% the partition needs 11,280 um2, which is a square of
+about 106 um. The outline is fixed at RTL freeze from the trial synthesis.
+
+Inside a partition the data flows from west to east. The lane fills the
+west half and the bank the east half. The macros stand flush against the
+north edge (the die's edge), with their pin edges facing the logic that uses
+them, and the trie sits beside the lookup and stack logic. Each macro input
+needs room for about five hold buffers.
+
+Partition pins:
+
+==========  ==========================================================  =====
+Edge        Ports                                                       Pins
+==========  ==========================================================  =====
+west        ``ing_*``                                                   147
+east        ``egr_*``                                                   67
+spine       ``xout_*`` 87, ``xin_*`` 87, ``sch_*`` 78, ``sts_*`` 5,     268
+            ``clk``, ``rst_n``, ``scan_*`` 9
+==========  ==========================================================  =====
+
+The spine edge is the south edge of the R0 master. The clock pin is at the
+middle of the spine edge. The south row is placed MX, so every partition's
+spine edge faces the spine.
+
+Die
+~~~
+
+=========================  ======================================  ======
+Dimension                  Parts                                   um
+=========================  ======================================  ======
+width                      2 margins of 2, 2 bays of 12, 4         488
+                           partitions of 106, 3 channels of 12
+height                     2 margins of 2, 2 partitions of 106,    240
+                           spine of 24
+=========================  ======================================  ======
+
+The channels between partition columns are plain routing channels of
+12 um. The top holds about 7,500 um2 of cells at 50%. The spine's middle
+half (about 230 x 24 um) and the bays (2 x 12 x 236 um) give 11,200 um2, so
+the top's regions sit near 68%. The crossbar takes about 135 um of the
+spine.
+
+The busiest cut, between the second and third columns, is crossed by about
+590 ingest wires (four lanes of 147), 270 egress wires (four banks of 67)
+and 690 crossbar wires. M6 over the full die height gives about 3,700
+tracks, so the horizontal layer is under half used before the power grid.
+
+Layers and power
+----------------
+
+- Partitions route signals on M1 to M5 and end their grid on M5: rails on
+  M1 and M2, straps on M4 and M5, pins on M5.
+- The top routes signals up to M7. Its M8 and M9 mesh reaches the partition
+  pins and the top's rows by via stacks.
+- The IR drop limit of 3% per rail is shared as 1.0% inside a partition and
+  2.0% in the top, because the two drops add. Power enters from a bump array
+  above the block at 50 um per rail, given to sign-off as source points on
+  the M9 straps under each pad. The macros count at 2.0 mW (256x64),
+  1.2 mW (128x64) and 0.5 mW (32x46). These are estimates.
+
+Scan
+----
+
+Full scan, with chains of at most 1,000 flip-flops. Each partition has 4
+chains on ``clk``. The top adds 10 chains on ``clk`` and one on ``hclk``. No
+chain mixes clocks or ends on a synchronizer's first stage. Clock gates,
+with the test enable tied to ``scan_en``, gate the FIFO entries, the stack
+and the chunk registers. SLVT cells stay under 35% of the cell count:
+synthesis starts from RVT and LVT and uses SLVT only on the paths that need
+it.
