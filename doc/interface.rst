@@ -49,8 +49,8 @@ Minimum reset lengths:
 No port accepts a transfer while the logic behind it is in reset.
 ``ing_tready`` is low while ``rst_n`` is low, during the clear, and until
 software has applied ingest enable. ``egr_tvalid`` is low during reset.
-``ahb_hreadyout`` is high during ``hresetn``, as AHB-Lite expects, and no
-transfer can start then. A COMMAND write during ``rst_n`` or the clear ends
+``ahb_hreadyout`` is high from the first ``hclk`` edge of ``hresetn``, as
+AHB-Lite expects, and no transfer can start then. A COMMAND write during ``rst_n`` or the clear ends
 with ERROR and has no effect.
 
 Top-level ports (``shr_top``)
@@ -426,8 +426,10 @@ a command ends with ERROR and does nothing. A command that is in flight when
   counters.
 
 STATUS.idle is set when no accepted beat, key or token is held between the
-ingest ports and the bank pages: every skid buffer, lane pipeline, crossbar
-FIFO and bank FIFO is empty. Software waits for idle before the final flush
+ingest ports and the bank pages, and no closed page or page word waits to
+leave: every skid buffer, lane pipeline, crossbar FIFO, bank FIFO, drain
+queue and east-bay FIFO is empty. Pages that are still filling do not
+count. Software waits for idle before the final flush
 of a stream, so that the flush closes every page of every record.
 ``core_ready``, ``idle`` and ``ingest_enabled`` pass a synchronizer each and
 lag the core by up to three ``hclk`` cycles. The status bits and counters

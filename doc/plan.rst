@@ -171,9 +171,11 @@ registers, so the count is the same for all 64 lane-bank pairs. A drain read
 on the same value macro delays the write to E7, which still meets the bound.
 
 Egress latency is counted from the edge that loads the read address (R0):
-R1 drain register, R2 east-bay FIFO after the long haul, R3 output register.
-That is three cycles against six. Words are read in page order and never
-wait between R0 and R1.
+R1 drain register, then after the long haul R2, which is the output register
+when the east-bay FIFO is empty and the FIFO otherwise, and R3 output
+register behind the FIFO. That is two cycles when the consumer keeps up and
+three against the bound of six when it has just stalled. Words are read in
+page order and never wait between R0 and R1.
 
 Credits and FIFO depths
 -----------------------
@@ -192,8 +194,9 @@ bank input          E2 grant, E3 register, pop, credit         4      6
                     register, crossbar counter, plus the
                     append's wait on a drain read and on a
                     full column
-east bay            R1 word, R2 write, R3 pop, credit          4      4
-                    register, drain counter
+east bay            R1 word, R2 output register (FIFO          4      4
+                    bypassed when empty), credit register,
+                    drain counter
 ==================  =========================================  =====  =====
 
 Throughput
