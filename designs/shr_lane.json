@@ -60,7 +60,9 @@
       "+test=backpressure",
       "+test=schema",
       "+test=reset",
-      "+test=rate"
+      "+test=rate",
+      "+test=registers",
+      "+test=latency"
     ],
     "instance": "dut.u_lane_0"
   },

@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=schema",
       "+test=reset",
-      "+test=rate"
+      "+test=rate",
+      "+test=registers",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

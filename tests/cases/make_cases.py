@@ -1,0 +1,754 @@
+#!/usr/bin/env python3
+import json
+import random
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+MODEL = ROOT / "model" / "shr_model.py"
+
+LANES = 8
+BEAT_BYTES = 16
+CHUNK_BYTES = 8
+
+BEATS_MAGIC = 0x53485242
+TOKENS_MAGIC = 0x53485254
+TRIE_MAGIC = 0x53485253
+
+MARK_RECORD = 1
+MARK_FLUSH = 2
+
+KIND_TOKEN = 0
+KIND_EVENT = {"malformed": 1, "deep": 2, "skip": 3}
+KIND_OLD = 4
+KIND_NEW = 5
+
+
+class CaseError(Exception):
+    pass
+
+
+# KEY HASH AND HOME ADDRESS
+
+def bit_reverse(byte):
+    return int("{:08b}".format(byte)[::-1], 2)
+
+
+def rotate24(value, amount):
+    amount %= 24
+    return ((value << amount) | (value >> (24 - amount))) & 0xFFFFFF
+
+
+def key_hash(key):
+    value = (len(key) & 0xFF) << 8
+    for offset, byte in enumerate(key):
+        code = byte << 16 | bit_reverse(byte) << 8 | (byte & 0xF) << 4 | byte >> 4
+        value ^= rotate24(code, 7 * offset % 24)
+    return value
+
+
+def home_address(hash_value, parent, hash_sel):
+    return (hash_value >> (8 * hash_sel) & 0xFF) ^ ((parent & 0xF) << 4 | parent >> 4)
+
+
+# REFERENCE MODEL
+
+def run_model(*arguments):
+    result = subprocess.run([sys.executable, str(MODEL), *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CaseError("model failed: %s" % result.stderr.strip())
+    return result.stdout.splitlines()
+
+
+class Trie:
+    """The model's placement of a schema, with each entry tied to its key path."""
+
+    made = 0
+
+    def __init__(self, schema, workdir):
+        self.schema = schema
+        Trie.made += 1
+        path = workdir / ("schema%d.json" % Trie.made)
+        path.write_text(json.dumps(schema))
+        self.path = path
+        self.entries = {}
+        config = None
+        for line in run_model("entries", str(path)):
+            words = line.split()
+            if words[0] == "config":
+                config = (int(words[1]), int(words[2]))
+            else:
+                self.entries[int(words[0], 16)] = int(words[1], 16)
+        if config is None:
+            raise CaseError("model gave no config line")
+        self.hash_sel, self.last_leaf = config
+        self.address = {}
+        self.node = {}
+        self._bind(schema, (), 0)
+
+    def _bind(self, tree, path, parent):
+        for key, value in tree.items():
+            key_path = path + (key,)
+            wanted = key_hash(key.encode("latin-1"))
+            found = [address for address, word in self.entries.items()
+                     if (word >> 2) & 0xFF == parent and (word >> 10) & 0xFFFFFF == wanted]
+            if len(found) != 1:
+                raise CaseError("no single entry for key %s (hash %06x)" % (".".join(key_path), wanted))
+            address = found[0]
+            word = self.entries[address]
+            home = home_address(wanted, parent, self.hash_sel)
+            if (address - home) % 256 > 7:
+                raise CaseError("key %s placed %d after its home" % (".".join(key_path), (address - home) % 256))
+            self.address[key_path] = address
+            self.node[key_path] = (word >> 34) & 0xFF
+            inner = value[0] if isinstance(value, list) else value
+            if isinstance(inner, dict):
+                self._bind(inner, key_path, self.node[key_path])
+
+    def probe(self, key_path):
+        parent = self.node[key_path[:-1]] if len(key_path) > 1 else 0
+        home = home_address(key_hash(key_path[-1].encode("latin-1")), parent, self.hash_sel)
+        return (self.address[key_path] - home) % 256
+
+
+def stream_json(beats):
+    return json.dumps({"beats": [["%032x" % int.from_bytes(data, "little"), "%04x" % keep, int(last)]
+                                 for data, keep, last, _ in beats]})
+
+
+def model_tokens(trie, beats, workdir):
+    path = workdir / "stream.json"
+    path.write_text(stream_json(beats))
+    items = []
+    for line in run_model("tokens", str(trie.path), str(path), "--chunk-bytes", str(CHUNK_BYTES)):
+        words = line.split()
+        if words[0] == "event":
+            if words[1] not in KIND_EVENT:
+                raise CaseError("unknown model event %r" % line)
+            items.append(("event", words[1]))
+        elif len(words) == 6:
+            leaf, rep, defn, length, last = (int(word, 16) for word in words[:5])
+            items.append(("token", (leaf, rep, defn, length, last, int(words[5], 16))))
+        else:
+            raise CaseError("unparsed model line %r" % line)
+    return items
+
+
+def model_lookups(trie, beats, workdir):
+    path = workdir / "stream.json"
+    path.write_text(stream_json(beats))
+    reads = []
+    for line in run_model("lookups", str(trie.path), str(path)):
+        words = line.split()
+        if len(words) != 4:
+            raise CaseError("unparsed lookup line %r" % line)
+        reads.append(int(words[3]))
+    return reads
+
+
+# BEATS
+
+def document_beats(text, flush=False, record_marks=()):
+    """16-byte beats of one document: tkeep full but on the last beat, tlast on the last."""
+    data = text.encode("latin-1")
+    beats = []
+    for start in range(0, max(len(data), 1), BEAT_BYTES):
+        chunk = data[start:start + BEAT_BYTES]
+        keep = (1 << len(chunk)) - 1
+        beats.append([chunk.ljust(BEAT_BYTES, b"\0"), keep, False, 0])
+    beats[-1][2] = True
+    for offset in record_marks:
+        beats[offset // BEAT_BYTES][3] |= MARK_RECORD
+    if flush:
+        beats[-1][3] |= MARK_FLUSH
+    return [tuple(beat) for beat in beats]
+
+
+def raw_beats(items):
+    beats = []
+    for data, keep, last in items:
+        beats.append((int(data, 16).to_bytes(BEAT_BYTES, "little"), int(keep, 16), bool(last), 0))
+    return beats
+
+
+def stream_beats(stream):
+    if "beats" in stream:
+        return raw_beats(stream["beats"])
+    beats = []
+    flushes = set(stream.get("flush_after", []))
+    for number, document in enumerate(stream["documents"]):
+        beats.extend(document_beats(document, flush=number in flushes))
+    return beats
+
+
+def value_ends(beats):
+    """Beat of the closing quote of every string value, for records whose values are all strings."""
+    ends = []
+    data = b"".join(beat[0][:bin(beat[1]).count("1")] for beat in beats)
+    inside = False
+    escaped = False
+    for offset, byte in enumerate(data):
+        if inside:
+            if escaped:
+                escaped = False
+            elif byte == ord("\\"):
+                escaped = True
+            elif byte == ord('"'):
+                inside = False
+                if data[offset + 1:].lstrip(b" \t\r\n")[:1] != b":":
+                    ends.append(offset // BEAT_BYTES)
+        elif byte == ord('"'):
+            inside = True
+    return ends
+
+
+def key_ends(beats):
+    """Beat of the closing quote of every key, in document order, for plain generated records."""
+    ends = []
+    data = b"".join(beat[0][:bin(beat[1]).count("1")] for beat in beats)
+    inside = False
+    escaped = False
+    for offset, byte in enumerate(data):
+        if inside:
+            if escaped:
+                escaped = False
+            elif byte == ord("\\"):
+                escaped = True
+            elif byte == ord('"'):
+                inside = False
+                rest = data[offset + 1:].lstrip(b" \t\r\n")
+                if rest[:1] == b":":
+                    ends.append(offset // BEAT_BYTES)
+        elif byte == ord('"'):
+            inside = True
+    return ends
+
+
+# DATA FILES
+
+def header_comment(name, source):
+    return "// Generated by tests/cases/make_cases.py from %s for case %s. Do not edit.\n" % (source, name)
+
+
+def write_case(name, source, trie, groups, lanes, period=(0, 0)):
+    """groups: list of [(address, entry)], one list a group; lanes: per lane (beats, items)."""
+    beat_lines = []
+    token_lines = []
+    for lane, (beats, items) in enumerate(lanes):
+        for data, keep, last, mark in beats:
+            word = lane << 152 | mark << 148 | int(last) << 144 | keep << 128 | int.from_bytes(data, "little")
+            beat_lines.append("%039x" % word)
+        for item in items:
+            kind, beat, value = item
+            if kind == "event":
+                word = lane << 124 | KIND_EVENT[value] << 120 | beat << 104
+            else:
+                leaf, rep, defn, length, last, chunk = value
+                code = {"token": KIND_TOKEN, "old": KIND_OLD, "new": KIND_NEW}[kind]
+                word = (lane << 124 | code << 120 | beat << 104 | leaf << 96 | rep << 92 | defn << 88
+                        | length << 84 | last << 80 | chunk)
+            token_lines.append("%032x" % word)
+    entry_lines = []
+    for group, entries in enumerate(groups):
+        for address, entry in entries:
+            entry_lines.append("%020x" % (group << 72 | address << 64 | entry))
+    period_beats, period_cycles = period
+    with open(HERE / ("%s.beats.hex" % name), "w") as out:
+        out.write(header_comment(name, source))
+        out.write("%039x\n" % (BEATS_MAGIC << 96 | period_cycles << 64 | period_beats << 32 | len(beat_lines)))
+        out.write("".join(line + "\n" for line in beat_lines))
+    with open(HERE / ("%s.tokens.hex" % name), "w") as out:
+        out.write(header_comment(name, source))
+        out.write("%032x\n" % (TOKENS_MAGIC << 96 | len(token_lines)))
+        out.write("".join(line + "\n" for line in token_lines))
+    with open(HERE / ("%s.trie.hex" % name), "w") as out:
+        out.write(header_comment(name, source))
+        out.write("%020x\n" % (TRIE_MAGIC << 48 | len(entry_lines) << 16 | trie.last_leaf << 8 | trie.hash_sel))
+        out.write("".join(line + "\n" for line in entry_lines))
+    tokens = sum(1 for _, items in lanes for item in items if item[0] == "token")
+    print("%-16s %6d beats %6d tokens %4d entries" % (name, len(beat_lines), tokens, len(entry_lines)))
+
+
+def plain_items(items):
+    return [(kind, 0, value) for kind, value in items]
+
+
+def all_entries(trie):
+    return sorted(trie.entries.items())
+
+
+def lane_streams(case):
+    if "lanes" in case:
+        streams = case["lanes"]
+        if len(streams) != LANES:
+            raise CaseError("a case lists exactly %d lanes" % LANES)
+        return streams
+    stream = case["every_lane"]
+    if not case.get("rotate"):
+        return [stream] * LANES
+    documents = stream["documents"]
+    flushes = stream.get("flush_after", [])
+    streams = []
+    for lane in range(LANES):
+        shift = lane * len(documents) // LANES
+        order = documents[shift:] + documents[:shift]
+        moved = [(number - shift) % len(documents) for number in flushes]
+        streams.append({"documents": order, "flush_after": moved})
+    return streams
+
+
+# CASES FROM JSON
+
+def case_from_json(name, workdir):
+    source = "%s.json" % name
+    case = json.loads((HERE / source).read_text())
+    trie = Trie(case["schema"], workdir)
+    lanes = []
+    for stream in lane_streams(case):
+        beats = stream_beats(stream)
+        expect_stream = stream
+        if "expect_replace" in case:
+            documents = []
+            for document in stream["documents"]:
+                for old, new in case["expect_replace"].items():
+                    if len(old) != len(new):
+                        raise CaseError("a replacement must keep the length")
+                    document = document.replace(old, new)
+                documents.append(document)
+            expect_stream = dict(stream, documents=documents)
+        items = model_tokens(trie, stream_beats(expect_stream), workdir)
+        lanes.append((beats, plain_items(items)))
+    groups = [all_entries(trie)]
+    for group in case.get("groups", []):
+        entries = [(trie.address[tuple(path.split("."))], trie.entries[trie.address[tuple(path.split("."))]])
+                   for path in group]
+        groups.append(entries)
+    if "groups" in case:
+        held = {address for group in groups[1:] for address, _ in group}
+        groups[0] = [(address, entry) for address, entry in groups[0] if address not in held]
+    write_case(name, source, trie, groups, lanes)
+
+
+# GENERATED CASES
+
+def pad_record(text):
+    return text + " " * (-len(text) % BEAT_BYTES)
+
+
+def distinct_home_keys(count, prefix, rng):
+    """Top-level keys of equal length whose home addresses differ under hash byte 0."""
+    keys = []
+    homes = set()
+    alphabet = "abcdefghijklmnopqrstuvwxyz0123456789"
+    while len(keys) < count:
+        key = prefix + rng.choice(alphabet) + rng.choice(alphabet)
+        home = home_address(key_hash(key.encode()), 0, 0)
+        if key not in keys and home not in homes:
+            keys.append(key)
+            homes.add(home)
+    return keys
+
+
+def check_homes(trie, paths):
+    for path in paths:
+        if trie.probe(path) != 0:
+            raise CaseError("key %s is not at its home address" % ".".join(path))
+
+
+def value_text(rng, length):
+    return "".join(rng.choice("abcdefghijklmnopqrstuvwxyz0123456789") for _ in range(length))
+
+
+def one_token_per_beat(name, beats, items):
+    """For records whose values are all strings, as the workload's are."""
+    ends = value_ends(beats)
+    if len(ends) != sum(1 for kind, _ in items if kind == "token") or len(set(ends)) != len(ends):
+        raise CaseError("case %s has a beat with more than one token" % name)
+
+
+def case_workload(workdir):
+    rng = random.Random(7)
+    keys = distinct_home_keys(64, "k", rng)
+    schema = {key: "leaf" for key in keys}
+    trie = Trie(schema, workdir)
+    check_homes(trie, [(key,) for key in keys])
+    lanes = []
+    for lane in range(LANES):
+        documents = []
+        for _ in range(4):
+            order = rng.sample(keys, len(keys))
+            pairs = ",".join('"%s":"%s"' % (key, value_text(rng, 7)) for key in order)
+            documents.append(pad_record("{%s}\n" % pairs))
+        beats = document_beats("".join(documents))
+        items = model_tokens(trie, beats, workdir)
+        one_token_per_beat("workload", beats, items)
+        lanes.append((beats, plain_items(items)))
+    write_case("workload", "its workload generator", trie, [all_entries(trie)], lanes)
+
+
+def rate_case(name, schema, records, workdir, paths):
+    """One document of equal records, a record mark on the first beat of each."""
+    trie = Trie(schema, workdir)
+    check_homes(trie, paths)
+    text = ""
+    marks = []
+    for record in records:
+        marks.append(len(text))
+        text += record
+    beats = document_beats(text, record_marks=marks)
+    items = model_tokens(trie, beats, workdir)
+    reads = model_lookups(trie, beats, workdir)
+    ends = key_ends(beats)
+    if len(reads) != len(ends):
+        raise CaseError("case %s: %d lookups for %d keys" % (name, len(reads), len(ends)))
+    if any(kind == "event" for kind, _ in items):
+        raise CaseError("case %s has status events" % name)
+    values = value_ends(beats)
+    if len(values) != sum(1 for kind, _ in items if kind == "token") or len(set(values)) != len(values):
+        raise CaseError("case %s has a beat with more than one token" % name)
+
+    # One key a cycle from the cache when its parent is registered, one trie read a cycle, and
+    # every further read one cycle more. Records here hold at most one token a beat.
+    cost = [0] * len(beats)
+    hits = [0] * len(beats)
+    for beat, count in zip(ends, reads):
+        if count == 0:
+            hits[beat] += 1
+            cost[beat] += 0 if hits[beat] == 1 else 1
+        else:
+            cost[beat] += count
+    cycles = [max(1, value) for value in cost]
+    record_beats = len(records[0]) // BEAT_BYTES
+    per_record = [sum(cycles[start:start + record_beats]) for start in range(0, len(beats), record_beats)]
+    steady = per_record[4:]
+    if len(set(steady)) != 1:
+        raise CaseError("case %s records do not settle to one cost: %s" % (name, per_record))
+    lanes = [(beats, plain_items(items))] * LANES
+    write_case(name, "its rate generator", trie, [all_entries(trie)], lanes, (record_beats, steady[0]))
+    print("%-16s %d cycles a record of %d beats" % (name, steady[0], record_beats))
+
+
+def chain_groups(prefix):
+    """Two groups of eight top-level keys that force a probe chain of eight under every hash byte.
+
+    The first group shares hash bytes 0 and 1, the second hash byte 2, and no two keys share the
+    whole hash. Whatever byte the placement selects, one group has a single home for all eight.
+    """
+    alphabet = "abcdefghijklmnopqrstuvwxyz"
+    low = {}
+    high = {}
+    base = key_hash((prefix + "aaaa").encode())
+    codes = {}
+    for offset in range(4):
+        for letter in alphabet:
+            place = len(prefix) + offset
+            byte = ord(letter) ^ ord("a")
+            # The hash is linear in the key bits, so a key's hash is the base hash with each changed byte's term.
+            term = key_hash(bytes(place) + bytes([byte]) + bytes(3 - offset)) ^ key_hash(bytes(len(prefix) + 4))
+            codes[offset, letter] = term
+    for first in alphabet:
+        for second in alphabet:
+            partial = base ^ codes[0, first] ^ codes[1, second]
+            for third in alphabet:
+                inner = partial ^ codes[2, third]
+                for fourth in alphabet:
+                    value = inner ^ codes[3, fourth]
+                    key = prefix + first + second + third + fourth
+                    low.setdefault(value & 0xFFFF, {}).setdefault(value, key)
+                    high.setdefault(value >> 16, {}).setdefault(value, key)
+    for group in (low, high):
+        for bucket in group.values():
+            for value, key in bucket.items():
+                if key_hash(key.encode()) != value:
+                    raise CaseError("linear hash shortcut disagrees for %s" % key)
+                break
+            break
+    group_low = max(sorted(low.items()), key=lambda item: len(item[1]))[1]
+    group_high = max(sorted(high.items()), key=lambda item: len(item[1]))[1]
+    if len(group_low) < 8 or len(group_high) < 8:
+        raise CaseError("no probe chain of eight for prefix %s" % prefix)
+    first_group = [group_low[value] for value in sorted(group_low)[:8]]
+    second_group = [group_high[value] for value in sorted(group_high)[:8] if group_high[value] not in first_group][:8]
+    return first_group, second_group
+
+
+def chain_length(trie, keys):
+    return max(trie.probe((key,)) for key in keys)
+
+
+def case_rate(workdir):
+    rng = random.Random(11)
+    leaves = ["b%d" % number for number in range(7)]
+    schema = {"r": {leaf: "leaf" for leaf in leaves}}
+    records = []
+    for _ in range(40):
+        pairs = ",".join('"%s":"%s"' % (leaf, value_text(rng, 8)) for leaf in leaves)
+        records.append(pad_record('{"r":{%s}}\n' % pairs))
+    rate_case("rate_warm", schema, records, workdir, [("r",)] + [("r", leaf) for leaf in leaves])
+
+    # Eight interior nodes with one leaf each touch sixteen entries a record, twice the cache.
+    outer = ["a%d" % number for number in range(8)]
+    schema = {name: {"c": "leaf"} for name in outer}
+    records = []
+    for _ in range(30):
+        pairs = ",".join('"%s":{"c":"%s"}' % (name, value_text(rng, 2)) for name in outer)
+        records.append(pad_record("{%s}\n" % pairs))
+    rate_case("rate_cold", schema, records, workdir, [])
+
+    # Sixteen keys in a cycle miss the cache every time, and one group lies on a chain of eight.
+    first, second = chain_groups("pr_")
+    keys = first + second
+    schema = {key: "leaf" for key in keys}
+    records = []
+    for _ in range(20):
+        pairs = ",".join('"%s":"%s"' % (key, value_text(rng, 3)) for key in keys)
+        records.append(pad_record("{%s}\n" % pairs))
+    trie = Trie(schema, workdir)
+    if chain_length(trie, keys) != 7:
+        raise CaseError("rate_probe has no chain of eight")
+    rate_case("rate_probe", schema, records, workdir, [])
+
+
+def case_backpressure(workdir):
+    rng = random.Random(13)
+
+    leaves = list("abcdefgh")
+    schema = {leaf: "leaf" for leaf in leaves}
+    trie = Trie(schema, workdir)
+    lanes = []
+    for lane in range(LANES):
+        records = ["{%s}\n" % ",".join('"%s":%d' % (leaf, rng.randrange(100000)) for leaf in leaves)
+                   for _ in range(60)]
+        beats = document_beats("".join(records))
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("bp_hold", "its backpressure generator", trie, [all_entries(trie)], lanes)
+
+    schema = {"a": ["leaf"], "b": "leaf", "c": "leaf", "d": "leaf", "e": "leaf", "f": "leaf", "g": "leaf",
+              "h": "leaf", "i": ["leaf"]}
+    trie = Trie(schema, workdir)
+    lanes = []
+    for lane in range(LANES):
+        records = []
+        for _ in range(10):
+            first = ",".join('"%s"' % value_text(rng, rng.randrange(1, 9)) for _ in range(20))
+            second = ",".join(str(rng.randrange(1000)) for _ in range(20))
+            records.append('{"a":[%s],"i":[%s]}\n' % (first, second))
+        beats = document_beats("".join(records))
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("bp_onebank", "its backpressure generator", trie, [all_entries(trie)], lanes)
+
+    schema = {"a": ["leaf"]}
+    trie = Trie(schema, workdir)
+    for name, count in (("bp_burst", 30), ("bp_column", 3000)):
+        text = pad_record('{"a":[')
+        marks = []
+        for number in range(count):
+            marks.append(len(text))
+            element = '"%s"' % value_text(rng, 7)
+            text += (element + ("," if number + 1 < count else "")).ljust(BEAT_BYTES)
+        text += pad_record("]}\n")
+        beats = document_beats(text, record_marks=marks if name == "bp_burst" else ())
+        items = model_tokens(trie, beats, workdir)
+        one_token_per_beat(name, beats, items)
+        lanes = [(beats, plain_items(items))] + [([], [])] * (LANES - 1)
+        write_case(name, "its backpressure generator", trie, [all_entries(trie)], lanes)
+
+
+def case_switch(workdir):
+    """A key replaced under traffic: records before the write may use either entry, later ones the new one."""
+    rng = random.Random(17)
+    trie_old = Trie({"a": "leaf", "old": "leaf"}, workdir)
+    trie_new = Trie({"a": "leaf", "new": "leaf"}, workdir)
+    check_homes(trie_old, [("a",), ("old",)])
+    if trie_old.hash_sel != trie_new.hash_sel:
+        raise CaseError("schema_switch needs one hash byte for both schemas")
+    hash_sel = trie_old.hash_sel
+    taken = set(trie_old.entries)
+    new_home = home_address(key_hash(b"new"), 0, hash_sel)
+    spare_home = home_address(key_hash(b"spare"), 0, hash_sel)
+    if new_home in taken or spare_home in taken or spare_home == new_home:
+        raise CaseError("schema_switch: a home address of the added keys is taken")
+    new_entry = trie_new.entries[trie_new.address[("new",)]]
+    spare_entry = (new_entry & ~(0xFFFFFF << 10) & ~(0xFF << 34)) | key_hash(b"spare") << 10 | 0xEE << 34
+    a_address = trie_old.address[("a",)]
+    groups = [all_entries(trie_old),
+              [(a_address, trie_old.entries[a_address]), (spare_home, spare_entry)],
+              [(new_home, new_entry)],
+              [(trie_old.address[("old",)], 0)]]
+    records = 800
+    lanes = []
+    for lane in range(LANES):
+        beats = []
+        for record in range(records):
+            text = '{"a":%d,"new":%d}\n' % (rng.randrange(10), rng.randrange(10))
+            data, keep, _, mark = document_beats(text)[0]
+            beats.append((data, keep, record == records - 1, mark))
+        before = model_tokens(trie_old, beats, workdir)
+        after = model_tokens(trie_new, beats, workdir)
+        old_tokens = [value for kind, value in before if kind == "token"]
+        new_tokens = [value for kind, value in after if kind == "token"]
+        skips = [value for kind, value in before if kind == "event"]
+        if (len(old_tokens) != 2 * records or len(new_tokens) != 2 * records or skips != ["skip"] * records
+                or any(kind == "event" for kind, _ in after)):
+            raise CaseError("schema_switch records do not give two tokens each")
+        items = []
+        for record in range(records):
+            if old_tokens[2 * record] != new_tokens[2 * record] or old_tokens[2 * record][0] != 0:
+                raise CaseError("schema_switch record %d differs on leaf 0" % record)
+            items.append(("token", record, old_tokens[2 * record]))
+            items.append(("old", record, old_tokens[2 * record + 1]))
+            items.append(("new", record, new_tokens[2 * record + 1]))
+        lanes.append((beats, items))
+    write_case("schema_switch", "its schema switch generator", trie_old, groups, lanes)
+
+
+def case_splits(workdir):
+    schema = {"id": "leaf", "timestamp": "leaf", "msg": "leaf",
+              "x_long_key_of_25_bytes_01": "leaf", "b_long_key_of_25_bytes_07": "leaf"}
+    trie = Trie(schema, workdir)
+    documents = []
+    for shift in range(2 * BEAT_BYTES):
+        record = ('{"timestamp":"2024-05-0%dT10:11:12.%03dZ","id":%d,"msg":"split \\"%d\\" at %d",'
+                  '"b_long_key_of_25_bytes_07":%d,"x_long_key_of_25_bytes_01":"%s"}\n'
+                  % (shift % 9, shift, 1000 + shift, shift, shift, shift, "x" * shift))
+        documents.append(" " * shift + record)
+    case = {"every_lane": {"documents": documents}, "rotate": True}
+    lanes = []
+    for stream in lane_streams(case):
+        beats = stream_beats(stream)
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_splits", "its split generator", trie, [all_entries(trie)], lanes)
+
+
+def case_probe(workdir):
+    """Probes to the end of a chain of eight, and unknown keys that read all eight entries."""
+    rng = random.Random(23)
+    first, second = chain_groups("key_")
+    keys = first + second
+    schema = {key: "leaf" for key in keys}
+    schema["id"] = "leaf"
+    schema["obj"] = {key: "leaf" for key in first[:3]}
+    trie = Trie(schema, workdir)
+    chain = [key for key in keys if trie.probe((key,)) == 7]
+    if not chain:
+        raise CaseError("parse_probe has no chain of eight")
+    home = home_address(key_hash(chain[0].encode()), 0, trie.hash_sel)
+    known = {key_hash(key.encode()) for key in keys}
+    unknown = []
+    alphabet = "abcdefghijklmnopqrstuvwxyz"
+    for number in range(len(alphabet) ** 4):
+        key = "key_" + "".join(alphabet[number // len(alphabet) ** place % len(alphabet)] for place in range(4))
+        value = key_hash(key.encode())
+        if home_address(value, 0, trie.hash_sel) == home and value not in known:
+            unknown.append(key)
+            if len(unknown) == 3:
+                break
+    if len(unknown) < 3:
+        raise CaseError("parse_probe found no unknown key on the chain")
+    documents = []
+    for number in range(24):
+        order = rng.sample(keys, rng.randrange(3, len(keys)))
+        fields = ['"%s":%d' % (key, rng.randrange(1000)) for key in order]
+        if number % 3 == 0:
+            fields.insert(rng.randrange(len(fields)), '"%s":{"x":[1,2]}' % rng.choice(unknown))
+        if number % 4 == 1:
+            fields.append('"obj":{%s}' % ",".join('"%s":"%s"' % (key, value_text(rng, 4)) for key in first[:3]))
+        fields.append('"id":"%s"' % chain[0])
+        documents.append("{%s}\n" % ",".join(fields))
+    documents.append('{"%s":1}\n{"%s":2,"%s":3}\n' % (chain[0], unknown[0], unknown[1]))
+    case = {"every_lane": {"documents": documents}, "rotate": True}
+    lanes = []
+    for stream in lane_streams(case):
+        beats = stream_beats(stream)
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_probe", "its probe generator", trie, [all_entries(trie)], lanes)
+
+
+def case_latency(workdir):
+    """Traffic for the latency testbench: one lane at a time, so no two tokens meet in the crossbar."""
+    rng = random.Random(29)
+    keys = ["k%d" % bank for bank in range(8)]
+    trie = Trie({key: "leaf" for key in keys}, workdir)
+    lanes = []
+    for lane in range(LANES):
+        order = keys[lane:] + keys[:lane]
+        beats = document_beats("{%s}\n" % ",".join('"%s":"%s"' % (key, value_text(rng, 6)) for key in order))
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("latency_pairs", "its latency generator", trie, [all_entries(trie)], lanes)
+
+    # Leaf 0 fills a page of bank 0 with every record. The four bank-0 leaves after it then
+    # append at one slot a record, half of the time in the macro that the drain is reading.
+    schema = {"a": ["leaf"]}
+    for leaf in range(1, 33):
+        schema[("b%d" if leaf % 8 == 0 else "x%d") % leaf] = "leaf"
+    trie = Trie(schema, workdir)
+    records = []
+    for _ in range(16):
+        values = ",".join('"%s"' % value_text(rng, 7) for _ in range(8))
+        tail = ",".join('"b%d":"%s"' % (leaf, value_text(rng, 7)) for leaf in (8, 16, 24, 32))
+        records.append('{"a":[%s],%s}\n' % (values, tail))
+    beats = document_beats("".join(records))
+    lanes = [(beats, plain_items(model_tokens(trie, beats, workdir)))] + [([], [])] * (LANES - 1)
+    write_case("latency_collision", "its latency generator", trie, [all_entries(trie)], lanes)
+
+
+def case_reset(workdir):
+    rng = random.Random(19)
+    schema = {"ts": "leaf", "level": "leaf", "msg": "leaf", "user": {"id": "leaf", "name": "leaf"},
+              "tags": ["leaf"]}
+    trie = Trie(schema, workdir)
+    for name, count in (("reset_traffic", 300), ("reset_short", 12)):
+        lanes = []
+        for lane in range(LANES):
+            records = []
+            for _ in range(count):
+                fields = ['"ts":%d' % rng.randrange(10 ** 9), '"level":"%s"' % rng.choice(["info", "warn", "error"])]
+                if rng.random() < 0.8:
+                    fields.append('"msg":"%s"' % value_text(rng, rng.randrange(0, 24)))
+                if rng.random() < 0.7:
+                    fields.append('"user":{"id":%d,"name":"%s"}' % (rng.randrange(1000), value_text(rng, 5)))
+                if rng.random() < 0.5:
+                    fields.append('"tags":[%s]' % ",".join('"%s"' % value_text(rng, 3) for _ in range(rng.randrange(4))))
+                rng.shuffle(fields)
+                records.append("{%s}\n" % ",".join(fields))
+            documents = []
+            while records:
+                size = rng.randrange(1, 8)
+                documents.append("".join(records[:size]))
+                records = records[size:]
+            beats = stream_beats({"documents": documents})
+            items = model_tokens(trie, beats, workdir)
+            if any(kind == "event" for kind, _ in items):
+                raise CaseError("%s has status events" % name)
+            lanes.append((beats, plain_items(items)))
+        write_case(name, "its reset generator", trie, [all_entries(trie)], lanes)
+
+
+JSON_CASES = ["parse_keys", "parse_errors", "parse_shapes", "schema_reset"]
+GENERATED = {"workload": case_workload, "rate": case_rate, "backpressure": case_backpressure,
+             "schema_switch": case_switch, "parse_splits": case_splits, "parse_probe": case_probe,
+             "reset": case_reset, "latency": case_latency}
+
+
+def main(names):
+    names = names or JSON_CASES + list(GENERATED)
+    with tempfile.TemporaryDirectory() as temporary:
+        workdir = Path(temporary)
+        for name in names:
+            if name in JSON_CASES:
+                case_from_json(name, workdir)
+            elif name in GENERATED:
+                GENERATED[name](workdir)
+            else:
+                raise CaseError("unknown case %s" % name)
+
+
+if __name__ == "__main__":
+    try:
+        main(sys.argv[1:])
+    except CaseError as error:
+        print("make_cases.py: %s" % error, file=sys.stderr)
+        sys.exit(1)
