@@ -88,13 +88,13 @@ Port                    Dir   Width        Edge    Function
 ``hresetn``             in    1            south
 ``scan_en``             in    1            south   scan shift enable
 ``scan_mode``           in    1            south   test mode: core reset from the pin
-``scan_in``             in    43           south   chain inputs
-``scan_out``            out   43           south   chain outputs
+``scan_in``             in    75           south   chain inputs
+``scan_out``            out   75           south   chain outputs
 ======================  ====  ===========  ======  ==================================
 
-Scan chains 0 to 31 run through the partitions (chain 4n+c is chain c of
-``u_lane_n``), chains 32 to 41 through the top's ``clk`` registers and chain
-42 through the ``hclk`` registers. In functional mode ``scan_en`` and
+Scan chains 0 to 63 run through the partitions (chain 8n+c is chain c of
+``u_lane_n``), chains 64 to 73 through the top's ``clk`` registers and chain
+74 through the ``hclk`` registers. In functional mode ``scan_en`` and
 ``scan_mode`` are 0.
 
 Ingest
@@ -164,8 +164,8 @@ Port                    Dir   Width      Edge    Function
 ``sts_deep``            out   1          spine   pulse per document nested too deep
 ``sts_skip``            out   1          spine   pulse per skipped key or element
 ``scan_en``             in    1          spine
-``scan_in``             in    4          spine
-``scan_out``            out   4          spine
+``scan_in``             in    8          spine
+``scan_out``            out   8          spine
 ======================  ====  =========  ======  ===================================
 
 Credits start at the receiving FIFO's depth after reset: 4 for L0

@@ -320,8 +320,8 @@ Edge        Ports                                                       Pins
 ==========  ==========================================================  =====
 west        ``ing_*``                                                   147
 east        ``egr_*``                                                   67
-spine       ``xout_*`` 87, ``xin_*`` 87, ``sch_*`` 78, ``sts_*`` 5,     268
-            ``clk``, ``rst_n``, ``scan_*`` 9
+spine       ``xout_*`` 87, ``xin_*`` 87, ``sch_*`` 78, ``sts_*`` 5,     276
+            ``clk``, ``rst_n``, ``scan_*`` 17
 ==========  ==========================================================  =====
 
 The spine edge is the south edge of the R0 master. The clock pin is at the
@@ -367,8 +367,9 @@ Layers and power
 Scan
 ----
 
-Full scan, with chains of at most 1,000 flip-flops. Each partition has 4
-chains on ``clk``. The top adds 10 chains on ``clk`` and one on ``hclk``. No
+Full scan, with chains of at most 1,000 flip-flops. Each partition has 8
+chains on ``clk``, because the trial synthesis gave it about 6,800
+flip-flops, which four chains could not hold. The top adds 10 chains on ``clk`` and one on ``hclk``. No
 chain mixes clocks or ends on a synchronizer's first stage. Clock gates,
 with the test enable tied to ``scan_en``, gate the FIFO entries, the stack
 and the chunk registers. SLVT cells stay under 35% of the cell count:

@@ -55,12 +55,12 @@ module shr_lane #(
 
   // scan
   input  logic                     scan_en,
-  input  logic [3:0]               scan_in,
-  output logic [3:0]               scan_out
+  input  logic [7:0]               scan_in,
+  output logic [7:0]               scan_out
 );
 
   localparam int CHUNK_BITS = 8 * CHUNK_BYTES;
-  localparam int EVENT_BITS = 11 + CHUNK_BITS;
+  localparam int EVENT_BITS = 12 + CHUNK_BITS;
 
   localparam logic [1:0] OP_ENTRY = 2'd0;
   localparam logic [1:0] OP_FLUSH = 2'd1;
@@ -68,7 +68,7 @@ module shr_lane #(
   localparam logic [1:0] OP_CLEAR = 2'd3;
 
   // Chains are stitched in the layout.
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
   // RESET
   logic reset_n;

@@ -27,8 +27,8 @@ module shr_top #(
   input  logic          hresetn,
   input  logic          scan_en,
   input  logic          scan_mode,
-  input  logic [42:0]   scan_in,
-  output logic [42:0]   scan_out
+  input  logic [74:0]   scan_in,
+  output logic [74:0]   scan_out
 );
 
   localparam int CHUNK_BITS = 8 * CHUNK_BYTES;
@@ -148,8 +148,8 @@ module shr_top #(
     .sts_deep      (sts_deep[0]),
     .sts_skip      (sts_skip[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      (scan_out[3:0])
+    .scan_in       (scan_in[7:0]),
+    .scan_out      (scan_out[7:0])
   );
 
   shr_lane u_lane_1 (
@@ -194,8 +194,8 @@ module shr_top #(
     .sts_deep      (sts_deep[1]),
     .sts_skip      (sts_skip[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      (scan_out[7:4])
+    .scan_in       (scan_in[15:8]),
+    .scan_out      (scan_out[15:8])
   );
 
   shr_lane u_lane_2 (
@@ -240,8 +240,8 @@ module shr_top #(
     .sts_deep      (sts_deep[2]),
     .sts_skip      (sts_skip[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
-    .scan_out      (scan_out[11:8])
+    .scan_in       (scan_in[23:16]),
+    .scan_out      (scan_out[23:16])
   );
 
   shr_lane u_lane_3 (
@@ -286,8 +286,8 @@ module shr_top #(
     .sts_deep      (sts_deep[3]),
     .sts_skip      (sts_skip[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
-    .scan_out      (scan_out[15:12])
+    .scan_in       (scan_in[31:24]),
+    .scan_out      (scan_out[31:24])
   );
 
   shr_lane u_lane_4 (
@@ -332,8 +332,8 @@ module shr_top #(
     .sts_deep      (sts_deep[4]),
     .sts_skip      (sts_skip[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:16]),
-    .scan_out      (scan_out[19:16])
+    .scan_in       (scan_in[39:32]),
+    .scan_out      (scan_out[39:32])
   );
 
   shr_lane u_lane_5 (
@@ -378,8 +378,8 @@ module shr_top #(
     .sts_deep      (sts_deep[5]),
     .sts_skip      (sts_skip[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:20]),
-    .scan_out      (scan_out[23:20])
+    .scan_in       (scan_in[47:40]),
+    .scan_out      (scan_out[47:40])
   );
 
   shr_lane u_lane_6 (
@@ -424,8 +424,8 @@ module shr_top #(
     .sts_deep      (sts_deep[6]),
     .sts_skip      (sts_skip[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[27:24]),
-    .scan_out      (scan_out[27:24])
+    .scan_in       (scan_in[55:48]),
+    .scan_out      (scan_out[55:48])
   );
 
   shr_lane u_lane_7 (
@@ -470,12 +470,12 @@ module shr_top #(
     .sts_deep      (sts_deep[7]),
     .sts_skip      (sts_skip[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:28]),
-    .scan_out      (scan_out[31:28])
+    .scan_in       (scan_in[63:56]),
+    .scan_out      (scan_out[63:56])
   );
 
   // The top's own chains are stitched in the layout.
-  assign scan_out[42:32] = 11'd0;
+  assign scan_out[74:64] = 11'd0;
 
   // WEST BAY
   logic core_ready;

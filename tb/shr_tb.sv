@@ -65,7 +65,7 @@ module shr_tb;
   wire           ahb_hreadyout;
   wire  [31:0]   ahb_hrdata;
   wire           ahb_hresp;
-  wire  [42:0]   scan_out;
+  wire  [74:0]   scan_out;
 
   shr_top dut (
     .ing_tvalid    (ing_tvalid),
@@ -93,7 +93,7 @@ module shr_tb;
     .hresetn       (hresetn),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (43'd0),
+    .scan_in       (75'd0),
     .scan_out      (scan_out)
   );
 

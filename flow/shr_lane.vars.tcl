@@ -1,0 +1,71 @@
+# LIBRARIES
+set kit_macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
+set hard_blocks {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG*}
+
+# FLOORPLAN
+# The outline follows from the netlist at the starting utilization until it
+# is frozen as die_size {width height} in um.
+set utilization 0.54
+set core_margin 1.08
+set macro_halo 1.0
+set tap_distance 25.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set min_row_width 14.0
+
+# Macros stand flush with the north edge, listed west to east with the gap
+# before each in um. The trie faces the lane logic east of it, and each pair
+# of bank macros shares one pin channel. The gap marked fill takes the width
+# that is left, so the last macro is flush with the east edge.
+set macro_row {
+  {*u_trie*       MY 0}
+  {*u_value_even* MY fill}
+  {*u_value_odd*  R0 5.0}
+  {*u_levels*     MY 1.0}
+  {*u_tail*       R0 5.0}
+}
+
+# PINS
+set pin_edges {
+  ing_  left
+  egr_  right
+  xout_ bottom
+  xin_  bottom
+  sch_  bottom
+  sts_  bottom
+  scan_ bottom
+  rst_n bottom
+  clk   bottom
+}
+set pin_layers {left M4 right M4 top M5 bottom M5}
+set pin_spans {left {0.0 0.45} right {0.0 0.45}}   ;# share of the edge from its south end
+set clock_port clk
+set spine_edge bottom
+
+# POWER
+# The M4 straps lie between two rails at the least width, because wider ones
+# cut the via stacks from the rails to M5. The M5 pairs stand 2.7 um apart,
+# because at 5.4 um a static estimate at an input activity of 0.2 put the
+# worst drop at 3.7% south-east of the trie, against 1.6% at 2.7 um.
+set rail_pitch 0.54
+set strap_layers {
+  M4 {width 0.024 spacing 0.246 pitch 10.8 offset 2.823}
+  M5 {width 0.120 spacing 0.072 pitch 2.7 offset 1.35}
+}
+set supply_pin_layer M5
+
+# SCAN
+set scan_chains {{clk 0 8}}   ;# clock, first chain, chains
+set max_chain_length 1000
+set sync_first_stage {*stage1*}
+
+# PLACEMENT
+set signal_layers M2-M5
+set clock_layers M4-M5
+set max_row_density 0.70
+set placement_slack_target -50
+set place_density 0.62
+
+# PICTURES
+set picture_pixels 440
+set picture_supplies false
