@@ -30,7 +30,6 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 # takes 600 ps of each path, as derived in doc/budgets.rst.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.02, 0.6]
 output_ns = [-0.02, 0.6]
 driver = "BUFx4_ASAP7_75t_R"

@@ -30,6 +30,16 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
+# PORTS
+# The locked entries cover the data interfaces. Clock, reset and scan ports,
+# and every port in shift mode, take the ingest figures.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,249 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# SETTINGS
+CHUNK_BYTES ?= 8
+SYNTH_VT ?= RVT LVT
+# Chains and priority choices that the RTL writes bit by bit are rebuilt as
+# trees, at high effort. On the first complete partition this took the worst
+# path from 1.5 ns late to 0.12 ns late.
+SYNTH_OPTIONS ?= -rebuild "chains choices" -effort high
+BUILD ?= build
+REAL_BUILD := $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+ifeq ($(REAL_BUILD),)
+$(error $(BUILD) does not lead to a folder)
+endif
+
+# LIBRARIES
+# Synthesis reads the slow corner of its flavours, standard cells first,
+# because the first library sets the units. The equivalence check reads every
+# flavour, as the layout may swap in SLVT cells.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,$(1), \
+	$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(KIT_LIB)/fakeram_256x64.lib \
+	$(KIT_LIB)/fakeregfile_128x64.lib \
+	$(KIT_LIB)/fakeregfile_32x46.lib
+LIBERTY := $(call kit_liberty,$(SYNTH_VT))
+EQUIV_LIBERTY := $(call kit_liberty,RVT LVT SLVT)
+
+# SOURCES
+# Each level's RTL is listed once, in its design file, for sign-off and here.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+LANE_RTL := $(call design_files,shr_lane)
+TOP_RTL := $(call design_files,shr_top)
+ifeq ($(and $(LANE_RTL),$(TOP_RTL)),)
+$(error designs/shr_lane.json or designs/shr_top.json gives no files)
+endif
+LANE_SDC := constraints/shr_lane_func.sdc
+LANE_SDC_FILES := $(LANE_SDC) constraints/shr_lane_shift.sdc constraints/shr_lane_io.sdc
+TOP_SDC := constraints/shr_top_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/shr_top_shift.sdc constraints/shr_top_io.sdc
+HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+
+# CONTENT HASHES
+# A stage's inputs file is rewritten only when the content of its inputs or
+# its settings change, so a stage is redone by content and not by date. A
+# missing input stops the hash, and with it the stage.
+define inputs_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "settings: $(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call need,FILES,STAGE) stops with a message while a stage script is missing.
+need = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(2): $(file) is not written yet)))
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+LANE_SYNTH := $(BUILD)/synth/shr_lane
+TOP_SYNTH := $(BUILD)/synth/shr_top
+LANE_VIEW := $(BUILD)/shr_lane/shr_lane_SS.lib
+TOP_PARAMETERS = $(if $(shell grep -s -l CHUNK_BYTES rtl/shr_top.sv),CHUNK_BYTES=$(CHUNK_BYTES))
+
+$(LANE_SYNTH)/inputs: FORCE
+	$(call inputs_hash,$(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/tools.mk,CHUNK_BYTES=$(CHUNK_BYTES) $(SYNTH_OPTIONS) $(LIBERTY))
+
+# The sources are copied before synthesis and the equivalence check reads the
+# same copies, so an edit made during a run cannot set the two apart.
+LANE_COPY := $(addprefix $(LANE_SYNTH)/rtl/,$(notdir $(LANE_RTL)))
+
+$(BUILD)/shr_lane/synth.v: $(LANE_SYNTH)/inputs
+	@mkdir -p $(@D)
+	rm -rf $(LANE_SYNTH)/rtl
+	mkdir -p $(LANE_SYNTH)/rtl
+	cp $(LANE_RTL) $(LANE_SYNTH)/rtl/
+	$(call synthesize,shr_lane,$(LANE_SYNTH),$@,$(LANE_SDC),$(LANE_COPY),-parameters CHUNK_BYTES=$(CHUNK_BYTES) $(SYNTH_OPTIONS))
+
+# The partition is a hardened block, so the top reads it as a black box with
+# the slow view of the current partition layout. TOP_BLOCK_VIEW= leaves the
+# view out, for a first count before the partition is laid out.
+TOP_BLOCK_VIEW ?= $(LANE_VIEW)
+
+$(TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/tools.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+
+$(BUILD)/shr_top/synth.v: $(TOP_SYNTH)/inputs
+	@mkdir -p $(@D) $(TOP_SYNTH)
+	$(call synthesize,shr_top,$(TOP_SYNTH),$@,$(TOP_SDC),$(TOP_RTL),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
+
+# A trial at another chunk width, apart from the main netlist:
+# make synth-trial CHUNK_BYTES=6
+TRIAL := $(BUILD)/synth/trials/shr_lane_$(CHUNK_BYTES)
+
+synth-trial:
+	rm -rf $(TRIAL)/rtl
+	mkdir -p $(TRIAL)/rtl
+	cp $(LANE_RTL) $(TRIAL)/rtl/
+	$(call synthesize,shr_lane,$(TRIAL),$(TRIAL)/synth.v,$(LANE_SDC),$(addprefix $(TRIAL)/rtl/,$(notdir $(LANE_RTL))),-parameters CHUNK_BYTES=$(CHUNK_BYTES) $(SYNTH_OPTIONS))
+
+# A unit alone, at a 1 ns clock with no port budgets: make synth-unit UNIT=bank_ingress
+UNIT_PARAMETERS = $(if $(shell grep -s -l CHUNK_BYTES rtl/$(UNIT).sv),CHUNK_BYTES=$(CHUNK_BYTES))
+
+synth-unit:
+	$(if $(UNIT),,$(error synth-unit: give UNIT=module))
+	$(call need,rtl/$(UNIT).sv,synth-unit)
+	@mkdir -p $(BUILD)/synth/units/$(UNIT)
+	$(call synthesize_unit,$(UNIT),$(BUILD)/synth/units/$(UNIT),$(sort $(wildcard rtl/*.sv)),-parameters "$(UNIT_PARAMETERS)")
+
+# PARTITION LAYOUT
+LANE := $(BUILD)/shr_lane
+LANE_FLOW := flow/load.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/tools.mk
+LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
+LANE_PLACE := flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+lane_stage = $(call layout,shr_lane,$(LANE)/synth.v,$(LANE_SDC),flow/$(1).tcl,$(LANE)/$(2),BUILD_DIR=$(LANE) $(3))
+
+$(LANE)/floorplan.inputs: $(LANE)/synth.v FORCE
+	$(call need,$(LANE_FLOORPLAN),floorplan-lane)
+	$(call inputs_hash,$(LANE)/synth.v $(LANE_SDC_FILES) $(LANE_FLOW) $(LANE_FLOORPLAN),)
+
+$(LANE)/2_grid.def: $(LANE)/floorplan.inputs
+	$(call lane_stage,lane_floorplan,1_floorplan)
+	$(call lane_stage,lane_grid,2_grid)
+
+# Flops become scan flops after the floorplan, and the chains are stitched by
+# place after global placement.
+$(LANE)/place.inputs: $(LANE)/2_grid.def FORCE
+	$(call need,$(LANE_PLACE),place-lane)
+	$(call inputs_hash,$(LANE)/2_grid.def $(LANE_SDC_FILES) $(LANE_FLOW) $(LANE_PLACE),)
+
+$(LANE)/6_place.def $(LANE)/6_place.v &: $(LANE)/place.inputs
+	$(call lane_stage,scan_swap,3_scan_swap)
+	$(call lane_stage,global_place,4_global_place)
+	$(call lane_stage,scan_stitch,5_scan_stitch)
+	$(call lane_stage,detail_place,6_place)
+
+# Each corner's timing view is written in a session of its own.
+$(LANE)/abstract.inputs: $(LANE)/6_place.def FORCE
+	$(call need,flow/abstract.tcl,abstract-lane)
+	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
+
+$(LANE)/shr_lane.lef $(LANE)/shr_lane_SS.lib $(LANE)/shr_lane_TT.lib $(LANE)/shr_lane_FF.lib &: $(LANE)/abstract.inputs
+	$(call lane_stage,abstract,abstract_SS,CORNER=SS)
+	$(call lane_stage,abstract,abstract_TT,CORNER=TT)
+	$(call lane_stage,abstract,abstract_FF,CORNER=FF)
+
+# TOP LAYOUT
+TOP := $(BUILD)/shr_top
+TOP_FLOW := flow/load.tcl flow/shr_top.vars.tcl $(HOOKS) tools/tools.mk
+TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl
+top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(LANE)/shr_lane.lef FORCE
+	$(call need,$(TOP_FLOORPLAN) flow/shr_top.vars.tcl,floorplan-top)
+	$(call inputs_hash,$(TOP)/synth.v $(LANE)/shr_lane.lef $(wildcard $(LANE)/shr_lane_*.lib) $(TOP_SDC_FILES) $(TOP_FLOW) $(TOP_FLOORPLAN),)
+
+$(TOP)/2_grid.def: $(TOP)/floorplan.inputs
+	$(call top_stage,top_floorplan,1_floorplan)
+	$(call top_stage,top_grid,2_grid)
+
+$(TOP)/place.inputs: $(TOP)/2_grid.def FORCE
+	$(call need,$(LANE_PLACE),place-top)
+	$(call inputs_hash,$(TOP)/2_grid.def $(TOP_SDC_FILES) $(TOP_FLOW) $(LANE_PLACE),)
+
+$(TOP)/6_place.def $(TOP)/6_place.v &: $(TOP)/place.inputs
+	$(call top_stage,scan_swap,3_scan_swap)
+	$(call top_stage,global_place,4_global_place)
+	$(call top_stage,scan_stitch,5_scan_stitch)
+	$(call top_stage,detail_place,6_place)
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its own folder, so
+# each job runs in the real build folder with its inputs in in/.
+EQUIV := $(REAL_BUILD)/eqcheck/shr_lane
+EQUIV_FILES := tools/eqcheck_job.py tools/eqcheck_lane.yaml tools/tools.mk
+
+# $(call equivalence_run,NETLIST)
+define equivalence_run
+	rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json
+	mkdir -p $(@D)/in
+	$(call reference,shr_lane,$(@D)/in/ref.v,$(LANE_COPY),CHUNK_BYTES=$(CHUNK_BYTES))
+	$(call equivalence_job,$(@D),$(@D)/in/ref.v,$(1),$(LANE_SYNTH)/stages)
+	$(call equivalence,$(@D))
+	touch $@
+endef
+
+$(EQUIV)/synth/inputs: $(LANE)/synth.v FORCE
+	$(call inputs_hash,$(LANE)/synth.v $(LANE_COPY) $(EQUIV_FILES),CHUNK_BYTES=$(CHUNK_BYTES) $(EQUIV_LIBERTY))
+
+$(EQUIV)/synth/pass: $(EQUIV)/synth/inputs
+	$(call equivalence_run,$(LANE)/synth.v)
+
+$(EQUIV)/placed/inputs: $(LANE)/6_place.v FORCE
+	$(call inputs_hash,$(LANE)/6_place.v $(LANE_COPY) $(EQUIV_FILES),CHUNK_BYTES=$(CHUNK_BYTES) $(EQUIV_LIBERTY))
+
+$(EQUIV)/placed/pass: $(EQUIV)/placed/inputs
+	$(call equivalence_run,$(LANE)/6_place.v)
+
+# SIMULATION
+# make sim SIM_ARGS=+test=workload SEED=3
+SIM_FILES := $(TOP_RTL) $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) tb/shr_tb.sv
+SIM_TOP ?= shr_tb
+SIM_ARGS ?=
+SEED ?= 1
+
+$(BUILD)/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+sim: $(BUILD)/sim/files.f
+	$(call need,$(SIM_FILES),sim)
+	$(call simulate,$<,$(SIM_TOP),$(SEED),$(SIM_ARGS),$(BUILD)/sim/seed$(SEED).log)
+
+# TARGETS
+.PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane \
+	floorplan-top place-top eqcheck-lane eqcheck-lane-synth sim ci clean \
+	cts-lane route-lane gds-lane cts-top route-top gds-top
+
+synth-lane: $(LANE)/synth.v
+synth-top: $(TOP)/synth.v
+floorplan-lane: $(LANE)/2_grid.def
+place-lane: $(LANE)/6_place.def
+abstract-lane: $(LANE)/shr_lane.lef
+floorplan-top: $(TOP)/2_grid.def
+place-top: $(TOP)/6_place.def
+eqcheck-lane-synth: $(EQUIV)/synth/pass
+eqcheck-lane: $(EQUIV)/placed/pass
+
+cts-lane route-lane gds-lane cts-top route-top gds-top:
+	@echo "$@: this stage has no script in flow/ yet" >&2
+	@exit 1
+
+# CI runs synthesis of the partition, its layout through placement and the
+# equivalence check of the placed netlist.
+ci: synth-lane place-lane eqcheck-lane
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/eqcheck
