@@ -225,6 +225,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane \
 	floorplan-top place-top eqcheck-lane eqcheck-lane-synth sim ci clean \
+	ci-model ci-bench-lane ci-bench-top ci-layout ci-floorplan ci-early-lane ci-early-top \
 	cts-lane route-lane gds-lane cts-top route-top gds-top
 
 synth-lane: $(LANE)/synth.v
@@ -241,9 +242,44 @@ cts-lane route-lane gds-lane cts-top route-top gds-top:
 	@echo "$@: this stage has no script in flow/ yet" >&2
 	@exit 1
 
-# CI runs synthesis of the partition, its layout through placement and the
-# equivalence check of the placed netlist.
-ci: synth-lane place-lane eqcheck-lane
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts
+# them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
+CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-layout ci-floorplan ci-early-lane ci-early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model/tests
+
+ci-bench-lane:
+	signoff run signoff/shr_lane.toml --only lock,design,bench
+
+ci-bench-top:
+	signoff run signoff/shr_top.toml --only lock,design,bench
+
+# Synthesis of the partition, its layout through placement, and the proof
+# that the placed netlist equals the RTL.
+ci-layout: synth-lane place-lane eqcheck-lane abstract-lane
+
+ci-floorplan: $(LANE)/6_place.def
+	DESIGN=shr_lane CHECK_DEF=$(LANE)/1_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl
+	DESIGN=shr_lane CHECK_DEF=$(LANE)/6_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-early-lane: $(LANE)/6_place.def
+	signoff run signoff/shr_lane.toml --early $(LANE)/6_place.def
+
+ci-early-top: $(LANE)/shr_lane_SS.lib
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/shr_top.toml --early $(TOP)/synth.v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/eqcheck

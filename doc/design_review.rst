@@ -163,3 +163,32 @@ Second round
      - A schema write restarts any unfinished lookup from its home address,
        and no result read before the write enters the cache.
      - ``test=schema``
+
+Later findings
+--------------
+
+These came from building the design and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The trial synthesis gave each partition about 6,800 flip-flops, so
+       four chains held about 1,700 each against the limit of 1,000.
+     - serious
+     - Eight chains per partition, and 75 scan ports at the top.
+     - ``scripts/check_floorplan.tcl``
+   * - L2
+     - With the east-bay FIFO always in the path, its credit loop took 5 to
+       6 cycles, so 4 credits carried 0.67 to 0.8 words a cycle, below the
+       0.77 that 4.5 tokens a cycle need.
+     - serious
+     - A word that finds the east-bay FIFO empty goes straight to the
+       output register and returns its credit at once.
+     - ``test=backpressure``, ``latency``
