@@ -283,3 +283,10 @@ ci-early-top: $(LANE)/shr_lane_SS.lib
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/eqcheck
+
+# UNIT HARNESSES
+# make unit-lane LANE_SIM=four-state
+LANE_SIM ?= verilator
+
+unit-lane:
+	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane

@@ -34,7 +34,9 @@ First round
        tokens a cycle.
      - serious
      - 8-entry lookup cache, 4-entry key queue, home placement by software
-       and a stated rate condition.
+       and a stated rate condition. Still open: flat records move at one
+       beat a cycle, but the nested record takes two cycles a beat, so
+       ``test=rate`` fails and is listed as a miss.
      - ``test=rate``
    * - R3
      - The first AHB write after ``hresetn`` was lost behind a two-flop

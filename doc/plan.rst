@@ -44,11 +44,32 @@ Each carry loop closes inside its own stage, so L2 and L3 hold one loop
 each and nothing else. The carries advance only with the beat.
 
 From L4 on, a cycle has three resources: one key resolved by the lookup
-cache, one trie read, and one token. A beat moves on in one cycle when it
-yields at most one token and its keys need at most one trie read beyond one
-cache hit. Every further trie read (a cold key, a probe, an unknown key)
-costs one cycle and stalls L0 to L3. Log records repeat their keys, so after
-the first record of a shape the outer keys hit the cache.
+cache, one trie read, and one token. L4 cuts each beat into steps, and the
+stack executes one step a cycle. A step is one of these:
+
+- an optional record brace, then a key that ends in the beat, then the
+  bracket that opens its value or the start of its value (with a colon and
+  no comma between them), and, if the value ends in the beat, up to two
+  closing brackets after it;
+- the end of a value carried over from the last beat, then up to two closing
+  brackets, or a key and the start of a value that runs past the beat;
+- any single event: a record brace, a bracket, a key whose value starts in
+  the next beat, or a value start or chunk.
+
+Exact rate condition: a beat moves on in one cycle when it holds one step,
+yields at most one token, needs at most one trie read beyond one cache hit,
+and no close in it emits a null. Beyond that, each further step costs one
+cycle, each further trie read (a cold key, a probe, an unknown key) one
+cycle, each null one cycle, a second close in a step one cycle unless it
+closes a root with one leaf, and a ``tlast`` beat that leaves a record, key
+or value open one cycle. Every extra cycle stalls L0 to L3.
+
+So flat records such as ``,"k12":"abcdefg"`` move at one beat a cycle, as
+the throughput target needs. A nested record such as ``{"a":{"b7":12}}``
+in one beat holds two steps and takes two cycles, which misses the plan's
+aim of one beat a cycle for it (see ``doc/design_review.rst``, R2). Log
+records repeat their keys, so after the first record of a shape the outer
+keys hit the cache.
 
 The lookup cache holds eight recent results (parent and key hash to entry,
 unknown keys too) in flip-flops. It is looked up only with a registered

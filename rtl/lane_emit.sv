@@ -41,7 +41,9 @@ module lane_emit #(
     end
   end
 
-  assign token_ready = (credits != 3'd0);
+  // A credit that has just come in is spent in the same cycle, so that four
+  // credits carry one token a cycle around the crossbar loop.
+  assign token_ready = (credits != 3'd0) || credit_in;
 
   // TOKEN REGISTER
   always_ff @(posedge clk) begin

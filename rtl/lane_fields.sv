@@ -36,14 +36,19 @@ module lane_fields #(
 
   // events to the stack
   output logic         event_valid,
-  output logic [11+8*CHUNK_BYTES-1:0] event_word,
+  output logic [16+8*CHUNK_BYTES-1:0] event_word,
   input  logic         event_pop,
 
   output logic         idle
 );
 
   localparam int CHUNK_BITS = 8 * CHUNK_BYTES;
-  localparam int EVENT_BITS = 11 + CHUNK_BITS;
+  localparam int EVENT_BITS = 16 + CHUNK_BITS;
+  localparam int KEYED_BIT = 11 + CHUNK_BITS;   // the key before it is carried out first
+  localparam int RECORD_BIT = 12 + CHUNK_BITS;  // the record opens first
+  localparam int CLOSES_BIT = 13 + CHUNK_BITS;  // the bracket after the value closes
+  localparam int AGAIN_BIT = 14 + CHUNK_BITS;   // and the bracket after that
+  localparam int CHAIN_BIT = 15 + CHUNK_BITS;   // a keyed value starts after the chunk
 
   localparam logic [2:0] EVENT_OPEN = 3'd0;
   localparam logic [2:0] EVENT_CLOSE = 3'd1;
@@ -93,7 +98,7 @@ module lane_fields #(
   endfunction
 
   // STATE
-  logic [4:0]            cursor;
+  logic [15:0]           ahead;         // bytes of the beat not yet parsed
   mode_t                 mode;
   logic                  after_colon;
   logic                  discard;
@@ -141,12 +146,15 @@ module lane_fields #(
     return bits & ~below(bits);
   endfunction
 
-  function automatic logic [3:0] encode(logic [15:0] onehot);
-    logic [3:0] result;
-    result = 4'd0;
-    for (int position = 0; position < 16; position++)
-      if (onehot[position])
-        result = result | 4'(position);
+  // Position of a one-hot byte, or of the byte after it, as 0 to 16.
+  function automatic logic [4:0] position_of(logic [15:0] onehot, logic after);
+    logic [16:0] shifted;
+    logic [4:0]  result;
+    shifted = after ? {onehot, 1'b0} : {1'b0, onehot};
+    result = 5'd0;
+    for (int position = 0; position < 17; position++)
+      if (shifted[position])
+        result = result | 5'(position);
     return result;
   endfunction
 
@@ -158,15 +166,28 @@ module lane_fields #(
     return result;
   endfunction
 
-  // BYTES AHEAD OF THE CURSOR
-  logic [15:0] ahead;
+  function automatic logic [15:0] from_position(logic [4:0] start);
+    logic [15:0] result;
+    for (int position = 0; position < 16; position++)
+      result[position] = 5'(position) >= start;
+    return result;
+  endfunction
+
   logic [15:0] depth_zero;
 
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      ahead[position] = 5'(position) >= cursor;
+    for (int position = 0; position < 16; position++)
       depth_zero[position] = (in_depth[4*position +: 4] == 4'd0);
-    end
+  end
+
+  // Closing brackets that match the container they close, found for every
+  // byte before the search.
+  logic [15:0] close_match;
+
+  always_comb begin
+    for (int position = 0; position < 16; position++)
+      close_match[position] = array_level[in_depth[4*position +: 4]] ? in_close_array[position]
+                                                                     : in_close_object[position];
   end
 
   // NEXT EVENT
@@ -175,15 +196,55 @@ module lane_fields #(
   logic [15:0] start_bytes;
   logic [15:0] event_onehot;
   logic        event_found;
-  logic [3:0]  event_position;
   logic [15:0] after_event;
 
   assign start_bytes = in_live & (in_open_object | in_open_array | in_close_object | in_close_array
                                   | (in_delimiter & in_in_string) | in_other | (depth_zero & ~in_white));
-  assign event_onehot = lowest(ahead & start_bytes);
+
+  // ITEMS
+  // The search steps over the bytes of a scalar after its first, and over
+  // the brace that opens a record, which the item after it carries.
+  logic [15:0] scalar_tail;
+  logic [15:0] record_bytes;
+  logic [15:0] item_bytes;
+  logic [15:0] second_onehot;
+  logic [15:0] third_onehot;
+  logic [15:0] fourth_onehot;
+
+  assign scalar_tail = in_other & {in_other[14:0], mode == MODE_SCALAR};
+  assign record_bytes = in_live & depth_zero & in_open_object;
+  assign item_bytes = start_bytes & ~scalar_tail & ~record_bytes;
+  assign event_onehot = lowest(ahead & item_bytes);
   assign event_found = (event_onehot != '0);
-  assign event_position = encode(event_onehot);
   assign after_event = above(event_onehot);
+
+  always_comb begin
+    logic [15:0] candidates;
+    logic        seen_one;
+    logic        seen_two;
+    logic        seen_three;
+    logic        seen_four;
+    candidates = ahead & item_bytes;
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    seen_three = 1'b0;
+    seen_four = 1'b0;
+    for (int position = 0; position < 16; position++) begin
+      second_onehot[position] = candidates[position] && seen_one && !seen_two;
+      third_onehot[position] = candidates[position] && seen_two && !seen_three;
+      fourth_onehot[position] = candidates[position] && seen_three && !seen_four;
+      seen_four = seen_four || (seen_three && candidates[position]);
+      seen_three = seen_three || (seen_two && candidates[position]);
+      seen_two = seen_two || (seen_one && candidates[position]);
+      seen_one = seen_one || candidates[position];
+    end
+  end
+
+  logic [15:0] record_onehot;
+  logic        record_first;              // a record opens before the first item
+
+  assign record_onehot = lowest(ahead & record_bytes);
+  assign record_first = record_onehot != '0 && (!event_found || (record_onehot & below(event_onehot)) != '0);
 
   // The last separator before the event says whether a string is a value.
   logic [15:0] separators;
@@ -198,7 +259,6 @@ module lane_fields #(
   logic       event_open;
   logic       event_close;
   logic       event_array;              // bracket is [ or ]
-  logic       event_open_object;
   logic       event_depth_zero;
   logic       event_is_key;
 
@@ -214,9 +274,38 @@ module lane_fields #(
   assign event_open = (event_onehot & (in_open_object | in_open_array)) != '0;
   assign event_close = (event_onehot & (in_close_object | in_close_array)) != '0;
   assign event_array = (event_onehot & (in_open_array | in_close_array)) != '0;
-  assign event_open_object = (event_onehot & in_open_object) != '0;
   assign event_depth_zero = (event_onehot & depth_zero) != '0;
   assign event_is_key = event_quote && !array_level[event_depth] && !colon_before_event;
+
+  // VALUE AFTER A KEY
+  // The item after a key that ends in this beat can open its value in the
+  // same cycle. A key holds no item, so that is the second item when the key
+  // starts here and the first when it goes on from the last beat. Its search
+  // runs beside the first, not after it.
+  logic [15:0] follow_onehot;
+  logic [3:0]  follow_depth;
+  logic        follow_quote;
+  logic        follow_other;
+  logic        follow_open;
+  logic        follow_array;
+  logic        follow_depth_zero;
+  logic [15:0] follow_after;
+
+  assign follow_onehot = (mode == MODE_KEY) ? event_onehot : second_onehot;
+  assign follow_after = above(follow_onehot);
+
+  always_comb begin
+    follow_depth = 4'd0;
+    for (int position = 0; position < 16; position++)
+      if (follow_onehot[position])
+        follow_depth = follow_depth | in_depth[4*position +: 4];
+  end
+
+  assign follow_quote = (follow_onehot & in_delimiter) != '0;
+  assign follow_other = (follow_onehot & in_other) != '0;
+  assign follow_open = (follow_onehot & (in_open_object | in_open_array)) != '0;
+  assign follow_array = (follow_onehot & in_open_array) != '0;
+  assign follow_depth_zero = (follow_onehot & depth_zero) != '0;
 
   // SEGMENT
   // A key or value starts at the event or goes on from the last beat. Its
@@ -228,41 +317,112 @@ module lane_fields #(
   logic [15:0] segment_mask;            // positions from the segment start on
   logic [4:0]  segment_start;
 
+  logic [4:0] cursor_position;
+
+  assign cursor_position = (ahead == '0) ? 5'd16 : position_of(lowest(ahead), 1'b0);
+
   always_comb begin
     starting = 1'b0;
     segment_mode = mode;
     segment_mask = ahead;
+    segment_start = cursor_position;
     if (mode == MODE_NONE && event_found && !event_depth_zero) begin
       if (event_quote) begin
         starting = 1'b1;
         segment_mode = event_is_key ? MODE_KEY : MODE_STRING;
         segment_mask = after_event;
+        segment_start = position_of(event_onehot, 1'b1);
       end else if (event_other) begin
         starting = 1'b1;
         segment_mode = MODE_SCALAR;
         segment_mask = after_event | event_onehot;
+        segment_start = position_of(event_onehot, 1'b0);
       end
     end
   end
 
   assign in_segment = (segment_mode != MODE_NONE);
-  assign segment_start = 5'd16 - ones(segment_mask);
 
-  logic [15:0] ends;
+  typedef struct packed {
+    logic [15:0] stop_onehot;
+    logic        terminated;
+    logic [15:0] bytes;
+    logic [4:0]  stop_position;         // 16 when the segment runs to the beat end
+    logic [4:0]  available;
+    logic [4:0]  start;
+  } segment_t;
+
+  // Bytes from the segment start up to its terminator or the beat end.
+  function automatic segment_t measure(logic scalar, logic [15:0] mask, logic [4:0] start, logic [15:0] live,
+                                       logic [15:0] other, logic [15:0] delimiter,
+                                       logic [15:0] in_string_bytes);
+    segment_t    result;
+    logic [15:0] ends;
+    ends = scalar ? ~other : (delimiter & ~in_string_bytes);
+    result.stop_onehot = lowest(mask & ((ends & live) | ~live));
+    result.terminated = (result.stop_onehot & live) != '0;
+    result.bytes = mask & ~result.stop_onehot & ~above(result.stop_onehot);
+    result.stop_position = (result.stop_onehot == '0) ? 5'd16 : position_of(result.stop_onehot, 1'b0);
+    result.available = result.stop_position - start;
+    result.start = start;
+    return result;
+  endfunction
+
+  // A key has a segment of its own, so that a key can follow a value that
+  // ends in the beat. It starts at the first item unless it goes on.
+  segment_t    first_segment;
+  segment_t    key_segment;
+  logic        key_starting;
   logic [15:0] stop_onehot;
-  logic        stopped;                 // a terminator or the beat end lies in the beat
   logic        terminated;
   logic [15:0] segment_bytes;
-  logic [4:0]  stop_position;
   logic [4:0]  available;
 
-  assign ends = (segment_mode == MODE_SCALAR) ? ~in_other : (in_delimiter & ~in_in_string);
-  assign stop_onehot = lowest(segment_mask & ((ends & in_live) | ~in_live));
-  assign stopped = (stop_onehot != '0);
-  assign terminated = (stop_onehot & in_live) != '0;
-  assign segment_bytes = stopped ? (segment_mask & ~stop_onehot & ~above(stop_onehot)) : segment_mask;
-  assign stop_position = stopped ? {1'b0, encode(stop_onehot)} : 5'd16;
-  assign available = ones(segment_bytes);
+  assign first_segment = measure(segment_mode == MODE_SCALAR, segment_mask, segment_start, in_live, in_other,
+                                 in_delimiter, in_in_string);
+  assign key_starting = (mode != MODE_KEY);
+  assign key_segment = measure(1'b0, key_starting ? after_event : ahead,
+                               key_starting ? position_of(event_onehot, 1'b1) : cursor_position, in_live, in_other,
+                               in_delimiter, in_in_string);
+  assign stop_onehot = key_segment.stop_onehot;
+  assign terminated = key_segment.terminated;
+  assign segment_bytes = key_segment.bytes;
+  assign available = key_segment.available;
+
+  // A value that follows a key is fused with it when a colon and no comma
+  // lie between them.
+  logic [15:0] between;
+  logic        follow_valued;
+  logic        fuse_value;
+  logic        fuse_open;
+  mode_t       follow_mode;
+  segment_t    follow_segment;
+
+  // Key bytes hold no separator and no item, so this need not wait for the
+  // end of the key.
+  assign between = ((mode == MODE_KEY) ? ahead : after_event) & below(follow_onehot) & in_live;
+  assign follow_valued = (between & in_colon) != '0 && (between & in_comma) == '0 && !follow_depth_zero;
+  assign fuse_value = segment_mode == MODE_KEY && follow_valued && (follow_quote || follow_other);
+  assign fuse_open = segment_mode == MODE_KEY && follow_valued && follow_open && follow_depth != 4'd15;
+  assign follow_mode = follow_other ? MODE_SCALAR : MODE_STRING;
+  assign follow_segment = measure(follow_other, follow_other ? (follow_onehot | follow_after) : follow_after,
+                                  position_of(follow_onehot, !follow_other), in_live, in_other, in_delimiter,
+                                  in_in_string);
+
+  // While a key is parsed the chunk takes the value after it. A value that
+  // goes on from the beat start is filled by a shifter of its own, and this
+  // path then serves the value of a key after it.
+  logic     use_fill;
+  logic     value_from_follow;
+  logic     value_starting;
+  mode_t    value_mode;
+  segment_t value_segment;
+
+  assign use_fill = (mode == MODE_STRING || mode == MODE_SCALAR) && ahead == 16'hffff;
+  assign value_from_follow = (segment_mode == MODE_KEY) || use_fill;
+  assign value_starting = starting || value_from_follow;
+  assign value_mode = value_from_follow ? follow_mode : segment_mode;
+  assign value_segment = value_from_follow ? follow_segment : first_segment;
 
   // KEY BYTES
   logic [23:0] beat_sum;
@@ -284,11 +444,11 @@ module lane_fields #(
     end
   end
 
-  assign base_length = starting ? 8'd0 : key_length;
-  assign base_phase = starting ? 5'd0 : key_phase;
-  assign base_sum = starting ? 24'd0 : key_sum;
-  assign segment_key_level = starting ? event_depth : key_level;
-  assign key_rotation = subtract_24(base_phase, seven_times(segment_start));
+  assign base_length = key_starting ? 8'd0 : key_length;
+  assign base_phase = key_starting ? 5'd0 : key_phase;
+  assign base_sum = key_starting ? 24'd0 : key_sum;
+  assign segment_key_level = key_starting ? event_depth : key_level;
+  assign key_rotation = subtract_24(base_phase, seven_times(key_segment.start));
   assign next_key_sum = base_sum ^ rotate_left(beat_sum, key_rotation);
   assign next_key_length = base_length + {3'd0, available};
   assign next_key_phase = add_24(base_phase, seven_times(available));
@@ -301,27 +461,33 @@ module lane_fields #(
   logic                  chunk_full;
   logic [4:0]            room_bytes;
   logic [4:0]            copy_bytes;
+  logic                  value_fits;    // the rest of the segment fits in the chunk
   logic [3:0]            fill_from;
-  logic [4:0]            shift;
   logic [CHUNK_BITS-1:0] shifted;
   logic [CHUNK_BITS-1:0] filled;
   logic [3:0]            filled_count;
 
-  assign base_count = starting ? 4'd0 : chunk_count;
-  assign chunk_full = (base_count == 4'(CHUNK_BYTES)) && available != 5'd0;
+  assign base_count = value_starting ? 4'd0 : chunk_count;
+  assign chunk_full = (base_count == 4'(CHUNK_BYTES)) && value_segment.bytes != '0;
   assign fill_from = chunk_full ? 4'd0 : base_count;
   assign room_bytes = 5'(CHUNK_BYTES) - {1'b0, fill_from};
-  assign copy_bytes = (available < room_bytes) ? available : room_bytes;
-  assign shift = 5'd8 + segment_start - {1'b0, fill_from};
 
+  // The fit is taken from the stop position, so that no subtraction lies on
+  // the path to the beat release.
+  assign value_fits = value_segment.stop_position <= value_segment.start + room_bytes;
+  assign copy_bytes = value_fits ? value_segment.available : room_bytes;
+
+  // Here a chunk is part filled only where the cursor stands on the end of
+  // its value, after a step that left the last bytes in the chunk. No byte
+  // is copied then, so the shift takes the segment start alone.
   always_comb begin
-    logic [191:0] window;
-    window = {in_data, 64'd0} >> (8 * shift);
+    logic [127:0] window;
+    window = in_data >> (8 * value_segment.start);
     shifted = window[CHUNK_BITS-1:0];
     for (int index = 0; index < CHUNK_BYTES; index++) begin
       if (4'(index) < fill_from)
         filled[8*index +: 8] = chunk[8*index +: 8];
-      else if (5'(index) < {1'b0, fill_from} + copy_bytes)
+      else if (5'(index) < copy_bytes)
         filled[8*index +: 8] = shifted[8*index +: 8];
       else
         filled[8*index +: 8] = 8'd0;
@@ -330,11 +496,45 @@ module lane_fields #(
 
   assign filled_count = fill_from + copy_bytes[3:0];
 
+  // VALUE FROM THE BEAT START
+  logic                  fill_full;
+  logic [3:0]            fill_count;
+  logic [4:0]            fill_room;
+  logic                  fill_fits;
+  logic [4:0]            fill_copy;
+  logic                  fill_ends;
+  logic [CHUNK_BITS-1:0] fill_chunk;
+  logic [3:0]            fill_filled_count;
+  logic [15:0]           fill_resume;
+
+  assign fill_full = (chunk_count == 4'(CHUNK_BYTES)) && first_segment.bytes != '0;
+  assign fill_count = fill_full ? 4'd0 : chunk_count;
+  assign fill_room = 5'(CHUNK_BYTES) - {1'b0, fill_count};
+  assign fill_fits = first_segment.stop_position <= fill_room;
+  assign fill_copy = fill_fits ? first_segment.available : fill_room;
+  assign fill_ends = first_segment.terminated && fill_fits;
+  assign fill_filled_count = fill_count + fill_copy[3:0];
+  assign fill_resume = (mode == MODE_SCALAR) ? (first_segment.stop_onehot | above(first_segment.stop_onehot))
+                                             : above(first_segment.stop_onehot);
+
+  always_comb begin
+    logic [191:0] window;
+    window = {in_data, 64'd0} >> (8 * (4'd8 - fill_count));
+    for (int index = 0; index < CHUNK_BYTES; index++) begin
+      if (4'(index) < fill_count)
+        fill_chunk[8*index +: 8] = chunk[8*index +: 8];
+      else if (5'(index) < {1'b0, fill_count} + fill_copy)
+        fill_chunk[8*index +: 8] = window[8*index +: 8];
+      else
+        fill_chunk[8*index +: 8] = 8'd0;
+    end
+  end
+
   // DECISION
   function automatic logic [EVENT_BITS-1:0] pack(logic [2:0] kind_of_event, logic flag, logic start,
                                                  logic token, logic last, logic [3:0] length,
                                                  logic [CHUNK_BITS-1:0] bytes);
-    return {bytes, length, last, token, start, flag, kind_of_event};
+    return {5'b00000, bytes, length, last, token, start, flag, kind_of_event};
   endfunction
 
   logic                  content_done;  // nothing is left to parse in this beat
@@ -346,15 +546,54 @@ module lane_fields #(
   logic                  record_opens;
   logic                  record_closes;
   logic                  bracket_opens;
-  logic [4:0]            next_cursor;
+  logic [3:0]            open_depth;
+  logic                  open_array;
+  logic [15:0]           next_ahead;
   mode_t                 next_mode;
   logic [3:0]            next_chunk_count;
   logic                  load_chunk;
+  logic                  chunk_from_fill;
+  logic [2:0]            consumed;      // items and record braces this step takes
   logic                  value_ends;
-  logic [4:0]            value_resume;
+  logic [15:0]           value_resume;
 
-  assign value_ends = terminated && copy_bytes == available;
-  assign value_resume = (segment_mode == MODE_SCALAR) ? stop_position : stop_position + 5'd1;
+  assign value_ends = value_segment.terminated && value_fits;
+
+  // A value that ends in the beat takes a closing bracket right after it
+  // into the same step.
+  logic [15:0] close_onehot;
+  logic [3:0]  close_depth;
+  logic        fuse_close;
+  logic [15:0] again_onehot;
+  logic        fuse_again;
+
+  assign close_onehot = (segment_mode == MODE_KEY) ? ((mode == MODE_KEY) ? second_onehot : third_onehot)
+                      : (starting ? second_onehot : event_onehot);
+  assign again_onehot = (segment_mode == MODE_KEY) ? ((mode == MODE_KEY) ? third_onehot : fourth_onehot)
+                      : (starting ? third_onehot : second_onehot);
+
+  always_comb begin
+    close_depth = 4'd0;
+    for (int position = 0; position < 16; position++)
+      if (close_onehot[position])
+        close_depth = close_depth | in_depth[4*position +: 4];
+  end
+
+  assign fuse_close = (close_onehot & close_match) != '0
+                    && (use_fill ? (fill_ends && !fill_full)
+                                 : (!chunk_full && value_ends && ((segment_mode == MODE_KEY) ? fuse_value : in_segment)));
+
+  // A key and the start of its value after a value that ends here. The new
+  // value must go on past the beat, because the beat has room for one token.
+  logic chain;
+
+  assign chain = use_fill && fill_ends && !fill_full && event_quote && !event_depth_zero && event_is_key
+               && follow_valued && (follow_quote || follow_other) && !value_ends;
+
+  // A record brace is no item, so the second close must lie inside the record.
+  assign fuse_again = fuse_close && close_depth != 4'd1 && (again_onehot & close_match) != '0;
+  assign value_resume = (value_mode == MODE_SCALAR) ? (value_segment.stop_onehot | above(value_segment.stop_onehot))
+                                                    : above(value_segment.stop_onehot);
 
   always_comb begin
     content_done = 1'b0;
@@ -366,51 +605,116 @@ module lane_fields #(
     record_opens = 1'b0;
     record_closes = 1'b0;
     bracket_opens = 1'b0;
-    next_cursor = cursor;
+    open_depth = event_depth;
+    open_array = event_array;
+    next_ahead = ahead;
     next_mode = mode;
     next_chunk_count = chunk_count;
     load_chunk = 1'b0;
+    chunk_from_fill = 1'b0;
+    consumed = 3'd1;
     if (discard) begin
       content_done = 1'b1;
     end else if (in_bad) begin
       fail = 1'b1;
-    end else if (segment_mode == MODE_KEY) begin
-      next_cursor = terminated ? stop_position + 5'd1 : 5'd16;
+    end else if (record_first && !fuse_open && !fuse_value) begin
+      next_ahead = above(record_onehot);
+      consumed = 3'd1;
+      record_opens = 1'b1;
+      emit = 1'b1;
+      emit_word = pack(EVENT_OPEN, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0);
+    end else if (fuse_open) begin
+      next_ahead = follow_after;
+      consumed = {2'b00, starting} + 3'd1 + {2'b00, record_first};
+      next_mode = MODE_NONE;
+      key_push = 1'b1;
+      record_opens = record_first;
+      bracket_opens = 1'b1;
+      open_depth = follow_depth;
+      open_array = follow_array;
+      emit = 1'b1;
+      emit_word = pack(EVENT_OPEN, follow_array, 1'b0, 1'b0, 1'b0, 4'd0, '0);
+      emit_word[KEYED_BIT] = 1'b1;
+      emit_word[RECORD_BIT] = record_first;
+    end else if (segment_mode == MODE_KEY && !fuse_value) begin
+      next_ahead = terminated ? above(stop_onehot) : 16'd0;
       next_mode = terminated ? MODE_NONE : MODE_KEY;
+      consumed = {2'b00, starting};
       key_push = terminated;
       emit = terminated;
       emit_word = pack(EVENT_KEY, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0);
-      content_done = !starting && available == 5'd0 && !terminated;
-    end else if (in_segment) begin
+      content_done = !starting && segment_bytes == '0 && !terminated;
+    end else if (use_fill) begin
       load_chunk = 1'b1;
-      next_mode = segment_mode;
-      emit = starting;
-      emit_word = pack(EVENT_VALUE, 1'b0, starting, 1'b0, 1'b0, 4'd0, '0);
+      chunk_from_fill = 1'b1;
+      consumed = 3'd0;
+      if (fill_full) begin
+        emit = 1'b1;
+        emit_word = pack(EVENT_VALUE, 1'b0, 1'b0, 1'b1, 1'b0, 4'(CHUNK_BYTES), chunk);
+        next_ahead = from_position(fill_copy);
+        next_chunk_count = fill_copy[3:0];
+      end else if (fill_ends) begin
+        emit = 1'b1;
+        emit_word = pack(EVENT_VALUE, 1'b0, 1'b0, 1'b1, 1'b1, fill_filled_count, fill_chunk);
+        next_mode = MODE_NONE;
+        next_chunk_count = 4'd0;
+        if (chain) begin
+          key_push = 1'b1;
+          chunk_from_fill = 1'b0;
+          emit_word[KEYED_BIT] = 1'b1;
+          emit_word[CHAIN_BIT] = 1'b1;
+          consumed = 3'd2;
+          next_mode = follow_mode;
+          next_chunk_count = filled_count;
+          next_ahead = value_fits ? 16'd0 : from_position(value_segment.start + copy_bytes);
+        end else begin
+          emit_word[CLOSES_BIT] = fuse_close;
+          emit_word[AGAIN_BIT] = fuse_again;
+          consumed = {2'b00, fuse_close} + {2'b00, fuse_again};
+          record_closes = fuse_close && (close_depth == 4'd1 || (fuse_again && close_depth == 4'd2));
+          next_ahead = fuse_again ? above(again_onehot) : (fuse_close ? above(close_onehot) : fill_resume);
+        end
+      end else begin
+        next_ahead = fill_fits ? 16'd0 : from_position(fill_copy);
+        next_chunk_count = fill_filled_count;
+        content_done = first_segment.bytes == '0;
+      end
+    end else if (in_segment) begin
+      key_push = fuse_value;
+      record_opens = record_first;
+      load_chunk = 1'b1;
+      consumed = {2'b00, fuse_value && starting} + {2'b00, value_starting} + {2'b00, record_first};
+      next_mode = value_mode;
+      emit = value_starting;
+      emit_word = pack(EVENT_VALUE, 1'b0, value_starting, 1'b0, 1'b0, 4'd0, '0);
       if (chunk_full) begin
         emit = 1'b1;
-        emit_word = pack(EVENT_VALUE, 1'b0, starting, 1'b1, 1'b0, 4'(CHUNK_BYTES), chunk);
-        next_cursor = segment_start + copy_bytes;
+        emit_word = pack(EVENT_VALUE, 1'b0, value_starting, 1'b1, 1'b0, 4'(CHUNK_BYTES), chunk);
+        next_ahead = from_position(value_segment.start + copy_bytes);
         next_chunk_count = copy_bytes[3:0];
       end else if (value_ends) begin
         emit = 1'b1;
-        emit_word = pack(EVENT_VALUE, 1'b0, starting, 1'b1, 1'b1, filled_count, filled);
+        emit_word = pack(EVENT_VALUE, 1'b0, value_starting, 1'b1, 1'b1, filled_count, filled);
+        emit_word[CLOSES_BIT] = fuse_close;
+        emit_word[AGAIN_BIT] = fuse_again;
+        consumed = consumed + {2'b00, fuse_close} + {2'b00, fuse_again};
+        record_closes = fuse_close && (close_depth == 4'd1 || (fuse_again && close_depth == 4'd2));
         next_mode = MODE_NONE;
-        next_cursor = value_resume;
+        next_ahead = fuse_again ? above(again_onehot) : (fuse_close ? above(close_onehot) : value_resume);
         next_chunk_count = 4'd0;
       end else begin
-        next_cursor = (copy_bytes == available) ? 5'd16 : segment_start + copy_bytes;
+        next_ahead = value_fits ? 16'd0 : from_position(value_segment.start + copy_bytes);
         next_chunk_count = filled_count;
-        content_done = !starting && available == 5'd0;
+        content_done = !value_starting && value_segment.bytes == '0;
       end
+      emit_word[KEYED_BIT] = fuse_value;
+      emit_word[RECORD_BIT] = record_first;
     end else if (!event_found) begin
       content_done = 1'b1;
     end else begin
-      next_cursor = {1'b0, event_position} + 5'd1;
+      next_ahead = after_event;
       if (event_depth_zero) begin
-        fail = !event_open_object;
-        record_opens = event_open_object;
-        emit = record_opens;
-        emit_word = pack(EVENT_OPEN, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0);
+        fail = 1'b1;
       end else if (event_open) begin
         fail = (event_depth == 4'd15);
         fail_deep = (event_depth == 4'd15);
@@ -418,7 +722,7 @@ module lane_fields #(
         emit = !fail;
         emit_word = pack(EVENT_OPEN, event_array, 1'b0, 1'b0, 1'b0, 4'd0, '0);
       end else if (event_close) begin
-        fail = (array_level[event_depth] != event_array);
+        fail = (event_onehot & close_match) == '0;
         record_closes = !fail && event_depth == 4'd1;
         emit = !fail;
         emit_word = pack(EVENT_CLOSE, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0);
@@ -436,39 +740,41 @@ module lane_fields #(
   end
 
   // END OF BEAT
-  // An event whose beat has nothing after it lets the beat go at once,
-  // except on tlast, whose end check takes a cycle of its own.
-  logic [15:0] rest;                    // bytes left after this cycle's step
-  logic        nothing_after;
-  logic        end_fail;
-  logic        progress;
-  logic        finish;
-
-  logic        value_pending;           // bytes or the end of the value remain
+  // A step that leaves no item and no record brace behind it lets the beat
+  // go at once. The items are counted beside the search rather than after
+  // it. On tlast the record must be closed and no key or value open, or
+  // else the end check takes a cycle of its own.
+  logic       value_pending;            // bytes or the end of the value remain
+  logic [4:0] items_ahead;
+  logic       nothing_after;
+  logic       end_fail;
+  logic       progress;
+  logic       finish;
+  logic       open_after;               // a record, key or value is open after this step
 
   always_comb begin
-    value_pending = 1'b0;
-    if (segment_mode == MODE_KEY) begin
-      rest = terminated ? above(stop_onehot) : 16'd0;
-    end else if (in_segment && value_ends && !chunk_full) begin
-      rest = (segment_mode == MODE_SCALAR) ? (stop_onehot | above(stop_onehot)) : above(stop_onehot);
-    end else if (in_segment) begin
-      rest = 16'd0;
-      value_pending = (copy_bytes != available) || terminated;
-    end else begin
-      rest = after_event;
-    end
+    if (use_fill)
+      value_pending = chain ? !value_fits : (!(fill_ends && !fill_full) && (!fill_fits || first_segment.terminated));
+    else
+      value_pending = in_segment && !(segment_mode == MODE_KEY && !fuse_value) && !(record_first && !fuse_value)
+                    && !(value_ends && !chunk_full) && (!value_fits || value_segment.terminated);
   end
+  assign items_ahead = ones(ahead & (item_bytes | record_bytes));
+  assign nothing_after = items_ahead <= {2'b00, consumed} && !value_pending;
 
-  assign nothing_after = (start_bytes & rest) == '0 && !value_pending;
-
-  // Separators left in a beat that is let go decide after_colon for the next.
+  // Separators after the last item of a beat that is let go decide
+  // after_colon for the next. A beat is let go only when every item is
+  // taken, so they can be found without the cursor.
+  logic [15:0] beat_items;
   logic [15:0] tail_separators;
 
-  assign tail_separators = (content_done ? ahead : rest) & in_live & ~depth_zero & (in_colon | in_comma);
+  assign beat_items = item_bytes | record_bytes;
+  assign tail_separators = ((beat_items == '0) ? 16'hffff : above(highest(beat_items)))
+                         & in_live & ~depth_zero & (in_colon | in_comma);
   assign end_fail = in_last && content_done && !emit && !discard && (record_open || mode != MODE_NONE);
   assign progress = in_valid && (!(emit || end_fail) || event_room) && (!key_push || key_room);
-  assign finish = progress && (content_done || (nothing_after && !in_last && !fail));
+  assign open_after = (record_open && !record_closes) || record_opens || next_mode != MODE_NONE;
+  assign finish = progress && (content_done || (nothing_after && !fail && (!in_last || !open_after)));
   assign take = finish;
 
   // STATE UPDATE
@@ -482,7 +788,7 @@ module lane_fields #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cursor <= 5'd0;
+      ahead <= 16'hffff;
       mode <= MODE_NONE;
       after_colon <= 1'b0;
       discard <= 1'b0;
@@ -490,7 +796,7 @@ module lane_fields #(
       chunk_count <= 4'd0;
       array_level <= 16'd0;
     end else if (progress) begin
-      cursor <= finish ? 5'd0 : next_cursor;
+      ahead <= finish ? 16'hffff : next_ahead;
       if (reset_document) begin
         mode <= MODE_NONE;
         after_colon <= 1'b0;
@@ -508,14 +814,14 @@ module lane_fields #(
         chunk_count <= next_chunk_count;
         if (finish)
           after_colon <= (tail_separators != '0) ? ((highest(tail_separators) & in_colon) != '0)
-                       : ((emit || starting) ? 1'b0 : after_colon);
+                       : ((beat_items != '0 || emit || starting) ? 1'b0 : after_colon);
         else if (emit || starting)
           after_colon <= 1'b0;
       end
       if (record_opens)
         array_level[1] <= 1'b0;
       if (bracket_opens)
-        array_level[event_depth + 4'd1] <= event_array;
+        array_level[open_depth + 4'd1] <= open_array;
     end
   end
 
@@ -539,7 +845,7 @@ module lane_fields #(
   );
 
   always_ff @(posedge chunk_clock)
-    chunk <= filled;
+    chunk <= chunk_from_fill ? fill_chunk : filled;
 
   // KEY QUEUE
   logic [27:0] key_head;

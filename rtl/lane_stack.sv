@@ -9,7 +9,7 @@ module lane_stack #(
 
   // events from the fields stage
   input  logic         event_valid,
-  input  logic [11+8*CHUNK_BYTES-1:0] event_word,
+  input  logic [16+8*CHUNK_BYTES-1:0] event_word,
   output logic         event_pop,
 
   // key results from the lookup
@@ -51,6 +51,11 @@ module lane_stack #(
   logic                  event_last;
   logic [3:0]            event_len;
   logic [CHUNK_BITS-1:0] event_chunk;
+  logic                  event_keyed;   // the key before it is carried out first
+  logic                  event_record;  // the record opens first
+  logic                  event_closes;  // the bracket after the value closes
+  logic                  event_again;   // and the bracket after that
+  logic                  event_chain;   // a keyed value starts after the chunk
 
   assign event_type = event_word[2:0];
   assign event_flag = event_word[3];
@@ -59,6 +64,11 @@ module lane_stack #(
   assign event_last = event_word[6];
   assign event_len = event_word[10:7];
   assign event_chunk = event_word[11 +: CHUNK_BITS];
+  assign event_keyed = event_word[11 + CHUNK_BITS];
+  assign event_record = event_word[12 + CHUNK_BITS];
+  assign event_closes = event_word[13 + CHUNK_BITS];
+  assign event_again = event_word[14 + CHUNK_BITS];
+  assign event_chain = event_word[15 + CHUNK_BITS];
 
   // RESULT FIELDS
   logic       result_found;
@@ -97,6 +107,7 @@ module lane_stack #(
   logic [3:0] level;
   frame_t     top;                      // copy of frame[level], '0 at level 0
   frame_t     below;                    // frame[level - 1], the top after a pop
+  logic       close_pending;            // a second close still to be done
 
   assign below = (level <= 4'd1) ? '0 : frame[level - 4'd1];
 
@@ -107,6 +118,15 @@ module lane_stack #(
   logic [7:0] target_last;
   logic [3:0] target_maxdef;
   logic       target_repeated;
+
+  // A keyed event takes its target straight from the key's result.
+  logic       key_skip;                 // key not found or already written
+  logic       place_valid;
+  logic       place_target_interior;
+  logic [7:0] place_target_column;
+  logic [7:0] place_target_last;
+  logic [3:0] place_target_maxdef;
+  logic       place_target_repeated;
 
   logic       value_active;             // value of a leaf whose last chunk is still due
   logic [7:0] value_leaf;
@@ -141,6 +161,22 @@ module lane_stack #(
   logic [3:0]   close_rep;
   logic [3:0]   close_def;
 
+  // BASE FRAME
+  // An event that opens the record first is placed in the new root frame.
+  logic       record_step;
+  frame_t     root_frame;
+  frame_t     base;
+  logic [3:0] base_level;
+
+  always_comb begin
+    root_frame = '0;
+    root_frame.last = last_leaf;
+  end
+
+  assign record_step = event_record && state == STACK_RUN && !close_pending;
+  assign base = record_step ? root_frame : top;
+  assign base_level = record_step ? 4'd1 : level;
+
   // Lowest set bit of 256, by groups of 16, so the depth grows with the log
   // of the width.
   function automatic logic [8:0] lowest_set(logic [255:0] bits);
@@ -162,18 +198,71 @@ module lane_stack #(
     return {|group_any, group, offset};
   endfunction
 
+  // At least two set bits of 256, from the same groups.
+  function automatic logic two_set(logic [255:0] bits);
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [15:0] group_bits;
+    logic        seen;
+    logic        two;
+    for (int index = 0; index < 16; index++)
+      group_any[index] = |bits[16*index +: 16];
+    group = 4'd0;
+    for (int index = 15; index >= 0; index--)
+      if (group_any[index])
+        group = 4'(index);
+    group_bits = bits[16*group +: 16];
+    seen = 1'b0;
+    two = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      two = two || (seen && group_any[index]);
+      seen = seen || group_any[index];
+    end
+    seen = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      two = two || (seen && group_bits[index]);
+      seen = seen || group_bits[index];
+    end
+    return two;
+  endfunction
+
   // Outside a close, close_from and close_last hold the top frame's range,
   // so one scan serves both the check at a closing bracket and the nulls.
   // Each null sets its own bit, so only an empty array steps close_from.
   logic         top_has_clear;
+  logic         top_two_clear;
+  logic [255:0] clear_bits;
   logic [8:0]   scan;
   logic         null_found;
   logic [7:0]   null_leaf;
 
-  assign scan = lowest_set(~written & leaf_range(close_from[7:0], close_last) & {256{!close_from[8]}});
+  assign clear_bits = ~written & leaf_range(close_from[7:0], close_last) & {256{!close_from[8]}};
+  assign scan = lowest_set(clear_bits);
   assign top_has_clear = scan[8];
+  assign top_two_clear = two_set(clear_bits);
   assign null_found = close_all ? (close_from <= {1'b0, close_last}) : scan[8];
   assign null_leaf = close_all ? close_from[7:0] : scan[7:0];
+
+  // KEY RESULT
+  assign key_skip = !result_found || (written[result_column] && !(record_step && result_column <= last_leaf));
+
+  always_comb begin
+    if (event_keyed) begin
+      place_valid = !key_skip;
+      place_target_interior = result_interior;
+      place_target_column = result_column;
+      place_target_last = result_last;
+      place_target_maxdef = result_maxdef;
+      place_target_repeated = result_repeated;
+    end else begin
+      place_valid = target_valid;
+      place_target_interior = target_interior;
+      place_target_column = target_column;
+      place_target_last = target_last;
+      place_target_maxdef = target_maxdef;
+      place_target_repeated = target_repeated;
+    end
+  end
 
   // PLACEMENT
   // Where a value or container goes in the top frame, as the levels rules
@@ -197,30 +286,30 @@ module lane_stack #(
     place_skip = 1'b0;
     place_ignore = 1'b0;
     element = 1'b0;
-    place_context = top.context_rep;
-    place_interior = target_interior;
-    place_column = target_column;
-    place_last = target_last;
-    place_maxdef = target_maxdef;
-    place_repeated = target_repeated;
-    if (top.skipped) begin
+    place_context = base.context_rep;
+    place_interior = place_target_interior;
+    place_column = place_target_column;
+    place_last = place_target_last;
+    place_maxdef = place_target_maxdef;
+    place_repeated = place_target_repeated;
+    if (base.skipped) begin
       place_ignore = 1'b1;
-    end else if (!top.array) begin
-      if (!target_valid)
+    end else if (!base.array) begin
+      if (!place_valid)
         place_ignore = 1'b1;
-      else if (target_interior)
+      else if (place_target_interior)
         place_skip = !wants_object && !wants_array;
       else
         place_skip = wants_object;
     end else begin
       element = 1'b1;
-      place_interior = top.interior;
-      place_column = top.first;
-      place_last = top.last;
-      place_maxdef = top.maxdef;
-      place_repeated = top.repeated;
-      place_context = top.accepted ? top.rep_depth : top.context_rep;
-      place_skip = (top.counted && !top.repeated) || wants_array || (wants_object != top.interior);
+      place_interior = base.interior;
+      place_column = base.first;
+      place_last = base.last;
+      place_maxdef = base.maxdef;
+      place_repeated = base.repeated;
+      place_context = base.accepted ? base.rep_depth : base.context_rep;
+      place_skip = (base.counted && !base.repeated) || wants_array || (wants_object != base.interior);
     end
   end
 
@@ -246,10 +335,16 @@ module lane_stack #(
   logic         enter_unwind;
   logic         finish_unwind;
   logic         no_nulls;
+  logic         event_ready;            // head event has what it needs
+  logic         value_closes_clean;     // the frame closed after a value has no clear leaf
+  logic         again_clean;            // nor the frame below it
+  logic         pop_twice;
+  logic         set_pending;
 
-  assign begin_close = (state == STACK_RUN && event_valid && event_type == EVENT_CLOSE)
+  assign begin_close = (state == STACK_RUN && (close_pending || (event_valid && event_type == EVENT_CLOSE)))
                      || (state == STACK_UNWIND && level != 4'd0);
   assign no_nulls = top.skipped || (top.array ? top.counted : !top_has_clear);
+  assign event_ready = event_valid && (!event_keyed || result_valid);
 
   always_comb begin
     commit = 1'b0;
@@ -263,8 +358,10 @@ module lane_stack #(
     push_frame = 1'b0;
     new_frame = '0;
     pop_frame = 1'b0;
+    pop_twice = 1'b0;
+    set_pending = 1'b0;
     update_top = 1'b0;
-    new_top = top;
+    new_top = base;
     clear_mask = '0;
     set_leaf = 1'b0;
     set_index = place_column;
@@ -288,18 +385,23 @@ module lane_stack #(
       finish_unwind = (level == 4'd0);
       pop_frame = begin_close && no_nulls;
       enter_close = begin_close && !no_nulls;
-    end else if (event_valid) begin
+    end else if (close_pending) begin
+      pop_frame = no_nulls;
+      enter_close = !no_nulls;
+    end else if (event_ready) begin
+      take_result = event_keyed;
+      pulse_skip = event_keyed && !base.skipped && key_skip;
       case (event_type)
         EVENT_OPEN: begin
           commit = 1'b1;
           push_frame = 1'b1;
           next_target_valid = 1'b0;
-          if (level == 4'd0) begin
+          if (base_level == 4'd0) begin
             new_frame.last = last_leaf;
             clear_mask = leaf_range(8'd0, last_leaf);
           end else if (place_ignore || place_skip) begin
             new_frame.skipped = 1'b1;
-            pulse_skip = place_skip;
+            pulse_skip = pulse_skip || place_skip;
             update_top = element;
             new_top.counted = 1'b1;
           end else begin
@@ -310,13 +412,13 @@ module lane_stack #(
             new_frame.maxdef = place_maxdef;
             new_frame.repeated = place_repeated;
             if (event_flag) begin
-              new_frame.context_rep = top.context_rep;
-              new_frame.defn = top.defn;
-              new_frame.rep_depth = top.rep_depth + {3'd0, place_repeated};
+              new_frame.context_rep = base.context_rep;
+              new_frame.defn = base.defn;
+              new_frame.rep_depth = base.rep_depth + {3'd0, place_repeated};
             end else begin
               new_frame.context_rep = place_context;
               new_frame.defn = place_maxdef;
-              new_frame.rep_depth = element ? top.rep_depth : top.rep_depth + {3'd0, place_repeated};
+              new_frame.rep_depth = element ? base.rep_depth : base.rep_depth + {3'd0, place_repeated};
               clear_mask = leaf_range(place_column, place_last);
             end
             update_top = element;
@@ -345,14 +447,18 @@ module lane_stack #(
         end
 
         EVENT_VALUE: begin
-          if (event_start) begin
+          // A chained event sends the last chunk of the open value and then
+          // starts the keyed value, which has no token in this step.
+          if (event_start || event_chain) begin
             next_target_valid = 1'b0;
             start_value = !place_ignore && !place_skip;
             set_leaf = start_value;
-            pulse_skip = place_skip;
+            pulse_skip = pulse_skip || place_skip;
             update_top = element;
             new_top.counted = 1'b1;
-            new_top.accepted = start_value || top.accepted;
+            new_top.accepted = start_value || base.accepted;
+          end
+          if (event_start) begin
             token_leaf = place_column;
             token_rep = place_context;
             token_def = place_maxdef;
@@ -362,6 +468,10 @@ module lane_stack #(
           token_last = event_last;
           token_chunk = event_chunk;
           commit = !need_token || token_ready;
+          pop_frame = commit && event_closes && value_closes_clean;
+          enter_close = commit && event_closes && !value_closes_clean;
+          pop_twice = pop_frame && event_again && again_clean;
+          set_pending = commit && event_again && !pop_twice;
         end
 
         default: begin
@@ -373,12 +483,36 @@ module lane_stack #(
           next_target_valid = 1'b0;
         end
       endcase
+      if (record_step)
+        clear_mask = clear_mask | leaf_range(8'd0, last_leaf);
     end
   end
 
+  // CLOSES AFTER A VALUE
+  // A frame that the value has just filled closes at once. Where that takes
+  // more than the registered scan, the close goes through STACK_CLOSE, which
+  // then finds no null and pops a cycle later.
+  logic value_sets_leaf;
+
+  assign value_sets_leaf = (event_start || event_chain) && !place_ignore && !place_skip;
+
+  always_comb begin
+    if (base.skipped || base.array)
+      value_closes_clean = 1'b1;
+    else if (record_step)
+      value_closes_clean = last_leaf == 8'd0 && value_sets_leaf && place_column == 8'd0;
+    else
+      value_closes_clean = !top_has_clear || (value_sets_leaf && !top_two_clear && scan[7:0] == place_column);
+  end
+
+  // Both frames go at once only where the second is the root and holds just
+  // the leaf that the value has set. Any other second close is left pending
+  // for the next cycle, as a close event would be.
+  assign again_clean = level == 4'd2 && last_leaf == 8'd0 && value_sets_leaf && place_column == 8'd0;
+
   assign token_valid = need_token && token_ready;
   assign event_pop = commit;
-  assign result_pop = take_result;
+  assign result_pop = take_result && commit;
 
   // STATE UPDATE
   logic [255:0] set_mask;
@@ -396,6 +530,7 @@ module lane_stack #(
       target_valid <= 1'b0;
       value_active <= 1'b0;
       fail_deep <= 1'b0;
+      close_pending <= 1'b0;
       close_all <= 1'b0;
       close_from <= 9'd0;
       close_last <= 8'd0;
@@ -410,31 +545,45 @@ module lane_stack #(
       deep <= finish_unwind && fail_deep;
       written <= (written & ~(commit ? clear_mask : '0)) | set_mask;
 
+      if (set_pending)
+        close_pending <= 1'b1;
+      else if (state == STACK_RUN)
+        close_pending <= 1'b0;
+
       if (commit)
         target_valid <= next_target_valid;
 
       if (commit && event_type == EVENT_VALUE)
-        value_active <= event_start ? (start_value && !(event_token && event_last))
+        value_active <= event_chain ? start_value
+                      : event_start ? (start_value && !(event_token && event_last))
                                     : (value_active && !(event_token && event_last));
       else if (commit && event_type == EVENT_FAIL)
         value_active <= 1'b0;
 
       if (commit && push_frame)
-        level <= level + 4'd1;
+        level <= base_level + 4'd1;
+      else if (pop_twice)
+        level <= level - 4'd2;
       else if (pop_frame)
-        level <= level - 4'd1;
+        level <= (commit && record_step) ? 4'd0 : level - 4'd1;
+      else if (commit && record_step)
+        level <= 4'd1;
 
       if (commit && push_frame)
         top <= new_frame;
+      else if (pop_twice)
+        top <= '0;
       else if (pop_frame)
         top <= below;
+      else if (commit && record_step)
+        top <= root_frame;
       else if (commit && update_top)
         top <= new_top;
 
       if (enter_close) begin
-        close_all <= top.array;
-        close_rep <= top.context_rep;
-        close_def <= top.defn;
+        close_all <= base.array;
+        close_rep <= base.context_rep;
+        close_def <= base.defn;
       end else if (state == STACK_CLOSE && token_valid && close_all) begin
         close_from <= close_from + 9'd1;
       end
@@ -442,9 +591,15 @@ module lane_stack #(
       if (commit && push_frame) begin
         close_from <= {1'b0, new_frame.first};
         close_last <= new_frame.last;
+      end else if (pop_twice) begin
+        close_from <= 9'd0;
+        close_last <= 8'd0;
       end else if (pop_frame) begin
         close_from <= {1'b0, below.first};
         close_last <= below.last;
+      end else if (commit && record_step) begin
+        close_from <= 9'd0;
+        close_last <= last_leaf;
       end
 
       case (state)
@@ -493,26 +648,28 @@ module lane_stack #(
   // element.
   for (genvar index = 1; index < 16; index++) begin : g_frame
     logic   frame_push;
+    logic   frame_root;
     logic   frame_update;
     logic   frame_clock;
     frame_t stored;
 
-    assign frame_push = commit && push_frame && (level + 4'd1 == 4'(index));
-    assign frame_update = commit && update_top && (level == 4'(index));
+    assign frame_push = commit && push_frame && (base_level + 4'd1 == 4'(index));
+    assign frame_root = commit && record_step && index == 1;
+    assign frame_update = commit && update_top && (base_level == 4'(index));
 
     cg_gate u_gate (
       .clk         (clk),
-      .enable      (frame_push || frame_update),
+      .enable      (frame_push || frame_root || frame_update),
       .test_enable (scan_en),
       .gclk        (frame_clock)
     );
 
     always_ff @(posedge frame_clock)
-      stored <= frame_push ? new_frame : new_top;
+      stored <= frame_push ? new_frame : (frame_root ? root_frame : new_top);
 
     assign frame[index] = stored;
   end
 
-  assign idle = (state == STACK_RUN) && !event_valid;
+  assign idle = (state == STACK_RUN) && !event_valid && !close_pending;
 
 endmodule

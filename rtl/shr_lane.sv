@@ -60,7 +60,7 @@ module shr_lane #(
 );
 
   localparam int CHUNK_BITS = 8 * CHUNK_BYTES;
-  localparam int EVENT_BITS = 12 + CHUNK_BITS;
+  localparam int EVENT_BITS = 16 + CHUNK_BITS;
 
   localparam logic [1:0] OP_ENTRY = 2'd0;
   localparam logic [1:0] OP_FLUSH = 2'd1;

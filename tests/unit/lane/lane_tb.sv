@@ -262,7 +262,7 @@ module lane_tb;
   always @(posedge clk) begin
     if (trace != 0) begin
       if (dut.u_fields.event_push)
-        $display("%0d event %h cursor %0d", cycle, dut.u_fields.event_push_word[10:0], dut.u_fields.cursor);
+        $display("%0d event %h ahead %h", cycle, dut.u_fields.event_push_word[10:0], dut.u_fields.ahead);
       if (dut.u_fields.take)
         $display("%0d take beat %h last %b", cycle, dut.u_fields.in_data, dut.u_fields.in_last);
       if (dut.u_stack.result_pop)

@@ -8,6 +8,8 @@ simulation fails, times out or leaves an unparsed line counts as failed.
 import argparse
 import json
 import random
+import os
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -34,10 +36,14 @@ CHUNK_BYTES = 8
 def build(simulator):
     BUILD.mkdir(parents=True, exist_ok=True)
     files = RTL + MODELS + [HARNESS]
-    if simulator == "poppy":
+    if simulator == "four-state":
+        # The four-state simulator's command line is kept with the other tool settings.
+        command = os.environ.get("FOUR_STATE_SIM")
+        if not command:
+            raise SystemExit("lane: FOUR_STATE_SIM is not set; run this through make unit-lane")
         listing = BUILD / "files.f"
         listing.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
-        return ["poppy", "sim", "-f", str(listing), "--top", "lane_tb", "--seed", "1"]
+        return shlex.split(command) + ["-f", str(listing), "--top", "lane_tb", "--seed", "1"]
     folder = BUILD / "obj"
     command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "lane_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
@@ -194,13 +200,17 @@ def offset_cases():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--simulator", choices=["verilator", "poppy"], default="verilator")
+    parser.add_argument("--simulator", choices=["verilator", "four-state"], default="verilator")
     parser.add_argument("--random", type=int, default=40, help="random cases to add")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", help="run the cases whose name contains this")
     parser.add_argument("--plusarg", action="append", default=[], help="extra +ARG for the harness")
     parser.add_argument("--case", nargs=2, metavar=("SCHEMA", "STREAM"), help="run this pair alone")
+    parser.add_argument("--build", type=Path, help="folder for the harness and its runs (build/lane)")
     arguments = parser.parse_args()
+    if arguments.build:
+        global BUILD
+        BUILD = arguments.build.resolve()
 
     cases = []
     if arguments.case:
