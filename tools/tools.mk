@@ -32,3 +32,6 @@ equivalence_job = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) \
 
 # $(call equivalence,FOLDER)
 equivalence = cd $(1) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+
+# The four-state simulator for the unit harnesses.
+export FOUR_STATE_SIM := poppy sim
