@@ -39,6 +39,9 @@ set_output_delay {*}$fabric -min 0 $bus_out
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_n]
+# The layout tools time no path from an input without a delay, so the pin
+# gets a zero arrival on clk. The maximum delay above still bounds it.
+set_input_delay 0 -clock clk [get_ports rst_n]
 
 # Scan chains, south edge
 # The last chain runs on hclk and every other chain on clk. The ports get
