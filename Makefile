@@ -238,9 +238,47 @@ place-top: $(TOP)/6_place.def
 eqcheck-lane-synth: $(EQUIV)/synth/pass
 eqcheck-lane: $(EQUIV)/placed/pass
 
-cts-lane route-lane gds-lane cts-top route-top gds-top:
+cts-top route-top gds-top:
 	@echo "$@: this stage has no script in flow/ yet" >&2
 	@exit 1
+
+# PARTITION CLOCK TREE, ROUTING AND GDS
+LANE_ROUTE := flow/corners.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call merge_gds,DEF,GDS)
+# The memories have no layout of their own and stay empty cells.
+merge_gds = klayout -zz -rd layout_def=$(1) -rd technology_file=$(KIT)/KLayout/asap7.lyt \
+	-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*' \
+	-rd out=$(2) -r flow/gds.py
+
+$(LANE)/route.inputs: $(LANE)/6_place.def FORCE
+	$(call need,$(LANE_ROUTE),cts-lane)
+	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) $(LANE_ROUTE),)
+
+$(LANE)/7_cts.def: $(LANE)/route.inputs
+	$(call lane_stage,cts,7_cts)
+
+$(LANE)/8_route.def: $(LANE)/7_cts.def
+	$(call lane_stage,route,8_route)
+
+$(LANE)/9_final.def $(LANE)/9_final.v $(LANE)/9_final_SS.spef $(LANE)/9_final_FF.spef &: $(LANE)/8_route.def
+	$(call lane_stage,finish,9_final)
+
+$(LANE)/9_final.gds: $(LANE)/9_final.def flow/gds.py
+	$(call merge_gds,$<,$@) 2>&1 | tee $(LANE)/gds.log
+
+runs/shr_lane_route.png: $(LANE)/9_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=shr_lane BUILD_DIR=$(LANE) PICTURE_DEF=9_final PICTURE=$@ \
+	openroad -no_init -exit flow/picture.tcl
+
+cts-lane: $(LANE)/7_cts.def
+route-lane: $(LANE)/9_final.def
+gds-lane: $(LANE)/9_final.gds
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts

@@ -7,3 +7,5 @@ synth_shr_lane_chunk4,synthesis,-0.128,,,,,3818
 ci_shr_lane,placement,0.036,0.000,,,,7236
 ci_fresh_shr_lane,placement,0.005,0.000,,,,7356
 synth_shr_lane_latest,synthesis,-0.136,,,,,4207
+ci_3717029_shr_lane,placement,0.0195,0.000,,,,7524
+place_25cefe9_shr_top,placement,0.0598,0.000,,,,113532

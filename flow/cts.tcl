@@ -1,0 +1,219 @@
+set stage_input 6_place
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port that switches needs a buffer or an inverter next to it, also
+# where it meets a single flop. Timing repair removes buffers that nothing
+# else holds, so these are kept by dont_touch.
+set port_buffer BUFx4_ASAP7_75t_R
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq $clock_port || [$net getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr buffered
+  }
+}
+puts "ports: $buffered buffers put between a port and its logic"
+
+# MACRO CLOCK PINS
+# The tree builder would put the memories on a macro tree of their own, which
+# clocks them well ahead of the flops and costs hold buffers at every input.
+# Their clock pins come off the clock net here and go onto the register tree
+# once it is built.
+set clock_net [$block findNet $clock_port]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins taken off $clock_port"
+
+# CLOCK TREE
+# LVT buffers keep the insertion delay, and with it the derated share of the
+# tree, low. The skew bound stops the builder from spending skew on paths.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+  -max_skew 30 -max_slew 60
+
+# Each macro clock pin is driven from the nearest net that feeds leaf
+# buffers of the ungated tree, through a buffer of its own, so that the
+# macros are clocked from the register tree one stage after its leaf nets.
+proc ungated_clock {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set feeder_nets {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set feeder [[$inst findITerm A] getNet]
+      if {[ungated_clock $feeder $clock_port]} {
+        dict set feeder_nets [$feeder getName] $feeder
+      }
+      break
+    }
+  }
+}
+if {![dict size $feeder_nets]} {
+  error "clock tree: no net of the ungated tree feeds a leaf buffer"
+}
+
+# The memory clock pins load 25 fF each at the end of a pin channel without
+# rows, up to 33 um from the nearest site. A buffer shared by the two pins of
+# a register file left 133 ps of slew at them.
+set macro_buffer BUFx16f_ASAP7_75t_L
+foreach iterm $macro_clocks {
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  dict for {feeder_name net} $feeder_nets {
+    foreach sink [$net getITerms] {
+      lassign [[$sink getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  set net [lindex $best 0]
+  $iterm connect $net
+  set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name/$pin] -location $location \
+    -buffer_name ${name}_${pin} -net_name ${name}_${pin}
+  puts [format "clock tree: %s/%s clocked from %s, %.1f um from the nearest sink" $name $pin \
+    [$net getName] [expr {double([lindex $best 1]) / $dbu}]]
+}
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which the tree has now set.
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
+  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
+
+# REPAIR
+# The hold margin covers the few ps by which hold inside a partition reads
+# worse in flat timing of the top.
+repair_design
+repair_timing -setup -hold -hold_margin 10
+repair_design
+detailed_placement
+estimate_parasitics -placement
+if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {
+  repair_timing -setup -hold -hold_margin 10
+  detailed_placement
+  estimate_parasitics -placement
+}
+global_connect
+check_placement
+
+# SCAN ENABLE TREE
+set enable [[$block findBTerm scan_en] getNet]
+set level 0
+set nets [list $enable]
+set enable_buffers 0
+set widest 0
+set flop_pins 0
+while {[llength $nets]} {
+  incr level
+  set next {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend next [[$inst findITerm Y] getNet]
+        incr enable_buffers
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE"} {
+        incr flop_pins
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next
+}
+puts "scan enable: $enable_buffers buffers in $level levels, widest net $widest loads, $flop_pins enable pins"
+
+# REPORTS
+set reports $build/reports
+file mkdir $reports
+report_design_area
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor
+  dict incr counts $flavor
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+dict for {flavor count} $counts {
+  puts [format "threshold %s: %d cells (%.1f%%)" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+foreach corner $timing_corners {
+  puts [format "clock tree at %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+puts [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner SS]]
+report_clock_skew -corner SS -digits 1
+report_clock_skew -hold -corner FF -digits 1
+report_clock_latency -corner SS -digits 1
+report_clock_latency -corner FF -digits 1
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/cts_hold.rpt
+set electrical $reports/cts_electrical.rpt
+file delete $electrical
+foreach corner $timing_corners {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $electrical
+}
+
+hook cts
+write_def $build/7_cts.def

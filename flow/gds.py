@@ -1,0 +1,64 @@
+import re
+
+import pya
+
+# KLayout turns a failed sys.exit into exit code 0, so every failure raises.
+# klayout -zz -rd layout_def=DEF -rd technology_file=LYT -rd lefs="..." -rd cells="..." \
+#   -rd allow_empty=REGEX -rd out=GDS -r flow/gds.py
+names = ("layout_def", "technology_file", "lefs", "cells", "allow_empty", "out")
+settings = {name: globals().get(name) for name in names}
+missing = [name for name, value in settings.items() if not value]
+if missing:
+    raise RuntimeError(f"gds: missing settings: {' '.join(missing)}")
+
+# LAYOUT FROM DEF
+# The LEF files are named in full, because the technology's own list counts
+# from the folder of the DEF. Every macro is read as an empty cell, to be
+# filled from the cell GDS below.
+technology = pya.Technology()
+technology.load(settings["technology_file"])
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = settings["lefs"].split()
+config.macro_resolution_mode = 2
+options.lefdef_config = config
+layout = pya.Layout()
+layout.read(settings["layout_def"], options)
+top = layout.top_cell()
+
+# CELL LAYOUTS
+library = pya.Layout()
+for path in settings["cells"].split():
+    library.read(path)
+if abs(library.dbu - layout.dbu) > 1e-9:
+    raise RuntimeError(f"gds: cell GDS unit {library.dbu} differs from the layout's {layout.dbu}")
+
+allow_empty = re.compile(settings["allow_empty"])
+filled = 0
+empty = []
+unknown = []
+for cell in list(layout.each_cell()):
+    if not cell.is_ghost_cell():
+        continue
+    source = library.cell(cell.name)
+    if source is None:
+        if allow_empty.fullmatch(cell.name):
+            empty.append(cell.name)
+        else:
+            unknown.append(cell.name)
+        continue
+    cell.clear()
+    cell.copy_tree(source)
+    filled += 1
+
+print(f"gds: {filled} cells from their GDS, {len(empty)} left empty: {' '.join(sorted(empty))}")
+if unknown:
+    raise RuntimeError(f"gds: no layout for {' '.join(sorted(unknown))}")
+
+# Copying a cell tree can bring cells of the library that nothing places.
+layout.cleanup([top.cell_index()])
+if len(layout.top_cells()) != 1:
+    raise RuntimeError(f"gds: {len(layout.top_cells())} top cells")
+
+layout.write(settings["out"])
+print(f"gds: wrote {settings['out']}")

@@ -1,0 +1,73 @@
+set stage_input 7_cts
+set clock_tree_built 1
+source flow/corners.tcl
+set_propagated_clock [all_clocks]
+
+set reports $build/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# The router stops on any overflow that its congestion rounds leave.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
+  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
+
+# REPAIR ON GLOBAL ROUTES
+# Sign-off extraction read slews up to 1.3 ps above the limit on nets that
+# the router's own extraction put just under it, so slew keeps 3% in hand.
+repair_design -slew_margin 3
+repair_timing -setup -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "after global route repair: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
+  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/global_route_setup.rpt
+
+# A miss of more than 5% of the period is not for detailed routing to close,
+# so the stage stops here for the paths and the congestion to be read.
+if {[sta::worst_slack -max -corner SS] < -50} {
+  error "global route: setup misses by [format %.1f [sta::worst_slack -max -corner SS]] ps"
+}
+
+# DETAILED ROUTE
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+hook route_rules
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+global_connect
+write_def $build/8_route.def
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_route.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/8_route.spef
+}
+
+# REPORTS
+foreach corner $timing_corners {
+  puts [format "routed at %s: setup %.1f ps, hold %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+puts [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner SS]]
+report_clock_skew -corner SS -digits 1
+report_clock_skew -hold -corner FF -digits 1
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -corner SS -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/route_hold_SS.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/route_hold_FF.rpt
+set electrical $reports/route_electrical.rpt
+file delete $electrical
+foreach corner $timing_corners {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $electrical
+}
+
+hook route
