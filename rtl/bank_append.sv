@@ -379,9 +379,12 @@ module bank_append #(
   assign lvl_waddr = s2_level_address;
   assign lvl_wdata = {4{s2_level_entry}};
 
+  // Decode the slot with constant selects. A netlist written back from a
+  // variable part-select here starts its select below bit 0, and a two-state
+  // simulation of it then gives no mask for slots 1 to 3.
   always_comb begin
-    lvl_wmask = 64'd0;
-    lvl_wmask[16*s2_level_slot +: 16] = 16'hFFFF;
+    for (int slot = 0; slot < 4; slot++)
+      lvl_wmask[16*slot +: 16] = {16{s2_level_slot == 2'(slot)}};
   end
 
   // PAGE CLOSE

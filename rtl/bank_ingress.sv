@@ -80,9 +80,16 @@ module bank_ingress #(
   end
 
   // TOKEN TO THE APPEND STAGE
+  // The read pointer never reaches 6 or 7. Those codes read entries 4 and 5,
+  // which adds no logic to the mux and leaves synthesis no value to choose.
+  logic [TOKEN_BITS-1:0] read_entry [8];
   logic [TOKEN_BITS-1:0] head;
 
-  assign head = empty ? input_token : entry[read_pointer];
+  for (genvar index = 0; index < 8; index++) begin : g_read
+    assign read_entry[index] = entry[(index < DEPTH) ? index : index - 2];
+  end
+
+  assign head = empty ? input_token : read_entry[read_pointer];
   assign {tok_lane, tok_column, tok_rep, tok_def, tok_len, tok_last, tok_chunk} = head;
 
   // CREDIT

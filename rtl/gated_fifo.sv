@@ -64,6 +64,14 @@ module gated_fifo #(
     assign entry[index] = data;
   end
 
-  assign head = entry[read_pointer];
+  // Where DEPTH is not a power of two, pointer codes past the end read the
+  // last entry. Left open, they would take whatever value synthesis picks.
+  logic [WIDTH-1:0] read_entry [2**POINTER_BITS];
+
+  for (genvar index = 0; index < 2**POINTER_BITS; index++) begin : g_read
+    assign read_entry[index] = entry[(index < DEPTH) ? index : DEPTH - 1];
+  end
+
+  assign head = read_entry[read_pointer];
 
 endmodule

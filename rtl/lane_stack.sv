@@ -103,7 +103,7 @@ module lane_stack #(
     logic       accepted;               // array took an element
   } frame_t;
 
-  frame_t     frame [1:15];
+  frame_t     frame [16];               // frame[0] is never pushed, always '0
   logic [3:0] level;
   frame_t     top;                      // copy of frame[level], '0 at level 0
   frame_t     below;                    // frame[level - 1], the top after a pop
@@ -669,6 +669,8 @@ module lane_stack #(
 
     assign frame[index] = stored;
   end
+
+  assign frame[0] = '0;
 
   assign idle = (state == STACK_RUN) && !event_valid && !close_pending;
 
