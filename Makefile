@@ -225,7 +225,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane \
 	floorplan-top place-top eqcheck-lane eqcheck-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-layout ci-floorplan ci-early-lane ci-early-top \
+	ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
 	cts-lane route-lane gds-lane cts-top route-top gds-top
 
 synth-lane: $(LANE)/synth.v
@@ -283,7 +283,7 @@ gds-lane: $(LANE)/9_final.gds
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
-CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-layout ci-floorplan ci-early-lane ci-early-top
+CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -297,6 +297,8 @@ ci:
 
 ci-model:
 	python3 -m unittest discover -s model/tests
+
+ci-xcheck: xcheck
 
 ci-bench-lane:
 	signoff run signoff/shr_lane.toml --only lock,design,bench
@@ -328,3 +330,12 @@ LANE_SIM ?= verilator
 
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane
+
+# FOUR-STATE RESET CHECK
+# make xcheck, and make xcheck XCHECK_ARGS=+no_reset to see it fail
+XCHECK_FILES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) tests/xcheck/xcheck_tb.sv
+XCHECK_ARGS ?=
+
+xcheck:
+	$(MAKE) --no-print-directory sim BUILD=$(BUILD)/xcheck SIM_TOP=xcheck_tb SIM_FILES="$(XCHECK_FILES)" SIM_ARGS="$(XCHECK_ARGS)"
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/sim/seed$(SEED).log

@@ -73,12 +73,26 @@ module east_bay (
       .gclk        (output_clock)
     );
 
-    logic [WORD_BITS-1:0] output_word;
+    logic [WORD_BITS-1:0] next_word;
+    logic [63:0]          output_data;
+    logic                 output_last;
+
+    assign next_word = fifo_empty ? incoming : head;
 
     always_ff @(posedge output_clock)
-      output_word <= fifo_empty ? incoming : head;
+      output_data <= next_word[63:0];
 
-    assign {egr_tlast[bank], egr_tdata[64*bank +: 64]} = output_word;
+    // tlast is reset apart from the data, so no control output is unknown
+    // after reset.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        output_last <= 1'b0;
+      else if (load)
+        output_last <= next_word[64];
+    end
+
+    assign egr_tdata[64*bank +: 64] = output_data;
+    assign egr_tlast[bank] = output_last;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
