@@ -181,8 +181,8 @@ $(TOP)/6_place.def $(TOP)/6_place.v &: $(TOP)/place.inputs
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its own folder, so
 # each job runs in the real build folder with its inputs in in/.
-EQUIV := $(REAL_BUILD)/eqcheck/shr_lane
-EQUIV_FILES := tools/eqcheck_job.py tools/eqcheck_lane.yaml tools/tools.mk
+EQUIV := $(REAL_BUILD)/equiv/shr_lane
+EQUIV_FILES := $(EQUIVALENCE_SCRIPTS) tools/tools.mk
 
 # $(call equivalence_run,NETLIST)
 define equivalence_run
@@ -224,7 +224,7 @@ sim: $(BUILD)/sim/files.f
 
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane \
-	floorplan-top place-top eqcheck-lane eqcheck-lane-synth sim ci clean \
+	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
 	ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
 	cts-lane route-lane gds-lane cts-top route-top gds-top
 
@@ -235,8 +235,8 @@ place-lane: $(LANE)/6_place.def
 abstract-lane: $(LANE)/shr_lane.lef
 floorplan-top: $(TOP)/2_grid.def
 place-top: $(TOP)/6_place.def
-eqcheck-lane-synth: $(EQUIV)/synth/pass
-eqcheck-lane: $(EQUIV)/placed/pass
+equiv-lane-synth: $(EQUIV)/synth/pass
+equiv-lane: $(EQUIV)/placed/pass
 
 cts-top route-top gds-top:
 	@echo "$@: this stage has no script in flow/ yet" >&2
@@ -308,7 +308,7 @@ ci-bench-top:
 
 # Synthesis of the partition, its layout through placement, and the proof
 # that the placed netlist equals the RTL.
-ci-layout: synth-lane place-lane eqcheck-lane abstract-lane
+ci-layout: synth-lane place-lane equiv-lane abstract-lane
 
 ci-floorplan: $(LANE)/6_place.def
 	DESIGN=shr_lane CHECK_DEF=$(LANE)/1_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -322,7 +322,7 @@ ci-early-top: $(LANE)/shr_lane_SS.lib
 	signoff run signoff/shr_top.toml --early $(TOP)/synth.v
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/equiv
 
 # UNIT HARNESSES
 # make unit-lane LANE_SIM=four-state

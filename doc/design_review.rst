@@ -194,3 +194,10 @@ These came from building the design and changed the plan.
      - A word that finds the east-bay FIFO empty goes straight to the
        output register and returns its credit at once.
      - ``test=backpressure``, ``latency``
+   * - L3
+     - After resets of minimum length, ``egr_tlast`` stayed unknown, because
+       it shared the egress output register with the data, which has no
+       reset.
+     - minor
+     - ``egr_tlast`` has its own register with a reset.
+     - ``make xcheck``

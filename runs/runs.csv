@@ -9,3 +9,4 @@ ci_fresh_shr_lane,placement,0.005,0.000,,,,7356
 synth_shr_lane_latest,synthesis,-0.136,,,,,4207
 ci_3717029_shr_lane,placement,0.0195,0.000,,,,7524
 place_25cefe9_shr_top,placement,0.0598,0.000,,,,113532
+route_6be0986_shr_lane,route,0.0237,0.000,0.0093,0,0,7820

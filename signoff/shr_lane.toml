@@ -3,6 +3,8 @@ design = "designs/shr_lane.json"
 
 [files]
 synth = "build/shr_lane/synth.v"
+def = "build/shr_lane/9_final.def"
+gds = "build/shr_lane/9_final.gds"
 
 [[mode]]
 name = "func"

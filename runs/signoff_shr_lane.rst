@@ -1,0 +1,71 @@
+First sign-off run of shr_lane
+==============================
+
+We ran the whole sign-off command on the partition once, on the routed and
+filled layout of ``make gds-lane`` (commit ``6be0986`` for the partition's
+sources, with ``files.def`` and ``files.gds`` set to ``9_final``). Every
+check but those that read the testbench's ``rate`` run passed, including
+slack in both modes at both corners, electrical rules, routing, DRC, LVS,
+the grid and the static drop. The verdict was FAIL.
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  grid         7 of 7 items passed, 31 s
+  PASS  structure    6 of 6 items passed, 33 s
+  PASS  design       14 of 14 items passed, 64 s
+  PASS  crossings    2 of 2 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 86 s
+  PASS  macros       15 of 15 items passed, 103 s
+  OPEN  bench        10 of 11 items passed, 120 s
+          fail run/test=rate: BENCH FAIL rate: case rate_warm lane 0 took 350 cycles for 35 records, expected 280 (cycle 1000), after: rate rate_warm...
+  ERROR coverage     1 of 2 items passed, 120 s
+          error run: run test=rate of shr_tb does not pass: BENCH FAIL rate: case rate_warm lane 0 took 350 cycles for 35 records, expected 280 (cycl...
+  PASS  parasitics   3 of 3 items passed, 123 s
+  PASS  electrical   13 of 13 items passed, 125 s
+  PASS  corners      11 of 11 items passed, 125 s
+  PASS  slack        36 of 36 items passed, 127 s
+  PASS  lvs          7 of 7 items passed, 144 s
+  OPEN  mutants      0 of 1 items passed, 253 s
+          error run: with no mutant on, run test=rate of shr_tb does not pass on the RTL as Yosys reads it: BENCH FAIL rate: case rate_warm lane 0 to...
+  PASS  routing      6 of 6 items passed, 308 s
+  FAIL  gatesim      14 of 16 items passed, 371 s
+          fail synth/test=rate: fails from seed1, seed2, seed3, ones: BENCH FAIL rate: case rate_warm lane 0 took 350 cycles for 35 records, expected...
+          fail final/test=rate: fails from seed1, seed2, seed3, ones: BENCH FAIL rate: case rate_warm lane 0 took 350 cycles for 35 records, expected...
+  PASS  drc          3 of 3 items passed, 389 s
+  PASS  power        3 of 3 items passed, 551 s
+  PASS  ir           2 of 2 items passed, 601 s
+  PASS  exceptions   3 of 3 items passed, 701 s
+  PASS  clocks       10 of 10 items passed, 701 s
+  PASS  constrained  19 of 19 items passed, 701 s
+  PASS  sdc          20 of 20 items passed, 701 s
+  PASS  rtl          7 of 7 items passed, 743 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for shr_lane: run once with --record, and commit it
+  figures: bench_tokens_per_kcycle=4778 bench_cycles=23335 bench_single_column_tokens_per_kcycle=727 synth_cells=29721 die_area_um2=13342 core_area_u...
+  SIGNOFF FAIL shr_lane (not signed off): 23 passed; failed: coverage, gatesim, record; open: bench, mutants; not applicable: frozen, antenna, rebuil...
+  exit=1
+
+Cause and what follows
+----------------------
+
+- ``bench``, ``coverage``, ``gatesim`` and ``mutants`` all fail on the same
+  run, ``test=rate``, which misses its bound on nested records
+  (``runs/lane_rate.rst``). Coverage and mutants stop before they measure
+  anything, because they need every run to pass first. The rows stand in
+  ``signoff/pending``.
+- ``record`` failed because ``runs/signoff.csv`` did not exist yet. The run
+  that follows records it.
+- The figures: setup slack +32.5 ps and hold slack +9.0 ps (sign-off's own
+  extraction), 36.1 mW on the workload, 29,721 cells after synthesis.
+
+Not run here: the top level, flat timing across both levels, the scan shift
+simulation, and a written timing view of the routed partition for the top.
