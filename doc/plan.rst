@@ -328,6 +328,12 @@ The five macros take 3 x 702 + 281 + 102 = 2,489 um2. At a starting
 utilization of 54% the partition needs 11,280 um2, which is a square of
 about 106 um. The outline is fixed at RTL freeze from the trial synthesis.
 
+The trial synthesis gave 4,049 um2 of cells, so the floorplan script sized
+the partition at 54% to a die of 112.2 x 112.3 um, and the top to a die of
+513.2 x 252.7 um with a 23.7 um spine and 11.8 um channels
+(``runs/place_shr_lane.rst``, ``runs/place_shr_top.rst``). These are trial
+outlines and are fixed at RTL freeze.
+
 Inside a partition the data flows from west to east. The lane fills the
 west half and the bank the east half. The macros stand flush against the
 north edge (the die's edge), with their pin edges facing the logic that uses
