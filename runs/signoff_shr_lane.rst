@@ -62,8 +62,12 @@ Cause and what follows
   (``runs/lane_rate.rst``). Coverage and mutants stop before they measure
   anything, because they need every run to pass first. The rows stand in
   ``signoff/pending``.
-- ``record`` failed because ``runs/signoff.csv`` did not exist yet. The run
-  that follows records it.
+- ``record`` failed because ``runs/signoff.csv`` did not exist yet. A second
+  whole run with ``--record``, after the misses above were listed and with
+  the egress ``tlast`` fix of the top in the testbench's design, wrote it
+  and ended::
+
+    SIGNOFF OPEN shr_lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
 - The figures: setup slack +32.5 ps and hold slack +9.0 ps (sign-off's own
   extraction), 36.1 mW on the workload, 29,721 cells after synthesis.
 
