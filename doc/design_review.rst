@@ -33,10 +33,10 @@ First round
        reads, so a lane ran at half a beat a cycle and the cluster at 4.0
        tokens a cycle.
      - serious
-     - 8-entry lookup cache, 4-entry key queue, home placement by software
-       and a stated rate condition. Still open: flat records move at one
-       beat a cycle, but the nested record takes two cycles a beat, so
-       ``test=rate`` fails and is listed as a miss.
+     - 8-entry lookup cache with a parent link between entries, 4-entry key
+       queue taking two keys a cycle, home placement by software and a
+       stated rate condition. Warm nested records of eight beats take eight
+       cycles (``rate_warm``), cold keys and probes the stated extra cycles.
      - ``test=rate``
    * - R3
      - The first AHB write after ``hresetn`` was lost behind a two-flop

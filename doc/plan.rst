@@ -53,27 +53,35 @@ stack executes one step a cycle. A step is one of these:
   closing brackets after it;
 - the end of a value carried over from the last beat, then up to two closing
   brackets, or a key and the start of a value that runs past the beat;
+- a record brace, a key and the brace that opens its object, then a key in
+  that object and the start of a value that runs past the beat, when both
+  keys fit in the key queue;
 - any single event: a record brace, a bracket, a key whose value starts in
   the next beat, or a value start or chunk.
 
 Exact rate condition: a beat moves on in one cycle when it holds one step,
-yields at most one token, needs at most one trie read beyond one cache hit,
-and no close in it emits a null. Beyond that, each further step costs one
-cycle, each further trie read (a cold key, a probe, an unknown key) one
-cycle, each null one cycle, a second close in a step one cycle unless it
-closes a root with one leaf, and a ``tlast`` beat that leaves a record, key
-or value open one cycle. Every extra cycle stalls L0 to L3.
+yields at most one token, needs at most one trie read beyond its cache hits,
+and no close in it emits a null. A step with two keys hits twice when the
+second key's parent is the first key's result. Beyond that, each further
+step costs one cycle, each further trie read (a cold key, a probe, an
+unknown key) one cycle, each null one cycle, a second close in a step one
+cycle unless no leaf of the outer object is still clear, and a ``tlast``
+beat that leaves a record, key or value open one cycle. Every extra cycle
+stalls L0 to L3.
 
-So flat records such as ``,"k12":"abcdefg"`` move at one beat a cycle, as
-the throughput target needs. A nested record such as ``{"a":{"b7":12}}``
-in one beat holds two steps and takes two cycles, which misses the plan's
-aim of one beat a cycle for it (see ``doc/design_review.rst``, R2). Log
-records repeat their keys, so after the first record of a shape the outer
-keys hit the cache.
+So flat records such as ``,"k12":"abcdefg"`` move at one beat a cycle, and
+so do nested records such as ``{"r":{"b0":"...",...}}`` whose first value
+runs past the first beat, once their keys are in the cache. A nested record
+such as ``{"a":{"b7":12}}`` in one beat holds two steps and takes two
+cycles. Log records repeat their keys, so after the first record of a shape
+the outer keys hit the cache.
 
 The lookup cache holds eight recent results (parent and key hash to entry,
 unknown keys too) in flip-flops. It is looked up only with a registered
-parent, so it never lengthens the trie loop.
+parent, so it never lengthens the trie loop. For each pair of entries a
+flop records whether one entry's parent is the node that the other opens,
+written with the entry, so the second key of a two-key step hits by a hash
+compare and an AND-OR beside the first.
 
 Trie loop
 ~~~~~~~~~

@@ -409,6 +409,45 @@ module lane_fields #(
                                   position_of(follow_onehot, !follow_other), in_live, in_other, in_delimiter,
                                   in_in_string);
 
+  // OPEN AND KEYED VALUE
+  // A record whose first key opens an object also takes the first key of
+  // that object and the start of its value, which are the third and fourth
+  // items. The value must run past the beat, so the step holds no token.
+  // That is read from the item count and the last byte rather than from the
+  // value's segment, which would come too late for the beat release.
+  logic        nest_shape;
+  logic        nest_runs_past;
+  logic        nest;
+  logic [15:0] nest_gap;                // separators between the open and the key
+  logic [15:0] nest_between;            // bytes between the key and its value
+  logic        nest_other;
+  mode_t       nest_mode;
+  segment_t    nest_key_segment;
+  segment_t    nest_segment;
+  logic [4:0]  items_ahead;
+
+  assign items_ahead = ones(ahead & (item_bytes | record_bytes));
+
+  assign nest_gap = above(second_onehot) & below(third_onehot) & in_live & (in_colon | in_comma);
+  assign nest_between = above(third_onehot) & below(fourth_onehot) & in_live;
+  assign nest_other = (fourth_onehot & in_other) != '0;
+  assign nest_mode = nest_other ? MODE_SCALAR : MODE_STRING;
+  assign nest_key_segment = measure(1'b0, above(third_onehot), position_of(third_onehot, 1'b1), in_live, in_other,
+                                    in_delimiter, in_in_string);
+  assign nest_segment = measure(nest_other, nest_other ? (fourth_onehot | above(fourth_onehot)) : above(fourth_onehot),
+                                position_of(fourth_onehot, !nest_other), in_live, in_other, in_delimiter,
+                                in_in_string);
+  assign nest_shape = fuse_open && record_first && starting && !follow_array
+                    && (third_onehot & in_delimiter) != '0 && nest_gap == '0
+                    && (nest_between & in_colon) != '0 && (nest_between & in_comma) == '0
+                    && (fourth_onehot & (in_delimiter | in_other)) != '0 && (fourth_onehot & depth_zero) == '0;
+
+  // With the record brace and four items there is no item after the value,
+  // so a last byte inside a string or scalar belongs to it. Both keys must
+  // fit in the key queue, or else the beat takes the two steps as before.
+  assign nest_runs_past = items_ahead == 5'd5 && in_live[15] && (nest_other ? in_other[15] : in_in_string[15]);
+  assign nest = nest_shape && nest_runs_past && key_count <= 3'd2 && !discard && !in_bad;
+
   // While a key is parsed the chunk takes the value after it. A value that
   // goes on from the beat start is filled by a shifter of its own, and this
   // path then serves the value of a key after it.
@@ -454,6 +493,23 @@ module lane_fields #(
   assign next_key_phase = add_24(base_phase, seven_times(available));
   assign key_hash = next_key_sum ^ {8'h00, next_key_length, 8'h00};
 
+  // The key inside the opened object starts in this beat.
+  logic [23:0] nest_sum;
+  logic [23:0] nest_key_hash;
+  logic [3:0]  nest_key_level;
+
+  always_comb begin
+    nest_sum = 24'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (nest_key_segment.bytes[position])
+        nest_sum = nest_sum ^ rotate_left(byte_code(in_data[8*position +: 8]), 5'((7 * position) % 24));
+    end
+  end
+
+  assign nest_key_hash = rotate_left(nest_sum, subtract_24(5'd0, seven_times(nest_key_segment.start)))
+                       ^ {8'h00, 3'd0, nest_key_segment.available, 8'h00};
+  assign nest_key_level = follow_depth + 4'd1;
+
   // VALUE BYTES
   // A full chunk is held until the next byte of its value shows whether it
   // is the last one.
@@ -477,17 +533,30 @@ module lane_fields #(
   assign value_fits = value_segment.stop_position <= value_segment.start + room_bytes;
   assign copy_bytes = value_fits ? value_segment.available : room_bytes;
 
+  // The value of a nested step starts an empty chunk. Its fit and its next
+  // cursor are found apart from the path above, and only the shifter of the
+  // chunk data takes its start.
+  logic       nest_fits;
+  logic [4:0] nest_copy;
+  logic [4:0] shift_start;
+  logic [4:0] shift_copy;
+
+  assign nest_fits = nest_segment.stop_position <= nest_segment.start + 5'(CHUNK_BYTES);
+  assign nest_copy = nest_fits ? nest_segment.available : 5'(CHUNK_BYTES);
+  assign shift_start = nest_shape ? nest_segment.start : value_segment.start;
+  assign shift_copy = nest_shape ? nest_copy : copy_bytes;
+
   // Here a chunk is part filled only where the cursor stands on the end of
   // its value, after a step that left the last bytes in the chunk. No byte
   // is copied then, so the shift takes the segment start alone.
   always_comb begin
     logic [127:0] window;
-    window = in_data >> (8 * value_segment.start);
+    window = in_data >> (8 * shift_start);
     shifted = window[CHUNK_BITS-1:0];
     for (int index = 0; index < CHUNK_BYTES; index++) begin
       if (4'(index) < fill_from)
         filled[8*index +: 8] = chunk[8*index +: 8];
-      else if (5'(index) < copy_bytes)
+      else if (5'(index) < shift_copy)
         filled[8*index +: 8] = shifted[8*index +: 8];
       else
         filled[8*index +: 8] = 8'd0;
@@ -739,13 +808,37 @@ module lane_fields #(
     end
   end
 
+  // NESTED STEP
+  // The decision above makes an open step of a nested beat, with the same
+  // pushes, brace and open. The nested step only replaces what differs, and
+  // does so last, because its test is the latest.
+  logic                  key_two;       // the nested key is pushed too
+  logic [15:0]           step_ahead;
+  mode_t                 step_mode;
+  logic [3:0]            step_chunk_count;
+  logic                  step_load_chunk;
+  logic [EVENT_BITS-1:0] step_word;
+
+  always_comb begin
+    step_word = pack(EVENT_VALUE, 1'b1, 1'b1, 1'b0, 1'b0, 4'd0, '0);
+    step_word[KEYED_BIT] = 1'b1;
+    step_word[RECORD_BIT] = 1'b1;
+    if (!nest)
+      step_word = emit_word;
+  end
+
+  assign key_two = nest;
+  assign step_ahead = nest ? (nest_fits ? 16'd0 : from_position(nest_segment.start + 5'(CHUNK_BYTES))) : next_ahead;
+  assign step_mode = nest ? nest_mode : next_mode;
+  assign step_chunk_count = nest ? nest_copy[3:0] : next_chunk_count;
+  assign step_load_chunk = nest || load_chunk;
+
   // END OF BEAT
   // A step that leaves no item and no record brace behind it lets the beat
   // go at once. The items are counted beside the search rather than after
   // it. On tlast the record must be closed and no key or value open, or
   // else the end check takes a cycle of its own.
   logic       value_pending;            // bytes or the end of the value remain
-  logic [4:0] items_ahead;
   logic       nothing_after;
   logic       end_fail;
   logic       progress;
@@ -759,8 +852,7 @@ module lane_fields #(
       value_pending = in_segment && !(segment_mode == MODE_KEY && !fuse_value) && !(record_first && !fuse_value)
                     && !(value_ends && !chunk_full) && (!value_fits || value_segment.terminated);
   end
-  assign items_ahead = ones(ahead & (item_bytes | record_bytes));
-  assign nothing_after = items_ahead <= {2'b00, consumed} && !value_pending;
+  assign nothing_after = nest ? nest_fits : (items_ahead <= {2'b00, consumed} && !value_pending);
 
   // Separators after the last item of a beat that is let go decide
   // after_colon for the next. A beat is let go only when every item is
@@ -784,7 +876,7 @@ module lane_fields #(
 
   assign reset_document = finish && in_last;
   assign event_push = progress && (emit || end_fail);
-  assign event_push_word = end_fail ? pack(EVENT_FAIL, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0) : emit_word;
+  assign event_push_word = end_fail ? pack(EVENT_FAIL, 1'b0, 1'b0, 1'b0, 1'b0, 4'd0, '0) : step_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -796,7 +888,7 @@ module lane_fields #(
       chunk_count <= 4'd0;
       array_level <= 16'd0;
     end else if (progress) begin
-      ahead <= finish ? 16'hffff : next_ahead;
+      ahead <= finish ? 16'hffff : step_ahead;
       if (reset_document) begin
         mode <= MODE_NONE;
         after_colon <= 1'b0;
@@ -804,14 +896,14 @@ module lane_fields #(
         record_open <= 1'b0;
         chunk_count <= 4'd0;
       end else begin
-        mode <= next_mode;
+        mode <= step_mode;
         if (fail)
           discard <= 1'b1;
         if (record_opens)
           record_open <= 1'b1;
         if (record_closes)
           record_open <= 1'b0;
-        chunk_count <= next_chunk_count;
+        chunk_count <= step_chunk_count;
         if (finish)
           after_colon <= (tail_separators != '0) ? ((highest(tail_separators) & in_colon) != '0)
                        : ((beat_items != '0 || emit || starting) ? 1'b0 : after_colon);
@@ -839,7 +931,7 @@ module lane_fields #(
 
   cg_gate u_chunk_gate (
     .clk         (clk),
-    .enable      (progress && load_chunk),
+    .enable      (progress && step_load_chunk),
     .test_enable (scan_en),
     .gclk        (chunk_clock)
   );
@@ -855,8 +947,9 @@ module lane_fields #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (progress && key_push),
+    .push      ({progress && key_two, progress && key_push && !key_two}),
     .push_data ({segment_key_level, key_hash}),
+    .push_next ({nest_key_level, nest_key_hash}),
     .pop       (key_pop),
     .head      (key_head),
     .second    (key_second),
@@ -875,8 +968,9 @@ module lane_fields #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (event_push),
+    .push      ({1'b0, event_push}),
     .push_data (event_push_word),
+    .push_next ('0),
     .pop       ({1'b0, event_pop & event_valid}),
     .head      (event_word),
     .second    (),

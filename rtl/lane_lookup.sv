@@ -25,7 +25,9 @@ module lane_lookup (
   // results in key order
   output logic        result_valid,
   output logic [30:0] result,           // repeated, maxdef, last, column, child, interior, found
-  input  logic        result_pop,
+  output logic        result_two,       // a second result waits behind the first
+  output logic [30:0] result_next,
+  input  logic [1:0]  result_pop,
 
   // trie macro
   output logic        trie_ce,
@@ -121,6 +123,8 @@ module lane_lookup (
   assign room = (result_count <= 3'(RESULT_DEPTH - 2));
   assign result_valid = (result_count != 3'd0);
   assign result = result_entry[result_read_pointer];
+  assign result_two = (result_count >= 3'd2);
+  assign result_next = result_entry[result_read_pointer + 2'd1];
 
   // LOOKUP CACHE
   logic        cache_valid [CACHE_SIZE];
@@ -128,6 +132,7 @@ module lane_lookup (
   logic [23:0] cache_hash [CACHE_SIZE];
   logic [30:0] cache_result [CACHE_SIZE];
   logic [2:0]  cache_replace;
+  logic        cache_link [CACHE_SIZE][CACHE_SIZE];   // entry j's parent is the node that entry i opens
 
   // LOOKUP IN FLIGHT
   typedef enum logic [1:0] {
@@ -185,6 +190,7 @@ module lane_lookup (
     end
   end
 
+  logic        head_match [CACHE_SIZE];
   logic        cache_hit;
   logic [30:0] cache_hit_result;
 
@@ -192,9 +198,54 @@ module lane_lookup (
     cache_hit = 1'b0;
     cache_hit_result = '0;
     for (int index = 0; index < CACHE_SIZE; index++) begin
-      if (cache_valid[index] && cache_parent[index] == head_parent && cache_hash[index] == key0_hash) begin
+      head_match[index] = cache_valid[index] && cache_parent[index] == head_parent && cache_hash[index] == key0_hash;
+      if (head_match[index]) begin
         cache_hit = 1'b1;
         cache_hit_result = cache_result[index];
+      end
+    end
+  end
+
+  // SECOND HIT
+  // The second key hits beside the head. A key nested in the head's object
+  // has its parent compare replaced by the link flops, so only its hash
+  // compare and an AND-OR follow the head's match. Any other second key has
+  // a registered parent. A second key that would hit must not go to the trie
+  // either, because the duplicate entry would push a live one out of the
+  // cache.
+  logic        second_nested;
+  logic [7:0]  sibling_parent;
+  logic        sibling_known;
+  logic        second_match [CACHE_SIZE];
+  logic        second_hit;
+  logic [30:0] second_hit_result;
+
+  assign second_nested = nested(key1_level, key0_level);
+
+  always_comb begin
+    if (key1_level <= 4'd1) begin
+      sibling_parent = 8'd0;
+      sibling_known = 1'b1;
+    end else begin
+      sibling_parent = parent_number[key1_level];
+      sibling_known = parent_known[key1_level];
+    end
+  end
+
+  always_comb begin
+    second_hit = 1'b0;
+    second_hit_result = '0;
+    for (int target = 0; target < CACHE_SIZE; target++) begin
+      logic linked;
+      logic parent_match;
+      linked = 1'b0;
+      for (int source = 0; source < CACHE_SIZE; source++)
+        linked = linked || (head_match[source] && cache_link[source][target]);
+      parent_match = second_nested ? linked : (sibling_known && cache_parent[target] == sibling_parent);
+      second_match[target] = parent_match && cache_valid[target] && cache_hash[target] == key1_hash;
+      if (second_match[target]) begin
+        second_hit = 1'b1;
+        second_hit_result = cache_result[target];
       end
     end
   end
@@ -219,21 +270,25 @@ module lane_lookup (
   logic [7:0] second_home;
 
   always_comb begin
-    if (nested(key1_level, key0_level)) begin
+    if (second_nested) begin
       second_parent = cache_hit_result[9:2];
       second_known = cache_hit_result[0] & cache_hit_result[1];
-    end else if (key1_level <= 4'd1) begin
-      second_parent = 8'd0;
-      second_known = 1'b1;
     end else begin
-      second_parent = parent_number[key1_level];
-      second_known = parent_known[key1_level];
+      second_parent = sibling_parent;
+      second_known = sibling_known;
     end
   end
 
-  assign second_read = head_cached & key1_valid & second_known;
+  // A second hit needs no trie read, but is taken only while no lookup ends,
+  // so that at most two results are written and no read data reaches it.
+  logic second_hits;
+  logic second_cached;
+
+  assign second_hits = key1_valid & second_hit;
+  assign second_cached = active & (flight_state == TRIE_IDLE) & key0_valid & head_known & cache_hit & second_hits;
+  assign second_read = head_cached & key1_valid & second_known & ~second_hits;
   assign second_home = home_address(key1_hash, second_parent, hash_sel);
-  assign key_pop = {1'b0, head_go} + {1'b0, second_read};
+  assign key_pop = {1'b0, head_go} + {1'b0, second_read | second_cached};
 
   // PROBE
   logic probe_read;
@@ -339,16 +394,13 @@ module lane_lookup (
       first_valid = head_resolved;
       first_result = head_result;
       first_level = key0_level;
-      second_valid = 1'b0;
-      second_result = head_result;
-      second_level = key0_level;
+      second_valid = second_cached;
+      second_result = second_hit_result;
+      second_level = key1_level;
     end
   end
 
-  logic pop;
-
-  assign pop = result_pop & result_valid;
-
+  // The stack pops only results that are there.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_write_pointer <= 2'd0;
@@ -356,9 +408,8 @@ module lane_lookup (
       result_count <= 3'd0;
     end else begin
       result_write_pointer <= result_write_pointer + {1'b0, first_valid} + {1'b0, second_valid};
-      if (pop)
-        result_read_pointer <= result_read_pointer + 2'd1;
-      result_count <= result_count + {2'b00, first_valid} + {2'b00, second_valid} - {2'b00, pop};
+      result_read_pointer <= result_read_pointer + result_pop;
+      result_count <= result_count + {2'b00, first_valid} + {2'b00, second_valid} - {1'b0, result_pop};
     end
   end
 
@@ -402,6 +453,25 @@ module lane_lookup (
       cache_hash[cache_replace] <= flight_hash;
       cache_result[cache_replace] <= flight_result;
       cache_replace <= cache_replace + 3'd1;
+    end
+  end
+
+  // The links of the entry written are set from its own parent and from the
+  // node it opens, against every other entry.
+  function automatic logic opens_node(logic [30:0] opener, logic [7:0] parent);
+    return opener[0] && opener[1] && opener[9:2] == parent;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (flight_ends) begin
+      for (int index = 0; index < CACHE_SIZE; index++) begin
+        if (3'(index) == cache_replace) begin
+          cache_link[index][index] <= opens_node(flight_result, flight_parent);
+        end else begin
+          cache_link[index][cache_replace] <= opens_node(cache_result[index], flight_parent);
+          cache_link[cache_replace][index] <= opens_node(flight_result, cache_parent[index]);
+        end
+      end
     end
   end
 

@@ -15,7 +15,9 @@ module lane_stack #(
   // key results from the lookup
   input  logic         result_valid,
   input  logic [30:0]  result,
-  output logic         result_pop,
+  input  logic         result_two,      // result_next is valid too
+  input  logic [30:0]  result_next,
+  output logic [1:0]   result_pop,
 
   // tokens to the emit stage
   output logic         token_valid,
@@ -56,6 +58,7 @@ module lane_stack #(
   logic                  event_closes;  // the bracket after the value closes
   logic                  event_again;   // and the bracket after that
   logic                  event_chain;   // a keyed value starts after the chunk
+  logic                  event_nest;    // the record's first key opens an object before the value
 
   assign event_type = event_word[2:0];
   assign event_flag = event_word[3];
@@ -69,6 +72,7 @@ module lane_stack #(
   assign event_closes = event_word[13 + CHUNK_BITS];
   assign event_again = event_word[14 + CHUNK_BITS];
   assign event_chain = event_word[15 + CHUNK_BITS];
+  assign event_nest = event_flag && event_type == EVENT_VALUE;
 
   // RESULT FIELDS
   logic       result_found;
@@ -84,6 +88,21 @@ module lane_stack #(
   assign result_last = result[25:18];
   assign result_maxdef = result[29:26];
   assign result_repeated = result[30];
+
+  // The nested key's result, behind the first.
+  logic       next_found;
+  logic       next_interior;
+  logic [7:0] next_column;
+  logic [7:0] next_last;
+  logic [3:0] next_maxdef;
+  logic       next_repeated;
+
+  assign next_found = result_next[0];
+  assign next_interior = result_next[1];
+  assign next_column = result_next[17:10];
+  assign next_last = result_next[25:18];
+  assign next_maxdef = result_next[29:26];
+  assign next_repeated = result_next[30];
 
   // FRAMES
   // A frame is an open object or array. Array frames also hold the node of
@@ -174,8 +193,36 @@ module lane_stack #(
   end
 
   assign record_step = event_record && state == STACK_RUN && !close_pending;
-  assign base = record_step ? root_frame : top;
-  assign base_level = record_step ? 4'd1 : level;
+
+  // NESTED OBJECT
+  // A nested value event also opens the first key's object in the new root
+  // frame, and its value goes into that object. The object's frame comes
+  // from the first result alone, because the root frame is constant.
+  logic   key_skip_first;               // first key not found or already written
+  logic   key_skip_next;                // nested key not found or already written
+  logic   nest_step;
+  logic   nest_placed;                  // the first key opens an object of the schema
+  frame_t nest_frame;
+
+  assign nest_step = record_step && event_nest;
+  assign nest_placed = !key_skip_first && result_interior;
+
+  always_comb begin
+    nest_frame = '0;
+    nest_frame.skipped = !nest_placed;
+    if (nest_placed) begin
+      nest_frame.defn = result_maxdef;
+      nest_frame.first = result_column;
+      nest_frame.last = result_last;
+      nest_frame.rep_depth = {3'd0, result_repeated};
+      nest_frame.repeated = result_repeated;
+      nest_frame.interior = 1'b1;
+      nest_frame.maxdef = result_maxdef;
+    end
+  end
+
+  assign base = nest_step ? nest_frame : (record_step ? root_frame : top);
+  assign base_level = nest_step ? 4'd2 : (record_step ? 4'd1 : level);
 
   // Lowest set bit of 256, by groups of 16, so the depth grows with the log
   // of the width.
@@ -244,10 +291,25 @@ module lane_stack #(
   assign null_leaf = close_all ? close_from[7:0] : scan[7:0];
 
   // KEY RESULT
-  assign key_skip = !result_found || (written[result_column] && !(record_step && result_column <= last_leaf));
+  // The nested key's bit was cleared by either open when it lies in the
+  // root's range or in the object's. Where the object is not placed, the
+  // value is ignored and this bit does not matter.
+  assign key_skip_first = !result_found
+                        || (written[result_column] && !(record_step && result_column <= last_leaf));
+  assign key_skip_next = !next_found
+                       || (written[next_column] && next_column > last_leaf
+                           && !(next_column >= result_column && next_column <= result_last));
+  assign key_skip = nest_step ? key_skip_next : key_skip_first;
 
   always_comb begin
-    if (event_keyed) begin
+    if (event_keyed && nest_step) begin
+      place_valid = !key_skip;
+      place_target_interior = next_interior;
+      place_target_column = next_column;
+      place_target_last = next_last;
+      place_target_maxdef = next_maxdef;
+      place_target_repeated = next_repeated;
+    end else if (event_keyed) begin
       place_valid = !key_skip;
       place_target_interior = result_interior;
       place_target_column = result_column;
@@ -344,7 +406,7 @@ module lane_stack #(
   assign begin_close = (state == STACK_RUN && (close_pending || (event_valid && event_type == EVENT_CLOSE)))
                      || (state == STACK_UNWIND && level != 4'd0);
   assign no_nulls = top.skipped || (top.array ? top.counted : !top_has_clear);
-  assign event_ready = event_valid && (!event_keyed || result_valid);
+  assign event_ready = event_valid && (!event_keyed || result_valid) && (!event_nest || result_two);
 
   always_comb begin
     commit = 1'b0;
@@ -390,7 +452,7 @@ module lane_stack #(
       enter_close = !no_nulls;
     end else if (event_ready) begin
       take_result = event_keyed;
-      pulse_skip = event_keyed && !base.skipped && key_skip;
+      pulse_skip = event_keyed && ((!base.skipped && key_skip) || (nest_step && !nest_placed));
       case (event_type)
         EVENT_OPEN: begin
           commit = 1'b1;
@@ -485,6 +547,8 @@ module lane_stack #(
       endcase
       if (record_step)
         clear_mask = clear_mask | leaf_range(8'd0, last_leaf);
+      if (nest_step && nest_placed)
+        clear_mask = clear_mask | leaf_range(result_column, result_last);
     end
   end
 
@@ -505,14 +569,30 @@ module lane_stack #(
       value_closes_clean = !top_has_clear || (value_sets_leaf && !top_two_clear && scan[7:0] == place_column);
   end
 
-  // Both frames go at once only where the second is the root and holds just
-  // the leaf that the value has set. Any other second close is left pending
-  // for the next cycle, as a close event would be.
-  assign again_clean = level == 4'd2 && last_leaf == 8'd0 && value_sets_leaf && place_column == 8'd0;
+  // Both frames go at once where the second is the root and no leaf of the
+  // root is clear once the value has set its own. The late value_sets_leaf
+  // only picks between two scans made beside it. A deeper second close is
+  // left pending for the next cycle, as a close event would be, because its
+  // range must first be read through level.
+  logic [255:0] root_clear_bits;
+  logic [255:0] value_bit;
+  logic         root_any_clear;
+  logic         root_other_clear;       // clear leaf besides the value's own
+
+  assign root_clear_bits = ~written & leaf_range(8'd0, last_leaf);
+
+  always_comb begin
+    value_bit = '0;
+    value_bit[place_column] = 1'b1;
+  end
+
+  assign root_any_clear = |root_clear_bits;
+  assign root_other_clear = |(root_clear_bits & ~value_bit);
+  assign again_clean = level == 4'd2 && (!root_any_clear || (value_sets_leaf && !root_other_clear));
 
   assign token_valid = need_token && token_ready;
   assign event_pop = commit;
-  assign result_pop = take_result && commit;
+  assign result_pop = {take_result && commit && event_nest, take_result && commit && !event_nest};
 
   // STATE UPDATE
   logic [255:0] set_mask;
@@ -567,7 +647,7 @@ module lane_stack #(
       else if (pop_frame)
         level <= (commit && record_step) ? 4'd0 : level - 4'd1;
       else if (commit && record_step)
-        level <= 4'd1;
+        level <= base_level;
 
       if (commit && push_frame)
         top <= new_frame;
@@ -576,7 +656,7 @@ module lane_stack #(
       else if (pop_frame)
         top <= below;
       else if (commit && record_step)
-        top <= root_frame;
+        top <= base;
       else if (commit && update_top)
         top <= new_top;
 
@@ -598,8 +678,8 @@ module lane_stack #(
         close_from <= {1'b0, below.first};
         close_last <= below.last;
       end else if (commit && record_step) begin
-        close_from <= 9'd0;
-        close_last <= last_leaf;
+        close_from <= {1'b0, base.first};
+        close_last <= base.last;
       end
 
       case (state)
@@ -649,23 +729,25 @@ module lane_stack #(
   for (genvar index = 1; index < 16; index++) begin : g_frame
     logic   frame_push;
     logic   frame_root;
+    logic   frame_nest;
     logic   frame_update;
     logic   frame_clock;
     frame_t stored;
 
     assign frame_push = commit && push_frame && (base_level + 4'd1 == 4'(index));
     assign frame_root = commit && record_step && index == 1;
+    assign frame_nest = commit && nest_step && index == 2;
     assign frame_update = commit && update_top && (base_level == 4'(index));
 
     cg_gate u_gate (
       .clk         (clk),
-      .enable      (frame_push || frame_root || frame_update),
+      .enable      (frame_push || frame_root || frame_nest || frame_update),
       .test_enable (scan_en),
       .gclk        (frame_clock)
     );
 
     always_ff @(posedge frame_clock)
-      stored <= frame_push ? new_frame : (frame_root ? root_frame : new_top);
+      stored <= frame_push ? new_frame : (frame_root ? root_frame : (frame_nest ? nest_frame : new_top));
 
     assign frame[index] = stored;
   end

@@ -352,7 +352,9 @@ module shr_lane #(
   logic        trie_ready;
   logic        result_valid;
   logic [30:0] result;
-  logic        result_pop;
+  logic        result_two;
+  logic [30:0] result_next;
+  logic [1:0]  result_pop;
   logic        lookup_idle;
 
   lane_lookup u_lookup (
@@ -375,6 +377,8 @@ module shr_lane #(
     .key_pop         (key_pop),
     .result_valid    (result_valid),
     .result          (result),
+    .result_two      (result_two),
+    .result_next     (result_next),
     .result_pop      (result_pop),
     .trie_ce         (trie_ce),
     .trie_we         (trie_we),
@@ -418,6 +422,8 @@ module shr_lane #(
     .event_pop    (event_pop),
     .result_valid (result_valid),
     .result       (result),
+    .result_two   (result_two),
+    .result_next  (result_next),
     .result_pop   (result_pop),
     .token_valid  (token_valid),
     .token_leaf   (token_leaf),

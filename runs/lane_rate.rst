@@ -51,13 +51,37 @@ workload, tokens per 1,000 cycles   3902         4778
 partition cells (synthesis)         26,198       29,726
 ==================================  ===========  ==========
 
-Still open
-----------
+Nested records
+--------------
 
-``rate_warm`` still fails. Its records start with ``{"r":{`` and a key in
-one beat, which is two steps, and the second close at the record's end
-waits a cycle because the root has several leaves. Joining an open with the
-keyed value inside it was judged too deep a chain for one cycle, and the
-second close needs a scan of the frame below (about 600 more cells). The
-miss is listed in ``signoff/pending``. Timing of the new stack was checked
-only by the synthesis estimate (-4.7 ps).
+``rate_warm`` still took 10 cycles a record. Its records start with
+``{"r":{`` and a key in one beat, which was two steps, and the second close
+at the record's end waited a cycle because the root has several leaves.
+
+- The field stage now takes a record brace, a key and its open brace, and a
+  second key with the start of a value that runs past the beat, as one step.
+  Both keys go into the key queue together, which now takes two a cycle.
+- The lookup cache keeps a flop for each pair of entries that says whether
+  one entry's parent is the node that the other opens. The second key then
+  hits by a hash compare and an AND-OR, and the stack pushes both levels.
+- A second close pops in the same step when no leaf of the outer object is
+  still clear.
+
+The new step is chosen last in the field stage's decision, because its test
+settles last. Three earlier arrangements estimated -82, -108 and -42 ps.
+
+==================================  ===========  ==========
+Measure                             Before       After
+==================================  ===========  ==========
+``rate_warm``, cycles a record      10           8 (bound 8)
+``rate_cold``, cycles a record      17           17 (bound 17)
+``rate_probe``, cycles a record     45           45 (bound 45)
+workload, tokens per 1,000 cycles   4778         4778
+partition cells (synthesis)         29,726       34,098
+slack estimate at synthesis         -4.7 ps      -18.4 ps
+==================================  ===========  ==========
+
+The unit harness (52 cases) and the four-state reset check pass, and every
+run of the top-level testbench passes. None of the harness's cases aims at
+the new step, so it was also compared with the model on 400 documents
+written for it and 600 random cases, outside the repository.
