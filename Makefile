@@ -73,7 +73,7 @@ LANE_VIEW := $(BUILD)/shr_lane/shr_lane_SS.lib
 TOP_PARAMETERS = $(if $(shell grep -s -l CHUNK_BYTES rtl/shr_top.sv),CHUNK_BYTES=$(CHUNK_BYTES))
 
 $(LANE_SYNTH)/inputs: FORCE
-	$(call inputs_hash,$(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/tools.mk,CHUNK_BYTES=$(CHUNK_BYTES) $(SYNTH_OPTIONS) $(LIBERTY))
+	$(call inputs_hash,$(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/synthesis.mk,CHUNK_BYTES=$(CHUNK_BYTES) $(SYNTH_OPTIONS) $(LIBERTY))
 
 # The sources are copied before synthesis and the equivalence check reads the
 # same copies, so an edit made during a run cannot set the two apart.
@@ -92,7 +92,7 @@ $(BUILD)/shr_lane/synth.v: $(LANE_SYNTH)/inputs
 TOP_BLOCK_VIEW ?= $(LANE_VIEW)
 
 $(TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
-	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/tools.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
 
 $(BUILD)/shr_top/synth.v: $(TOP_SYNTH)/inputs
 	@mkdir -p $(@D) $(TOP_SYNTH)
@@ -119,7 +119,7 @@ synth-unit:
 
 # PARTITION LAYOUT
 LANE := $(BUILD)/shr_lane
-LANE_FLOW := flow/load.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/tools.mk
+LANE_FLOW := flow/load.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
 LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
 LANE_PLACE := flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 lane_stage = $(call layout,shr_lane,$(LANE)/synth.v,$(LANE_SDC),flow/$(1).tcl,$(LANE)/$(2),BUILD_DIR=$(LANE) $(3))
@@ -144,19 +144,31 @@ $(LANE)/6_place.def $(LANE)/6_place.v &: $(LANE)/place.inputs
 	$(call lane_stage,scan_stitch,5_scan_stitch)
 	$(call lane_stage,detail_place,6_place)
 
-# Each corner's timing view is written in a session of its own.
-$(LANE)/abstract.inputs: $(LANE)/6_place.def FORCE
+# Each corner's timing view is written in a session of its own, from the
+# routed partition. Views of the placed partition serve the early checks of
+# the top, before the partition is routed.
+$(LANE)/abstract.inputs: $(LANE)/9_final.def $(LANE)/9_final_SS.spef FORCE
 	$(call need,flow/abstract.tcl,abstract-lane)
-	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
+	$(call inputs_hash,$(LANE)/9_final.def $(LANE)/9_final_SS.spef $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
 
-$(LANE)/shr_lane.lef $(LANE)/shr_lane_SS.lib $(LANE)/shr_lane_TT.lib $(LANE)/shr_lane_FF.lib &: $(LANE)/abstract.inputs
+$(LANE)/shr_lane.lef $(LANE)/shr_lane_SS.lib $(LANE)/shr_lane_TT.lib $(LANE)/shr_lane_FF.lib $(LANE)/shr_lane_SS.latency &: $(LANE)/abstract.inputs
 	$(call lane_stage,abstract,abstract_SS,CORNER=SS)
 	$(call lane_stage,abstract,abstract_TT,CORNER=TT)
 	$(call lane_stage,abstract,abstract_FF,CORNER=FF)
 
+LANE_PLACED := $(LANE)/placed
+
+$(LANE_PLACED)/abstract.inputs: $(LANE)/6_place.def FORCE
+	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
+
+$(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_lane_TT.lib $(LANE_PLACED)/shr_lane_FF.lib &: $(LANE_PLACED)/abstract.inputs
+	$(call lane_stage,abstract,placed/abstract_SS,CORNER=SS ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
+	$(call lane_stage,abstract,placed/abstract_TT,CORNER=TT ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
+	$(call lane_stage,abstract,placed/abstract_FF,CORNER=FF ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
+
 # TOP LAYOUT
 TOP := $(BUILD)/shr_top
-TOP_FLOW := flow/load.tcl flow/shr_top.vars.tcl $(HOOKS) tools/tools.mk
+TOP_FLOW := flow/load.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
 TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl
 top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
 
@@ -182,7 +194,7 @@ $(TOP)/6_place.def $(TOP)/6_place.v &: $(TOP)/place.inputs
 # The checker refuses paths through a link and inputs in its own folder, so
 # each job runs in the real build folder with its inputs in in/.
 EQUIV := $(REAL_BUILD)/equiv/shr_lane
-EQUIV_FILES := $(EQUIVALENCE_SCRIPTS) tools/tools.mk
+EQUIV_FILES := $(EQUIVALENCE_SCRIPTS) tools/equivalence.mk tools/synthesis.mk
 
 # $(call equivalence_run,NETLIST)
 define equivalence_run
@@ -223,24 +235,22 @@ sim: $(BUILD)/sim/files.f
 	$(call simulate,$<,$(SIM_TOP),$(SEED),$(SIM_ARGS),$(BUILD)/sim/seed$(SEED).log)
 
 # TARGETS
-.PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane \
+.PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
 	ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
-	cts-lane route-lane gds-lane cts-top route-top gds-top
+	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
 synth-top: $(TOP)/synth.v
 floorplan-lane: $(LANE)/2_grid.def
 place-lane: $(LANE)/6_place.def
 abstract-lane: $(LANE)/shr_lane.lef
+abstract-lane-placed: $(LANE_PLACED)/shr_lane.lef
 floorplan-top: $(TOP)/2_grid.def
 place-top: $(TOP)/6_place.def
 equiv-lane-synth: $(EQUIV)/synth/pass
 equiv-lane: $(EQUIV)/placed/pass
 
-cts-top route-top gds-top:
-	@echo "$@: this stage has no script in flow/ yet" >&2
-	@exit 1
 
 # PARTITION CLOCK TREE, ROUTING AND GDS
 LANE_ROUTE := flow/corners.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
@@ -250,10 +260,10 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call merge_gds,DEF,GDS)
+# $(call merge_gds,DEF,GDS,MORE_LEFS,MORE_CELLS)
 # The memories have no layout of their own and stay empty cells.
 merge_gds = klayout -zz -rd layout_def=$(1) -rd technology_file=$(KIT)/KLayout/asap7.lyt \
-	-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*' \
+	-rd lefs="$(GDS_LEFS) $(3)" -rd cells="$(GDS_CELLS) $(4)" -rd allow_empty='fake.*' \
 	-rd out=$(2) -r flow/gds.py
 
 $(LANE)/route.inputs: $(LANE)/6_place.def FORCE
@@ -279,6 +289,108 @@ runs/shr_lane_route.png: $(LANE)/9_final.def flow/picture.tcl
 cts-lane: $(LANE)/7_cts.def
 route-lane: $(LANE)/9_final.def
 gds-lane: $(LANE)/9_final.gds
+
+# TOP CLOCK TREE, ROUTING AND GDS
+# The top's GDS takes each partition from the partition's own GDS.
+$(TOP)/route.inputs: $(TOP)/6_place.def $(LANE)/shr_lane_SS.latency FORCE
+	$(call inputs_hash,$(TOP)/6_place.def $(LANE)/shr_lane_SS.latency $(TOP_SDC_FILES) $(TOP_FLOW) $(LANE_ROUTE),)
+
+$(TOP)/7_cts.def: $(TOP)/route.inputs
+	$(call top_stage,cts,7_cts)
+
+$(TOP)/8_route.def: $(TOP)/7_cts.def
+	$(call top_stage,route,8_route)
+
+$(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final_SS.spef $(TOP)/9_final_FF.spef &: $(TOP)/8_route.def
+	$(call top_stage,finish,9_final)
+
+$(TOP)/9_final.gds: $(TOP)/9_final.def $(LANE)/9_final.gds $(LANE)/shr_lane.lef flow/gds.py
+	$(call merge_gds,$<,$@,$(LANE)/shr_lane.lef,$(LANE)/9_final.gds) 2>&1 | tee $(TOP)/gds.log
+
+runs/shr_top_route.png: $(TOP)/9_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=shr_top BUILD_DIR=$(TOP) PICTURE_DEF=9_final PICTURE=$@ \
+	openroad -no_init -exit flow/picture.tcl
+
+cts-top: $(TOP)/7_cts.def
+route-top: $(TOP)/9_final.def
+gds-top: $(TOP)/9_final.gds
+
+# HAND-OFF VIEWS
+# Each level's views come from its routed layout, a corner a session.
+$(TOP)/abstract.inputs: $(TOP)/9_final.def $(TOP)/9_final_SS.spef FORCE
+	$(call inputs_hash,$(TOP)/9_final.def $(TOP)/9_final_SS.spef $(TOP_SDC_FILES) $(TOP_FLOW) flow/abstract.tcl,)
+
+$(TOP)/shr_top.lef $(TOP)/shr_top_SS.lib $(TOP)/shr_top_TT.lib $(TOP)/shr_top_FF.lib &: $(TOP)/abstract.inputs
+	$(call top_stage,abstract,abstract_SS,CORNER=SS)
+	$(call top_stage,abstract,abstract_TT,CORNER=TT)
+	$(call top_stage,abstract,abstract_FF,CORNER=FF)
+
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_level,LEVEL,FOLDER,SDC_FILES)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib $(HANDOFF)/$(1)/
+	cp $(2)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/9_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/9_final_SS.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(3) $(HANDOFF)/$(1)/
+endef
+
+handoff: $(TOP)/9_final.gds $(TOP)/shr_top.lef $(LANE)/9_final.gds $(LANE)/shr_lane.lef
+	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES))
+	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES))
+
+.PHONY: handoff abstract-top
+abstract-top: $(TOP)/shr_top.lef
+
+# PROJECT LAYOUT CHECKS
+# These read finished layouts and start none: a missing file fails the check.
+FLAT := $(BUILD)/flat
+CHECKS := $(BUILD)/checks
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+flat_mode = $(firstword $(subst -, ,$(1)))
+flat_corner = $(lastword $(subst -, ,$(1)))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT)
+	$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/flat_$(subst -,_,$*).log,\
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	TOP_NETLIST=$(TOP)/9_final.v TOP_SPEF=$(TOP)/9_final_$(call flat_corner,$*).spef \
+	LANE_NETLIST=$(LANE)/9_final.v LANE_SPEF=$(LANE)/9_final_$(call flat_corner,$*).spef \
+	TOP_SDC=constraints/shr_top_$(call flat_mode,$*).sdc FLAT_REPORT=$(FLAT)/flat_$(subst -,_,$*).txt)
+
+# $(call clock_report,LEVEL,FOLDER,SDC,CORNER,ENVIRONMENT)
+clock_report = $(call layout_check,scripts/clock_report.tcl,$(CHECKS)/clock_$(1)_$(4).log,\
+	DESIGN=$(1) BUILD_DIR=$(2) SDC=$(3) CORNER=$(4) CLOCK_REPORT=$(CHECKS)/clock_$(1)_$(4).txt $(5))
+
+clock-report-lane:
+	@mkdir -p $(CHECKS)
+	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),SS)
+	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),FF)
+
+# The top's report needs the partition's mean insertion delay from its own.
+clock-report-top: clock-report-lane
+	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),SS,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_SS.txt)
+	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),FF,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_FF.txt)
+
+LAYOUT_STAGE ?= 9_final
+check_layout = DESIGN=$(1) BLOCK_DIR=$(LANE) CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS)/layout_$(1).txt \
+	openroad -no_init -threads 2 -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(1).log
+
+check-layout-lane:
+	@mkdir -p $(CHECKS)
+	$(call check_layout,shr_lane,$(LANE)/$(LAYOUT_STAGE).def)
+
+check-layout-top:
+	@mkdir -p $(CHECKS)
+	$(call check_layout,shr_top,$(TOP)/$(LAYOUT_STAGE).def)
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
+	check-layout-lane check-layout-top
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
@@ -308,7 +420,7 @@ ci-bench-top:
 
 # Synthesis of the partition, its layout through placement, and the proof
 # that the placed netlist equals the RTL.
-ci-layout: synth-lane place-lane equiv-lane abstract-lane
+ci-layout: synth-lane place-lane equiv-lane abstract-lane-placed
 
 ci-floorplan: $(LANE)/6_place.def
 	DESIGN=shr_lane CHECK_DEF=$(LANE)/1_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -317,9 +429,13 @@ ci-floorplan: $(LANE)/6_place.def
 ci-early-lane: $(LANE)/6_place.def
 	signoff run signoff/shr_lane.toml --early $(LANE)/6_place.def
 
-ci-early-top: $(LANE)/shr_lane_SS.lib
-	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/shr_top.toml --early $(TOP)/synth.v
+# The top's early check reads the placed partition's views, and its netlist
+# is built apart from the main one.
+TOP_EARLY := $(BUILD)/shr_top_early
+
+ci-early-top: $(LANE_PLACED)/shr_lane_SS.lib
+	$(MAKE) --no-print-directory synth-top TOP=$(TOP_EARLY) TOP_SYNTH=$(BUILD)/synth/shr_top_early TOP_BLOCK_VIEW=$(LANE_PLACED)/shr_lane_SS.lib
+	signoff run signoff/shr_top.toml --early $(TOP_EARLY)/synth.v -D lane_views=$(LANE_PLACED)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/equiv
@@ -330,6 +446,14 @@ LANE_SIM ?= verilator
 
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane
+
+# SCAN SHIFT
+# make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
+# to see chains fail. A missing netlist fails the check, and starts no layout.
+SCAN_FAULT ?=
+
+scan-lane scan-top: scan-%:
+	python3 tests/scan/run_scan.py $* --build $(BUILD) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
 # FOUR-STATE RESET CHECK
 # make xcheck, and make xcheck XCHECK_ARGS=+no_reset to see it fail

@@ -26,7 +26,16 @@ set_output_delay {*}$core -min 0 $egress_out
 # AHB-Lite, north edge
 # hresetn is asserted and deasserted on an hclk edge by the AHB system, so it
 # is timed like the bus inputs.
-set bus_in [get_ports -filter "direction == input" {ahb_* hresetn}]
+# ahb_haddr[1:0] and ahb_htrans[0] are not read (word registers, and BUSY
+# and SEQ act as IDLE and NONSEQ), so they get no delay. Once the tree is
+# built, a delay on a port without loads counts as an end that is not timed.
+set unread {ahb_haddr[0] ahb_haddr[1] ahb_htrans[0]}
+set bus_in {}
+foreach port [get_ports -filter "direction == input" {ahb_* hresetn}] {
+    if {[get_full_name $port] ni $unread} {
+        lappend bus_in $port
+    }
+}
 set bus_out [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$fabric -max 1200 $bus_in
 set_input_delay {*}$fabric -min 0 $bus_in

@@ -1,18 +1,52 @@
 # The view writer would count the clock port's driver into every arc, so the
 # constraints are read without their driving cells.
 set sdc_no_drivers 1
-set stage_input [expr {[info exists ::env(ABSTRACT_INPUT)] ? $::env(ABSTRACT_INPUT) : "6_place"}]
+set stage_input [expr {[info exists ::env(ABSTRACT_INPUT)] ? $::env(ABSTRACT_INPUT) : "9_final"}]
 source flow/load.tcl
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so the routed partition's SPEF
+# serves every corner. With the tree built, the SDC is read again, so the
+# port budgets count from the mean clock arrival.
+if {$stage_input eq "9_final"} {
+  read_spef $build/9_final_SS.spef
+  set clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner a session, because with several loaded every view takes the
 # slow corner's clock-to-output.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build}]
+file mkdir $views
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# CLOCK LATENCY
+# The timing view gives the clock's insertion delay only as the earliest and
+# latest register, memories included. The top balances its tree against the
+# mean late arrival at the partition's flops, so that figure is written
+# beside the view.
+if {$stage_input eq "9_final"} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file [open $views/${design}_$corner.latency w]
+  puts $file [format %.1f $mean]
+  close $file
+  puts [format "clock latency: mean late arrival %.1f ps at %d flops" $mean [llength $arrivals]]
+}
 
 # LAYOUT VIEW
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 hook abstract

@@ -34,11 +34,12 @@ puts "ports: $buffered buffers put between a port and its logic"
 # The tree builder would put the memories on a macro tree of their own, which
 # clocks them well ahead of the flops and costs hold buffers at every input.
 # Their clock pins come off the clock net here and go onto the register tree
-# once it is built.
+# once it is built. Partition clock pins stay on the net, so that the tree is
+# balanced against the insertion delay in the partitions' timing views.
 set clock_net [$block findNet $clock_port]
 set macro_clocks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[[[$iterm getInst] getMaster] getName] in $kit_macros} {
     lappend macro_clocks $iterm
   }
 }
@@ -51,8 +52,9 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off $clock_port
 # LVT buffers keep the insertion delay, and with it the derated share of the
 # tree, low. The skew bound stops the builder from spending skew on paths.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set spacing [expr {[info exists clock_buffer_distance] ? [list -distance_between_buffers $clock_buffer_distance] : {}}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 30 -max_slew 60
+  -max_skew 30 -max_slew 60 {*}$spacing
 
 # Each macro clock pin is driven from the nearest net that feeds leaf
 # buffers of the ungated tree, through a buffer of its own, so that the
@@ -93,7 +95,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {![dict size $feeder_nets]} {
+if {[llength $macro_clocks] && ![dict size $feeder_nets]} {
   error "clock tree: no net of the ungated tree feeds a leaf buffer"
 }
 
@@ -124,6 +126,45 @@ foreach iterm $macro_clocks {
     -buffer_name ${name}_${pin} -net_name ${name}_${pin}
   puts [format "clock tree: %s/%s clocked from %s, %.1f um from the nearest sink" $name $pin \
     [$net getName] [expr {double([lindex $best 1]) / $dbu}]]
+}
+
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin against the latest
+# register of its timing view, which is a memory, and so clocks the
+# partitions' flops ahead of the top's. Each partition's pin gets buffers in
+# front until its arrival plus the partition's mean latency meets the mean
+# arrival at the top's flops. Late arrivals at SS are compared throughout.
+if {[llength $hard_blocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set delay_buffer BUFx4_ASAP7_75t_L
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $hard_blocks} continue
+    set file [open [block_view $master]_SS.latency]
+    set block_mean [string trim [read $file]]
+    close $file
+    set name [$inst getName]
+    set pin [get_pins $name/$clock_port]
+    set start [get_property $pin arrival_max_rise]
+    set added 0
+    while {$top_mean - $block_mean - [get_property $pin arrival_max_rise] > 8 && $added < 12} {
+      incr added
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      estimate_parasitics -placement
+    }
+    puts [format "clock tree: %s/%s from %.1f to %.1f ps with %d buffers, flops at %.1f ps against %.1f ps at the top" \
+      $name $clock_port $start [get_property $pin arrival_max_rise] $added \
+      [expr {[get_property $pin arrival_max_rise] + $block_mean}] $top_mean]
+  }
 }
 
 # PORT BUDGETS
@@ -205,6 +246,14 @@ report_clock_skew -corner SS -digits 1
 report_clock_skew -hold -corner FF -digits 1
 report_clock_latency -corner SS -digits 1
 report_clock_latency -corner FF -digits 1
+if {[llength $hard_blocks]} {
+  report_clock_latency -corner SS -include_internal_latency -digits 1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+      report_arrival -scene SS -digits 1 [get_pins [$inst getName]/$clock_port]
+    }
+  }
+}
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout capacitance slew} \
   -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout capacitance slew} \

@@ -27,9 +27,13 @@ layout.read(settings["layout_def"], options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
+# A partition's GDS holds the kit cells again, so a cell that is already
+# read keeps its first layout.
 library = pya.Layout()
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in settings["cells"].split():
-    library.read(path)
+    library.read(path, cell_options)
 if abs(library.dbu - layout.dbu) > 1e-9:
     raise RuntimeError(f"gds: cell GDS unit {library.dbu} differs from the layout's {layout.dbu}")
 

@@ -45,6 +45,8 @@ foreach block $hard_blocks {
   read_liberty [block_view $block]_$corner.lib
 }
 
+hook libraries
+
 # DESIGN
 if {$stage_input eq "netlist"} {
   read_verilog $::env(NETLIST)

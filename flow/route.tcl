@@ -23,6 +23,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {
+  repair_timing -setup -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 puts [format "after global route repair: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
   [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout capacitance slew} \

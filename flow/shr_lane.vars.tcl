@@ -4,9 +4,11 @@ set hard_blocks {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG*}
 
 # FLOORPLAN
-# The outline follows from the netlist at the starting utilization until it
-# is frozen as die_size {width height} in um.
+# The outline was set by the trial netlist at 54% utilization and is frozen
+# as die_size {width height} in um. Without die_size, the floorplan sizes a
+# square outline from the netlist at the utilization below.
 set utilization 0.54
+set die_size {115.452 115.560}
 set core_margin 1.08
 set macro_halo 1.0
 set tap_distance 25.0

@@ -8,7 +8,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG*}
 # and in the south row (MX) above, so that every spine edge faces the spine.
 set core_margin 2.0
 set bay_width 12.0
-set spine_height 24.0
+# The spine was planned at 24 um. Global routing of the first routed top
+# left the spine at up to 123% of what detailed routing can fill, once
+# repair had buffered the crossbar's long hauls, so it is 36 um.
+set spine_height 36.0
 set channel_width 12.0
 set partition_columns 4
 set partition_rows {R0 MX}
@@ -51,7 +54,11 @@ set sync_first_stage {*stage1*}
 # so its wires are estimated with their values.
 set signal_layers M2-M7
 set signal_rc_layers {M6 M7}
-set clock_layers M4-M7
+# The clock runs on M6 and M7 above the crowded spine, with a buffer at
+# least every 60 um. On M4 to M7 with the builder's own spacing, global
+# routing left a quarter of the flops 130 ps late, behind long detoured nets.
+set clock_layers M6-M7
+set clock_buffer_distance 60
 set max_row_density 0.80
 set placement_slack_target -50
 # The spine carries the crossbar's wires beside its cells, so the cells are

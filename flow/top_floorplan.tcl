@@ -21,9 +21,13 @@ set master [[dict get $partitions 0] getMaster]
 set block_width [expr {double([$master getWidth]) / $dbu}]
 set block_height [expr {double([$master getHeight]) / $dbu}]
 
-set die_width [expr {2 * ($core_margin + $bay_width) + $partition_columns * $block_width \
-  + ($partition_columns - 1) * $channel_width}]
-set die_height [expr {2 * $core_margin + $rows * $block_height + $spine_height}]
+# The column pitch snaps up to 432 nm, so that no channel is narrower than
+# planned. Snapping the rows to the M4 tracks takes up to 0.3 um from the
+# spine, which the outline adds back.
+set column_pitch [expr {ceil(($block_width + $channel_width) / 0.432) * 0.432}]
+set die_width [expr {2 * ($core_margin + $bay_width) + ($partition_columns - 1) * $column_pitch \
+  + $block_width}]
+set die_height [expr {2 * $core_margin + $rows * $block_height + $spine_height + 0.3}]
 set die_width [expr {ceil($die_width / 0.432) * 0.432}]
 set die_height [expr {ceil($die_height / 0.27) * 0.27}]
 puts [format "outline: partitions %.3f x %.3f um, die %.3f x %.3f um" \
@@ -41,10 +45,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # PARTITIONS
 # Corners snap to 432 nm in x and to the M4 tracks in y, so that the pins of
-# the plain and the mirrored copies all land on the top's tracks. The column
-# pitch snaps down, so no channel grows past its planned width.
-set first_x [expr {round(($core_left + $bay_width) / 0.432) * 0.432}]
-set column_pitch [expr {floor(($block_width + $channel_width) / 0.432) * 0.432}]
+# the plain and the mirrored copies all land on the top's tracks.
+set first_x [expr {ceil(($core_left + $bay_width) / 0.432) * 0.432}]
 dict for {number inst} $partitions {
   set row [expr {$number / $partition_columns}]
   set column [expr {$number % $partition_columns}]

@@ -1,6 +1,10 @@
 include = "signoff/shr_top.limits.toml"
 design = "designs/shr_top.json"
 
+# The early checks read the placed partition's views (-D lane_views=...).
+[vars]
+lane_views = "build/shr_lane"
+
 [files]
 synth = "build/shr_top/synth.v"
 
@@ -15,8 +19,9 @@ sdc = ["constraints/shr_top_shift.sdc"]
 # MACROS
 [[macro]]
 name = "shr_lane"
-lef = "build/shr_lane/shr_lane.lef"
-lib = { slow = "build/shr_lane/shr_lane_SS.lib", typical = "build/shr_lane/shr_lane_TT.lib", fast = "build/shr_lane/shr_lane_FF.lib" }
+lef = "$lane_views/shr_lane.lef"
+gds = "build/shr_lane/9_final.gds"
+lib = { slow = "$lane_views/shr_lane_SS.lib", typical = "$lane_views/shr_lane_TT.lib", fast = "$lane_views/shr_lane_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
