@@ -297,8 +297,10 @@ if {$intruders == 0} {
   pass [format "no row or cell within %.1f um of a macro" $halo]
 }
 
-# Between partition columns the channels hold no rows.
+# Between partition columns the channels hold no rows. The columns stand on
+# a 0.432 um grid, so a channel may exceed its planned width by one step.
 if {[info exists partition_rows]} {
+  set widest_channel [expr {$channel_width + 0.432}]
   set crowded 0
   foreach left $macros {
     foreach right $macros {
@@ -307,8 +309,8 @@ if {[info exists partition_rows]} {
       if {[$rbox xMin] <= [$lbox xMax] || [$rbox xMin] - [$lbox xMax] > 2 * $channel_width * $dbu
           || [$rbox yMin] != [$lbox yMin]} continue
       set gap [um [expr {[$rbox xMin] - [$lbox xMax]}]]
-      if {$gap > $channel_width + 0.001} {
-        fail [format "channel east of %s is %.3f um wide, over %.1f um" [$left getName] $gap $channel_width]
+      if {$gap > $widest_channel + 0.001} {
+        fail [format "channel east of %s is %.3f um wide, over %.3f um" [$left getName] $gap $widest_channel]
         incr crowded
       }
       foreach row [$block getRows] {
@@ -323,7 +325,7 @@ if {[info exists partition_rows]} {
     }
   }
   if {$crowded == 0} {
-    pass [format "channels between partitions hold no rows and are at most %.1f um wide" $channel_width]
+    pass [format "channels between partitions hold no rows and are at most %.3f um wide" $widest_channel]
   }
 }
 

@@ -1,0 +1,226 @@
+set design $::env(DESIGN)
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/9_final.def"}]
+set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "build/checks/layout_$design.txt"}]
+source flow/$design.vars.tcl
+
+set max_slvt_share 0.35
+# Channels, bays and the spine are laid on a 0.432 um grid in x and a
+# 0.27 um row grid in y, so each may exceed its planned width by one step.
+set x_step 0.432
+set y_step 0.27
+
+set lines {}
+set failures 0
+proc result {text} {
+  global lines
+  puts $text
+  lappend lines $text
+}
+proc fail {text} {
+  global failures
+  result "FAIL: $text"
+  incr failures
+}
+proc pass {text} {
+  result "PASS: $text"
+}
+proc finish {} {
+  global lines failures report
+  if {$failures} {
+    result "check_layout: $failures failed"
+  } else {
+    result "check_layout: all passed"
+  }
+  file mkdir [file dirname $report]
+  set out [open $report w]
+  puts $out [join $lines \n]
+  close $out
+  exit [expr {$failures ? 1 : 0}]
+}
+proc within {label value low high unit} {
+  set text [format "%s %.3f %s, planned %.3f to %.3f" $label $value $unit $low $high]
+  if {$value < $low - 1e-6 || $value > $high + 1e-6} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+proc block_view {name} {
+  set folder [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/$name"}]
+  return $folder/$name
+}
+
+# LAYOUT
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $kit_macros {
+  read_lef $platform/lef/$master.lef
+}
+foreach name $hard_blocks {
+  if {![file exists [block_view $name].lef]} {
+    fail "[block_view $name].lef is missing"
+    finish
+  }
+  read_lef [block_view $name].lef
+}
+if {![file exists $layout]} {
+  fail "$layout is missing"
+  finish
+}
+read_def $layout
+result "checking $layout"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+proc area {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Logic cells are the standard cells of type CORE, so fillers, taps and end
+# caps are left out of the counts and areas.
+set macros {}
+set cells 0
+set slvt 0
+set placed 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[$inst isPlaced]} {
+    incr placed
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+if {$cells == 0} {
+  fail "$layout holds no standard cells"
+  finish
+}
+
+# SLVT SHARE
+set share [expr {double($slvt) / $cells}]
+set text [format "SLVT share %.1f%% (%d of %d logic cells), at most %.0f%%" \
+  [expr {100 * $share}] $slvt $cells [expr {100 * $max_slvt_share}]]
+if {$share > $max_slvt_share} {
+  fail $text
+} else {
+  pass $text
+}
+
+# UTILIZATION
+# Before placement a level with a planned starting utilization is judged by
+# it, and otherwise by how full the rows are.
+set core_area [area $core]
+set macro_area 0.0
+foreach macro $macros {
+  set macro_area [expr {$macro_area + [area [$macro getBBox]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set row_area [expr {$row_area + [area [$row getBBox]]}]
+}
+if {$row_area == 0} {
+  fail "$layout has no rows"
+  finish
+}
+set used [expr {($cell_area + $macro_area) / $core_area}]
+set fill [expr {$cell_area / $row_area}]
+result [format "core %.1f um2, macros and partitions %.1f um2, logic cells %.1f um2, rows %.1f um2" \
+  $core_area $macro_area $cell_area $row_area]
+if {$placed == 0 && [info exists utilization]} {
+  within "starting utilization" $used [expr {$utilization - 0.01}] [expr {$utilization + 0.01}] "of the core"
+} else {
+  set text [format "cells fill %.1f%% of the rows, at most %.0f%% (%.1f%% of the core with macros)" \
+    [expr {100 * $fill}] [expr {100 * $max_row_density}] [expr {100 * $used}]]
+  if {$fill > $max_row_density} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+# PARTITIONS, CHANNELS, BAYS AND SPINE
+if {[llength $hard_blocks]} {
+  set partitions {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ni $hard_blocks} continue
+    if {![regexp {(\d+)\D*$} [$macro getName] -> number]} {
+      fail "partition [$macro getName] has no number"
+      continue
+    }
+    dict set partitions $number $macro
+  }
+  set rows [llength $partition_rows]
+  if {[dict size $partitions] != $rows * $partition_columns} {
+    fail "[dict size $partitions] partitions, planned [expr {$rows * $partition_columns}]"
+    finish
+  }
+  proc partition {row column} {
+    global partitions partition_columns
+    return [[dict get $partitions [expr {$row * $partition_columns + $column}]] getBBox]
+  }
+
+  # Channels run between the columns of each row.
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 1} {$column < $partition_columns} {incr column} {
+      set west [partition $row [expr {$column - 1}]]
+      set east [partition $row $column]
+      set gap [um [expr {[$east xMin] - [$west xMax]}]]
+      set overlap [expr {min([$east yMax], [$west yMax]) - max([$east yMin], [$west yMin])}]
+      set label "channel between partitions [expr {$row * $partition_columns + $column - 1}]\
+        and [expr {$row * $partition_columns + $column}]"
+      set height [expr {[$east yMax] - [$east yMin]}]
+      if {$overlap < $height} {
+        fail [format "%s: partitions are offset by %.3f um in y" $label [um [expr {$height - $overlap}]]]
+      }
+      within $label $gap $channel_width [expr {$channel_width + $x_step}] um
+    }
+  }
+
+  # Bays stand between the core edge and the outer columns, over the full
+  # height of the partitions.
+  set west_edge [$core xMax]
+  set east_edge [$core xMin]
+  set north_low [$die yMax]
+  set south_high [$die yMin]
+  dict for {number macro} $partitions {
+    set box [$macro getBBox]
+    set west_edge [expr {min($west_edge, [$box xMin])}]
+    set east_edge [expr {max($east_edge, [$box xMax])}]
+    if {$number < $partition_columns} {
+      set north_low [expr {min($north_low, [$box yMin])}]
+    } else {
+      set south_high [expr {max($south_high, [$box yMax])}]
+    }
+  }
+  within "west bay" [um [expr {$west_edge - [$core xMin]}]] $bay_width [expr {$bay_width + $x_step}] um
+  within "east bay" [um [expr {[$core xMax] - $east_edge}]] $bay_width [expr {$bay_width + $x_step}] um
+  within "spine" [um [expr {$north_low - $south_high}]] $spine_height [expr {$spine_height + $y_step}] um
+  within "core margin" [um [expr {[$core xMin] - [$die xMin]}]] $core_margin [expr {$core_margin + $x_step}] um
+
+  # The spine lies across the middle of the die, so both rows stand as far
+  # from their die edge.
+  set north_gap [um [expr {[$die yMax] - [[partition 0 0] yMax]}]]
+  set south_gap [um [expr {[[partition 1 0] yMin] - [$die yMin]}]]
+  within "north margin less south margin" [expr {$north_gap - $south_gap}] [expr {-$y_step}] $y_step um
+}
+
+finish

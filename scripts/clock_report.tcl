@@ -1,0 +1,301 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design $::env(DESIGN)
+set corner [setting CORNER SS]
+set build [setting BUILD_DIR build/$design]
+set stage_input [setting CLOCK_STAGE 9_final]
+set spef [setting CLOCK_SPEF $build/${stage_input}_$corner.spef]
+set report [setting CLOCK_REPORT build/checks/clock_${design}_$corner.txt]
+set block_report [setting CLOCK_BLOCK_REPORT build/checks/clock_shr_lane_$corner.txt]
+# Port registers may stand this far from the mean arrival of their clock.
+set port_window [setting CLOCK_PORT_WINDOW 30]
+
+set lines {}
+set failures 0
+proc result {text} {
+  global lines
+  puts $text
+  lappend lines $text
+}
+proc fail {text} {
+  global failures
+  result "FAIL: $text"
+  incr failures
+}
+proc pass {text} {
+  result "PASS: $text"
+}
+proc finish {} {
+  global lines failures report
+  if {$failures} {
+    result "clock_report: $failures failed"
+  } else {
+    result "clock_report: all passed"
+  }
+  file mkdir [file dirname $report]
+  set out [open $report w]
+  puts $out [join $lines \n]
+  close $out
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# LAYOUT
+if {$corner ni {SS FF}} {
+  fail "corner $corner is neither SS nor FF"
+  finish
+}
+foreach file [list $build/$stage_input.def $spef] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+if {$failures} {
+  finish
+}
+source flow/load.tcl
+read_spef $spef
+set_propagated_clock [all_clocks]
+result "clock arrivals of $design at $corner from $build/$stage_input.def and $spef"
+result "arrival: rising edge at a register clock pin, midway between early and late, in ps"
+
+set block [ord::get_db_block]
+# Unused outputs carry no parasitics, so only drivers with loads count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers} \
+    $annotation -> unannotated listed]} {
+  fail "the parasitic annotation report could not be read"
+  finish
+}
+set missing {}
+foreach name [split [string trim $listed] \n] {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $pin] || ([llength $net]
+      && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] drivers with loads have no parasitics, first [lrange $missing 0 9]"
+} else {
+  result "parasitics: every driver with loads annotated, $unannotated drivers without loads have none"
+}
+
+# SINKS
+# Memories, hardened blocks and clock gates are left out of the register
+# figures. A partition's clock pin is reported on its own.
+proc arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+proc is_sink {pin} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc figures {values} {
+  set count [llength $values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+  return [list $count $low $mean $high]
+}
+
+set arrivals {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set found {}
+  set unclocked 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_sink $pin]} continue
+    set time [arrival $pin]
+    if {$time eq ""} {
+      incr unclocked
+      continue
+    }
+    dict set found [get_full_name $pin] $time
+  }
+  if {$unclocked} {
+    fail "$name: $unclocked register clock pins have no arrival"
+  }
+  if {![dict size $found]} {
+    fail "$name: no register has an arrival"
+    continue
+  }
+  dict set arrivals $name $found
+  lassign [figures [dict values $found]] count low mean high
+  result [format "%s: insertion delay min %.1f, mean %.1f, max %.1f over %d registers" \
+    $name $low $mean $high $count]
+  result [format "%s: skew %.1f over all registers" $name [expr {$high - $low}]]
+}
+
+# PORT REGISTERS
+# A port register launches or captures a timed path to a port. The worst
+# path to each end is enough, because every end is one register. Ports held
+# by case analysis carry no timed path, so they add none.
+set port_registers {}
+set limit 1000000
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count $limit \
+    -endpoint_path_count 1] {
+  set pin [$path endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count $limit \
+    -endpoint_path_count 1] {
+  set pin [$path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+result "port registers: [dict size $port_registers] found on timed port paths"
+
+dict for {name found} $arrivals {
+  set level_mean [lindex [figures [dict values $found]] 2]
+  set times {}
+  set worst ""
+  set worst_gap -1
+  dict for {pin time} $found {
+    if {![dict exists $port_registers [file dirname $pin]]} continue
+    lappend times $time
+    set gap [expr {abs($time - $level_mean)}]
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst $pin
+    }
+  }
+  if {![llength $times]} {
+    if {$name eq "clk"} {
+      fail "$name: no port register found"
+    } else {
+      result "$name: no port register"
+    }
+    continue
+  }
+  lassign [figures $times] count low mean high
+  result [format "%s: port registers %d, arrival min %.1f, mean %.1f, max %.1f, skew %.1f" \
+    $name $count $low $mean $high [expr {$high - $low}]]
+  set text [format "%s: port registers within %.1f of the mean arrival %.1f (bound %.1f, worst %s)" \
+    $name $worst_gap $level_mean $port_window $worst]
+  if {$worst_gap > $port_window} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
+# PARTITION CLOCK PINS
+# The top's tree is balanced against the partitions' insertion delay, so each
+# partition's registers arrive at its clock pin's arrival plus the mean
+# insertion delay that the partition's own report gives.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} continue
+  set pin [get_pins -quiet [$inst getName]/$clock_port]
+  set time [expr {[llength $pin] ? [arrival $pin] : ""}]
+  if {$time eq ""} {
+    fail "partition [$inst getName] has no arrival at its clock pin"
+    continue
+  }
+  dict set partition_pins [$inst getName] $time
+}
+if {[llength $hard_blocks]} {
+  set inside ""
+  if {![file exists $block_report]} {
+    fail "$block_report is missing, so the partitions' insertion delay is unknown"
+  } else {
+    set in [open $block_report]
+    set text [read $in]
+    close $in
+    if {![regexp -line "^$clock_port: insertion delay min \\S+, mean (\\S+)," $text -> inside]} {
+      fail "$block_report gives no mean insertion delay of $clock_port"
+    }
+  }
+  set top_mean [lindex [figures [dict values [dict get $arrivals $clock_port]]] 2]
+  foreach name [lsort -dictionary [dict keys $partition_pins]] {
+    set time [dict get $partition_pins $name]
+    if {$inside eq ""} {
+      result [format "%s/%s: arrival %.1f" $name $clock_port $time]
+      continue
+    }
+    set registers [expr {$time + $inside}]
+    set text [format "%s/%s: arrival %.1f, registers at %.1f against the top's mean %.1f (bound %.1f)" \
+      $name $clock_port $time $registers $top_mean $port_window]
+    if {abs($registers - $top_mean) > $port_window} {
+      fail $text
+    } else {
+      pass $text
+    }
+  }
+  if {[dict size $partition_pins]} {
+    lassign [figures [dict values $partition_pins]] count low mean high
+    result [format "partition clock pins: %d, arrival min %.1f, mean %.1f, max %.1f, spread %.1f" \
+      $count $low $mean $high [expr {$high - $low}]]
+  }
+
+  # The top's registers on partition port paths count against the mean
+  # arrival of that partition's registers, as the port budgets do.
+  set top_arrivals {}
+  dict for {pin time} [dict get $arrivals $clock_port] {
+    dict set top_arrivals [file dirname $pin] $time
+  }
+  foreach name [lsort -dictionary [dict keys $partition_pins]] {
+    set inputs [get_pins -quiet $name/* -filter "direction == input"]
+    set outputs [get_pins -quiet $name/* -filter "direction == output"]
+    set registers {}
+    foreach path [find_timing_paths -path_delay max -to $inputs -group_path_count $limit \
+        -endpoint_path_count 1] {
+      dict set registers [file dirname [get_full_name [$path startpoint]]] 1
+    }
+    foreach path [find_timing_paths -path_delay max -through $outputs -group_path_count $limit \
+        -endpoint_path_count 1] {
+      dict set registers [file dirname [get_full_name [$path endpoint]]] 1
+    }
+    set times {}
+    foreach register [dict keys $registers] {
+      if {[dict exists $top_arrivals $register]} {
+        lappend times [dict get $top_arrivals $register]
+      }
+    }
+    if {![llength $times]} {
+      fail "$name: no top register found on its port paths"
+      continue
+    }
+    lassign [figures $times] count low mean high
+    if {$inside eq ""} {
+      result [format "%s: %d top port registers, arrival min %.1f, mean %.1f, max %.1f" \
+        $name $count $low $mean $high]
+      continue
+    }
+    set registers_mean [expr {[dict get $partition_pins $name] + $inside}]
+    set gap [expr {max(abs($low - $registers_mean), abs($high - $registers_mean))}]
+    set text [format "%s: %d top port registers, arrival min %.1f, max %.1f, within %.1f of the partition's %.1f (bound %.1f)" \
+      $name $count $low $high $gap $registers_mean $port_window]
+    if {$gap > $port_window} {
+      fail $text
+    } else {
+      pass $text
+    }
+  }
+}
+
+finish
