@@ -237,7 +237,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
+	ci-model ci-bench-lane ci-bench-top ci-coverage ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
 	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
@@ -260,11 +260,11 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call merge_gds,DEF,GDS,MORE_LEFS,MORE_CELLS)
+# $(call merge_gds,DEF,GDS,MORE_LEFS,MORE_CELLS,BLOCKS)
 # The memories have no layout of their own and stay empty cells.
 merge_gds = klayout -zz -rd layout_def=$(1) -rd technology_file=$(KIT)/KLayout/asap7.lyt \
 	-rd lefs="$(GDS_LEFS) $(3)" -rd cells="$(GDS_CELLS) $(4)" -rd allow_empty='fake.*' \
-	-rd out=$(2) -r flow/gds.py
+	-rd blocks="$(5)" -rd out=$(2) -r flow/gds.py
 
 $(LANE)/route.inputs: $(LANE)/6_place.def FORCE
 	$(call need,$(LANE_ROUTE),cts-lane)
@@ -305,7 +305,7 @@ $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final_SS.spef $(TOP)/9_final_FF.spe
 	$(call top_stage,finish,9_final)
 
 $(TOP)/9_final.gds: $(TOP)/9_final.def $(LANE)/9_final.gds $(LANE)/shr_lane.lef flow/gds.py
-	$(call merge_gds,$<,$@,$(LANE)/shr_lane.lef,$(LANE)/9_final.gds) 2>&1 | tee $(TOP)/gds.log
+	$(call merge_gds,$<,$@,$(LANE)/shr_lane.lef,$(LANE)/9_final.gds,shr_lane) 2>&1 | tee $(TOP)/gds.log
 
 runs/shr_top_route.png: $(TOP)/9_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=shr_top BUILD_DIR=$(TOP) PICTURE_DEF=9_final PICTURE=$@ \
@@ -367,15 +367,16 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 clock_report = $(call layout_check,scripts/clock_report.tcl,$(CHECKS)/clock_$(1)_$(4).log,\
 	DESIGN=$(1) BUILD_DIR=$(2) SDC=$(3) CORNER=$(4) CLOCK_REPORT=$(CHECKS)/clock_$(1)_$(4).txt $(5))
 
-clock-report-lane:
+clock-report-lane: clock-report-lane-SS clock-report-lane-FF
+clock-report-top: clock-report-top-SS clock-report-top-FF
+
+clock-report-lane-SS clock-report-lane-FF: clock-report-lane-%:
 	@mkdir -p $(CHECKS)
-	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),SS)
-	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),FF)
+	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),$*)
 
 # The top's report needs the partition's mean insertion delay from its own.
-clock-report-top: clock-report-lane
-	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),SS,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_SS.txt)
-	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),FF,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_FF.txt)
+clock-report-top-SS clock-report-top-FF: clock-report-top-%: clock-report-lane-%
+	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_$*.txt)
 
 LAYOUT_STAGE ?= 9_final
 check_layout = DESIGN=$(1) BLOCK_DIR=$(LANE) CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS)/layout_$(1).txt \
@@ -390,12 +391,13 @@ check-layout-top:
 	$(call check_layout,shr_top,$(TOP)/$(LAYOUT_STAGE).def)
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
+	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
-CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
+CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-coverage ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -417,6 +419,10 @@ ci-bench-lane:
 
 ci-bench-top:
 	signoff run signoff/shr_top.toml --only lock,design,bench
+
+# Coverage of the whole RTL by every run of the testbench.
+ci-coverage:
+	signoff run signoff/shr_top.toml --only coverage --out $(BUILD)/signoff/coverage
 
 # Synthesis of the partition, its layout through placement, and the proof
 # that the placed netlist equals the RTL.

@@ -59,6 +59,38 @@ print(f"gds: {filled} cells from their GDS, {len(empty)} left empty: {' '.join(s
 if unknown:
     raise RuntimeError(f"gds: no layout for {' '.join(sorted(unknown))}")
 
+# HARDENED BLOCKS
+# The DEF reader places a block by its empty cell, so a mirrored block lands
+# one block height off. Each block instance is placed again from its DEF
+# location and orientation, against the bounding box of its real layout.
+orientations = {"N": pya.Trans.R0, "S": pya.Trans.R180, "W": pya.Trans.R90, "E": pya.Trans.R270,
+                "FN": pya.Trans.M90, "FS": pya.Trans.M0, "FW": pya.Trans.M45, "FE": pya.Trans.M135}
+blocks = (globals().get("blocks") or "").split()
+if blocks:
+    text = open(settings["layout_def"]).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = 1.0 / units / layout.dbu
+    pattern = re.compile(r"^\s*- (\S+) (%s) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)" % "|".join(blocks), re.M)
+    placements = {}
+    for name, master, x, y, orient in pattern.findall(text):
+        placements[(master, round(int(x) * scale), round(int(y) * scale))] = (name, orient)
+    moved = 0
+    for inst in list(top.each_inst()):
+        master = inst.cell.name
+        if master not in blocks:
+            continue
+        key = (master, inst.trans.disp.x, inst.trans.disp.y)
+        if key not in placements:
+            raise RuntimeError(f"gds: no DEF placement for a {master} at {inst.trans.disp}")
+        name, orient = placements.pop(key)
+        rotation = pya.Trans(orientations[orient], 0, 0)
+        box = inst.cell.bbox().transformed(rotation)
+        inst.trans = pya.Trans(orientations[orient], key[1] - box.left, key[2] - box.bottom)
+        moved += 1
+    if placements:
+        raise RuntimeError(f"gds: {len(placements)} block placements found no instance")
+    print(f"gds: {moved} block instances placed from the DEF")
+
 # Copying a cell tree can bring cells of the library that nothing places.
 layout.cleanup([top.cell_index()])
 if len(layout.top_cells()) != 1:

@@ -3,6 +3,7 @@ set clock_tree_built 1
 source flow/corners.tcl
 set_propagated_clock [all_clocks]
 
+set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
@@ -16,15 +17,20 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 
 # REPAIR ON GLOBAL ROUTES
 # Sign-off extraction read slews up to 1.3 ps above the limit on nets that
-# the router's own extraction put just under it, so slew keeps 3% in hand.
-repair_design -slew_margin 3
+# the router's own extraction put just under it, so slew keeps 3% in hand
+# unless the level's settings give slew_margin.
+source flow/port_buffers.tcl
+set slew_margin [expr {[info exists slew_margin] ? $slew_margin : 3}]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -hold_margin 10
+buffer_ports $block $clock_port
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {
   repair_timing -setup -hold -hold_margin 10
+  buffer_ports $block $clock_port
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

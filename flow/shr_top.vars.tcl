@@ -37,6 +37,10 @@ set spine_edge bottom
 # POWER
 set rail_pitch 0.54
 set mesh_pitch 25.0
+# M8 over the partitions at the mesh pitch left 2.04% of drop inside the
+# north-west partition in sign-off, against 2%, so its pairs stand twice as
+# close and cross the partitions' M5 supply pins at twice as many points.
+set partition_strap_pitch 12.5
 set mesh_layers {
   M8 {width 1.6 spacing 2.0}
   M9 {width 1.6 spacing 2.0}
@@ -65,6 +69,12 @@ set placement_slack_target -50
 # spread to 45%, close to what they fill of the rows. Denser targets left
 # global routing over capacity at the partitions' spine edges.
 set place_density 0.45
+
+# ROUTING
+# Sign-off extraction read slews up to 0.39 ns against the 0.32 ns limit on
+# the scan enable tree and on nets over the partitions, where the router's
+# estimate had them under 0.31 ns, so repair keeps 25% in hand.
+set slew_margin 25
 
 # PICTURES
 set picture_pixels 1000

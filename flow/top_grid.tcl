@@ -35,7 +35,7 @@ define_pdn_grid -name partitions -macro -cells $hard_blocks -voltage_domains COR
   -halo [list $block_halo $block_halo $block_halo $block_halo]
 set m8 [dict get $mesh_layers M8]
 add_pdn_stripe -grid partitions -layer M8 -width [dict get $m8 width] -spacing [dict get $m8 spacing] \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+  -pitch $partition_strap_pitch -offset [expr {$partition_strap_pitch / 4}]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $mesh_cut_pitch
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
