@@ -336,11 +336,19 @@ The five macros take 3 x 702 + 281 + 102 = 2,489 um2. At a starting
 utilization of 54% the partition needs 11,280 um2, which is a square of
 about 106 um. The outline is fixed at RTL freeze from the trial synthesis.
 
-The trial synthesis gave 4,049 um2 of cells, so the floorplan script sized
-the partition at 54% to a die of 112.2 x 112.3 um, and the top to a die of
-513.2 x 252.7 um with a 23.7 um spine and 11.8 um channels
-(``runs/place_shr_lane.rst``, ``runs/place_shr_top.rst``). These are trial
-outlines and are fixed at RTL freeze.
+The trial synthesis sized the partition at 54% to a die of
+115.452 x 115.560 um, which is now fixed (``die_size`` in
+``flow/shr_lane.vars.tcl``). The netlist of the rate fix (34,098 cells)
+fills 64% of that core with the macros once routed. The top is fixed from
+it at 527.472 x 271.620 um, with 12.42 um channels and a 36 um spine
+(``runs/route_shr_top.rst`` gives the reason for the wider spine).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``2b60c53``, with both outlines above. A later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 Inside a partition the data flows from west to east. The lane fills the
 west half and the bank the east half. The macros stand flush against the
@@ -371,15 +379,17 @@ Dimension                  Parts                                   um
 =========================  ======================================  ======
 width                      2 margins of 2, 2 bays of 12, 4         488
                            partitions of 106, 3 channels of 12
-height                     2 margins of 2, 2 partitions of 106,    240
-                           spine of 24
+height                     2 margins of 2, 2 partitions of 106,    252
+                           spine of 36
 =========================  ======================================  ======
 
 The channels between partition columns are plain routing channels of
 12 um. The top holds about 7,500 um2 of cells at 50%. The spine's middle
 half (about 230 x 24 um) and the bays (2 x 12 x 236 um) give 11,200 um2, so
 the top's regions sit near 68%. The crossbar takes about 135 um of the
-spine.
+spine. The hold buffers on the top's inputs and the repeaters on the
+crossbar's long hauls came to more than this estimate, and the spine was
+widened to 36 um once the routed top showed it (``runs/route_shr_top.rst``).
 
 The busiest cut, between the second and third columns, is crossed by about
 590 ingest wires (four lanes of 147), 270 egress wires (four banks of 67)
