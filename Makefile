@@ -67,6 +67,8 @@ need = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(2): $(file) is no
 FORCE:
 
 # SYNTHESIS
+LANE := $(BUILD)/shr_lane
+TOP := $(BUILD)/shr_top
 LANE_SYNTH := $(BUILD)/synth/shr_lane
 TOP_SYNTH := $(BUILD)/synth/shr_top
 LANE_VIEW := $(BUILD)/shr_lane/shr_lane_SS.lib
@@ -79,7 +81,7 @@ $(LANE_SYNTH)/inputs: FORCE
 # same copies, so an edit made during a run cannot set the two apart.
 LANE_COPY := $(addprefix $(LANE_SYNTH)/rtl/,$(notdir $(LANE_RTL)))
 
-$(BUILD)/shr_lane/synth.v: $(LANE_SYNTH)/inputs
+$(LANE)/synth.v: $(LANE_SYNTH)/inputs
 	@mkdir -p $(@D)
 	rm -rf $(LANE_SYNTH)/rtl
 	mkdir -p $(LANE_SYNTH)/rtl
@@ -94,7 +96,7 @@ TOP_BLOCK_VIEW ?= $(LANE_VIEW)
 $(TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
 	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
 
-$(BUILD)/shr_top/synth.v: $(TOP_SYNTH)/inputs
+$(TOP)/synth.v: $(TOP_SYNTH)/inputs
 	@mkdir -p $(@D) $(TOP_SYNTH)
 	$(call synthesize,shr_top,$(TOP_SYNTH),$@,$(TOP_SDC),$(TOP_RTL),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
 
@@ -118,7 +120,6 @@ synth-unit:
 	$(call synthesize_unit,$(UNIT),$(BUILD)/synth/units/$(UNIT),$(sort $(wildcard rtl/*.sv)),-parameters "$(UNIT_PARAMETERS)")
 
 # PARTITION LAYOUT
-LANE := $(BUILD)/shr_lane
 LANE_FLOW := flow/load.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
 LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
 LANE_PLACE := flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
@@ -167,7 +168,6 @@ $(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_la
 	$(call lane_stage,abstract,placed/abstract_FF,CORNER=FF ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
 
 # TOP LAYOUT
-TOP := $(BUILD)/shr_top
 TOP_FLOW := flow/load.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
 TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl
 top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
