@@ -66,6 +66,7 @@ module shr_tb;
   wire  [31:0]   ahb_hrdata;
   wire           ahb_hresp;
   wire  [74:0]   scan_out;
+  logic          scan_mode = 1'b0;
 
   shr_top dut (
     .ing_tvalid    (ing_tvalid),
@@ -92,7 +93,7 @@ module shr_tb;
     .rst_n         (rst_n),
     .hresetn       (hresetn),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (75'd0),
     .scan_out      (scan_out)
   );
@@ -670,8 +671,8 @@ module shr_tb;
           ahb_finish(ahb_data, resp, ahb_hrdata);
           if (resp == OKAY && ahb_data.write && ahb_data.addr == ADDR_CONFIG && ahb_data.size == 3'd2)
             config_enable_shadow = ahb_data.wdata[8];
-          if (resp == OKAY && is_command_write(ahb_data) && ahb_data.wdata[2:0] == CMD_CONFIG
-              && !config_enable_shadow)
+          if (is_command_write(ahb_data) && ahb_data.wdata[2:0] == CMD_CONFIG
+              && (resp == ERROR || !config_enable_shadow))
             ingest_may_rise = 1'b0;
           ahb_data_active = 1'b0;
           ahb_error_first = 1'b0;
@@ -1113,6 +1114,14 @@ module shr_tb;
     egress_ready_percent = 100;
     run_case("parse_shapes");
     run_case("parse_splits");
+    run_case("parse_deep");
+    run_case("parse_one_flat");
+    run_case("parse_one_nested");
+    run_case("parse_one_array");
+    ingest_gap_percent = 10;
+    egress_ready_percent = 90;
+    run_case("parse_edges");
+    run_case("parse_hash");
   endtask
 
   // BACKPRESSURE
@@ -1146,17 +1155,22 @@ module shr_tb;
     run_case("bp_onebank");
     egress_ready_percent = 100;
 
-    // 30-token burst to one column, one token a cycle
+    // 30-token burst to one column, one token a cycle, from each lane in turn
     reset_core_only();
     setup_case("bp_burst");
-    start_lane(0);
-    wait_lanes(10000);
-    if (record_cycle[0].size() != 30)
-      fail($sformatf("burst lane marked %0d beats", record_cycle[0].size()));
-    if (record_cycle[0][29] - record_cycle[0][0] != 29)
-      fail($sformatf("30-token burst took %0d cycles at the ingest port", record_cycle[0][29] - record_cycle[0][0] + 1));
-    $display("burst of 30 single-column tokens accepted in %0d cycles", record_cycle[0][29] - record_cycle[0][0] + 1);
-    record_cycle[0].delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_lane(lane);
+      wait_lanes(10000);
+      if (record_cycle[lane].size() != 30)
+        fail($sformatf("burst lane %0d marked %0d beats", lane, record_cycle[lane].size()));
+      if (record_cycle[lane][29] - record_cycle[lane][0] != 29)
+        fail($sformatf("30-token burst of lane %0d took %0d cycles at the ingest port", lane,
+                       record_cycle[lane][29] - record_cycle[lane][0] + 1));
+      $display("burst of 30 single-column tokens from lane %0d accepted in %0d cycles", lane,
+               record_cycle[lane][29] - record_cycle[lane][0] + 1);
+      record_cycle[lane].delete();
+      wait_idle();
+    end
     finish_case(1'b1);
 
     // sustained single column
@@ -1204,6 +1218,19 @@ module shr_tb;
     finish_case(1'b1);
     ingest_gap_percent = 0;
     egress_ready_percent = 100;
+
+    // every entry written again, and CONFIG applied again, while keys probe a chain of eight
+    reset_core_only();
+    setup_case("schema_restart");
+    start_all_lanes();
+    for (int round = 0; round < 2; round++) begin
+      repeat (20) @(negedge clk);
+      load_group(0, OKAY);
+      apply_config(1'b1);
+    end
+    if (lanes_empty())
+      fail("schema_restart traffic ended before the last write");
+    finish_case(1'b1);
 
     // commits during rst_n, right after it, during the clear and after it
     load_case("schema_reset");
@@ -1426,6 +1453,78 @@ module shr_tb;
     $display("rst_n sweep over a command transfer: %0d ERROR, %0d OKAY", errors_seen, okays_seen);
     if (errors_seen == 0)
       fail("no command cut by rst_n ended with ERROR");
+
+    // commands that start after rst_n falls, during the reset or the clear, all end with ERROR
+    for (int step = 0; step < 16; step++) begin
+      int id;
+      logic [31:0] unused;
+      int code;
+      code = (step % 4 == 0) ? CMD_ENTRY : (step % 4 == 1) ? CMD_CONFIG : (step % 4 == 2) ? CMD_FLUSH : CMD_CLEAR;
+      @(posedge hclk);
+      hclk_stretch = 0.37 * clk_period;
+      @(posedge hclk);
+      #(clk_period * 0.2);
+      assert_core_reset();
+      fork
+        begin
+          #(clk_period * 8);
+          core_reset_end();
+        end
+        begin
+          #(clk_period * step * 0.7);
+          ahb_issue(1'b1, ADDR_COMMAND, code, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id);
+        end
+      join
+      ahb_wait(id, unused, resp);
+      if (resp != ERROR)
+        fail($sformatf("command %0d issued %0.1f cycles after rst_n fell ended with %s", code, step * 0.7,
+                       resp_text(resp)));
+      reset_egress();
+      wait_core_ready();
+    end
+    command_ok(CMD_CLEAR);
+
+    // hresetn at each point of a flush, and a command at once after it
+    okays_seen = 0;
+    for (int step = 0; step < 20; step++) begin
+      int id;
+      logic [31:0] unused;
+      ahb_issue(1'b1, ADDR_COMMAND, CMD_FLUSH, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id);
+      @(negedge hclk);
+      #(clk_period * step * 1.7);
+      fabric_reset(2);
+      ahb_wait(id, unused, resp);
+      if (resp == ERROR)
+        fail($sformatf("flush cut by hresetn at step %0d ended with ERROR", step));
+      if (resp == OKAY)
+        okays_seen++;
+      command_ok(CMD_CLEAR);
+    end
+    $display("hresetn sweep over a flush: %0d OKAY, %0d responses lost", okays_seen, 20 - okays_seen);
+    check_fabric_zero();
+    apply_config(1'b1);
+    setup_case("reset_short");
+    start_all_lanes();
+    finish_case(1'b1);
+
+    // in test mode rst_n reaches the core without the synchronizer
+    scan_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    if (ing_tready !== 8'hff)
+      fail($sformatf("ing_tready is %02h before the reset in test mode", ing_tready));
+    assert_core_reset();
+    repeat (2) @(posedge clk);
+    #(clk_period / 4.0);
+    if (ing_tready !== 8'd0)
+      fail($sformatf("ing_tready is %02h two edges after rst_n fell in test mode", ing_tready));
+    @(negedge clk);
+    drop_lanes();
+    reset_egress();
+    core_reset_end();
+    repeat (12) @(negedge clk);
+    scan_mode = 1'b0;
+    clear_scoreboard();
+    wait_core_ready();
     setup_case("reset_short");
     start_all_lanes();
     finish_case(1'b1);
@@ -1563,6 +1662,15 @@ module shr_tb;
     if (resp != OKAY || (data & 32'h00ff_0103) !== 32'h0012_0002)
       fail($sformatf("CONFIG read %08h after a refused byte write", data));
 
+    // commands back to back, each issued while the last acknowledge may still be high
+    for (int index = 0; index < 4; index++)
+      ahb_issue(1'b1, ADDR_COMMAND, (index == 1) ? CMD_FLUSH : CMD_CLEAR, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[index]);
+    for (int index = 0; index < 4; index++) begin
+      ahb_wait(id[index], data, resp);
+      if (resp != OKAY)
+        fail($sformatf("command %0d of four back to back ended with %s", index, resp_text(resp)));
+    end
+
     // status registers during rst_n
     core_reset_begin();
     #(clk_period * 10);
@@ -1608,6 +1716,7 @@ module shr_tb;
       "reset": limit_ns = 90_000;
       "backpressure": limit_ns = 60_000;
       "rate": limit_ns = 50_000;
+      "parse": limit_ns = 80_000;
       default: limit_ns = 40_000;
     endcase
     void'($value$plusargs("limit_ns=%d", limit_ns));

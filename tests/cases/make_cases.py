@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import json
 import random
 import subprocess
@@ -540,21 +541,30 @@ def case_backpressure(workdir):
         lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
     write_case("bp_onebank", "its backpressure generator", trie, [all_entries(trie)], lanes)
 
+    # The burst goes to one column from every lane in turn. Lanes 1 to 7 draw from a generator of
+    # their own, so lane 0 and the sustained stream keep their data.
     schema = {"a": ["leaf"]}
     trie = Trie(schema, workdir)
-    for name, count in (("bp_burst", 30), ("bp_column", 3000)):
+    other_rng = random.Random(31)
+
+    def single_column(count, source, marked):
         text = pad_record('{"a":[')
         marks = []
         for number in range(count):
             marks.append(len(text))
-            element = '"%s"' % value_text(rng, 7)
+            element = '"%s"' % value_text(source, 7)
             text += (element + ("," if number + 1 < count else "")).ljust(BEAT_BYTES)
         text += pad_record("]}\n")
-        beats = document_beats(text, record_marks=marks if name == "bp_burst" else ())
+        beats = document_beats(text, record_marks=marks if marked else ())
         items = model_tokens(trie, beats, workdir)
-        one_token_per_beat(name, beats, items)
-        lanes = [(beats, plain_items(items))] + [([], [])] * (LANES - 1)
-        write_case(name, "its backpressure generator", trie, [all_entries(trie)], lanes)
+        one_token_per_beat("single column", beats, items)
+        return beats, plain_items(items)
+
+    burst = [single_column(30, rng, True)]
+    column = [single_column(3000, rng, False)] + [([], [])] * (LANES - 1)
+    burst += [single_column(30, other_rng, True) for _ in range(LANES - 1)]
+    write_case("bp_burst", "its backpressure generator", trie, [all_entries(trie)], burst)
+    write_case("bp_column", "its backpressure generator", trie, [all_entries(trie)], column)
 
 
 def case_switch(workdir):
@@ -727,10 +737,326 @@ def case_reset(workdir):
         write_case(name, "its reset generator", trie, [all_entries(trie)], lanes)
 
 
+# DEEP AND WIDE SCHEMA
+# A schema of about 200 leaves with two chains of objects and arrays of objects
+# that reach the nesting limit, and records that leave fields out, give nulls,
+# empty arrays and skipped parts, with white space that moves every bracket
+# across the beat.
+
+def unique_names(rng, count, prefix):
+    names = []
+    hashes = set()
+    while len(names) < count:
+        name = prefix + value_text(rng, 3)
+        value = key_hash(name.encode())
+        if name not in names and value not in hashes:
+            names.append(name)
+            hashes.add(value)
+    return names
+
+
+def leaf_block(rng, prefix, leaves, objects):
+    block = {}
+    names = unique_names(rng, leaves + objects, prefix)
+    for name in names[:leaves]:
+        block[name] = ["leaf"] if rng.random() < 0.15 else "leaf"
+    for name in names[leaves:]:
+        inner = unique_names(rng, rng.randrange(2, 5), "v")
+        block[name] = {key: "leaf" for key in inner}
+        if rng.random() < 0.4:
+            block[name] = [block[name]]
+    items = list(block.items())
+    rng.shuffle(items)
+    return dict(items)
+
+
+def spine(rng, prefix, kinds):
+    """Nested nodes, O for an object and R for an array of objects, with leaves at every level."""
+    if not kinds:
+        return None
+    names = unique_names(rng, 5, prefix + "%d" % len(kinds))
+    node = {}
+    for name in names[:rng.randrange(1, 4)]:
+        node[name] = "leaf"
+    if rng.random() < 0.5:
+        node[names[3]] = ["leaf"]
+    if len(kinds) > 1 and rng.random() < 0.4:
+        node[names[4]] = {"p": "leaf", "q": "leaf"}
+    inner = spine(rng, prefix, kinds[1:])
+    items = list(node.items())
+    if inner is not None:
+        items.insert(rng.randrange(len(items) + 1), (prefix + "_next", inner))
+    node = dict(items)
+    return [node] if kinds[0] == "R" else node
+
+
+def white(rng):
+    return rng.choice([" ", "  ", "\n", " \r\n ", "\t", "   "]) if rng.random() < 0.3 else ""
+
+
+def scalar_text(rng):
+    if rng.random() < 0.35:
+        return rng.choice(["0", "-12", "3.5e2", "123456789012", "true", "false", "77"])
+    pieces = []
+    for _ in range(rng.randrange(0, 10)):
+        pieces.append(rng.choice(["a", "b", "7", " ", "{", "}", "[", "]", ":", ",", "\\\"", "\\\\", "\\n",
+                                  "\\u00e9", "x"]))
+    return '"%s"' % "".join(pieces)
+
+
+def record_text(rng, schema_value, level):
+    """JSON text for one value of a schema node; level counts the containers open around it."""
+    if schema_value == "leaf":
+        roll = rng.random()
+        if roll < 0.05:
+            return "null"
+        if roll < 0.08 and level <= 13:
+            return '{"q":1}'
+        return scalar_text(rng)
+    if schema_value == ["leaf"]:
+        if rng.random() < 0.1:
+            return scalar_text(rng)
+        elements = [scalar_text(rng) for _ in range(rng.choice([0, 1, 1, 2, 3]))]
+        return "[" + white(rng) + ("," + white(rng)).join(elements) + white(rng) + "]"
+    if isinstance(schema_value, list):
+        if rng.random() < 0.03:
+            return "7"
+        count = rng.choice([0, 1, 1, 2, 2])
+        elements = [record_text(rng, schema_value[0], level + 1) for _ in range(count)]
+        return "[" + white(rng) + ("," + white(rng)).join(elements) + white(rng) + "]"
+    if rng.random() < 0.03:
+        return "null"
+    fields = []
+    for key, value in schema_value.items():
+        if rng.random() < 0.2:
+            continue
+        fields.append('"%s"%s:%s%s' % (key, white(rng), white(rng), record_text(rng, value, level + 1)))
+        if value == "leaf" and rng.random() < 0.02:
+            fields.append('"%s":%s' % (key, scalar_text(rng)))
+    if level <= 12 and rng.random() < 0.05:
+        fields.append('"zz%s":{"a":[1,{"b":"]"}]}' % value_text(rng, 2))
+    rng.shuffle(fields)
+    return "{" + white(rng) + ("," + white(rng)).join(fields) + white(rng) + "}"
+
+
+def case_deep(workdir):
+    rng = random.Random(37)
+    schema = {}
+    schema.update(leaf_block(rng, "a", 38, 5))
+    schema["deep_one"] = spine(rng, "s", "OOROOROROO")
+    schema.update(leaf_block(rng, "b", 24, 4))
+    schema["deep_two"] = spine(rng, "t", "ROOROOOROO")
+    schema.update(leaf_block(rng, "c", 18, 3))
+    trie = Trie(schema, workdir)
+    lanes = []
+    for lane in range(LANES):
+        documents = []
+        for _ in range(2):
+            records = [white(rng) + record_text(rng, schema, 1) + "\n" for _ in range(rng.randrange(1, 4))]
+            documents.append("".join(records))
+        beats = stream_beats({"documents": documents})
+        items = model_tokens(trie, beats, workdir)
+        if any(kind == "event" and value != "skip" for kind, value in items):
+            raise CaseError("parse_deep has an error event")
+        lanes.append((beats, plain_items(items)))
+    write_case("parse_deep", "its deep schema generator", trie, [all_entries(trie)], lanes)
+    print("parse_deep       last leaf %d" % trie.last_leaf)
+
+
+# WIDE SCHEMA
+# Leaves up to 244 with arrays of small objects among the highest. The flat
+# keys have distinct home addresses, or no placement of 251 entries would keep
+# every entry within eight probes.
+
+def case_wide(workdir):
+    rng = random.Random(53)
+    flat = distinct_home_keys(220, "w", rng)
+    schema = {key: "leaf" for key in flat}
+    sizes = [5, 5, 4, 4, 4, 3]
+    for number, size in enumerate(sizes):
+        schema["r%d" % number] = [{"e%d" % field: "leaf" for field in range(size)}]
+    trie = Trie(schema, workdir)
+    lanes = []
+    for lane in range(LANES):
+        records = []
+        for _ in range(2):
+            fields = ['"%s":%d' % (key, rng.randrange(1000)) for key in flat if rng.random() < 0.6]
+            for number, size in enumerate(sizes):
+                elements = []
+                for _ in range(rng.choice([1, 2, 2])):
+                    inner = ['"e%d":"%s"' % (field, value_text(rng, 2)) for field in range(size)
+                             if rng.random() < 0.8]
+                    rng.shuffle(inner)
+                    elements.append("{%s}" % ",".join(inner))
+                fields.append('"r%d":[%s]' % (number, ",".join(elements)))
+            rng.shuffle(fields)
+            records.append("{%s}\n" % ",".join(fields))
+        beats = stream_beats({"documents": ["".join(records)]})
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_wide", "its wide schema generator", trie, [all_entries(trie)], lanes)
+
+# BEAT EDGES
+# A colon or comma as the last separator of a beat, at every position, with
+# the value or key in the next beat. Then values that are still open when a
+# short or empty tlast beat ends the document.
+
+def to_beat_end(text):
+    return text + " " * (-len(text) % BEAT_BYTES)
+
+
+def case_edges(workdir):
+    rng = random.Random(41)
+    schema = {"k": "leaf", "s": "leaf", "arr": ["leaf"], "o": {"x": "leaf", "y": "leaf"}}
+    trie = Trie(schema, workdir)
+    documents = []
+    for position in range(BEAT_BYTES):
+        text = to_beat_end("{" + " " * ((position - 4) % BEAT_BYTES) + '"k":')
+        text += '"v%02d"' % position
+        text = to_beat_end(text + " " * ((position - len(text)) % BEAT_BYTES) + ",")
+        text += '"arr":[' + " " * ((position - len(text) - 12) % BEAT_BYTES) + '"e%02d",' % position
+        text = to_beat_end(text)
+        text += '"f"], "o" :' + " " * rng.randrange(4) + "{"
+        text = to_beat_end(text + " " * ((position - 3 - len(text)) % BEAT_BYTES) + '"y":')
+        text += "%d}}\n" % position
+        documents.append([beat for beat in document_beats(text)])
+    for count in range(1, 8):
+        for text in ('{"s":"' + value_text(rng, 10) + value_text(rng, count),
+                     '{"s":"' + value_text(rng, 26) + value_text(rng, count),
+                     '{"k":1' + "2" * 9 + "3" * count):
+            documents.append(document_beats(text) + document_beats('{"k":"after"}\n'))
+    # An empty tlast beat after a value that runs to the end of its beat.
+    for text in ('{"s":"abcdefghij', '{"o":{"x":12345', '{"arr":["abc","d'):
+        data = text.encode("latin-1")
+        documents.append([(data.ljust(BEAT_BYTES, b"\0"), (1 << len(data)) - 1, False, 0),
+                          (bytes(BEAT_BYTES), 0, True, 0)] + document_beats('{"k":"after"}\n'))
+    lanes = []
+    for lane in range(LANES):
+        shift = lane * len(documents) // LANES
+        beats = [beat for document in documents[shift:] + documents[:shift] for beat in document]
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_edges", "its beat edge generator", trie, [all_entries(trie)], lanes)
+
+
+# ONE LEAF
+# Schemas whose root holds a single leaf, where a value can close its object
+# and the record in one step.
+
+def case_one_leaf(workdir):
+    shapes = {
+        "parse_one_flat": ({"k": "leaf"},
+                           ['{"k":"v"}', '{"k":1}', "{}", '{"k":null}', '{"k":[1,2]}', '{"x":1,"k":"y"}',
+                            '{"k":"a","k":"b"}', '{"k":{"z":1}}', '{"k":"abcdefghijkl"}', '{"k":""}']),
+        "parse_one_nested": ({"a": {"b": "leaf"}},
+                             ['{"a":{"b":1}}', '{"a":{"b":"xyz"}}', '{"a":{}}', '{"a":null}', "{}",
+                              '{"a":{"b":1},"a":{"b":2}}', '{"a":{"b":[1]}}', '{"a":{"c":1,"b":2}}',
+                              '{"a":{"b":"abcdefghij"}}']),
+        "parse_one_array": ({"a": ["leaf"]},
+                            ['{"a":[1]}', '{"a":["x","y"]}', '{"a":[]}', "{}", '{"a":[[1],2]}', '{"a":5}',
+                             '{"a":[{"q":1}]}', '{"a":["abcdefghijk"]}']),
+    }
+    for name, (schema, records) in shapes.items():
+        trie = Trie(schema, workdir)
+        lanes = []
+        for lane in range(LANES):
+            text = ""
+            for shift in range(BEAT_BYTES):
+                record = records[(shift + lane) % len(records)]
+                text += " " * ((shift + 3 * lane) % 5) + record + "\n"
+            documents = [text, records[lane % len(records)] + "\n"]
+            beats = stream_beats({"documents": documents})
+            lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+        write_case(name, "its one-leaf generator", trie, [all_entries(trie)], lanes)
+
+
+# KEYS ONE HASH BIT APART
+# For each bit of the key hash, an unknown key whose hash differs from a
+# known key's in that bit alone. Each record looks up nine keys that all miss
+# the cache, so that each of the pair is looked up while the other is cached,
+# and the pair moves one cache entry on with every record.
+
+def neighbour_key(key, bit, free):
+    """A key of the same length that differs in the positions free, with the hash one bit away."""
+    alphabet = [ord(letter) for letter in "abcdefghijklmnopqrstuvwxyz0123456789"]
+    half = len(free) // 2
+
+    def change(positions, choice):
+        value = 0
+        for position, byte in zip(positions, choice):
+            code = byte ^ key[position]
+            value ^= rotate24(code << 16 | bit_reverse(code) << 8 | (code & 0xF) << 4 | code >> 4,
+                              7 * position % 24)
+        return value
+
+    second = {}
+    for choice in itertools.product(alphabet, repeat=len(free) - half):
+        second.setdefault(change(free[half:], choice), choice)
+    for choice in itertools.product(alphabet, repeat=half):
+        wanted = change(free[:half], choice) ^ (1 << bit)
+        if wanted in second:
+            other = bytearray(key)
+            for position, byte in zip(free, choice + second[wanted]):
+                other[position] = byte
+            if key_hash(bytes(other)) != key_hash(key) ^ (1 << bit):
+                raise CaseError("hash neighbour of bit %d is wrong" % bit)
+            return bytes(other)
+    raise CaseError("no hash neighbour for bit %d" % bit)
+
+
+def case_hash(workdir):
+    known = b"hashkey_abcdef"
+    schema = {known.decode(): "leaf", "z": "leaf"}
+    trie = Trie(schema, workdir)
+    free = list(range(8, 14))
+    fillers = ["f%d" % number for number in range(1, 8)]
+    records = []
+    for bit in range(24):
+        other = neighbour_key(known, bit, free).decode()
+        if other in schema:
+            raise CaseError("hash neighbour of bit %d is a schema key" % bit)
+        group = []
+        for turn in range(8):
+            keys = [other] + fillers[:6] + [known.decode(), fillers[6]]
+            fields = ['"%s":%d' % (key, turn) for key in keys]
+            group.append("{%s}\n" % ",".join(fields))
+        records.append(group)
+    lanes = []
+    for lane in range(LANES):
+        order = records[3 * lane:] + records[:3 * lane]
+        text = "".join(record for group in order for record in group)
+        beats = stream_beats({"documents": [text]})
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_hash", "its hash neighbour generator", trie, [all_entries(trie)], lanes)
+
+
+# SCHEMA WRITES UNDER LOOKUPS
+# Sixteen keys that miss the cache and probe a chain of eight, so that
+# lookups are in flight when the run writes entries and applies CONFIG.
+
+def case_restart(workdir):
+    rng = random.Random(47)
+    first, second = chain_groups("rs_")
+    keys = first + second
+    schema = {key: "leaf" for key in keys}
+    trie = Trie(schema, workdir)
+    if chain_length(trie, keys) != 7:
+        raise CaseError("schema_restart has no chain of eight")
+    lanes = []
+    for lane in range(LANES):
+        records = []
+        for _ in range(32):
+            order = rng.sample(keys, len(keys))
+            records.append("{%s}\n" % ",".join('"%s":%d' % (key, rng.randrange(100)) for key in order))
+        beats = stream_beats({"documents": ["".join(records[:16]), "".join(records[16:])]})
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("schema_restart", "its schema restart generator", trie, [all_entries(trie)], lanes)
+
+
 JSON_CASES = ["parse_keys", "parse_errors", "parse_shapes", "schema_reset"]
 GENERATED = {"workload": case_workload, "rate": case_rate, "backpressure": case_backpressure,
              "schema_switch": case_switch, "parse_splits": case_splits, "parse_probe": case_probe,
-             "reset": case_reset, "latency": case_latency}
+             "reset": case_reset, "latency": case_latency, "parse_deep": case_deep, "parse_wide": case_wide,
+             "parse_edges": case_edges,
+             "parse_one": case_one_leaf, "parse_hash": case_hash, "schema_restart": case_restart}
 
 
 def main(names):
