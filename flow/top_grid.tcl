@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M9 -width [dict get $m9 width] -spacing [dict get $m9 spacing] \
   -pitch $m9_pitch -offset $first
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch
+# The stacks keep M6 and M7 at their least width, because pads of the
+# straps' width break the kit's 640 nm limit on those layers.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch -min_width_layers {M6 M7}
 
 # PARTITION GRID
 # M8 runs east to west over the partitions only, where it crosses their M5
@@ -36,7 +38,7 @@ define_pdn_grid -name partitions -macro -cells $hard_blocks -voltage_domains COR
 set m8 [dict get $mesh_layers M8]
 add_pdn_stripe -grid partitions -layer M8 -width [dict get $m8 width] -spacing [dict get $m8 spacing] \
   -pitch $partition_strap_pitch -offset [expr {$partition_strap_pitch / 4}]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $mesh_cut_pitch -min_width_layers {M6 M7}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 pdngen
