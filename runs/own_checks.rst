@@ -3,7 +3,9 @@ Own checks of the routed levels
 
 These are the project's own scripts for what the sign-off command does not
 measure. They ran on the routed partition and top built by ``make gds-top``
-at commit ``2b60c53``, with the flow of ``dea6143``.
+with the flow of the commit that records this note (the grid of
+``flow/top_grid.tcl`` with M6 and M7 at least width in the via stacks) and
+the RTL of ``2b60c53``.
 
 Flat timing
 -----------
@@ -16,17 +18,23 @@ run. It links 2,017,344 instances and takes about 15 seconds a run.
 ==========  ============  ==========  ========================================
 Mode        Corner        Setup       Hold
 ==========  ============  ==========  ========================================
-func        SS            +7.8 ps     +16.3 ps
-func        FF            +238.5 ps   +6.3 ps
-shift       SS            +7951 ps    +16.3 ps
-shift       FF            +8372 ps    +6.3 ps
+func        SS            +30.1 ps    +15.6 ps
+func        FF            +238.1 ps   -0.5 ps (1 endpoint)
+shift       SS            +8001 ps    +15.6 ps
+shift       FF            +8387 ps    -0.5 ps (1 endpoint)
 ==========  ============  ==========  ========================================
 
-No endpoint fails. The worst setup path at SS is inside the top, from
-``egr_tready[7]`` to a count in the east bay. Across the partition edge the
-worst setup slack is +51.3 ps out of the partitions and +55.2 ps into them,
-and the worst hold slack is +40.4 ps. Inside each copy the figures equal the
-partition's own (+30.2 ps setup at SS, +8.5 ps hold at FF).
+One endpoint misses hold at FF by 0.5 ps, the output ``egr_tdata[129]``
+from the east bay, whose budget has a minimum of 0 against the mean clock
+arrival. Read flat, that mean takes in the partitions' flops as well, which
+arrive later than the top's (see the clock report below), so the output's
+reference moves later than in the top's own timing, where the same path
+meets. The miss is listed in ``signoff/pending`` as ``flat_timing``. Across
+the partition edge the worst setup slack at SS is +76.3 ps out of the
+partitions and +37.8 ps into them, and the worst hold slack at FF is
++46.9 ps. Inside each copy the figures equal the partition's own.
+Earlier layouts gave +7.8 ps of setup at SS (flow of ``dea6143``) and
++30.5 ps with no hold miss (``1649c79``).
 
 The script was seen to fail on a clock period cut to 900 ps (setup in every
 copy at -79.6 ps), on a missing top SPEF, and on a partition netlist that
@@ -42,28 +50,28 @@ between early and late, at one corner a run.
 Figure                                      SS              FF
 ==========================================  ==============  ==============
 partition insertion, min, mean, max         161, 176, 204   reported
-partition skew, all registers               43.1 ps         reported
-partition port registers off the mean       26.7 ps         within 30 ps
-top ``clk`` insertion, min, mean, max       441, 452, 468   reported
-top ``clk`` skew, all registers             27.0 ps         reported
-top ``hclk`` insertion, mean                189.7 ps        reported
-partition flops against the top's ports     27 to 38 ps     15 to 21 ps
+partition port registers off the mean       13.1 ps         within 30 ps
+top ``clk`` insertion, min, mean, max       453, 466, 486   reported
+top ``clk`` skew, all registers             32.7 ps         reported
+top ``hclk`` insertion, mean                197.0 ps        reported
+partition flops after the top's mean        22 to 32 ps     within 30 ps
+partition flops against the top's ports     up to 44.6 ps   within 30 ps
 ==========================================  ==============  ==============
 
-At SS the flops of five partitions lie 30.3 to 37.7 ps from the top's port
-registers, against the 30 ps of ``doc/budgets.rst``. The delay in front of
-each partition pin comes in steps of one buffer (about 29 ps), and the
-tree stage compares late arrivals where the report takes the midpoint. This
-is listed in ``signoff/pending`` as ``clock_report_shr_top``. Flat timing
-meets across the edge all the same. The report was seen to fail on a leaf
+At SS the partitions' flops come 22 to 32 ps after the top's mean arrival,
+and up to 44.6 ps from the top's port registers, against the 30 ps of
+``doc/budgets.rst``. The tree stage set each partition pin's delay against
+its own estimate of the top's mean arrival, which routing moved, and the
+delay comes in steps of one buffer (about 29 ps). This is listed in
+``signoff/pending`` as ``clock_report_shr_top``. The report was seen to fail on a leaf
 buffer swapped for a weaker one.
 
 Layout check
 ------------
 
 ``make check-layout-lane check-layout-top`` holds the routed levels to the
-plan. Every rule passes: SLVT share 12.9% (partition) and 7.4% (top),
-against 35%; rows filled 59.5% and 32.3%; six channels of 12.420 um; bays of
+plan. Every rule passes: SLVT share 12.9% (partition) and 4.2% (top),
+against 35%; rows filled 59.5% and 31.6%; six channels of 12.420 um; bays of
 12.204 and 12.042 um; a spine of 36.168 um. The trial top floorplan, with
 channels of 11.988 um, fails the channel rule, and the check was also seen
 to fail on an SLVT-heavy copy and on a partition moved by 2 um.

@@ -53,7 +53,7 @@ routed setup at SS, hold at FF              not reached            +23.7 ps, +5.
 router violations                           not reached            0
 ==========================================  =====================  ===================
 
-The routed top holds 114,324 um2 at 82% of its core with the partitions,
+The first routed top held 114,324 um2 at 82% of its core with the partitions,
 with 673,347 vias. The hold buffers sit mostly on the ingest and egress
 inputs, whose budget has a minimum of 0 against the mean clock arrival.
 
@@ -63,3 +63,22 @@ Not checked here
 The top's own scripts ran on this layout and are recorded in
 ``runs/own_checks.rst``. The sign-off run of the top is in
 ``runs/signoff_shr_top.rst``.
+
+Second pass
+-----------
+
+After the first sign-off run of the top (``runs/signoff_shr_top.rst``), the
+layout of commit ``1649c79`` added a slew margin of 25% for the top, port
+buffers again before detailed routing, and M8 straps over the partitions at
+12.5 um. It routed with no violation at +36.8 ps of setup at SS and +0.8 ps
+of hold at FF, in 114,107 um2.
+
+Third pass
+----------
+
+The grid's via stacks now keep M6 and M7 at their least width
+(``-min_width_layers``), because pads of the 1.6 um straps' width broke the
+kit's 640 nm limit on those layers. A trial of the grid stage alone gave
+pads of at most 54 nm on M6 and 32 nm on M7, against 1,536 and 1,514 nm
+before. The top routed with no violation at +52.7 ps of setup at SS and
++7.4 ps of hold at FF, in 114,151 um2.

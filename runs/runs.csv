@@ -10,3 +10,10 @@ synth_shr_lane_latest,synthesis,-0.136,,,,,4207
 ci_3717029_shr_lane,placement,0.0195,0.000,,,,7524
 place_25cefe9_shr_top,placement,0.0598,0.000,,,,113532
 route_6be0986_shr_lane,route,0.0237,0.000,0.0093,0,0,7820
+route_1649c79_shr_lane,route,0.0305,0.000,0.0082,0,0,8286
+route_1649c79_shr_top,route,0.0368,0.000,0.0008,0,0,114107
+route_mingrid_shr_top,route,0.0527,0.000,0.0074,0,0,114151
+flat_dea6143_func_SS,flat timing,0.0078,0.000,0.0163,,,
+flat_mingrid_func_SS,flat timing,0.0301,0.000,0.0156,,,
+flat_mingrid_func_FF,flat timing,0.2381,0.000,-0.0005,,,
+flat_dea6143_func_FF,flat timing,0.2385,0.000,0.0063,,,

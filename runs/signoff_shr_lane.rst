@@ -73,3 +73,60 @@ Cause and what follows
 
 Not run here: the top level, flat timing across both levels, the scan shift
 simulation, and a written timing view of the routed partition for the top.
+
+Run after the rate fix
+----------------------
+
+After the rate fix (commit ``2b60c53``), the testbench cases of
+``a7d661a`` and the layout of ``1649c79`` (``runs/route_shr_lane.rst`` for
+the stages, ``runs/route_shr_top.rst`` for the flow changes), the whole run
+passed. It was run with ``--record`` and took 19 minutes on 10 cores::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  size         2 of 2 items passed, 22 s
+  PASS  grid         7 of 7 items passed, 24 s
+  PASS  structure    6 of 6 items passed, 26 s
+  PASS  design       14 of 14 items passed, 43 s
+  PASS  crossings    2 of 2 items passed, 49 s
+  PASS  lvs          7 of 7 items passed, 98 s
+  PASS  equiv        6 of 6 items passed, 102 s
+  PASS  parasitics   3 of 3 items passed, 117 s
+  PASS  electrical   13 of 13 items passed, 117 s
+  PASS  slack        36 of 36 items passed, 118 s
+  PASS  corners      11 of 11 items passed, 118 s
+  PASS  coverage     3 of 3 items passed, 436 s
+  PASS  routing      6 of 6 items passed, 479 s
+  PASS  macros       15 of 15 items passed, 505 s
+  PASS  bench        11 of 11 items passed, 535 s
+  PASS  drc          3 of 3 items passed, 553 s
+  PASS  gatesim      16 of 16 items passed, 583 s
+  PASS  power        3 of 3 items passed, 599 s
+  PASS  ir           2 of 2 items passed, 641 s
+  PASS  mutants      2 of 2 items passed, 742 s
+  PASS  exceptions   3 of 3 items passed, 809 s
+  PASS  clocks       10 of 10 items passed, 809 s
+  PASS  constrained  19 of 19 items passed, 809 s
+  PASS  sdc          20 of 20 items passed, 809 s
+  PASS  rtl          7 of 7 items passed, 961 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS shr_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup slack +36.0 ps and hold slack +8.1 ps in sign-off's own
+extraction, 36.6 mW on the workload at TT, 34,093 cells after synthesis,
+5,752 um2 of cells in a core of 12,847 um2, 255,210 um of wire. Coverage
+and the mutant draw passed (27 of 30, and 17 of 20 in control logic).
+
+Two runs came before this one. The first, with an earlier state of the new
+testbench cases, failed ``test=schema`` in gate simulation of the final
+netlist and in the mutant check's clean run (``schema_restart traffic
+ended before the last write``). The case was revised before ``a7d661a``.
+The second failed only on rows of ``signoff/pending`` with no miss left
+under them (rate, coverage, gate simulation, mutants), and the rows were
+removed.

@@ -1,0 +1,68 @@
+First sign-off run of shr_top
+=============================
+
+We ran the whole sign-off command on the top once, on the routed and filled
+layout of ``make gds-top`` with the flow of commit ``dea6143`` and the RTL
+of ``2b60c53`` (``runs/route_shr_top.rst``). It took 35 minutes on 8 cores.
+Slack in both modes and corners, the testbench, coverage, mutants, gate
+simulation, power, equivalence and the grid passed. The verdict was FAIL::
+
+  FAIL  structure    5 of 6 items passed
+          fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ahb_haddr[1], ahb_htrans[0]
+  FAIL  crossings    1 of 2 items passed
+          fail unlisted/func: 239 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_pipe.u_sync.stage1 (clk), ...
+  FAIL  lvs          1 of 3 items passed
+          fail gds/cells: 8 cells differ between the GDS and the database: u_lane_4 (shr_lane) is not at its place in the GDS, ...
+  FAIL  electrical   10 of 13 items passed
+          fail slew/func/SS: 39 pins over; worst load_slew1/A 0.3868 ns (at most 0.32), _26630_/A1 0.3724 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: egr_tready[4]
+  PASS  slack        36 of 36 items passed
+  PASS  bench        12 of 12 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      16 of 16 items passed
+  FAIL  ir           1 of 2 items passed
+          fail drop/VDD: 2.0443 % (at most 2), 14.3 mV at u_lane_0 (72.228, 211.668)
+  FAIL  mutants      2 of 3 items passed
+          fail pending/*: nothing fails under the pending row shr_top:mutants: remove the row
+  FAIL  drc          2 of 8 items passed
+          fail rule/M4.AUX.3: 4 of 'M4 may not bend' at (16.05, 0.10) in shr_top, ...
+          fail rule/M4.S.1: 4 of 'Min. vertical spacing between M4 : 24nm' at (19.58, 0.28) in shr_top, ...
+          fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (356.07, 0.00) in shr_top, ...
+          fail rule/M6.W.2: 508 of 'Max. vertical width of M6 : 640nm' at (16.69, 160.14) in shr_top, ...
+          fail rule/M7.W.2: 3207 of 'Max. horizontal width of M7 : 640nm' at (311.69, 123.66) in shr_top, ...
+  FAIL  levels       0 of 1 items passed
+          fail shr_lane: build/signoff/shr_lane/report.json says FAIL
+
+Figures: coverage 99.6% of lines and 99.1% of branches; mutants 27 of 30
+and 18 of 20 in control logic caught; 312 mW on ``test=workload`` at TT, of
+which 293 mW are the eight partitions; 23,176 cells of its own after
+synthesis, 51,784 placed; 81.7% of the core with the partitions.
+
+Diagnosis and fixes
+-------------------
+
+- The three unread AHB inputs and the clock crossings were not listed.
+  ``signoff/shr_top.toml`` now names them, with the command and status
+  handshakes as synchronisers, the held command fields and the status
+  snapshot as qualified data, and the reset bypass as other.
+- The DEF reader placed each mirrored partition by its empty cell, one
+  block height low, so the GDS and the database differed and LVS traced
+  nothing. ``flow/gds.py`` now places block instances from the DEF against
+  their real layout (commit ``1649c79``).
+- The slews over the limit lie on the scan enable tree and on nets over the
+  partitions, where the router's estimate had them under 0.31 ns. The top's
+  repair now keeps 25% in hand. ``egr_tready[4]`` lost its port buffer to
+  logic that repair rebuilt, so ports are buffered again before detailed
+  routing.
+- The drop of 2.04% lies inside the north-west partition, which the top
+  feeds through its M8 straps crossing the partition's M5 pins. The M8
+  straps over the partitions now stand 12.5 um apart instead of 25.
+- The mutant and coverage rows were stale once the rate fix landed.
+- The wide-metal errors on M6 and M7 lie in the via stacks that join the
+  M2 rails and the partitions' M5 pins to the 1.6 um M8 and M9 straps.
+  Their landing pads on M6 and M7 take the straps' width, and the kit allows
+  640 nm. The fix is M6 and M7 straps of 0.544 um between the rails and the
+  mesh, which the grid does not have yet. The M4 and M5 errors at the south
+  edge lie at the scan and clock pins. Both stay open in
+  ``signoff/pending``.
+- ``levels`` fails while the partition's own run is not PASS.
