@@ -201,3 +201,22 @@ These came from building the design and changed the plan.
      - minor
      - ``egr_tlast`` has its own register with a reset.
      - ``make xcheck``
+   * - L4
+     - With the planned 24 um spine, global routing of the top reached 123%
+       of what detailed routing can fill in the spine once repair had
+       buffered the crossbar's long hauls, and incremental routing stopped
+       on congestion.
+     - serious
+     - The spine is 36 um, and the top's clock runs on M6 and M7 with a
+       buffer at least every 60 um.
+     - ``make gds-top``, ``runs/route_shr_top.rst``
+   * - L5
+     - The tree builder balanced each partition's clock pin against the
+       latest register of its timing view, a memory, so the partitions'
+       flops ran about 70 ps ahead of the top's and thousands of hold
+       buffers followed.
+     - serious
+     - The partition's flow writes the mean latency of its flops beside its
+       views, and the top delays each partition pin to meet its own mean.
+       Still open: the delay comes in steps of one buffer.
+     - ``make clock-report-top``, ``runs/own_checks.rst``
