@@ -237,7 +237,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-coverage ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
+	ci-model ci-bench-lane ci-bench-top ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
 	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
@@ -327,20 +327,23 @@ $(TOP)/shr_top.lef $(TOP)/shr_top_SS.lib $(TOP)/shr_top_TT.lib $(TOP)/shr_top_FF
 
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_level,LEVEL,FOLDER,SDC_FILES)
+# $(call handoff_level,LEVEL,FOLDER,SDC_FILES,VIEWS)
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib $(HANDOFF)/$(1)/
+	$(if $(4),cp $(addprefix $(2)/,$(4)) $(HANDOFF)/$(1)/)
 	cp $(2)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/9_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/9_final_SS.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(3) $(HANDOFF)/$(1)/
 endef
 
-handoff: $(TOP)/9_final.gds $(TOP)/shr_top.lef $(LANE)/9_final.gds $(LANE)/shr_lane.lef
-	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES))
-	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES))
+# The top's own LEF and Liberty (make abstract-top) stop while the view
+# writer reports that it leaves out the top's clock-crossing exceptions, so
+# the top's hand-off holds its layout, netlist, SPEF and SDC.
+handoff: $(TOP)/9_final.gds $(LANE)/9_final.gds $(LANE)/shr_lane.lef
+	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES),shr_lane.lef shr_lane_SS.lib shr_lane_TT.lib shr_lane_FF.lib)
+	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES),)
 
 .PHONY: handoff abstract-top
 abstract-top: $(TOP)/shr_top.lef
@@ -397,7 +400,7 @@ check-layout-top:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
-CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-coverage ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
+CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -423,6 +426,10 @@ ci-bench-top:
 # Coverage of the whole RTL by every run of the testbench.
 ci-coverage:
 	signoff run signoff/shr_top.toml --only coverage --out $(BUILD)/signoff/coverage
+
+# The mutant draw over the whole RTL.
+ci-mutants:
+	signoff run signoff/shr_top.toml --only mutants --out $(BUILD)/signoff/mutants
 
 # Synthesis of the partition, its layout through placement, and the proof
 # that the placed netlist equals the RTL.

@@ -66,3 +66,43 @@ Diagnosis and fixes
   edge lie at the scan and clock pins. Both stay open in
   ``signoff/pending``.
 - ``levels`` fails while the partition's own run is not PASS.
+
+Second run
+----------
+
+The second whole run, with ``--record``, read the layout of commit
+``2aa7bb1``: the fixes above, and the grid's via stacks kept at least width
+on M6 and M7. It took 22 minutes on 12 cores. Structure, crossings, LVS and
+``levels`` now pass, the last because the partition's own run says PASS.
+The verdict was FAIL on three checks, all now in ``signoff/pending``, so a
+run on these files ends OPEN::
+
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 78 pins over; worst load_slew1/A 0.3676 ns (at most 0.32), _25179_/A1 0.3539 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.0676 % (at most 2), 21.5 mV at u_lane_0 (72.228, 211.668)
+          fail drop/VSS: 3.8237 % (at most 2), 26.8 mV at u_lane_7 (455.652, 59.944)
+  PASS  mutants      2 of 2 items passed
+  FAIL  drc          3 of 8 items passed
+          fail rule/V7.M7.EN.1: 101 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (19.58, 97.13) in shr_top, ...
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL shr_top (not signed off): 26 passed; failed: ir, drc, electrical
+
+The wide-metal errors and the south-edge errors on M4 and M5 are gone.
+Setup slack is +49.5 ps and hold slack +10.4 ps in sign-off's extraction,
+power 311 mW on the workload at TT, 22,878 cells after synthesis and
+49,116 placed.
+
+- The least-width pads traded the width errors for 101 enclosure errors of
+  V7 and for fewer cuts, so the drop rose from 2.04% to 3.1% on VDD and
+  3.8% on VSS. A via stack from a 0.018 um rail or a 0.12 um pin to a
+  1.6 um strap cannot be both narrow and well cut on M6 and M7. The grid
+  needs M6 and M7 straps of about 0.5 um between the rails and the mesh,
+  which is the next change to ``flow/top_grid.tcl``.
+- The slews over the limit lie on the scan enable tree in the west bay
+  (67 of the 78 pins) and on three repair buffers. The 25% margin did not
+  reach them, because ``scan_en`` is held at 0 by case analysis in the
+  flow's constraints and repair passes constant nets by. The tree needs its
+  repair with the case analysis lifted.
