@@ -54,3 +54,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_tokens_per_kcycle"
 min = 4500
+
+[[goal]]
+figure = "die_area_um2"
+max = 143273
