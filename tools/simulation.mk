@@ -8,3 +8,6 @@ export FOUR_STATE_SIM := poppy sim
 
 # The simulator for laid-out netlists, with the cells' timing paths off.
 export NETLIST_SIM := poppy sim -nospecify --threads 2 --build-threads 2
+
+# Thread limits for a simulation that runs beside other jobs.
+SIM_THREADS := --threads 2 --build-threads 2
