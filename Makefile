@@ -48,6 +48,9 @@ LANE_SDC_FILES := $(LANE_SDC) constraints/shr_lane_shift.sdc constraints/shr_lan
 TOP_SDC := constraints/shr_top_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/shr_top_shift.sdc constraints/shr_top_io.sdc
 HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+# The view writer's hooks stand apart, so that only the views are redone
+# when they change.
+VIEW_HOOKS := $(sort $(wildcard tools/views/*.tcl))
 
 # CONTENT HASHES
 # A stage's inputs file is rewritten only when the content of its inputs or
@@ -150,7 +153,7 @@ $(LANE)/6_place.def $(LANE)/6_place.v &: $(LANE)/place.inputs
 # the top, before the partition is routed.
 $(LANE)/abstract.inputs: $(LANE)/9_final.def $(LANE)/9_final_SS.spef FORCE
 	$(call need,flow/abstract.tcl,abstract-lane)
-	$(call inputs_hash,$(LANE)/9_final.def $(LANE)/9_final_SS.spef $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
+	$(call inputs_hash,$(LANE)/9_final.def $(LANE)/9_final_SS.spef $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl $(VIEW_HOOKS),)
 
 $(LANE)/shr_lane.lef $(LANE)/shr_lane_SS.lib $(LANE)/shr_lane_TT.lib $(LANE)/shr_lane_FF.lib $(LANE)/shr_lane_SS.latency &: $(LANE)/abstract.inputs
 	$(call lane_stage,abstract,abstract_SS,CORNER=SS)
@@ -160,7 +163,7 @@ $(LANE)/shr_lane.lef $(LANE)/shr_lane_SS.lib $(LANE)/shr_lane_TT.lib $(LANE)/shr
 LANE_PLACED := $(LANE)/placed
 
 $(LANE_PLACED)/abstract.inputs: $(LANE)/6_place.def FORCE
-	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl,)
+	$(call inputs_hash,$(LANE)/6_place.def $(LANE_SDC_FILES) $(LANE_FLOW) flow/abstract.tcl $(VIEW_HOOKS),)
 
 $(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_lane_TT.lib $(LANE_PLACED)/shr_lane_FF.lib &: $(LANE_PLACED)/abstract.inputs
 	$(call lane_stage,abstract,placed/abstract_SS,CORNER=SS ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
@@ -316,34 +319,51 @@ route-top: $(TOP)/9_final.def
 gds-top: $(TOP)/9_final.gds
 
 # HAND-OFF VIEWS
-# Each level's views come from its routed layout, a corner a session.
-$(TOP)/abstract.inputs: $(TOP)/9_final.def $(TOP)/9_final_SS.spef FORCE
-	$(call inputs_hash,$(TOP)/9_final.def $(TOP)/9_final_SS.spef $(TOP_SDC_FILES) $(TOP_FLOW) flow/abstract.tcl,)
+# Each level's views come from its routed layout, a corner a session. The
+# top's constraints set the input drivers with no switch to leave them out,
+# so its views read a copy of the functional mode without those lines.
+TOP_VIEW_SDC := $(TOP)/views/shr_top_func.sdc
+
+$(TOP_VIEW_SDC) $(TOP)/views/shr_top_io.sdc &: constraints/shr_top_func.sdc constraints/shr_top_io.sdc
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+	sed -i '/set_driving_cell/d' $(@D)/shr_top_io.sdc
+	! grep -n set_driving_cell $(@D)/shr_top_func.sdc $(@D)/shr_top_io.sdc
+
+top_view = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_VIEW_SDC),flow/abstract.tcl,$(TOP)/abstract_$(1),BUILD_DIR=$(TOP) CORNER=$(1))
+
+$(TOP)/abstract.inputs: $(TOP)/9_final.def $(TOP)/9_final_SS.spef $(TOP_VIEW_SDC) FORCE
+	$(call inputs_hash,$(TOP)/9_final.def $(TOP)/9_final_SS.spef $(TOP)/views/shr_top_func.sdc $(TOP)/views/shr_top_io.sdc $(TOP_FLOW) flow/abstract.tcl $(VIEW_HOOKS),)
 
 $(TOP)/shr_top.lef $(TOP)/shr_top_SS.lib $(TOP)/shr_top_TT.lib $(TOP)/shr_top_FF.lib &: $(TOP)/abstract.inputs
-	$(call top_stage,abstract,abstract_SS,CORNER=SS)
-	$(call top_stage,abstract,abstract_TT,CORNER=TT)
-	$(call top_stage,abstract,abstract_FF,CORNER=FF)
+	$(call top_view,SS)
+	$(call top_view,TT)
+	$(call top_view,FF)
 
+# Every file of the hand-off is named by its level, and the SDC of each mode
+# sources its level's port budgets beside it.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_level,LEVEL,FOLDER,SDC_FILES,VIEWS)
+# $(call handoff_views,LEVEL,FOLDER)
+handoff_views = $(2)/9_final.gds $(2)/9_final.v $(2)/9_final_SS.spef $(2)/9_final_FF.spef \
+	$(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib
+
+# $(call handoff_level,LEVEL,FOLDER,SDC_FILES)
 define handoff_level
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	$(if $(4),cp $(addprefix $(2)/,$(4)) $(HANDOFF)/$(1)/)
-	cp $(2)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/9_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/9_final_SS.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(3) $(HANDOFF)/$(1)/
+	cp $(2)/9_final.gds $(HANDOFF)/$(1).gds
+	cp $(2)/9_final.v $(HANDOFF)/$(1).v
+	cp $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib $(HANDOFF)/
+	cp $(2)/9_final_SS.spef $(HANDOFF)/$(1)_SS.spef
+	cp $(2)/9_final_FF.spef $(HANDOFF)/$(1)_FF.spef
+	cp $(3) $(HANDOFF)/
 endef
 
-# The top's own LEF and Liberty (make abstract-top) stop while the view
-# writer reports that it leaves out the top's clock-crossing exceptions, so
-# the top's hand-off holds its layout, netlist, SPEF and SDC.
-handoff: $(TOP)/9_final.gds $(LANE)/9_final.gds $(LANE)/shr_lane.lef
-	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES),shr_lane.lef shr_lane_SS.lib shr_lane_TT.lib shr_lane_FF.lib)
-	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES),)
+handoff: $(call handoff_views,shr_lane,$(LANE)) $(call handoff_views,shr_top,$(TOP))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES))
+	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES))
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 .PHONY: handoff abstract-top
 abstract-top: $(TOP)/shr_top.lef
@@ -396,6 +416,46 @@ check-layout-top:
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
+
+# SIGN-OFF
+# make signoff rebuilds the partition to GDS and its views and the top to
+# GDS, runs the whole sign-off of each level, and then the project's own
+# checks. Every step runs even after one fails. The summary fails on any
+# failed step and on any verdict other than SIGNOFF PASS.
+# SIGNOFF_CHECKS="--only lock" and SIGNOFF_RECORD= try the target with short
+# runs that leave runs/signoff.csv alone.
+SIGNOFF_CHECKS ?=
+SIGNOFF_RECORD ?= --record
+SIGNOFF_CORES ?= 4
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
+	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top
+
+build-lane: gds-lane abstract-lane
+build-top: gds-top
+
+# The top's levels check takes the latest run of the partition under
+# build/signoff that judged its GDS, which is the one made just before.
+# A run's folder is removed first, so that a run that does not start leaves
+# no earlier verdict behind.
+signoff-shr_lane signoff-shr_top: signoff-%:
+	rm -rf $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_CHECKS)
+
+signoff:
+	$(if $(filter build,$(BUILD)),,$(error signoff: the sign-off configurations read build/, so BUILD must stay build))
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  status=0; \
+	  $(MAKE) --no-print-directory $$step XCHECK_ARGS="$(XCHECK_ARGS) $(SIM_THREADS)" 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/$$step.log || status=$$?; \
+	  echo $$status > $(SIGNOFF_LOGS)/$$step.exit; \
+	done
+	python3 scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --reports $(BUILD)/signoff $(SIGNOFF_STEPS)
+
+.PHONY: signoff build-lane build-top signoff-shr_lane signoff-shr_top
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts

@@ -23,6 +23,8 @@ if {$stage_input eq "9_final"} {
 # slow corner's clock-to-output.
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build}]
 file mkdir $views
+# The view writer's messages are let pass by a hook that no layout stage reads.
+source tools/views/abstract.tcl
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # CLOCK LATENCY

@@ -1,0 +1,106 @@
+Timing views and LEF of shr_top
+===============================
+
+``make abstract-top`` writes the top's LEF and one Liberty view for each of
+SS, TT and FF, each corner in a session of its own, from the routed and
+extracted top. The run recorded here read the routed partition and top in the
+build, whose stage hashes all matched the flow and RTL of commit
+``b668bba``. Each session took about 6 seconds. The tools' own lines are in
+``tools/logs/``.
+
+Cause and fix
+-------------
+
+The view writer stopped at SS, because it leaves out every path exception
+given with ``-through`` or ``-to`` and warns that the model may then be too
+tight. Under the router's no-guess rule that warning ends the stage. In the
+functional constraints of the top the exceptions with ``-to`` are the four
+clock-crossing bounds: a 1,000 ps maximum delay that ignores clock latency
+from ``hclk`` to ``clk`` and back, and a false hold path each way. The two
+exceptions on ``rst_n`` have ``-from`` only and are kept.
+
+A boundary model holds only arcs between ports and registers, and we found
+that every port of the top is timed against its own budget's clock:
+
+==========================  ===============  ==============================
+Ports                       Budget clock     Arcs in the SS view
+==========================  ===============  ==============================
+1,250 inputs                ``clk``          setup and hold to ``clk``
+51 inputs                   ``hclk``         setup and hold to ``hclk``
+610 outputs                 ``clk``          clock to output from ``clk``
+35 outputs                  ``hclk``         clock to output from ``hclk``
+``rst_n``                   ``clk``          setup only
+==========================  ===============  ==============================
+
+No arc of the model crosses between the clocks, so the four exceptions have
+nothing to act on. To confirm this we wrote the SS view again three times, in
+scratch sessions outside the repository: with the four lines deleted, with
+their bound cut to 700 ps, and with the clocks in asynchronous groups in
+their place. All three views were byte for byte the same as the one written
+with the exceptions. The view is therefore not tighter on their account.
+``tools/views/abstract.tcl`` now lets the warning pass at the top only.
+It is a hook of its own, which no layout stage hashes, and the partition's
+views still stop on the warning.
+
+The top's constraints set the input drivers with no switch to leave them
+out, so the views read a copy of the functional constraints in
+``build/shr_top/views/`` without the ``set_driving_cell`` line. The copy's
+rule fails if any such line is left, which was seen on an unedited copy. The
+views from the copy were byte for byte the same as views written from the
+top's own constraints at all three corners, and the partition's SS view
+written with its driver forced on also matched its own. We keep the copy so that the views
+do not depend on that behaviour.
+
+Results
+-------
+
+=============================  ====================  =================================
+Figure                         Before                After
+=============================  ====================  =================================
+``make abstract-top``          stops at SS           three views and the LEF
+Liberty pins                   none                  1,954 (LEF: the same and the
+                                                     two supplies)
+``clk`` mean late arrival      none                  455.6, 341.1, 275.4 ps at SS,
+                                                     TT, FF (9,450 flops)
+``hclk`` minimum period        none                  713.6 ps at SS (register paths:
+                                                     713.5 ps)
+``clk`` minimum period         none                  999.996, 793.1, 633.3 ps at SS,
+                                                     TT, FF (register paths: 919.6
+                                                     ps at SS)
+=============================  ====================  =================================
+
+What the model leaves out
+-------------------------
+
+- Every path between ``clk`` and ``hclk`` inside the top, with the four
+  exceptions on them. These stay with the top's own constraints and the
+  sign-off crossing check.
+- Every path between registers inside the top and inside the partitions.
+  The partitions enter only through their own views, as the top was timed.
+- The shift mode. The views are written from the functional mode, where
+  ``scan_en`` and ``scan_mode`` are held at 0, so both have no arcs. The scan
+  ports carry only the functional arcs to the clock of their chain.
+- ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``, which are not read and have no
+  arcs.
+- The hold check on ``rst_n``, which is a false path. Its setup arc is the
+  same with or without the 1,000 ps bound, so the bound's release of clock
+  latency is not kept either.
+- The input drivers, which the user of the view supplies.
+- The mean clock arrival that the top's budgets count from. The view gives
+  only the earliest and latest clock tree paths, and the mean stands in
+  ``build/shr_top/shr_top_CORNER.latency`` beside it.
+- Corner parasitics. ASAP7 has one set of extraction rules, so the TT and FF
+  views are timed on the same SPEF as SS.
+
+Misses and open points
+----------------------
+
+- The ``minimum_period`` of ``clk`` reads 999.996 ps at SS, where the same
+  session reports 919.6 ps for the register paths and a worst setup slack of
+  +58.4 ps, and the ``hclk`` figure agrees with its register paths. It did not
+  move with the crossing exceptions gone, with ``hclk`` at 1,000 or 2,000 ps,
+  or with the clocks in asynchronous groups. With ``clk`` at 1,200 ps it
+  read 1,102.0 ps. We have not found its source, so a user of the view should
+  take the top's period from the clock and not from this attribute.
+- The views were not timed against the top's layout, and no consumer has
+  read them. Sign-off judges no view of the top.
