@@ -27,14 +27,21 @@ A reset of one domain alone does the following.
   that were not yet drained are lost. The applied configuration (hash byte,
   ingest enable, last leaf) returns to zero, so software must load the
   schema and apply the configuration again. The fabric registers keep their
-  values. A command in flight ends with an ERROR response.
+  values. A command in flight ends with ERROR. It can end with OKAY only
+  when all eight lanes acknowledged it before the reset reached the command
+  bridge, and either way the reset then undoes what it did.
 - After ``rst_n`` ends, every lane writes zeros to all 256 trie entries and
   every bank to all 32 tail entries, because the macros power up with random
   contents. This takes 260 ``clk`` cycles. ``STATUS.core_ready`` is low from
   the assertion of ``rst_n`` until the clear has finished.
 - ``hresetn`` clears the fabric registers and returns the AHB-Lite slave to
-  idle. The core keeps running. A command in flight in the core completes
-  there, and its response is lost.
+  idle. The core keeps running with its applied configuration, so CONFIG
+  can read zero while ``STATUS.ingest_enabled`` reads 1. A command whose
+  request the core has taken completes there, and its response is lost. A
+  command that ``hresetn`` meets before the core has taken it has no effect.
+  The malformed and too-deep bits of STATUS and the SKIPPED registers read
+  zero until the next status snapshot arrives, and then show the core's
+  counts, which ``hresetn`` does not clear.
 
 Minimum reset lengths:
 
@@ -43,15 +50,19 @@ Minimum reset lengths:
   register, and the ``hclk`` side then sees ``core_ready`` low for at least
   the 260 cycles of the clear.
 - ``hresetn`` low for at least 2 ``hclk`` cycles. The fabric registers reset
-  synchronously in the first cycle, and the core side of the command
-  handshake returns to idle within 4 ``clk`` cycles of the request falling.
+  synchronously in the first cycle. The core side of the command handshake
+  returns to idle within 4 ``clk`` cycles of the request falling, or, for a
+  command that the lanes are still executing, once the last lane has
+  acknowledged it. A command issued after ``hresetn`` waits for that.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ing_tready`` is low while ``rst_n`` is low, during the clear, and until
 software has applied ingest enable. ``egr_tvalid`` is low during reset.
 ``ahb_hreadyout`` is high from the first ``hclk`` edge of ``hresetn``, as
-AHB-Lite expects, and no transfer can start then. A COMMAND write during ``rst_n`` or the clear ends
-with ERROR and has no effect.
+AHB-Lite expects, and no transfer can start then. A COMMAND write during
+``rst_n`` or the clear ends with ERROR and has no effect. When ``rst_n``
+reaches the east bay, ``egr_tvalid`` falls whether or not ``egr_tready`` has
+taken the word, and the word is lost.
 
 Top-level ports (``shr_top``)
 -----------------------------
@@ -157,6 +168,7 @@ Port                    Dir   Width      Edge    Function
 ``sch_op``              in    2          spine   0 entry, 1 flush, 2 config, 3 clear status
 ``sch_addr``            in    8          spine   trie address
 ``sch_data``            in    63         spine   entry, or configuration in [31:0]
+``sch_bank``            in    3          spine   bank number of the instance, tied at the top
 ``sch_ack``             out   1          spine   one pulse when the command has taken effect
 ``sts_ready``           out   1          spine   clear finished
 ``sts_idle``            out   1          spine   no beat or token held in the partition
@@ -384,8 +396,10 @@ Registers
 The register block is an AHB-Lite slave on ``hclk``. Only word transfers
 (``ahb_hsize`` = 2) are accepted. Any other size gets an ERROR response and
 has no effect. Addresses not listed read as zero and ignore writes, with
-OKAY. Every response but a COMMAND write has no wait state. An ERROR
-response takes two cycles, as AHB-Lite requires.
+OKAY, and writes to the read-only registers are ignored with OKAY. Every
+response but a COMMAND write has no wait state. An ERROR response takes two
+cycles, as AHB-Lite requires. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are
+not read, so BUSY is taken as IDLE and SEQ as NONSEQ.
 
 ======  ============  ====  =====================================================
 Offset  Name          Type  Fields
@@ -404,7 +418,8 @@ Offset  Name          Type  Fields
 0x03C   SKIPPED7      RO    lane 7
 ======  ============  ====  =====================================================
 
-All RW registers reset to zero. Reads of COMMAND give zero.
+All RW registers reset to zero. Reads of COMMAND give zero. A skipped
+counter stops at 0xFFFF until it is cleared.
 
 Commands
 ~~~~~~~~
@@ -413,15 +428,21 @@ A COMMAND write holds ``ahb_hreadyout`` low in its data phase until the
 command has taken effect in all eight lanes, and then ends with OKAY. A code
 outside 1 to 4 ends with ERROR and does nothing. While ``core_ready`` is low
 a command ends with ERROR and does nothing. A command that is in flight when
-``rst_n`` is asserted ends with ERROR.
+``rst_n`` is asserted ends as given under Clocks and resets. The next
+transfer waits in its address phase while ``ahb_hreadyout`` is low, so two
+commands never meet in the core, except after ``hresetn``.
 
 - 1, write entry: writes ``ENTRY_HI:ENTRY_LO`` to address ``ENTRY_ADDR`` of
   all eight tries in the same cycle, and clears every lookup cache.
-- 2, flush: every bank closes each page that holds at least one slot. The
-  command ends when every bank has queued its closed pages for drain. Their
-  words may still be leaving the east edge.
-- 3, apply config: copies CONFIG into every lane. ``ing_tready`` can rise
-  only while ``ingest_enable`` is applied.
+- 2, flush: every bank closes each page that holds at least one slot, in
+  ascending column order. The command ends when every bank has queued its
+  closed pages for drain. Their words may still be leaving the east edge.
+- 3, apply config: copies CONFIG into every lane in the same cycle, and
+  clears every lookup cache as a write entry does. ``ing_tready`` can rise
+  only while ``ingest_enable`` is applied. Clearing ``ingest_enable`` lowers
+  ``ing_tready`` before the command ends. The beats already taken are
+  parsed, and a document cut off this way goes on where it stopped once
+  ingest is enabled again, because only ``tlast`` ends a document.
 - 4, clear status: clears the malformed and too-deep bits and the skipped
   counters.
 
@@ -429,8 +450,10 @@ STATUS.idle is set when no accepted beat, key or token is held between the
 ingest ports and the bank pages, and no closed page or page word waits to
 leave: every skid buffer, lane pipeline, crossbar FIFO, bank FIFO, drain
 queue and east-bay FIFO is empty. Pages that are still filling do not
-count. Software waits for idle before the final flush
-of a stream, so that the flush closes every page of every record.
+count. Idle is set once all of these have been empty for four ``clk``
+cycles in a row. Software waits for idle before the final flush of a
+stream, so that the flush closes every page of every record. After a flush
+has ended, idle reads 0 until the pages it closed have left the east edge.
 ``core_ready``, ``idle`` and ``ingest_enabled`` pass a synchronizer each and
 lag the core by up to three ``hclk`` cycles. The status bits and counters
 pass by a request and acknowledge snapshot and lag by up to 30 ``clk``
@@ -439,35 +462,100 @@ cycles.
 Requests that meet
 ------------------
 
-=======================================  ======================================
-Requests                                 Outcome
-=======================================  ======================================
-schema write and a lookup, same trie     The write takes the port for one
-                                         cycle and the lookup waits. A lookup
-                                         that was in progress restarts from
-                                         its home address, and no result read
-                                         before the write enters the cache.
-                                         So every read after the write sees
-                                         the new entry.
-flush and an append, same bank           The flush waits for the append in
-                                         progress and then scans the 32
-                                         columns, and appends wait during the
-                                         scan. A token appended before the
-                                         scan reaches its column is in the
-                                         flushed page.
-eight lanes to one bank                  One grant a cycle, round robin over
-                                         the lanes that hold a token for it.
-                                         Order per lane is kept.
-drain read and token write, one value    The drain wins. The append waits one
-macro                                    cycle. The token still meets the
-                                         crossbar bound of 7 cycles.
-AHB access during ``hresetn``            No transfer can start. ``hreadyout``
-                                         is high.
-COMMAND write during ``rst_n`` or the    ERROR, no effect.
-clear
-other AHB access during ``rst_n``        Registers read and write as usual.
-                                         STATUS reads with core_ready low.
-first AHB transfer after ``hresetn``     Taken as usual, with no extra wait.
-first beat after ``rst_n`` and the       Taken once ingest enable has been
-clear                                    applied again.
-=======================================  ======================================
+Each row gives the outcome where two requests meet on one resource. Where
+the order between them is free, the row says so, and a testbench must
+accept every order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - schema write and a lookup, same trie
+     - The write takes the trie port for one cycle and the lookup waits. A
+       lookup in progress restarts from its home address, every lookup cache
+       is cleared, and no result read before the write enters a cache. Each
+       key is resolved against the trie as it stands in the cycle its lookup
+       ends, and a nested key takes its parent node from its parent key's
+       result. A record whose first beat is taken after the command's OKAY
+       sees only the new entries. An earlier record can see either entry,
+       key by key, but once a lane has used the new entry of a key it does
+       not return to the old one.
+   * - apply config and a lookup or an open record
+     - Lookups restart and caches clear as for a schema write. A restarted
+       lookup keeps the home address of the hash byte it started with, and
+       keys taken later use the new hash byte. The new ``last_leaf`` applies
+       at once, also to a record that is open. So for records open at the
+       command, a change of ``hash_sel`` or ``last_leaf`` gives tokens that
+       depend on the implementation, and software changes them only while
+       ingest is off and STATUS.idle reads 1. A command that leaves both
+       unchanged changes no token.
+   * - apply config clearing ``ingest_enable``, and traffic
+     - ``ing_tready`` falls before the command ends. Beats already taken are
+       parsed, and a document cut off this way goes on when ingest is
+       enabled again.
+   * - flush and an append, same bank
+     - The bank takes the flush in the cycle the command reaches it. A token
+       that its append stage has taken by then is written first. The bank
+       then closes the pages of its 32 columns in ascending order, one
+       column a cycle, and takes no token until it has finished. A token
+       that waits for a column whose two pages are both closed stays out of
+       the flush and takes a slot of the column's next page.
+   * - flush and tokens in flight
+     - Tokens still in a lane, the crossbar or a bank FIFO when the flush
+       reaches their bank go into later pages. That cycle is not seen at
+       the ports, so under traffic the split between the flushed pages and
+       the next ones is free. Every token still lands exactly once, and the
+       tokens of one lane keep their order within a column.
+   * - flush and pages waiting to drain
+     - The flushed pages queue behind the pages closed before them and drain
+       in the order they were closed.
+   * - eight lanes to one bank
+     - One grant a cycle while the bank holds a credit. The allocator looks
+       first at the lanes numbered above the one it granted last and then
+       wraps around to lane 0. After ``rst_n`` it starts at lane 0. Only the
+       oldest token of each lane's crossbar FIFO competes, so a token that
+       waits for a bank without credit holds the lane's later tokens for
+       other banks. Order per lane is kept, and the order between lanes is
+       free.
+   * - drain read and token write, one value macro
+     - The drain wins and the append waits one cycle. The drain alternates
+       between the two value macros, so an append never waits longer, and
+       the token takes at most 7 cycles from the lane's token register to
+       its value write.
+   * - token for a column with both pages closed
+     - The token waits in the append stage until the drain has issued the
+       last word of the older page. Every later token of the bank waits
+       behind it and holds its crossbar credit.
+   * - clear status and a status event
+     - An event that reaches the status registers in the cycle of the clear
+       counts after it, so under traffic an event near the clear can fall
+       on either side. STATUS and the SKIPPED registers show the cleared
+       values at most 30 ``clk`` cycles after the command's OKAY.
+   * - COMMAND write and ``rst_n``
+     - A command that starts during ``rst_n`` or the clear ends with ERROR
+       and has no effect. A command in flight when ``rst_n`` is asserted
+       ends with ERROR, or with OKAY only if all eight lanes had
+       acknowledged it first. Either way ``rst_n`` then undoes its effect.
+   * - COMMAND write and ``hresetn``
+     - ``hresetn`` ends the transfer, and its response is lost. The command
+       completes in the core if the core had taken its request, and has no
+       effect otherwise. The next command waits until the core has
+       finished.
+   * - ``hresetn`` and the status registers
+     - The STATUS bits [23:8] and the SKIPPED registers read zero until the
+       next snapshot, at most 30 ``clk`` cycles after ``hresetn`` ends, and
+       then show the core's counts. CONFIG reads zero while the core keeps
+       its applied configuration.
+   * - AHB access during ``hresetn``
+     - No transfer can start. ``hreadyout`` is high.
+   * - other AHB access during ``rst_n``
+     - Registers read and write as usual. STATUS reads with core_ready low.
+   * - first AHB transfer after ``hresetn``
+     - Taken as usual, with no extra wait.
+   * - first beat after ``rst_n`` and the clear
+     - Taken once ingest enable has been applied again.
+   * - ``rst_n`` and a word waiting on egress
+     - ``egr_tvalid`` falls when the reset reaches the east bay, and the
+       word is lost.

@@ -293,23 +293,49 @@ Resets
 Size
 ----
 
-The value chunk width moves the size most. ``CHUNK_BYTES`` is 8 for the
-trial synthesis and may move within 4 to 8 to meet the planned size.
+The sizes below are the cell counts after synthesis in the last sign-off
+runs of both levels. They replace the estimates that the plan started from.
 
-==================  ============  ============================================
-Level               Cells         Basis
-==================  ============  ============================================
-``shr_lane``        24,000        planned, with scan and repair
-``shr_top`` (own)   17,000        about 8,300 flip-flops in the bays and the
-                                  crossbar, with muxes and long-haul
-                                  repeaters
-whole block         209,000       eight partitions and the top
-==================  ============  ============================================
+==================  ===========  ===============  ===========
+Level               Estimate     After synthesis  Flip-flops
+==================  ===========  ===============  ===========
+``shr_lane``        24,000       34,093           6,913
+``shr_top`` (own)   17,000       22,878           9,450
+whole block         209,000      295,622          64,754
+==================  ===========  ===============  ===========
 
-The top's flip-flops are 2,320 in the west skid buffers, 2,720 in the
+The whole block is eight partitions and the top's own cells, about 295,600
+cells. The sign-off configurations plan 48,000 cells for the partition and
+32,000 for the top, and both counts are below those.
+
+The trial synthesis already gave the partition 26,734 cells, 11% over its
+estimate before scan and repair. It then grew with the rate fix (Lane beat
+rate, sections Fix and Nested records). The field stage now finds the first
+four items after its cursor at once and cuts each beat into steps, the stack
+executes a step in one cycle, the key queue takes two keys a cycle, and the
+lookup cache keeps a link flop for each pair of entries. That record gives
+26,198 cells before the fix, 29,726 after its first part and 34,098 after
+the two-key step, and the sign-off run's synthesis of the frozen RTL gives
+34,093.
+
+Synthesis keeps every RTL register, and none is merged or dropped for being
+constant or equal to another (Trial synthesis, first paragraph). So the
+flip-flop counts are the RTL's own.
+
+The top's estimate counted only the data registers of the bays and the
+crossbar, 8,336 flip-flops: 2,320 in the west skid buffers, 2,720 in the
 crossbar FIFOs, 688 in the crossbar output registers, 2,080 in the east
-FIFOs and 528 in the egress output registers. The trial synthesis gives the
-real counts (``runs/synthesis.rst``).
+FIFOs and 528 in the egress output registers. Synthesis gives 9,450, and
+counted by instance name in the netlist of the top's second sign-off run the
+register block, the command and status bridges and the reset pipeline add
+778, and the credit counters, allocators and head registers of the crossbar
+and the bays about 340.
+
+``CHUNK_BYTES`` stays at 8. A chunk of 4 bytes saved 6% of the partition's
+cell area and about 480 flip-flops in the trial synthesis (Trial synthesis,
+Chunk width), which leaves the partition far above its estimate. It would
+also fill only half of each 64-bit word in the value macros and on egress,
+so the same value bytes would take twice the slots and egress words.
 
 Floorplan
 ---------

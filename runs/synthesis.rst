@@ -61,7 +61,7 @@ CHUNK_BYTES    Cells    Flops    Cell area   Worst slack
 Going from 8 to 4 bytes saves 6% of the cell area and about 480 flops. Six
 bytes comes nearest to 24,000 cells, but only because that build missed the
 clock by more and spent less area, so the cell area is the better measure.
-We propose to keep 8. The lead decides.
+``CHUNK_BYTES`` stays at 8, for the reasons in the plan (section Size).
 
 Settings that decided
 ---------------------
