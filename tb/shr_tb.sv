@@ -1115,6 +1115,9 @@ module shr_tb;
     run_case("parse_shapes");
     run_case("parse_splits");
     run_case("parse_deep");
+    run_case("parse_wide");
+    run_case("parse_range_clear");
+    run_case("parse_range_outside");
     run_case("parse_one_flat");
     run_case("parse_one_nested");
     run_case("parse_one_array");
@@ -1122,6 +1125,7 @@ module shr_tb;
     egress_ready_percent = 90;
     run_case("parse_edges");
     run_case("parse_hash");
+    run_case("parse_link");
   endtask
 
   // BACKPRESSURE
@@ -1455,7 +1459,7 @@ module shr_tb;
       fail("no command cut by rst_n ended with ERROR");
 
     // commands that start after rst_n falls, during the reset or the clear, all end with ERROR
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 24; step++) begin
       int id;
       logic [31:0] unused;
       int code;
@@ -1471,13 +1475,13 @@ module shr_tb;
           core_reset_end();
         end
         begin
-          #(clk_period * step * 0.7);
+          #(clk_period * step * 0.45);
           ahb_issue(1'b1, ADDR_COMMAND, code, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id);
         end
       join
       ahb_wait(id, unused, resp);
       if (resp != ERROR)
-        fail($sformatf("command %0d issued %0.1f cycles after rst_n fell ended with %s", code, step * 0.7,
+        fail($sformatf("command %0d issued %0.2f cycles after rst_n fell ended with %s", code, step * 0.45,
                        resp_text(resp)));
       reset_egress();
       wait_core_ready();
@@ -1662,13 +1666,18 @@ module shr_tb;
     if (resp != OKAY || (data & 32'h00ff_0103) !== 32'h0012_0002)
       fail($sformatf("CONFIG read %08h after a refused byte write", data));
 
-    // commands back to back, each issued while the last acknowledge may still be high
-    for (int index = 0; index < 4; index++)
-      ahb_issue(1'b1, ADDR_COMMAND, (index == 1) ? CMD_FLUSH : CMD_CLEAR, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[index]);
-    for (int index = 0; index < 4; index++) begin
-      ahb_wait(id[index], data, resp);
-      if (resp != OKAY)
-        fail($sformatf("command %0d of four back to back ended with %s", index, resp_text(resp)));
+    // four commands back to back, at shifting hclk phases
+    for (int step = 0; step < 8; step++) begin
+      @(posedge hclk);
+      hclk_stretch = 0.37 * clk_period;
+      @(posedge hclk);
+      for (int index = 0; index < 4; index++)
+        ahb_issue(1'b1, ADDR_COMMAND, (index == 1) ? CMD_FLUSH : CMD_CLEAR, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[index]);
+      for (int index = 0; index < 4; index++) begin
+        ahb_wait(id[index], data, resp);
+        if (resp != OKAY)
+          fail($sformatf("command %0d of four back to back ended with %s", index, resp_text(resp)));
+      end
     end
 
     // status registers during rst_n
@@ -1716,7 +1725,7 @@ module shr_tb;
       "reset": limit_ns = 90_000;
       "backpressure": limit_ns = 60_000;
       "rate": limit_ns = 50_000;
-      "parse": limit_ns = 80_000;
+      "parse": limit_ns = 200_000;
       default: limit_ns = 40_000;
     endcase
     void'($value$plusargs("limit_ns=%d", limit_ns));

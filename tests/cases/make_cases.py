@@ -11,6 +11,9 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 MODEL = ROOT / "model" / "shr_model.py"
 
+sys.path.insert(0, str(ROOT / "model"))
+from lane import Event, Lane    # noqa: E402
+
 LANES = 8
 BEAT_BYTES = 16
 CHUNK_BYTES = 8
@@ -864,36 +867,53 @@ def case_deep(workdir):
 
 
 # WIDE SCHEMA
-# Leaves up to 244 with arrays of small objects among the highest. The flat
-# keys have distinct home addresses, or no placement of 251 entries would keep
-# every entry within eight probes.
+# Leaves up to 245 with arrays of small objects among the highest. The flat
+# keys have distinct home addresses, or no placement of 253 entries would keep
+# every entry within eight probes. Each record gives every leaf but one of the
+# 32 highest top-level leaves, and ends with a value that closes an object and
+# the record at once, so that the leaf left out is the only one still clear.
 
 def case_wide(workdir):
     rng = random.Random(53)
-    flat = distinct_home_keys(220, "w", rng)
-    schema = {key: "leaf" for key in flat}
-    sizes = [5, 5, 4, 4, 4, 3]
-    for number, size in enumerate(sizes):
-        schema["r%d" % number] = [{"e%d" % field: "leaf" for field in range(size)}]
+    alphabet = "abcdefghijklmnopqrstuvwxyz0123456789"
+    candidates = ["w" + "".join(letters) for letters in itertools.product(alphabet, repeat=3)]
+    rng.shuffle(candidates)
+    homes = {}
+    for key in candidates:
+        homes.setdefault(home_address(key_hash(key.encode()), 0, 0), key)
+    flat = [homes[home] for home in sorted(homes)][:220]
+    rng.shuffle(flat)
+    sizes = {"r0": 5, "r1": 5, "r2": 4, "r3": 4, "r4": 4, "r5": 3}
+    schema = {}
+    for key in flat[:200]:
+        schema[key] = "leaf"
+    for name in ("r0", "r1", "r2"):
+        schema[name] = [{"e%d" % field: "leaf" for field in range(sizes[name])}]
+    for key in flat[200:]:
+        schema[key] = "leaf"
+    for name in ("r3", "r4", "r5"):
+        schema[name] = [{"e%d" % field: "leaf" for field in range(sizes[name])}]
+    schema["tail"] = {"t": "leaf"}
     trie = Trie(schema, workdir)
+    top_leaves = [key for key in flat[200:][::-1] + flat[:200][::-1]][:32]
+    records = []
+    for left_out in top_leaves:
+        fields = ['"%s":%d' % (key, rng.randrange(1000)) for key in flat if key != left_out]
+        for name, size in sizes.items():
+            elements = []
+            for _ in range(rng.choice([1, 2, 2])):
+                inner = ['"e%d":"%s"' % (field, value_text(rng, 2)) for field in range(size)]
+                rng.shuffle(inner)
+                elements.append("{%s}" % ",".join(inner))
+            fields.append('"%s":[%s]' % (name, ",".join(elements)))
+        rng.shuffle(fields)
+        records.append('{%s,"tail":{"t":"%s"}}\n' % (",".join(fields), value_text(rng, 3)))
     lanes = []
     for lane in range(LANES):
-        records = []
-        for _ in range(2):
-            fields = ['"%s":%d' % (key, rng.randrange(1000)) for key in flat if rng.random() < 0.6]
-            for number, size in enumerate(sizes):
-                elements = []
-                for _ in range(rng.choice([1, 2, 2])):
-                    inner = ['"e%d":"%s"' % (field, value_text(rng, 2)) for field in range(size)
-                             if rng.random() < 0.8]
-                    rng.shuffle(inner)
-                    elements.append("{%s}" % ",".join(inner))
-                fields.append('"r%d":[%s]' % (number, ",".join(elements)))
-            rng.shuffle(fields)
-            records.append("{%s}\n" % ",".join(fields))
-        beats = stream_beats({"documents": ["".join(records)]})
+        beats = stream_beats({"documents": ["".join(records[lane::LANES])]})
         lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
     write_case("parse_wide", "its wide schema generator", trie, [all_entries(trie)], lanes)
+
 
 # BEAT EDGES
 # A colon or comma as the last separator of a beat, at every position, with
@@ -1028,6 +1048,230 @@ def case_hash(workdir):
     write_case("parse_hash", "its hash neighbour generator", trie, [all_entries(trie)], lanes)
 
 
+# ONE KEY NAME UNDER SEVERAL PARENTS
+# Six objects share three key names, and two of the names are top-level keys
+# as well, so that a key found in the cache under one parent must not serve
+# the same name under another.
+#
+# Each lane starts with a block for every cache entry. The block puts a key
+# of object X in the entry and then has X read from the trie again, followed
+# a few cycles later by object Y, so that a link of Y taken from the read
+# data of X would be seen. A record then opens Y and a key of that name in
+# one beat, which meets the cache with both keys at once. Fillers move the
+# cache's replacement on, which the generator follows in a model of its own
+# and checks against the reference model's lookups.
+#
+# Random records follow, of one to three parts, with values short enough to
+# put several keys in a beat or long enough to run past it.
+
+class CacheOrder:
+    """Entries of the eight-entry lookup cache in replacement order, by key path."""
+
+    def __init__(self):
+        self.slots = [None] * 8
+        self.next = 0
+        self.misses = []
+
+    def look(self, path):
+        hit = path in self.slots
+        self.misses.append(not hit)
+        if not hit:
+            self.slots[self.next] = path
+            self.next = (self.next + 1) % 8
+        return hit
+
+
+def link_blocks(rng, outer, inner, fillers):
+    cache = CacheOrder()
+    records = []
+    pending = []
+
+    def look(paths, hits):
+        for path, hit in zip(paths, hits):
+            if cache.look(path) != hit:
+                raise CaseError("parse_link: key %s is %s the cache" % (".".join(path), "not in" if hit else "in"))
+
+    # Four blank beats after a record let the lookups of its keys end before
+    # the next record's keys arrive.
+    def finish(text=None):
+        records.append(pad_record(text or "{%s}\n" % ",".join(pending)) + " " * (4 * BEAT_BYTES))
+        pending.clear()
+
+    def advance(slot):
+        while cache.next != slot:
+            name = next(filler for filler in fillers if (filler,) not in cache.slots)
+            fillers.remove(name)
+            fillers.append(name)
+            look([(name,)], [False])
+            pending.append('"%s":%d' % (name, rng.randrange(100)))
+
+    def uncached(names, *avoid):
+        return next(name for name in names if (name,) not in cache.slots and name not in avoid)
+
+    for slot in range(8):
+        advance((slot - 4) % 8)
+        first = uncached(outer[slot % len(outer):] + outer[:slot % len(outer)])
+        name = inner[slot % len(inner)]
+        look([(first,)], [False])
+        pending.append('"%s":{}' % first)
+        finish()
+        advance(slot)
+        look([(first,), (first, name)], [True, False])
+        pending.append('"%s":{"%s":%d}' % (first, name, rng.randrange(100)))
+        advance((slot - 3) % 8)
+        finish()
+        second = uncached(outer, first)
+        if (second, name) in cache.slots:
+            raise CaseError("parse_link: the key %s.%s is still cached" % (second, name))
+        look([(first,), (second,)], [False, False])
+        finish('{"%s":{},%s"%s":{}}\n' % (first, " " * 24, second))
+        if cache.slots[slot] != (first, name):
+            raise CaseError("parse_link: entry %d lost its key before the test" % slot)
+        look([(second,), (second, name)], [True, False])
+        opening = '{"%s":{"%s":"' % (second, name)
+        finish(opening + value_text(rng, BEAT_BYTES - len(opening) + 6) + '"}}\n')
+    return records, cache.misses
+
+
+def case_link(workdir):
+    rng = random.Random(59)
+    outer = ["o%d" % number for number in range(6)]
+    inner = ["id", "ts", "kv"]
+    fillers = ["u%d" % number for number in range(12)]
+    schema = {name: {key: "leaf" for key in inner} for name in outer}
+    schema.update({"id": "leaf", "ts": "leaf"})
+    trie = Trie(schema, workdir)
+    lanes = []
+    for lane in range(LANES):
+        records, misses = link_blocks(rng, outer, inner, list(fillers))
+        reads = model_lookups(trie, stream_beats({"documents": ["".join(records)]}), workdir)
+        if [count > 0 for count in reads] != misses:
+            raise CaseError("parse_link: the cache order differs from the model's lookups")
+        for _ in range(20):
+            parts = []
+            for _ in range(rng.randrange(1, 4)):
+                if rng.random() < 0.15:
+                    parts.append('"%s":%d' % (rng.choice(["id", "ts"]), rng.randrange(100)))
+                    continue
+                keys = rng.sample(inner, rng.randrange(1, 3))
+                body = ",".join('"%s":"%s"' % (key, value_text(rng, rng.choice([1, 3, 12]))) for key in keys)
+                parts.append('"%s":{%s}' % (rng.choice(outer), body))
+            records.append("{%s}\n" % ",".join(parts))
+        beats = stream_beats({"documents": ["".join(records[:-15]), "".join(records[-15:])]})
+        lanes.append((beats, plain_items(model_tokens(trie, beats, workdir))))
+    write_case("parse_link", "its shared key generator", trie, [all_entries(trie)], lanes)
+
+
+# THE ROOT'S RANGE
+# The object "big" holds leaves 0 to 223, and its empty value gives their
+# nulls, so that a record can write all but one leaf of a wide root in a few
+# beats. The sixteen top-level leaves 224 to 239 and "tail" (leaf 240) follow.
+#
+# In parse_range_clear each record leaves out one of the sixteen and ends
+# with a value that closes "tail" and the record at once, so that the leaf
+# left out is the only clear one, and its null is the record's last token.
+# Lane n sends eight records, which leave out leaf 224 + (2n + k) mod 16 for
+# k of 0 to 7, so that every one of the sixteen is left out in four lanes.
+#
+# parse_range_outside applies CONFIG.last_leaf 114 to a schema whose leaves
+# 115 to 119 are top-level keys, so that these lie outside the root's range.
+# A record open clears only the root's range, so once such a leaf has a value
+# every later record skips it as a duplicate.
+
+def model_tokens_at(trie, beats, last_leaf):
+    """The model's tokens with CONFIG.last_leaf other than the schema's."""
+    image = [0] * 256
+    for address, word in trie.entries.items():
+        image[address] = word
+    lane = Lane(image, trie.hash_sel, last_leaf, CHUNK_BYTES)
+    for data, keep, last, _ in beats:
+        lane.push_beat(data, keep, last)
+    items = []
+    for item in lane.output:
+        if isinstance(item, Event):
+            items.append(("event", item.name))
+        else:
+            items.append(("token", (item.leaf, item.rep, item.defn, item.length, item.last, item.chunk)))
+    return items
+
+
+def spread_keys(rng, count, prefix, top):
+    """Keys of an object with node number 1 whose homes differ from each other and from the top keys'.
+
+    Without this no placement of a schema that fills the trie keeps every
+    entry within eight probes.
+    """
+    taken = {home_address(key_hash(key.encode()), 0, 0) for key in top}
+    alphabet = "abcdefghijklmnopqrstuvwxyz0123456789"
+    by_home = {}
+    for letters in itertools.product(alphabet, repeat=3):
+        key = prefix + "".join(letters)
+        home = home_address(key_hash(key.encode()), 1, 0)
+        if home not in taken:
+            by_home.setdefault(home, key)
+    keys = [by_home[home] for home in sorted(by_home)][:count]
+    rng.shuffle(keys)
+    return keys
+
+
+def case_range(workdir):
+    rng = random.Random(61)
+    top = ["w%d" % leaf for leaf in range(224, 240)]
+    schema = {"big": {key: "leaf" for key in spread_keys(rng, 224, "b", ["big", "tail"] + top)}}
+    schema.update({key: "leaf" for key in top})
+    schema["tail"] = {"t": "leaf"}
+    trie = Trie(schema, workdir)
+    if trie.last_leaf != 240:
+        raise CaseError("parse_range has last leaf %d" % trie.last_leaf)
+
+    lanes = []
+    per_record = 224 + len(top) + 1
+    for lane in range(LANES):
+        order = (top[2 * lane:] + top[:2 * lane])[:8]
+        text = ""
+        for left_out in order:
+            fields = ['"%s":%d' % (key, rng.randrange(1000)) for key in top if key != left_out]
+            rng.shuffle(fields)
+            text += '{"big":{},' + ",".join(fields) + ","
+            value = value_text(rng, rng.randrange(1, 4))
+            # The value's closing quote and both braces must share a beat.
+            while (len(text) + len('"tail":{"t":"') + len(value)) % BEAT_BYTES > BEAT_BYTES - 3:
+                text += " "
+            text += '"tail":{"t":"%s"}}\n' % value
+        beats = stream_beats({"documents": [text]})
+        items = model_tokens(trie, beats, workdir)
+        tokens = [value for kind, value in items if kind == "token"]
+        for number, left_out in enumerate(order):
+            if tokens[(number + 1) * per_record - 1] != (int(left_out[1:]), 0, 0, 0, 1, 0):
+                raise CaseError("parse_range_clear: record %d does not end with the null of %s" % (number, left_out))
+        lanes.append((beats, plain_items(items)))
+    write_case("parse_range_clear", "its root range generator", trie, [all_entries(trie)], lanes)
+
+    # The outside case has a schema of its own, with leaves 115 to 119 at the
+    # top level, and CONFIG.last_leaf 114.
+    top = ["w%d" % leaf for leaf in range(112, 120)]
+    schema = {"low": {key: "leaf" for key in spread_keys(rng, 112, "c", ["low"] + top)}}
+    schema.update({key: "leaf" for key in top})
+    trie = Trie(schema, workdir)
+    outside = ["w%d" % leaf for leaf in range(115, 120)]
+    lanes = []
+    for lane in range(LANES):
+        records = []
+        for turn in range(3):
+            keys = outside[lane % 5:] + outside[:lane % 5] + ["w113"]
+            given = keys[:2 + turn] if turn < 2 else keys
+            records.append("{%s}" % ",".join('"%s":%d' % (key, rng.randrange(100)) for key in given))
+        records.append('{"low":{},"w112":"x"}')
+        beats = stream_beats({"documents": ["\n".join(records) + "\n"]})
+        items = model_tokens_at(trie, beats, 114)
+        for key in outside:
+            if sum(1 for kind, value in items if kind == "token" and value[0] == int(key[1:])) != 1:
+                raise CaseError("parse_range_outside: leaf %s does not have exactly one value" % key[1:])
+        lanes.append((beats, plain_items(items)))
+    trie.last_leaf = 114
+    write_case("parse_range_outside", "its root range generator", trie, [all_entries(trie)], lanes)
+
+
 # SCHEMA WRITES UNDER LOOKUPS
 # Sixteen keys that miss the cache and probe a chain of eight, so that
 # lookups are in flight when the run writes entries and applies CONFIG.
@@ -1055,8 +1299,8 @@ JSON_CASES = ["parse_keys", "parse_errors", "parse_shapes", "schema_reset"]
 GENERATED = {"workload": case_workload, "rate": case_rate, "backpressure": case_backpressure,
              "schema_switch": case_switch, "parse_splits": case_splits, "parse_probe": case_probe,
              "reset": case_reset, "latency": case_latency, "parse_deep": case_deep, "parse_wide": case_wide,
-             "parse_edges": case_edges,
-             "parse_one": case_one_leaf, "parse_hash": case_hash, "schema_restart": case_restart}
+             "parse_edges": case_edges, "parse_one": case_one_leaf, "parse_hash": case_hash,
+             "parse_link": case_link, "parse_range": case_range, "schema_restart": case_restart}
 
 
 def main(names):

@@ -247,11 +247,20 @@ module lane_tb;
         $fatal(1, "the lane did not go idle");
     end
     $fdisplay(output_file, "cycles %0d beats %0d", last_token_cycle - first_beat, beats);
+    $fdisplay(output_file, "nested %0d", nested_steps);
     $fclose(output_file);
     $finish;
   end
 
   longint last_token_cycle = 0;
+
+  // TWO-KEY STEPS
+  // A nested record's opening beat taken as one step, with both keys pushed.
+  longint nested_steps = 0;
+
+  always @(posedge clk)
+    if (dut.u_fields.progress && dut.u_fields.key_two)
+      nested_steps <= nested_steps + 1;
 
   // TRACE
   // +trace prints the parser events and key results as they are taken.

@@ -79,6 +79,7 @@ def split(lines):
     tokens = []
     events = {}
     figures = None
+    nested = None
     for line in lines:
         line = line.strip()
         if not line:
@@ -88,45 +89,66 @@ def split(lines):
             events[words[1]] = events.get(words[1], 0) + 1
         elif words[0] == "cycles" and len(words) == 4:
             figures = (int(words[1]), int(words[3]))
+        elif words[0] == "nested" and len(words) == 2:
+            nested = int(words[1])
         elif len(words) == 6:
             tokens.append(" ".join(words))
         else:
             raise ValueError("unparsed line %r" % line)
-    return tokens, events, figures
+    return tokens, events, figures, nested
 
 
-def run_case(runner, name, schema_path, stream_path, options):
+def run_case(runner, name, schema_path, stream_path, options, fault=None):
     schema = parse_schema(schema_path.read_text())
     beats = parse_stream(stream_path.read_text())
     work = BUILD / "runs" / name
     work.mkdir(parents=True, exist_ok=True)
     (work / "stimulus.txt").write_text(stimulus(schema, beats))
     expected = model_output(schema_path, stream_path)
+    if fault == "expected" and name.startswith("two_key"):
+        expected = corrupt(expected)
     command = runner + ["+stimulus=%s" % (work / "stimulus.txt"), "+output=%s" % (work / "output.txt")]
     command += ["+%s" % option for option in options]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:
-        return False, "timed out"
+        return False, "timed out", None
     (work / "sim.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not (work / "output.txt").exists():
-        return False, "simulation failed, see %s" % (work / "sim.log")
+        return False, "simulation failed, see %s" % (work / "sim.log"), None
     try:
-        got_tokens, got_events, figures = split((work / "output.txt").read_text().split("\n"))
-        want_tokens, want_events, _ = split(expected)
+        got_tokens, got_events, figures, nested = split((work / "output.txt").read_text().split("\n"))
+        want_tokens, want_events, _, _ = split(expected)
     except ValueError as error:
-        return False, str(error)
-    if figures is None:
-        return False, "no cycle count"
+        return False, str(error), None
+    if figures is None or nested is None:
+        return False, "no cycle count or two-key count", None
     (work / "expected.txt").write_text("\n".join(expected))
     if got_tokens != want_tokens:
         for index, (got, want) in enumerate(zip(got_tokens + ["-"] * len(want_tokens),
                                                 want_tokens + ["-"] * len(got_tokens))):
             if got != want:
-                return False, "token %d is %s, model %s" % (index, got, want)
+                return False, "token %d is %s, model %s" % (index, got, want), nested
     if got_events != want_events:
-        return False, "events %s, model %s" % (got_events, want_events)
-    return True, "%d tokens, %d beats in %d cycles" % (len(want_tokens), figures[1], figures[0])
+        return False, "events %s, model %s" % (got_events, want_events), nested
+    note = "%d tokens, %d beats in %d cycles" % (len(want_tokens), figures[1], figures[0])
+    if name.startswith("two_key"):
+        note += ", %d two-key steps" % nested
+        if nested == 0:
+            return False, note + " (the case never takes the two-key step)", nested
+    return True, note, nested
+
+
+def corrupt(lines):
+    """The model's stream with one bit of its first value token's chunk inverted."""
+    lines = list(lines)
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 6 and words[3] != "0":
+            words[5] = "%016x" % (int(words[5], 16) ^ 1)
+            lines[index] = " ".join(words)
+            return lines
+    raise RuntimeError("fault: no value token to corrupt")
 
 
 # RANDOM CASES
@@ -198,6 +220,86 @@ def offset_cases():
     return cases
 
 
+# TWO-KEY CASES
+# Records that open with a key whose value is an object, and its first key
+# and the start of a value in the same beat, so that the field stage takes
+# the beat as one two-key step. The opening is padded to end at the beat's
+# end with the value still open. Keys are drawn from every object and from no
+# object at all, so that the first or the nested key may be unknown, a leaf
+# given an object, or an interior node given a plain value. The rest of the
+# record and the documents around it come from the random generator.
+NESTED_SCHEMA = {"id": "leaf", "user": {"name": "leaf", "mail": ["leaf"], "geo": {"lat": "leaf", "lon": "leaf"}},
+                 "items": [{"sku": "leaf", "qty": "leaf", "opts": [{"k": "leaf"}]}],
+                 "meta": {"k": "leaf", "tags": ["leaf"]}, "tags": ["leaf"]}
+NESTED_OUTER = ["user", "user", "items", "meta", "meta", "id", "tags", "zz"]
+NESTED_INNER = {"user": ["name", "mail", "geo", "lat"], "items": ["sku", "qty", "opts"],
+                "meta": ["k", "tags", "name"]}
+NESTED_KEYS = ["id", "name", "mail", "sku", "qty", "k", "tags", "lat", "zz"]
+NESTED_DOCUMENTS = 100
+
+
+def white(rng):
+    return rng.choice(["", "", "", " ", "  ", "\t", "\r\n"])
+
+
+def nested_opening(rng, flat):
+    """Opening bytes of a record and the rest of its first value."""
+    outer = rng.choice(NESTED_OUTER)
+    inner = rng.choice(NESTED_INNER.get(outer, NESTED_KEYS))
+    if rng.random() < 0.15:
+        inner = rng.choice(NESTED_KEYS)
+    value = rng.choice(['"%s"' % ("v" * rng.randrange(2, 20)), '"a\\"b%s"' % ("w" * rng.randrange(8)),
+                        str(rng.randrange(10, 10 ** 9)), "true", "null", "-1.5e3"])
+    split = rng.randrange(2, len(value))
+    key = white(rng).join(['{', '"%s"' % outer, ':', '{', '"%s"' % inner, ':'])
+    if flat:
+        key = white(rng).join(['{', '"%s"' % outer, ':', '1,', '"%s"' % inner, ':'])
+    return key + value[:split], value[split:], outer
+
+
+def nested_record(rng, flat):
+    head, rest, outer = nested_opening(rng, flat)
+    while len(head) > 16:
+        head, rest, outer = nested_opening(rng, flat)
+    fields = []
+    for _ in range(rng.randrange(3)):
+        key = rng.choice(NESTED_INNER.get(outer, NESTED_KEYS))
+        fields.append('"%s":%s' % (key, random_value(rng, 2)))
+    tail = rest + "".join("," + white(rng) + field for field in fields) + white(rng)
+    tail += "}" if flat else "}" + white(rng) + "}"
+    if rng.random() < 0.5:
+        tail = tail[:-1] + ',"%s":%s}' % (rng.choice(NESTED_KEYS), random_value(rng, 1))
+    return head, tail
+
+
+def nested_cases(count, seed, flat=False):
+    rng = random.Random(seed)
+    folder = BUILD / "two_key"
+    folder.mkdir(parents=True, exist_ok=True)
+    schema_path = folder / "two_key.schema.json"
+    schema_path.write_text(json.dumps(NESTED_SCHEMA))
+    cases = []
+    for number in range(count):
+        documents = []
+        for _ in range(NESTED_DOCUMENTS):
+            text = ""
+            for _ in range(rng.randrange(1, 4)):
+                if rng.random() < 0.2:
+                    text += random_value(rng, 0) if rng.random() < 0.3 else "{}"
+                    text += rng.choice(["\n", " ", ""])
+                head, tail = nested_record(rng, flat)
+                # The opening ends at the beat's end, with the value still open.
+                text += " " * (-(len(text) + len(head)) % 16)
+                text += head + tail + rng.choice(["\n", " ", ""])
+            if rng.random() < 0.1:
+                text = text[:rng.randrange(len(text) + 1)]
+            documents.append(text)
+        stream_path = folder / ("two_key_%02d.stream.json" % number)
+        stream_path.write_text(json.dumps({"documents": documents}))
+        cases.append(("two_key_%02d" % number, schema_path, stream_path))
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", choices=["verilator", "four-state"], default="verilator")
@@ -207,6 +309,10 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra +ARG for the harness")
     parser.add_argument("--case", nargs=2, metavar=("SCHEMA", "STREAM"), help="run this pair alone")
     parser.add_argument("--build", type=Path, help="folder for the harness and its runs (build/lane)")
+    parser.add_argument("--nested", type=int, default=10, help="two-key step cases to add, each of %d documents"
+                        % NESTED_DOCUMENTS)
+    parser.add_argument("--fault", choices=["expected", "flat"],
+                        help="see the two-key cases fail: corrupt the model's stream, or open no record as they must")
     arguments = parser.parse_args()
     if arguments.build:
         global BUILD
@@ -224,6 +330,8 @@ def main():
     if not arguments.case:
         cases += offset_cases()
     cases += random_cases(arguments.random, arguments.seed)
+    if not arguments.case:
+        cases += nested_cases(arguments.nested, arguments.seed, flat=arguments.fault == "flat")
     if arguments.only:
         cases = [case for case in cases if arguments.only in case[0]]
     if not cases:
@@ -231,14 +339,19 @@ def main():
 
     runner = build(arguments.simulator)
     passed = failed = 0
+    nested_total = 0
     for name, schema_path, stream_path in cases:
         try:
-            ok, note = run_case(runner, name, schema_path, stream_path, arguments.plusarg)
+            ok, note, nested = run_case(runner, name, schema_path, stream_path, arguments.plusarg, arguments.fault)
         except (RuntimeError, ValueError, StreamError, SchemaError) as error:
-            ok, note = False, str(error)
+            ok, note, nested = False, str(error), None
         print("%-4s %s: %s" % ("PASS" if ok else "FAIL", name, note))
+        if name.startswith("two_key"):
+            nested_total += nested or 0
         passed += ok
         failed += not ok
+    if any(name.startswith("two_key") for name, _, _ in cases):
+        print("two-key steps in the two_key cases: %d" % nested_total)
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 
