@@ -1,12 +1,13 @@
 set stage_input 6_place
 source flow/corners.tcl
+source flow/port_buffers.tcl
+free_test_inputs
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-source flow/port_buffers.tcl
 buffer_ports $block $clock_port
 
 # MACRO CLOCK PINS
@@ -108,48 +109,110 @@ foreach iterm $macro_clocks {
 }
 
 # PARTITION CLOCK PINS
-# The tree builder balances a partition's clock pin against the latest
-# register of its timing view, which is a memory, and so clocks the
-# partitions' flops ahead of the top's. Each partition's pin gets buffers in
-# front until its arrival plus the partition's mean latency meets the mean
-# arrival at the top's flops. Late arrivals at SS are compared throughout.
+# The tree builder balances a partition's clock pin against its timing
+# view, which gives only the earliest and latest register, a memory among
+# them, so the partitions' flops come ahead of the top's. Each partition's
+# pin gets a chain of delay buffers until its arrival plus the partition's
+# mean latency meets the mean arrival at the top's flops, with arrivals at
+# SS midway between early and late, as the port budgets count them. One
+# coarse buffer is about 29 ps, against a bound of 30 ps between the
+# partitions' flops and the top's port registers, so the buffer next to the
+# pin then takes the size and flavour that comes nearest, and a chain that
+# overshoots loses its last buffer where that comes nearer.
+# The pin's arrival properties give the latest and earliest over all
+# corners, which would mix SS and FF, so the arrival is read from the SS
+# report.
+proc middle_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc top_flop_mean {block clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lappend arrivals [middle_arrival $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc nearest_size {name pin target cells} {
+  set best {}
+  foreach cell $cells {
+    replace_cell [get_cells $name] [get_lib_cells */$cell]
+    estimate_parasitics -placement
+    set miss [expr {abs($target - [middle_arrival $pin])}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $cell]
+    }
+  }
+  replace_cell [get_cells $name] [get_lib_cells */[lindex $best 1]]
+  estimate_parasitics -placement
+  return $best
+}
+
 if {[llength $hard_blocks]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+  set top_mean [top_flop_mean $block $clock_port]
+  set coarse_buffer BUFx4_ASAP7_75t_L
+  set delay_buffers {}
+  foreach size {x2 x3 x4 x4f x5 x6f} {
+    foreach flavor {R L} {
+      lappend delay_buffers BUF${size}_ASAP7_75t_$flavor
+    }
   }
-  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set delay_buffer BUFx4_ASAP7_75t_L
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $hard_blocks} continue
+  set partitions [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $hard_blocks ? [$inst getName] : [continue]}
+  }]
+  foreach name $partitions {
+    set master [[[$block findInst $name] getMaster] getName]
     set file [open [block_view $master]_SS.latency]
     set block_mean [string trim [read $file]]
     close $file
-    set name [$inst getName]
     set pin [get_pins $name/$clock_port]
-    set start [get_property $pin arrival_max_rise]
-    set added 0
-    while {$top_mean - $block_mean - [get_property $pin arrival_max_rise] > 8 && $added < 12} {
-      incr added
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    # A pin that already comes late gets no buffer, and the line below and
+    # the clock report show it.
+    set target [expr {$top_mean - $block_mean}]
+    set start [middle_arrival $pin]
+    set chain {}
+    set before 0
+    while {[llength $chain] < 12 && $target - [middle_arrival $pin] > 0} {
+      set before [expr {$target - [middle_arrival $pin]}]
+      set buffer [insert_buffer -buffer_cell $coarse_buffer -load_pins $pin \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+      lappend chain [get_full_name $buffer]
       estimate_parasitics -placement
     }
-    puts [format "clock tree: %s/%s from %.1f to %.1f ps with %d buffers, flops at %.1f ps against %.1f ps at the top" \
-      $name $clock_port $start [get_property $pin arrival_max_rise] $added \
-      [expr {[get_property $pin arrival_max_rise] + $block_mean}] $top_mean]
+    if {[llength $chain]} {
+      set miss [lindex [nearest_size [lindex $chain end] $pin $target $delay_buffers] 0]
+      if {$miss > $before} {
+        remove_buffers [get_cells [lindex $chain end]]
+        estimate_parasitics -placement
+        set chain [lrange $chain 0 end-1]
+        if {[llength $chain]} {
+          nearest_size [lindex $chain end] $pin $target $delay_buffers
+        }
+      }
+    }
+    set arrival [middle_arrival $pin]
+    set masters [lmap buffer $chain {get_property [get_cells $buffer] ref_name}]
+    puts [format "clock tree: %s/%s from %.1f to %.1f ps through %s, flops at %.1f ps against %.1f ps at the top" \
+      $name $clock_port $start $arrival [expr {[llength $chain] ? [join $masters {, }] : "no added buffer"}] \
+      [expr {$arrival + $block_mean}] $top_mean]
   }
+  puts [format "clock tree: top flops at %.1f ps once the partition pins are set" [top_flop_mean $block $clock_port]]
 }
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which the tree has now set.
 set clock_tree_built 1
 read_sdc $::env(SDC)
+free_test_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at FF" \
@@ -158,9 +221,9 @@ puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps a
 # REPAIR
 # The hold margin covers the few ps by which hold inside a partition reads
 # worse in flat timing of the top.
-repair_design
+repair_design_with_test_nets
 repair_timing -setup -hold -hold_margin 10
-repair_design
+repair_design_with_test_nets
 detailed_placement
 estimate_parasitics -placement
 if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {

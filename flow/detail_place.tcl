@@ -1,10 +1,12 @@
 set stage_input 5_scan_stitch
 source flow/load.tcl
+source flow/port_buffers.tcl
+free_test_inputs
 
 # REPAIR
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_nets
 puts [format "after design repair: worst slack %.1f ps, total %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
 

@@ -1,6 +1,8 @@
 set stage_input 7_cts
 set clock_tree_built 1
 source flow/corners.tcl
+source flow/port_buffers.tcl
+free_test_inputs
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -19,9 +21,8 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 # Sign-off extraction read slews up to 1.3 ps above the limit on nets that
 # the router's own extraction put just under it, so slew keeps 3% in hand
 # unless the level's settings give slew_margin.
-source flow/port_buffers.tcl
 set slew_margin [expr {[info exists slew_margin] ? $slew_margin : 3}]
-repair_design -slew_margin $slew_margin
+repair_design_with_test_nets -slew_margin $slew_margin
 repair_timing -setup -hold -hold_margin 10
 buffer_ports $block $clock_port
 global_route -start_incremental

@@ -191,5 +191,101 @@ dict for {chain entry} $chains {
 }
 close $report
 
+# SCAN ENABLE TREE
+# Global placement buffers scan_en as a chain, which at the top ran 21
+# buffers deep, took 1.9 ns at SS and broke the slew limit. Where the
+# level's settings give scan_enable_tree, that chain is taken out and the
+# enable is built again by place. The pins are cut into groups by halves
+# along the longer side, and each group gets a buffer at the member nearest
+# its centre. The buffers are grouped the same way, with twice the span at
+# each level, until one buffer is left, which the port drives.
+proc enable_groups {items limit span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [enable_groups [lrange $sorted 0 $half-1] $limit $span] \
+    [enable_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc enable_buffer {block master name members} {
+  set count [llength $members]
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / $count}]
+  set place [lindex [lsort -real -index 0 [lmap member $members {
+    list [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}] {*}[lrange $member 1 2]
+  }]] 0]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [lindex $place 1] [lindex $place 2]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_output]
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
+  lassign [[$buffer findITerm A] getAvgXY] found pin_x pin_y
+  return [list [$buffer findITerm A] $pin_x $pin_y]
+}
+
+if {[info exists scan_enable_tree]} {
+  set db [ord::get_db]
+  set enable [[$block findBTerm scan_en] getNet]
+  set chain {}
+  set pins {}
+  set nets [list $enable]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend chain $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lassign [$iterm getAvgXY] found x y
+          lappend pins [list $iterm $x $y]
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach member $pins {
+    [lindex $member 0] disconnect
+  }
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  set limit [dict get $scan_enable_tree leaf_loads]
+  set span [expr {[dict get $scan_enable_tree leaf_span] * $dbu}]
+  set master [$db findMaster [dict get $scan_enable_tree leaf_buffer]]
+  set items $pins
+  set level 0
+  while {$level == 0 || [llength $items] > 1} {
+    incr level
+    set index 0
+    set buffers {}
+    foreach group [enable_groups $items $limit $span] {
+      lappend buffers [enable_buffer $block $master scan_enable_${level}_$index $group]
+      incr index
+    }
+    puts "scan enable: level $level, [llength $buffers] buffers for [llength $items] loads"
+    set items $buffers
+    set limit [dict get $scan_enable_tree fanout]
+    set span [expr {2 * $span}]
+    set master [$db findMaster [dict get $scan_enable_tree buffer]]
+  }
+  [lindex $items 0 0] connect $enable
+  puts "scan enable: [llength $chain] placement buffers replaced by a tree of $level levels over [llength $pins] pins"
+}
+
 hook scan_stitch
 write_def $build/5_scan_stitch.def
