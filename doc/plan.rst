@@ -427,13 +427,55 @@ Layers and power
 
 - Partitions route signals on M1 to M5 and end their grid on M5: rails on
   M1 and M2, straps on M4 and M5, pins on M5.
-- The top routes signals up to M7. Its M8 and M9 mesh reaches the partition
-  pins and the top's rows by via stacks.
+- The top routes signals up to M7. Its mesh is M8 (east to west) and M9
+  (north to south), 2.0 um straps in pairs, with the M9 straps as the
+  supply pins.
 - The IR drop limit of 3% per rail is shared as 1.0% inside a partition and
   2.0% in the top, because the two drops add. Power enters from a bump array
   above the block at 50 um per rail, given to sign-off as source points on
-  the M9 straps under each pad. The macros count at 2.0 mW (256x64),
+  the M9 straps under each 16 um pad. The macros count at 2.0 mW (256x64),
   1.2 mW (128x64) and 0.5 mW (32x46). These are estimates.
+
+The kit allows at most 640 nm of width on M6 and M7, and the odd multiples
+of 32 nm up to it. A via stack from an 18 nm rail or a 0.12 um pin straight
+to a 2.0 um strap therefore either breaks that limit on its M6 and M7 pads
+or, with pads of least width, holds one cut a level and leaves V7 without
+enclosure. Every stack of the top now lands on straps of legal width:
+
+================  ==============================  ==============================
+Layer             Spine, bays, channels           Over the partitions
+================  ==============================  ==============================
+M5                0.12 um pairs every 5.4 um      the partitions' pins, 0.12 um
+                                                  pairs every 2.7 um
+M6                0.288 um pairs every 10.8 um    0.544 um pairs every 10.8 um,
+                                                  one centred on the middle
+M7                0.288 um pairs every 12.96 um   0.288 um pairs every 6.48 um
+M8                2.0 um pairs every 6.597 um, one centred on each partition
+M9                2.0 um pairs every 6.48 um, over each bay and between
+================  ==============================  ==============================
+
+The currents set the pitches. Each partition draws 36.6 mW in its own
+sign-off run, 52 mA a rail, and the top's own cells 18 mW over the spine,
+bays and channels, 26 mA a rail in all. M5 straps every 5.4 um keep each
+rail's run to a stack under 2.7 um, as in the partition.
+
+Sign-off reads a partition as its abstract and draws its whole current at
+the middle of each of its 42 supply pins a rail, 1.25 mA a pin. With the M8
+straps 12.5 um apart and stacks of one cut a level, the stack nearest the
+middle of each pin carried 0.8 mA through 28 ohm of cuts, which was most of
+the 3.1% and 3.8% of the first grid. Now an M6 pair is centred on each
+partition's middle, so every pin meets its own rail's strap within 0.5 um
+of its middle.
+That strap takes the current to M7 every 6.48 um, and an M8 pair is
+centred on the same line. M8 and M9 stand at about 6.5 um, because from a
+bump 50 um away the mesh's sheet resistance sets most of the drop: at
+12.7 um, with 1.6 um straps, the estimate read 2.5%.
+
+We estimated each candidate with the power grid analysis of OpenROAD on
+the routed top of the second sign-off run, its instance powers, and the
+resistances that sign-off uses, fed first along the M9 straps and then at
+the bumps (runs/grid_shr_top.rst). The figures of the final grid are
+sign-off's own (runs/signoff_shr_top.rst).
 
 Scan
 ----

@@ -35,23 +35,53 @@ set clock_port clk
 set spine_edge bottom
 
 # POWER
+# Every via stack between the rails or the partitions' M5 supply pins and
+# the 2.0 um M8 and M9 mesh lands on M6 and M7 straps of its own width,
+# since pads that take the mesh's width break the kit's 640 nm limit on M6
+# and M7, and pads of least width leave too few cuts and too little
+# enclosure. The figures are derived in the plan.
 set rail_pitch 0.54
-set mesh_pitch 25.0
-# M8 over the partitions at the mesh pitch left 2.04% of drop inside the
-# north-west partition in sign-off, against 2%, so its pairs stand twice as
-# close and cross the partitions' M5 supply pins at twice as many points.
-set partition_strap_pitch 12.5
-set mesh_layers {
-  M8 {width 1.6 spacing 2.0}
-  M9 {width 1.6 spacing 2.0}
+set core_straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.4 offset 1.35}
+  M6 {width 0.288 spacing 0.288 pitch 10.8 offset 1.0}
 }
-set mesh_cut_pitch 0.114
+set mesh_pitch 6.5
+set mesh_layers {
+  M7 {width 0.288 spacing 0.288 offset 3.0}
+  M8 {width 2.0 spacing 1.0}
+  M9 {width 2.0 spacing 1.2}
+}
+# Sign-off draws a partition's current at the middle of each supply pin,
+# so a pair of M6 straps and a pair of M8 straps are centred on each
+# partition's middle.
+set partition_straps {
+  M6 {width 0.544 spacing 0.3 pitch 10.8}
+  M7 {width 0.288 spacing 0.288 offset 1.0}
+}
+set partition_grid_halo 0.5
+set cut_pitches {M5 0.078 M6 0.078 M7 0.078 M8 0.114}
 set supply_pin_layer M9
 
 # SCAN
 set scan_chains {{clk 64 10} {hclk 74 1}}   ;# clock, first chain, chains
 set max_chain_length 1000
 set sync_first_stage {*stage1*}
+# The enable is built as a tree after stitching: groups of at most 24 pins
+# within 40 um (width plus height) at the leaves, then groups of at most 8
+# buffers whose span doubles at each level.
+set scan_enable_tree {
+  leaf_loads 24
+  leaf_span 40
+  fanout 8
+  leaf_buffer BUFx6f_ASAP7_75t_R
+  buffer BUFx12f_ASAP7_75t_L
+}
+# The layout times scan_en free, so that hold is repaired on the shift
+# paths. The test mode stays held in timing, because it would bring the
+# scan-mode reset bypass into the core clock's paths, and is lifted for
+# design repair alone. Sign-off holds both by case analysis in each mode.
+set free_test_inputs {scan_en}
+set held_test_inputs {scan_mode 0}
 
 # PLACEMENT
 # The top's long hauls cross the partitions, where only M6 and M7 are free,
