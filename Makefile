@@ -123,7 +123,7 @@ synth-unit:
 	$(call synthesize_unit,$(UNIT),$(BUILD)/synth/units/$(UNIT),$(sort $(wildcard rtl/*.sv)),-parameters "$(UNIT_PARAMETERS)")
 
 # PARTITION LAYOUT
-LANE_FLOW := flow/load.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
+LANE_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
 LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
 LANE_PLACE := flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 lane_stage = $(call layout,shr_lane,$(LANE)/synth.v,$(LANE_SDC),flow/$(1).tcl,$(LANE)/$(2),BUILD_DIR=$(LANE) $(3))
@@ -171,7 +171,7 @@ $(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_la
 	$(call lane_stage,abstract,placed/abstract_FF,CORNER=FF ABSTRACT_INPUT=6_place VIEW_DIR=$(LANE_PLACED))
 
 # TOP LAYOUT
-TOP_FLOW := flow/load.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
+TOP_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
 TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl
 top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
 
@@ -368,6 +368,16 @@ handoff: $(call handoff_views,shr_lane,$(LANE)) $(call handoff_views,shr_top,$(T
 .PHONY: handoff abstract-top
 abstract-top: $(TOP)/shr_top.lef
 
+# BUMP SOURCES
+# The top's sign-off feeds its rails at the bumps' points on the M9 straps,
+# which follow from the grid. make bump-sources writes them again.
+BUMP_ROW ?= 60.8
+
+bump-sources: $(TOP)/2_grid.def
+	python3 scripts/bump_sources.py $< --row $(BUMP_ROW) --toml signoff/shr_top.toml
+
+.PHONY: bump-sources
+
 # PROJECT LAYOUT CHECKS
 # These read finished layouts and start none: a missing file fails the check.
 FLAT := $(BUILD)/flat
@@ -514,11 +524,13 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/equiv
 
 # UNIT HARNESSES
-# make unit-lane LANE_SIM=four-state
+# make unit-lane LANE_SIM=four-state, and LANE_FAULT=expected or
+# LANE_FAULT=flat to see the two-key cases fail
 LANE_SIM ?= verilator
+LANE_FAULT ?=
 
 unit-lane:
-	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane
+	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--only two_key --fault $(LANE_FAULT))
 
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70

@@ -60,9 +60,11 @@ if unknown:
     raise RuntimeError(f"gds: no layout for {' '.join(sorted(unknown))}")
 
 # HARDENED BLOCKS
-# The DEF reader places a block by its empty cell, so a mirrored block lands
-# one block height off. Each block instance is placed again from its DEF
-# location and orientation, against the bounding box of its real layout.
+# The DEF reader places a mirrored block one block height off when it finds
+# the block's LEF, and at its DEF location when it does not. Each block
+# instance is matched to the DEF placement within one block size of it, and
+# placed again from that location and orientation, against the bounding box
+# of its real layout.
 orientations = {"N": pya.Trans.R0, "S": pya.Trans.R180, "W": pya.Trans.R90, "E": pya.Trans.R270,
                 "FN": pya.Trans.M90, "FS": pya.Trans.M0, "FW": pya.Trans.M45, "FE": pya.Trans.M135}
 blocks = (globals().get("blocks") or "").split()
@@ -71,21 +73,24 @@ if blocks:
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     scale = 1.0 / units / layout.dbu
     pattern = re.compile(r"^\s*- (\S+) (%s) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)" % "|".join(blocks), re.M)
-    placements = {}
-    for name, master, x, y, orient in pattern.findall(text):
-        placements[(master, round(int(x) * scale), round(int(y) * scale))] = (name, orient)
+    placements = [(master, round(int(x) * scale), round(int(y) * scale), name, orient)
+                  for name, master, x, y, orient in pattern.findall(text)]
     moved = 0
     for inst in list(top.each_inst()):
         master = inst.cell.name
         if master not in blocks:
             continue
-        key = (master, inst.trans.disp.x, inst.trans.disp.y)
-        if key not in placements:
-            raise RuntimeError(f"gds: no DEF placement for a {master} at {inst.trans.disp}")
-        name, orient = placements.pop(key)
+        size = inst.cell.bbox()
+        reach = max(size.width(), size.height())
+        near = [each for each in placements if each[0] == master
+                and abs(each[1] - inst.trans.disp.x) <= reach and abs(each[2] - inst.trans.disp.y) <= reach]
+        if len(near) != 1:
+            raise RuntimeError(f"gds: {len(near)} DEF placements of {master} lie near {inst.trans.disp}")
+        placements.remove(near[0])
+        _, x, y, name, orient = near[0]
         rotation = pya.Trans(orientations[orient], 0, 0)
         box = inst.cell.bbox().transformed(rotation)
-        inst.trans = pya.Trans(orientations[orient], key[1] - box.left, key[2] - box.bottom)
+        inst.trans = pya.Trans(orientations[orient], x - box.left, y - box.bottom)
         moved += 1
     if placements:
         raise RuntimeError(f"gds: {len(placements)} block placements found no instance")
