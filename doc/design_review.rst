@@ -217,6 +217,26 @@ These came from building the design and changed the plan.
        buffers followed.
      - serious
      - The partition's flow writes the mean latency of its flops beside its
-       views, and the top delays each partition pin to meet its own mean.
-       Still open: the delay comes in steps of one buffer.
-     - ``make clock-report-top``, ``runs/own_checks.rst``
+       views, and the top delays each partition pin to meet its own mean,
+       with the last buffer sized to land within a few ps of it.
+     - ``make clock-report-top``, ``runs/timing_closure_top.rst``
+   * - L6
+     - The top's via stacks ran from 18 nm rails and 0.12 um pins straight
+       to 1.6 um straps, with least-width pads on M6 and M7 to meet the
+       kit's 640 nm limit: one cut a level, V7 without enclosure, and a
+       drop of 3.1% and 3.8% where sign-off draws a partition's current at
+       the middle of its pins.
+     - serious
+     - Every stack lands on M6 and M7 straps of 0.288 or 0.544 um, M6 and
+       M8 pairs are centred on each partition's middle, and the 2.0 um mesh
+       stands every 6.5 um for feeding from the bumps.
+     - sign-off's ir and drc, ``runs/grid_shr_top.rst``
+   * - L7
+     - Global placement buffered the top's scan enable as a chain 22 levels
+       deep, which repair passed by because the enable is held by case
+       analysis, and 67 enable pins broke the slew limit.
+     - serious
+     - The enable is built as a tree by place after stitching, kept from
+       repair, and timed free in the layout so that shift paths get hold
+       repair.
+     - sign-off's electrical, ``runs/timing_closure_top.rst``

@@ -366,8 +366,13 @@ The trial synthesis sized the partition at 54% to a die of
 115.452 x 115.560 um, which is now fixed (``die_size`` in
 ``flow/shr_lane.vars.tcl``). The netlist of the rate fix (34,098 cells)
 fills 64% of that core with the macros once routed. The top is fixed from
-it at 527.472 x 271.620 um, with 12.42 um channels and a 36 um spine
-(``runs/route_shr_top.rst`` gives the reason for the wider spine).
+it at 527.472 x 271.620 um, with a 36 um spine (``runs/route_shr_top.rst``
+gives the reason for the wider spine). The partition columns stand
+127.44 um apart, the pitch that snaps down to the 432 nm grid, so the
+channels are 11.988 um, within the 12 um that the requirements allow. The
+bays take the rest of the frozen width, 12.636 um in the west and 12.906 um
+in the east. The first routed tops had snapped the pitch up, to 12.42 um
+channels.
 
 RTL freeze
 ~~~~~~~~~~

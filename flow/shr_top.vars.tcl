@@ -6,8 +6,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG*}
 # FLOORPLAN
 # Partition n stands in column n mod 4, in the north row (R0) for n below 4
 # and in the south row (MX) above, so that every spine edge faces the spine.
+# The outline was frozen at RTL freeze. The bays take what the channels
+# leave of its width.
+set die_size {527.472 271.620}
 set core_margin 2.0
-set bay_width 12.0
+set bay_width 12.6
 # The spine was planned at 24 um. Global routing of the first routed top
 # left the spine at up to 123% of what detailed routing can fill, once
 # repair had buffered the crossbar's long hauls, so it is 36 um.

@@ -21,15 +21,19 @@ set master [[dict get $partitions 0] getMaster]
 set block_width [expr {double([$master getWidth]) / $dbu}]
 set block_height [expr {double([$master getHeight]) / $dbu}]
 
-# The column pitch snaps up to 432 nm, so that no channel is narrower than
+# The column pitch snaps down to 432 nm, so that no channel is wider than
 # planned. Snapping the rows to the M4 tracks takes up to 0.3 um from the
 # spine, which the outline adds back.
-set column_pitch [expr {ceil(($block_width + $channel_width) / 0.432) * 0.432}]
-set die_width [expr {2 * ($core_margin + $bay_width) + ($partition_columns - 1) * $column_pitch \
-  + $block_width}]
-set die_height [expr {2 * $core_margin + $rows * $block_height + $spine_height + 0.3}]
-set die_width [expr {ceil($die_width / 0.432) * 0.432}]
-set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+set column_pitch [expr {floor(($block_width + $channel_width) / 0.432) * 0.432}]
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+} else {
+  set die_width [expr {2 * ($core_margin + $bay_width) + ($partition_columns - 1) * $column_pitch \
+    + $block_width}]
+  set die_height [expr {2 * $core_margin + $rows * $block_height + $spine_height + 0.3}]
+  set die_width [expr {ceil($die_width / 0.432) * 0.432}]
+  set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+}
 puts [format "outline: partitions %.3f x %.3f um, die %.3f x %.3f um" \
   $block_width $block_height $die_width $die_height]
 
@@ -44,9 +48,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # PARTITIONS
-# Corners snap to 432 nm in x and to the M4 tracks in y, so that the pins of
-# the plain and the mirrored copies all land on the top's tracks.
-set first_x [expr {ceil(($core_left + $bay_width) / 0.432) * 0.432}]
+# The columns stand in the middle of the core. Corners snap to 432 nm in x
+# and to the M4 tracks in y, so that the pins of the plain and the mirrored
+# copies all land on the top's tracks.
+set columns_width [expr {($partition_columns - 1) * $column_pitch + $block_width}]
+set first_x [expr {round(($core_left + ($core_right - $core_left - $columns_width) / 2) / 0.432) * 0.432}]
 dict for {number inst} $partitions {
   set row [expr {$number / $partition_columns}]
   set column [expr {$number % $partition_columns}]

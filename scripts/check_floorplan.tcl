@@ -297,10 +297,10 @@ if {$intruders == 0} {
   pass [format "no row or cell within %.1f um of a macro" $halo]
 }
 
-# Between partition columns the channels hold no rows. The columns stand on
-# a 0.432 um grid, so a channel may exceed its planned width by one step.
+# Between partition columns the channels hold no rows and are at most
+# their planned width.
 if {[info exists partition_rows]} {
-  set widest_channel [expr {$channel_width + 0.432}]
+  set widest_channel $channel_width
   set crowded 0
   foreach left $macros {
     foreach right $macros {

@@ -6,7 +6,8 @@ source flow/$design.vars.tcl
 
 set max_slvt_share 0.35
 # Channels, bays and the spine are laid on a 0.432 um grid in x and a
-# 0.27 um row grid in y, so each may exceed its planned width by one step.
+# 0.27 um row grid in y. A plain channel may be at most its planned width,
+# and so up to one step narrower; bays and the spine may be one step wider.
 set x_step 0.432
 set y_step 0.27
 
@@ -191,7 +192,7 @@ if {[llength $hard_blocks]} {
       if {$overlap < $height} {
         fail [format "%s: partitions are offset by %.3f um in y" $label [um [expr {$height - $overlap}]]]
       }
-      within $label $gap $channel_width [expr {$channel_width + $x_step}] um
+      within $label $gap [expr {$channel_width - $x_step}] $channel_width um
     }
   }
 
