@@ -76,6 +76,18 @@ against 35%; rows filled 59.5% and 31.6%; six channels of 12.420 um; bays of
 channels of 11.988 um, fails the channel rule, and the check was also seen
 to fail on an SLVT-heavy copy and on a partition moved by 2 um.
 
+That channel rule was wrong. It held each channel to 12.0 to 12.432 um, so
+it passed the 12.42 um channels of the first routed tops and failed the
+11.988 um ones, where the requirements allow at most 12 um. The rule now
+takes 11.568 to 12.0 um, and the floorplan check at most 12.0 um. On the
+routed top of ``0a65bf9`` it failed all six channels::
+
+  FAIL: channel between partitions 0 and 1 12.420 um, planned 11.568 to 12.000
+
+The floorplan now snaps the column pitch down to 127.44 um and keeps the
+frozen outline, with the bays at 12.636 and 12.906 um, and the check passes
+on the routed top of ``6da9055`` (channels of 11.988 um).
+
 Scan shift
 ----------
 

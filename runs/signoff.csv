@@ -17,16 +17,16 @@ shr_lane,wire_length_um,255212
 shr_top,bench_cycles,23335
 shr_top,bench_single_column_tokens_per_kcycle,727
 shr_top,bench_tokens_per_kcycle,4778
-shr_top,cell_area_um2,7271.12
+shr_top,cell_area_um2,7201.91
 shr_top,core_area_um2,139882
 shr_top,die_area_um2,143272
 shr_top,excepted_endpoints,2316
 shr_top,exceptions,14
-shr_top,hold_slack_ns,0.010394
+shr_top,hold_slack_ns,0.008947
 shr_top,max_delays_ns,11
 shr_top,period_ns,1
-shr_top,power_mw,311.178
-shr_top,setup_slack_ns,0.049533
+shr_top,power_mw,310.812
+shr_top,setup_slack_ns,0.019335
 shr_top,synth_cells,22878
 shr_top,timed_endpoints,44347
-shr_top,wire_length_um,886807
+shr_top,wire_length_um,866687
