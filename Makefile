@@ -524,13 +524,15 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/shr_lane $(BUILD)/shr_top $(REAL_BUILD)/equiv
 
 # UNIT HARNESSES
-# make unit-lane LANE_SIM=four-state, and LANE_FAULT=expected or
-# LANE_FAULT=flat to see the two-key cases fail
+# make unit-lane LANE_SIM=four-state. LANE_FAULT=expected or flat makes the
+# two-key cases fail, and cold, null or tight the rate cases. LANE_PATCH=FILE
+# runs the cases on a patched copy of rtl/ in the build folder.
 LANE_SIM ?= verilator
 LANE_FAULT ?=
+LANE_PATCH ?=
 
 unit-lane:
-	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--only two_key --fault $(LANE_FAULT))
+	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--fault $(LANE_FAULT)) $(if $(LANE_PATCH),--patch $(LANE_PATCH))
 
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70

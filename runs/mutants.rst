@@ -97,7 +97,11 @@ the draws above.
    * - partition control, 92
      - ``lane_lookup.sv:288``, ``active & (flight_state == TRIE_IDLE) &
        key0_valid`` stuck at 0 in ``second_cached``
-     - Not killed, see below. Still a survivor.
+     - Killed in the lane's unit harness by the four ``rate_*`` cases, for
+       example ``rate_strings``: ``burst 1 took 67 cycles to its last
+       token (bound 66)``. The draw was not run again and runs the
+       top-level testbench, which has no such check, so it still counts
+       the mutant as a survivor. See below.
    * - partition control, 98
      - ``lane_lookup.sv:467``, ``flight_ends`` inverted for the write of
        ``cache_link[cache_replace][6]``
@@ -200,18 +204,76 @@ unwind, and the mutant changes no output.
 Open
 ----
 
-Partition 92 stops the second key from being taken from the cache beside
-the first, so the second key is resolved a cycle later as the next head.
-The results and their order do not change, only when they arrive. We tried
-a rate check in ``test=rate`` that sent eight records of a nested object
-with warm keys and eight flat records of the same bytes through each lane,
-and compared the cycles from the eighth record's first beat to its page on
-the egress. The unmutated design already gave 20 cycles for the nested
-records against 19 for the flat ones, and in the lane's unit harness the
-mutant did not move the last token of such a stream (24 cycles with and
-without it). The lookup has spare cycles in these streams, so the lost pair
-does not reach the outputs. The check was removed, and the mutant stays a
-survivor. A test for it needs records whose keys keep the lookup busy, for
-example two sibling hits behind every slow miss.
+Partition 92 stops the second key of a two-key step from being taken from
+the cache beside the first, so the second key is resolved a cycle later as
+the next head. The results and their order do not change, only when they
+arrive.
+
+A first attempt in ``test=rate`` sent eight records of a nested object with
+warm keys and eight flat records of the same bytes through each lane, and
+compared the cycles from the eighth record's first beat to its page on the
+egress. The unmutated design already gave 20 cycles for the nested records
+against 19 for the flat ones, and in the lane's unit harness the mutant did
+not move the last token of such a stream (24 cycles with and without it).
+That check was removed.
+
+The lane's unit harness now has four ``rate_*`` cases, described in its
+README. Each sends a burst of warm nested records to an idle lane, laid out
+so that every beat is one step. A record's first beat is the two-key step,
+each middle beat ends a value and starts the next key's value, and the last
+beat ends the last value and closes the record. A case fails unless every
+record takes the two-key step, the last of N beats is offered within N - 1
+cycles of the first, and the last token reaches the crossbar port within
+N + 6 cycles. The 6 is the count of registers between the ingest and
+crossbar ports (seven) less one. It comes from the pipeline, not from the
+mutant's figures. We ran ``make unit-lane`` and ``make unit-lane
+LANE_SIM=four-state``, each on the RTL and with
+``LANE_PATCH=tests/unit/lane/mutant_92.patch``, which applies the mutant to
+a copy of ``rtl/`` in the build folder:
+
+====================  =====  ===============  ===============  =====
+Case                  Beats  Last beat,       Last token,      Token
+                             RTL and mutant   RTL and mutant   bound
+====================  =====  ===============  ===============  =====
+``rate_strings``      60     59, 59           66, 67           66
+``rate_numbers``      50     49, 49           56, 57           56
+``rate_short``        32     31, 31           38, 39           38
+``rate_mixed``        64     63, 63           70, 71           70
+====================  =====  ===============  ===============  =====
+
+Both simulators gave the same figures. On the RTL all 66 cases pass. With
+the mutant the four rate cases fail and the other 62 pass.
+
+The mutant is caught by the token bound only, and only because that bound
+has no slack. The lost cycle does not add up over the records, so no bound
+on the beat rate with any allowance would catch it:
+
+- A record of B beats pushes B keys, two in its first beat, one in each
+  middle beat and none in its last, because a step that ends a carried
+  value and closes the record holds no key. The lookup must take N + 1 keys
+  in the first N beats of a record, but the last beat gives it back the
+  cycle, and the mutant's lookup still takes one cached key a cycle.
+- A trace of six-beat records with strings, from a copy of the harness
+  that also printed the queue counts, showed at most two keys waiting with
+  the mutant against one without it, so neither the full key queue nor the
+  two-key step's own limit (at most two keys waiting) stopped the field
+  stage. The stack ran one cycle later, with one more step in the event
+  queue, and the last beat of every burst was offered in the same cycle
+  with and without the mutant.
+- On a lane that is already busy the stack is several steps behind the
+  field stage, and the lost cycle does not show at all. Forty six-beat
+  records with strings sent back to back after a cold first record gave 240
+  beats in 248 cycles with and without the mutant (``run_lane.py --case``
+  on a stream that is not kept).
+
+Still open:
+
+- The sign-off draw runs the top-level testbench, not the unit harness, so
+  it still counts mutant 92 as a survivor. The draw was not run again.
+  The top-level testbench would need the same timing of one lane from
+  idle, from its beats to its tokens at the crossbar.
+- The token bound holds the lane to its present register count. A change
+  that adds a register between the ports must change ``RATE_ALLOWANCE`` in
+  ``run_lane.py`` with the plan.
 
 Both bars were already met before this work, and still are.

@@ -99,6 +99,15 @@ module lane_tb;
   int    seed = 1;
   longint cycle = 0;
 
+  // BURSTS
+  // A burst starts on an idle lane and is timed from its first beat to its
+  // last beat and to its last token.
+  logic   burst_open = 1'b0;
+  longint burst_first = -1;
+  longint burst_last = -1;
+  longint burst_beats = 0;
+  longint burst_nested = 0;
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -171,9 +180,30 @@ module lane_tb;
     ing_tkeep = keep;
     ing_tlast = last;
     ingest_credits = ingest_credits - 1;
+    if (burst_open && burst_first < 0)
+      burst_first = cycle;
+    burst_last = cycle;
     @(posedge clk);
     #0.1;
     ing_tvalid = 1'b0;
+  endtask
+
+  task automatic wait_idle(input int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk);
+      quiet = (sts_idle && held == 0 && !xout_valid) ? quiet + 1 : 0;
+      if (cycle > TIMEOUT)
+        $fatal(1, "the lane did not go idle");
+    end
+  endtask
+
+  task automatic end_burst();
+    if (burst_open)
+      $fdisplay(output_file, "burst %0d %0d %0d %0d", burst_beats, burst_last - burst_first,
+                last_token_cycle - burst_first, nested_steps - burst_nested);
+    burst_open = 1'b0;
   endtask
 
   // RUN
@@ -190,7 +220,6 @@ module lane_tb;
     int     last;
     longint first_beat;
     longint beats;
-    int     quiet;
 
     if (!$value$plusargs("stimulus=%s", stimulus_path))
       $fatal(1, "give +stimulus=FILE");
@@ -227,25 +256,29 @@ module lane_tb;
       end else if (word == "config") begin
         items = $fscanf(input_file, "%d %d", hash_sel, last_leaf);
         command(2'd2, 8'd0, 63'((last_leaf << 16) | (1 << 8) | hash_sel));
+      end else if (word == "burst") begin
+        wait_idle(8);
+        #0.1;
+        end_burst();
+        burst_open = 1'b1;
+        burst_first = -1;
+        burst_beats = 0;
+        burst_nested = nested_steps;
       end else if (word == "beat") begin
         items = $fscanf(input_file, "%h %h %d", data, keep, last);
         if (first_beat < 0)
           first_beat = cycle;
         send_beat(data, keep, last != 0);
         beats++;
+        if (burst_open)
+          burst_beats++;
       end else begin
         $fatal(1, "unknown stimulus word %s", word);
       end
     end
 
-    // Wait until the partition has been idle for a while.
-    quiet = 0;
-    while (quiet < 40) begin
-      @(posedge clk);
-      quiet = (sts_idle && held == 0 && !xout_valid) ? quiet + 1 : 0;
-      if (cycle > TIMEOUT)
-        $fatal(1, "the lane did not go idle");
-    end
+    wait_idle(40);
+    end_burst();
     $fdisplay(output_file, "cycles %0d beats %0d", last_token_cycle - first_beat, beats);
     $fdisplay(output_file, "nested %0d", nested_steps);
     $fclose(output_file);

@@ -10,6 +10,7 @@ import json
 import random
 import os
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -17,6 +18,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
+from lane import document_beats                    # noqa: E402
 from shr_model import StreamError, parse_stream    # noqa: E402
 from trie import SchemaError, parse_schema         # noqa: E402
 
@@ -31,11 +33,12 @@ MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "macros")
     + ["tb/cells/ICGx1_ASAP7_75t_R.v"]
 HARNESS = "tests/unit/lane/lane_tb.sv"
 CHUNK_BYTES = 8
+RTL_FOLDER = ROOT / "rtl"
 
 
 def build(simulator):
     BUILD.mkdir(parents=True, exist_ok=True)
-    files = RTL + MODELS + [HARNESS]
+    files = [str(RTL_FOLDER / Path(name).name) for name in RTL] + MODELS + [HARNESS]
     if simulator == "four-state":
         # The four-state simulator's command line is kept with the other tool settings.
         command = os.environ.get("FOUR_STATE_SIM")
@@ -55,13 +58,15 @@ def build(simulator):
     return [str(folder / "lane_tb")]
 
 
-def stimulus(schema, beats, writes=()):
+def stimulus(schema, beats, bursts=()):
     lines = []
     for address, word in enumerate(schema.image):
         if word:
             lines.append("entry %02x %016x" % (address, word))
     lines.append("config %d %d" % (schema.hash_sel, schema.last_leaf))
-    for data, keep, last in beats:
+    for index, (data, keep, last) in enumerate(beats):
+        if index in bursts:
+            lines.append("burst")
         lines.append("beat %032x %04x %d" % (int.from_bytes(data, "little"), keep, int(last)))
     return "\n".join(lines) + "\n"
 
@@ -80,6 +85,7 @@ def split(lines):
     events = {}
     figures = None
     nested = None
+    bursts = []
     for line in lines:
         line = line.strip()
         if not line:
@@ -91,11 +97,13 @@ def split(lines):
             figures = (int(words[1]), int(words[3]))
         elif words[0] == "nested" and len(words) == 2:
             nested = int(words[1])
+        elif words[0] == "burst" and len(words) == 5:
+            bursts.append(tuple(int(word) for word in words[1:]))
         elif len(words) == 6:
             tokens.append(" ".join(words))
         else:
             raise ValueError("unparsed line %r" % line)
-    return tokens, events, figures, nested
+    return tokens, events, figures, nested, bursts
 
 
 def run_case(runner, name, schema_path, stream_path, options, fault=None):
@@ -103,7 +111,9 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     beats = parse_stream(stream_path.read_text())
     work = BUILD / "runs" / name
     work.mkdir(parents=True, exist_ok=True)
-    (work / "stimulus.txt").write_text(stimulus(schema, beats))
+    records = RATE_BURSTS.get(name, [])
+    starts = burst_starts(stream_path, len(records)) if records else ()
+    (work / "stimulus.txt").write_text(stimulus(schema, beats, starts))
     expected = model_output(schema_path, stream_path)
     if fault == "expected" and name.startswith("two_key"):
         expected = corrupt(expected)
@@ -117,8 +127,8 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     if result.returncode != 0 or not (work / "output.txt").exists():
         return False, "simulation failed, see %s" % (work / "sim.log"), None
     try:
-        got_tokens, got_events, figures, nested = split((work / "output.txt").read_text().split("\n"))
-        want_tokens, want_events, _, _ = split(expected)
+        got_tokens, got_events, figures, nested, bursts = split((work / "output.txt").read_text().split("\n"))
+        want_tokens, want_events, _, _, _ = split(expected)
     except ValueError as error:
         return False, str(error), None
     if figures is None or nested is None:
@@ -136,7 +146,30 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
         note += ", %d two-key steps" % nested
         if nested == 0:
             return False, note + " (the case never takes the two-key step)", nested
+    if records:
+        return check_bursts(note, records, bursts, fault)
     return True, note, nested
+
+
+def check_bursts(note, records, bursts, fault):
+    """Each burst must take the two-key step once a record and meet both cycle bounds."""
+    slack = -1 if fault == "tight" else 0
+    if len(bursts) != len(records):
+        return False, note + ", %d bursts timed of %d" % (len(bursts), len(records)), None
+    misses = []
+    for number, ((beats, accepted, cycles, nested), count) in enumerate(zip(bursts, records), 1):
+        if nested != count:
+            misses.append("burst %d took %d two-key steps for %d records" % (number, nested, count))
+        if accepted > beats - 1 + slack:
+            misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, beats - 1 + slack))
+        if cycles > beats + RATE_ALLOWANCE + slack:
+            misses.append("burst %d took %d cycles to its last token (bound %d)"
+                          % (number, cycles, beats + RATE_ALLOWANCE + slack))
+    for beats, accepted, cycles, nested in bursts:
+        note += ", burst of %d beats: last beat after %d cycles, last token after %d" % (beats, accepted, cycles)
+    if misses:
+        return False, note + " (" + "; ".join(misses) + ")", None
+    return True, note, None
 
 
 def corrupt(lines):
@@ -300,6 +333,94 @@ def nested_cases(count, seed, flat=False):
     return cases
 
 
+# RATE CASES
+# Warm nested records in which every beat is one step of the field stage.
+# The first beat of a record is the two-key step, each beat after it ends a
+# value and starts the next key's value, and the last beat ends the last
+# value and both objects. Every record writes every leaf, so that its close
+# emits no null. The burst is a document sent to an idle lane after a
+# warm-up document that reads every key into the lookup cache.
+RATE_ALLOWANCE = 6                      # register stages from the ingest port to the token port, less one
+RATE_BURSTS = {}                        # records in each burst, by case name
+
+
+def rate_value(rng, room, number):
+    """A value whose first room bytes end the beat and whose rest starts the next.
+
+    The rest holds at least two bytes, so that the next key's value still
+    starts in the beat. A number that cannot do so is given as a string.
+    """
+    if number and room <= 6:
+        digits = rng.randrange(room + 2, 9)
+        text = str(rng.randrange(1, 10)) + "".join(str(rng.randrange(10)) for _ in range(digits - 1))
+    else:
+        length = rng.randrange(room, 9)
+        text = '"' + "".join(rng.choice("abcdefghijklmnopqrstuvwxyz_") for _ in range(length)) + '"'
+    return text[:room], text[room:]
+
+
+def rate_record(rng, keys, numbers):
+    beats = []
+    tail = None
+    for key, number in zip(keys, numbers):
+        prefix = '{"r":{"%s":' % key if tail is None else tail + ',"%s":' % key
+        head, tail = rate_value(rng, 16 - len(prefix), number)
+        beats.append(prefix + head)
+    beats.append((tail + "}}").ljust(16))
+    return "".join(beats)
+
+
+def rate_cases(seed, fault=None):
+    rng = random.Random(seed)
+    folder = BUILD / "rate"
+    folder.mkdir(parents=True, exist_ok=True)
+    # Inner keys, records, and whether a value is a number, by record and key.
+    shapes = {
+        "rate_strings": (5, 10, lambda record, index: False),
+        "rate_numbers": (4, 10, lambda record, index: True),
+        "rate_short": (1, 16, lambda record, index: record % 2 == 0),
+        "rate_mixed": (7, 8, lambda record, index: rng.random() < 0.5),
+    }
+    cases = []
+    for name, (width, count, number) in shapes.items():
+        keys = ["b%d" % index for index in range(width)]
+        schema_path = folder / (name + ".schema.json")
+        leaves = keys + ["unused"] if fault == "null" else keys
+        schema_path.write_text(json.dumps({"r": {key: "leaf" for key in leaves}}))
+        warm = rate_record(rng, keys, [number(0, index) for index in range(width)])
+        burst = ""
+        for record in range(count):
+            order = rng.sample(keys, width) if name == "rate_mixed" else keys
+            burst += rate_record(rng, order, [number(record, index) for index in range(width)])
+        stream_path = folder / (name + ".stream.json")
+        stream_path.write_text(json.dumps({"documents": [burst] if fault == "cold" else [warm, burst]}))
+        RATE_BURSTS[name] = [count]
+        cases.append((name, schema_path, stream_path))
+    return cases
+
+
+def burst_starts(stream_path, count):
+    """Index of the first beat of each of the last count documents."""
+    documents = json.loads(stream_path.read_text())["documents"]
+    starts = []
+    index = 0
+    for document in documents:
+        starts.append(index)
+        index += len(document_beats(document.encode("latin-1")))
+    return set(starts[-count:])
+
+
+def patched_rtl(patch):
+    folder = BUILD / "rtl"
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(ROOT / "rtl", folder)
+    result = subprocess.run(["patch", "-p1", "-d", str(BUILD), "-i", str(patch)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit("lane: %s does not apply: %s" % (patch, result.stdout + result.stderr))
+    return folder
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", choices=["verilator", "four-state"], default="verilator")
@@ -311,12 +432,21 @@ def main():
     parser.add_argument("--build", type=Path, help="folder for the harness and its runs (build/lane)")
     parser.add_argument("--nested", type=int, default=10, help="two-key step cases to add, each of %d documents"
                         % NESTED_DOCUMENTS)
-    parser.add_argument("--fault", choices=["expected", "flat"],
-                        help="see the two-key cases fail: corrupt the model's stream, or open no record as they must")
+    parser.add_argument("--fault", choices=["expected", "flat", "cold", "null", "tight"],
+                        help="see the checks fail: corrupt the model's stream or open no record in the two-key step "
+                             "(two_key cases), or leave out the warm-up, add a leaf that no record writes or "
+                             "tighten both bounds by a cycle (rate cases)")
+    parser.add_argument("--patch", type=Path,
+                        help="run on a copy of rtl/ with this patch applied, built in a folder of its own")
     arguments = parser.parse_args()
+    global BUILD, RTL_FOLDER
     if arguments.build:
-        global BUILD
         BUILD = arguments.build.resolve()
+    if arguments.patch:
+        BUILD = BUILD / "patched"
+        RTL_FOLDER = patched_rtl(arguments.patch.resolve())
+    if arguments.fault and not arguments.only:
+        arguments.only = "two_key" if arguments.fault in ("expected", "flat") else "rate"
 
     cases = []
     if arguments.case:
@@ -332,6 +462,7 @@ def main():
     cases += random_cases(arguments.random, arguments.seed)
     if not arguments.case:
         cases += nested_cases(arguments.nested, arguments.seed, flat=arguments.fault == "flat")
+        cases += rate_cases(arguments.seed, arguments.fault)
     if arguments.only:
         cases = [case for case in cases if arguments.only in case[0]]
     if not cases:
