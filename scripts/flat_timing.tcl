@@ -242,6 +242,7 @@ lappend groups [list "partitions to top" $lane_starts [dict get $ends top]]
 
 set group_failing {max 0 min 0}
 set details [file rootname $report]_paths.txt
+file mkdir [file dirname $details]
 file delete $details
 foreach group $groups {
   lassign $group label from to
@@ -296,5 +297,54 @@ foreach side {max min} {
     fail "[dict get $total_failing $side] ends fail $kind, but the groups hold only [dict get $group_failing $side]"
   }
 }
+
+# PARTITION PORTS
+# The worst path through each port of the partition, over all copies, checks
+# the port budgets. A port that no path crosses is listed as such.
+set ports [dict create]
+set directions [dict create]
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    set name [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $copy/] end] ""]
+    dict lappend ports $name $pin
+    dict set directions $name [get_property $pin direction]
+  }
+}
+foreach name [lsort [dict keys $ports]] {
+  set direction [dict get $directions $name]
+  if {$direction ni {input output} || $name eq "clk"} {
+    continue
+  }
+  set through [dict get $ports $name]
+  set text "port $name ($direction):"
+  set missed 0
+  foreach side {max min} {
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    set paths [find_timing_paths -path_delay $side -through $through -group_path_count 1 \
+      -endpoint_path_count 1]
+    set path {}
+    foreach candidate $paths {
+      if {$path eq {} || [$candidate slack] < [$path slack]} {
+        set path $candidate
+      }
+    }
+    if {$path eq {} || [sta::time_sta_ui [$path slack]] > 1e6} {
+      append text " no $kind path,"
+      continue
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    append text [format " %s %.1f ps %s to %s," $kind $slack [get_full_name [$path startpoint]] \
+      [get_full_name [$path endpoint]]]
+    if {$slack < 0} {
+      set missed 1
+    }
+  }
+  if {$missed} {
+    fail [string trimright $text ,]
+  } else {
+    result [string trimright $text ,]
+  }
+}
+
 result "paths: $details"
 finish
