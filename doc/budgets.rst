@@ -13,9 +13,9 @@ The top's share
 ---------------
 
 The routed top fixes how far each interface runs. The die is 527.472 x
-271.620 um, with bays of about 12 um (12.042 and 12.204 um) at the west and
-east sides, a 36 um spine through the middle and four columns of 115.452 um
-partitions, 127.872 um apart, with 12.42 um channels between them. The partitions of the north
+271.620 um, with bays of 12.636 and 12.906 um at the west and east sides, a
+36 um spine through the middle and four columns of 115.452 um partitions,
+127.44 um apart, with 11.988 um channels between them. The partitions of the north
 row (``u_lane_0`` to ``u_lane_3``) stand at R0 and those of the south row at
 MX, so every spine edge faces the spine. The far ends below are the places
 the plan gave them: the bays at the die's sides, the crossbar in the middle
@@ -158,63 +158,86 @@ port paths have ample room.
 Results in flat timing
 ----------------------
 
-The figures below come from ``make flat-timing`` on the layouts of commit
-``2aa7bb1`` (RTL of ``2b60c53``), which times both levels as one design with
-the top's constraints (Own checks of the routed levels, section Flat
-timing). Its report lists, for the paths from the top into the partitions
-and for those back, the five worst endpoints of each check and the worst path
-in full. A group whose ports appear in that list has its worst slack given.
-A group that does not appear has a slack at least that of the fifth endpoint
-listed, given as such. The script's ``FLAT_PATHS`` setting lists more
-endpoints, which would give every group a figure of its own. The functional mode is shown at the corner that binds
-each check, setup at SS and hold at FF.
+The figures below come from ``make flat-timing`` on the layouts of the
+release run (commit ``f0a0c59``), with the script of commit ``b79a2e4``. It
+times both levels as one design with the top's constraints, and lists for
+every partition port the worst setup and hold path through that port's pins
+on all eight copies. The functional mode is shown at the corner that binds
+each check, setup at SS and hold at FF. The copy is the partition at which
+the worst path crosses.
 
-==========================  ===================================  ===================================
-Group                       Setup at SS                          Hold at FF
-==========================  ===================================  ===================================
-ingest in                   at least +47.1 ps                    +54.5 ps, ``ing_tdata`` of u_lane_1
-ingest out                  at least +93.0 ps                    at least +49.9 ps
-egress in                   at least +47.1 ps                    at least +54.6 ps
-egress out                  at least +93.0 ps                    at least +49.9 ps
-crossbar in                 at least +47.1 ps                    +46.9 ps, ``xout_credit`` of u_lane_2
-crossbar out                at least +93.0 ps                    +49.5 ps, ``xout_chunk`` of u_lane_5
-command in                  at least +47.1 ps                    at least +54.6 ps
-command and status out      at least +93.0 ps                    at least +49.9 ps
-``rst_n``                   +335.6 ps from the top's pin,        +53.7 ps, u_lane_6
-                            at least +47.1 ps from the pipeline
-``scan_in``                 +37.8 ps, u_lane_2                   at least +54.6 ps
-``scan_out``                +76.3 ps, u_lane_3                   at least +49.9 ps
-==========================  ===================================  ===================================
+===================  =====  ==============  ==========  =============  ==========
+Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
+===================  =====  ==============  ==========  =============  ==========
+``ing_tvalid``       in     +147.9 ps       u_lane_2    +125.0 ps      u_lane_4
+``ing_tdata``        in     +152.9 ps       u_lane_3    +53.6 ps       u_lane_0
+``ing_tkeep``        in     +140.2 ps       u_lane_3    +68.7 ps       u_lane_4
+``ing_tlast``        in     +162.9 ps       u_lane_3    +68.3 ps       u_lane_4
+``ing_credit``       out    +184.7 ps       u_lane_3    +56.8 ps       u_lane_0
+``egr_tvalid``       out    +142.1 ps       u_lane_1    +80.4 ps       u_lane_3
+``egr_tdata``        out    +128.8 ps       u_lane_1    +32.1 ps       u_lane_3
+``egr_tlast``        out    +132.7 ps       u_lane_4    +78.1 ps       u_lane_3
+``egr_credit``       in     +299.4 ps       u_lane_4    +70.7 ps       u_lane_3
+``xout_valid``       out    +239.7 ps       u_lane_4    +85.1 ps       u_lane_5
+``xout_bank``        out    +152.6 ps       u_lane_4    +56.1 ps       u_lane_2
+``xout_column``      out    +303.6 ps       u_lane_0    +47.8 ps       u_lane_2
+``xout_rep``         out    +247.8 ps       u_lane_0    +99.0 ps       u_lane_6
+``xout_def``         out    +221.7 ps       u_lane_0    +62.0 ps       u_lane_6
+``xout_len``         out    +379.2 ps       u_lane_0    +50.4 ps       u_lane_1
+``xout_last``        out    +426.1 ps       u_lane_0    +58.2 ps       u_lane_2
+``xout_chunk``       out    +278.4 ps       u_lane_0    +36.9 ps       u_lane_1
+``xout_credit``      in     +435.2 ps       u_lane_0    +62.7 ps       u_lane_5
+``xin_valid``        in     +231.1 ps       u_lane_0    +93.8 ps       u_lane_5
+``xin_lane``         in     +227.4 ps       u_lane_3    +64.1 ps       u_lane_6
+``xin_column``       in     +346.7 ps       u_lane_0    +61.5 ps       u_lane_1
+``xin_rep``          in     +266.8 ps       u_lane_4    +57.9 ps       u_lane_6
+``xin_def``          in     +284.8 ps       u_lane_4    +58.1 ps       u_lane_6
+``xin_len``          in     +347.9 ps       u_lane_4    +52.9 ps       u_lane_6
+``xin_last``         in     +332.2 ps       u_lane_3    +68.0 ps       u_lane_5
+``xin_chunk``        in     +228.0 ps       u_lane_4    +56.6 ps       u_lane_2
+``xin_credit``       out    +372.6 ps       u_lane_0    +54.3 ps       u_lane_2
+``sch_valid``        in     +216.6 ps       u_lane_3    +88.2 ps       u_lane_5
+``sch_op``           in     +196.6 ps       u_lane_3    +67.6 ps       u_lane_1
+``sch_addr``         in     +157.2 ps       u_lane_3    +68.6 ps       u_lane_5
+``sch_data``         in     +141.1 ps       u_lane_0    +63.1 ps       u_lane_5
+``sch_ack``          out    +245.8 ps       u_lane_7    +61.7 ps       u_lane_5
+``sts_ready``        out    +389.4 ps       u_lane_3    +37.9 ps       u_lane_5
+``sts_idle``         out    +359.4 ps       u_lane_3    +64.2 ps       u_lane_1
+``sts_malformed``    out    +389.7 ps       u_lane_3    +37.1 ps       u_lane_5
+``sts_deep``         out    +395.7 ps       u_lane_3    +37.7 ps       u_lane_5
+``sts_skip``         out    +229.5 ps       u_lane_7    +71.7 ps       u_lane_5
+``rst_n``            in     +289.7 ps       u_lane_7    +55.5 ps       u_lane_5
+``scan_in``          in     +51.3 ps        u_lane_1    +57.0 ps       u_lane_7
+``scan_out``         out    +45.0 ps        u_lane_4    +60.2 ps       u_lane_6
+===================  =====  ==============  ==========  =============  ==========
 
-No path across the boundary fails. At the other corners the same paths have
-more room: at FF setup is at least +258.5 ps in and +264.3 ps out, and at SS
-hold is at least +111.9 ps. The shift mode gives at least +9,037.8 ps of
-setup at SS and the same hold as the functional mode.
+No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
+``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
+The whole design has +18.8 ps of setup at SS, on ``egr_tready[2]`` inside
+the top, and +8.2 ps of hold at FF, inside every partition on a scan input
+(``reset_n`` to a queue register). At the other corners the boundary has
+more room: at FF setup is at least +256.3 ps, and at SS hold is at least
++76.4 ps. The shift mode gives at least +9,045.0 ps of setup at SS across
+the boundary, and the same hold as the functional mode.
 
-The report prints the worst path of each check in full. For those paths we
-read the arrival at the partition pin against the partition's mean clock
-arrival, midway between early and late, from the clock report of the same
-layouts (488.2 to 498.0 ps at SS, 288.4 to 297.8 ps at FF). The two
-references differ by the derates, so the parts below are good to about
+The scan ports are the closest, and the worst path of each prints in full.
+We read the arrival at the partition pin against the partition's mean clock
+arrival of about 490 ps at SS. The partition's view uses the same reference,
+and the two differ only by the derates, so the parts below are good to about
 20 ps.
 
 ============================================  ==========  ======  ===========  ======
 Path                                          Top's part  Budget  Partition    Budget
 ============================================  ==========  ======  ===========  ======
-``scan_in[22]`` into u_lane_2, setup at SS    800 ps      600 ps  170 ps       400 ps
-``scan_out[30]`` of u_lane_3, setup at SS     680 ps      600 ps  250 ps       400 ps
-``xout_credit`` into u_lane_2, hold at FF     +13 ps      +20 ps  makes it up
-``xout_chunk[4]`` of u_lane_5, hold at FF                         +46 ps       +20 ps
-``egr_tdata[45]`` of u_lane_7, hold at SS                         +102 ps      +20 ps
+``scan_in[12]`` into u_lane_1, setup at SS    765 ps      600 ps  70 ps        400 ps
+``scan_out[36]`` of u_lane_4, setup at SS     665 ps      600 ps  205 ps       400 ps
 ============================================  ==========  ======  ===========  ======
 
 The scan chains take more than the top's 600 ps in both directions, by
-about 200 ps into the partition and 80 ps out of it. The top's constraints
-give its scan ports 500 ps outside the block, and hold repair put five
-buffers on ``scan_in[22]`` between the port and the partition. The chains
+about 165 ps into the partition and 65 ps out of it. The top's constraints
+give its scan ports 500 ps outside the block, and hold repair put four
+buffers on ``scan_in[12]`` between the port and the partition. The chains
 meet only because the partition's side of them is short. The functional
 mode has ``scan_en`` at 0, so these paths carry no data there, but they are
-timed. On the hold side the top's credit to u_lane_2 reaches the pin about
-13 ps after the partition's mean arrival, sooner than the 20 ps the partition
-was timed with, and the port buffer and gate inside the partition make it
-up. Every other printed path keeps within its budget.
+timed. Every functional port keeps within its budget with at least 128.8 ps
+of setup (``egr_tdata``) and 32.1 ps of hold (``egr_tdata``) to spare.
