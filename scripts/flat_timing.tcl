@@ -298,25 +298,12 @@ foreach side {max min} {
   }
 }
 
-# PARTITION PORTS
+# PORTS
 # The worst path through each port of the partition, over all copies, checks
-# the port budgets. A port that no path crosses is listed as such.
-set ports [dict create]
-set directions [dict create]
-foreach copy $copies {
-  foreach pin [get_pins $copy/*] {
-    set name [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $copy/] end] ""]
-    dict lappend ports $name $pin
-    dict set directions $name [get_property $pin direction]
-  }
-}
-foreach name [lsort [dict keys $ports]] {
-  set direction [dict get $directions $name]
-  if {$direction ni {input output} || $name eq "clk"} {
-    continue
-  }
-  set through [dict get $ports $name]
-  set text "port $name ($direction):"
+# the port budgets, and the worst through each port of the top checks the
+# chip's budgets. A port that no path crosses is listed as such.
+proc port_line {label through} {
+  set text "$label:"
   set missed 0
   foreach side {max min} {
     set kind [expr {$side eq "max" ? "setup" : "hold"}]
@@ -343,6 +330,35 @@ foreach name [lsort [dict keys $ports]] {
     fail [string trimright $text ,]
   } else {
     result [string trimright $text ,]
+  }
+}
+
+set ports [dict create]
+set directions [dict create]
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    set name [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $copy/] end] ""]
+    dict lappend ports $name $pin
+    dict set directions $name [get_property $pin direction]
+  }
+}
+foreach name [lsort [dict keys $ports]] {
+  set direction [dict get $directions $name]
+  if {$direction in {input output} && $name ne "clk"} {
+    port_line "port $name ($direction)" [dict get $ports $name]
+  }
+}
+
+set ports [dict create]
+set directions [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [regsub {\[\d+\]$} [get_full_name $port] ""]
+  dict lappend ports $name $port
+  dict set directions $name [get_property $port direction]
+}
+foreach name [lsort [dict keys $ports]] {
+  if {$name ni {clk hclk}} {
+    port_line "top port $name ([dict get $directions $name])" [dict get $ports $name]
   }
 }
 
