@@ -222,19 +222,20 @@ the boundary, and the same hold as the functional mode.
 
 The scan ports are the closest, and the worst path of each prints in full.
 We read the arrival at the partition pin against the partition's mean clock
-arrival of about 490 ps at SS. The partition's view uses the same reference,
-and the two differ only by the derates, so the parts below are good to about
-20 ps.
+arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
+of the same layouts, and take 465 ps for all. The part of the other level is
+what remains of the cycle after the slack. The launch and capture clocks
+carry the derates, so the parts below are good to about 20 ps.
 
 ============================================  ==========  ======  ===========  ======
 Path                                          Top's part  Budget  Partition    Budget
 ============================================  ==========  ======  ===========  ======
-``scan_in[12]`` into u_lane_1, setup at SS    765 ps      600 ps  70 ps        400 ps
-``scan_out[36]`` of u_lane_4, setup at SS     665 ps      600 ps  205 ps       400 ps
+``scan_in[12]`` into u_lane_1, setup at SS    790 ps      600 ps  155 ps       400 ps
+``scan_out[36]`` of u_lane_4, setup at SS     725 ps      600 ps  230 ps       400 ps
 ============================================  ==========  ======  ===========  ======
 
 The scan chains take more than the top's 600 ps in both directions, by
-about 165 ps into the partition and 65 ps out of it. The top's constraints
+about 190 ps into the partition and 125 ps out of it. The top's constraints
 give its scan ports 500 ps outside the block, and hold repair put four
 buffers on ``scan_in[12]`` between the port and the partition. The chains
 meet only because the partition's side of them is short. The functional
