@@ -8,10 +8,8 @@ north edge, and clocks, resets and scan are on the south edge. The block
 routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
-Figures below come from the layouts of commit ``2aa7bb1`` (RTL of
-``2b60c53``) built by ``make gds-top``, unless a line names another run.
-"Second sign-off run" means the top's second run recorded in First sign-off
-run of shr_top, section Second run.
+Figures below come from the layouts of commit ``f0a0c59`` built by ``make
+signoff`` in the release run, unless a line names another run.
 
 Outline and placement
 ---------------------
@@ -22,10 +20,11 @@ Item                           Value
 die                            527.472 x 271.620 um
 core                           523.314 x 267.300 um, margin of about 2 um
 partitions                     eight of 115.452 x 115.560 um, four columns
-                               127.872 um apart, north row R0, south row MX
-spine                          36 um between the two partition rows
-bays                           about 12 um at the west and east edges
-cells of the top's own         22,878 after synthesis, 49,116 placed
+                               127.44 um apart, north row R0, south row MX
+channels                       11.988 um between partition columns
+spine                          36.17 um between the two partition rows
+bays                           12.636 um (west) and 12.906 um (east)
+cells of the top's own         22,878 after synthesis, 48,417 placed
 =============================  ==========================================
 
 The views are drawn for R0. The block can also be placed MX, MY or R180,
@@ -33,8 +32,8 @@ which keep every layer in its own direction. A quarter turn would turn the
 rows, the pins and the mesh across the kit's preferred directions (M8
 horizontal, M9 vertical), so it is not allowed. Nothing of the chip routes over the block, because its signals and
 its mesh fill M1 to M9 there. The sign-off checks of the top ran on this
-outline, and its figures (second sign-off run) are die 143,272 um2 and
-81.6% of the core filled with the partitions.
+outline, and its figures (release run) are die 143,272 um2 and a core of
+139,882 um2.
 
 Pins
 ----
@@ -46,13 +45,14 @@ are read from the routed top's DEF.
 =======  ==================================  =====  ========  ======================  =================
 Edge     Ports                               Pins   Layers    Span along the edge     Least pitch
 =======  ==================================  =====  ========  ======================  =================
-west     ``ing_*``                           1,176  M4, M6    y = 82.0 to 189.7 um    96 nm M4,
+west     ``ing_*``                           1,176  M4, M6    y = 80.7 to 191.5 um    96 nm M4,
                                                                                       128 nm M6
-east     ``egr_*``                           536    M4, M6    y = 54.5 to 217.2 um    96 nm M4,
+east     ``egr_*``                           536    M4, M6    y = 54.7 to 217.0 um    96 nm M4,
                                                                                       128 nm M6
-north    ``ahb_*``                           86     M5, M7    x = 199.2 to 219.2 um   96 nm M5,
+north    ``ahb_*``                           86     M5, M7    x = 198.5 to 218.4 um   96 nm M5,
                                                                                       128 nm M7
-south    clocks, resets, ``scan_*``          156    M5, M7    x = 13.2 to 514.3 um    96 nm M5
+south    clocks, resets, ``scan_*``          156    M5, M7    x = 13.2 to 514.3 um    96 nm M5,
+                                                                                      512 nm M7
 =======  ==================================  =====  ========  ======================  =================
 
 ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read and sit apart at
@@ -63,10 +63,10 @@ Pin             Layer  x (um)
 ==============  =====  ===========
 ``clk``         M5     263.772
 ``hclk``        M7     206.352
-``hresetn``     M5     211.216
+``hresetn``     M7     211.216
 ``scan_mode``   M5     222.444
-``rst_n``       M5     222.480
-``scan_en``     M5     318.352
+``rst_n``       M7     222.480
+``scan_en``     M7     318.352
 ==============  =====  ===========
 
 The scan ports of the partition chains (0 to 63) stand under their own
@@ -105,19 +105,21 @@ the M9 straps is the chip's own and is not in these figures.
 ====================================  ===========  ===============================
 Figure                                Limit        Measured
 ====================================  ===========  ===============================
-drop inside a partition, VDD and VSS  1.0%         0.69%, partition's
-                                                   sign-off run (estimate)
-drop in the top, VDD                  2.0%         1.20% (worst rail), top's sign-off run
+drop inside a partition, VDD          1.0%         0.66%, partition's sign-off
+                                                   run (estimate)
+drop inside a partition, VSS          1.0%         0.69%, partition's sign-off
+                                                   run (estimate)
+drop in the top, VDD                  2.0%         1.20%, top's sign-off run
                                                    (estimate)
-drop in the top, VSS                  2.0%         1.20% (worst rail), top's sign-off run
+drop in the top, VSS                  2.0%         1.09%, top's sign-off run
                                                    (estimate)
-power on the workload at TT           none         36.6 mW a partition and
-                                                   310.8 mW with the partitions, of which the top's own
-                                                   cells (estimate)
+power on the workload at TT           none         36.6 mW a partition, 310.8 mW
+                                                   for the block, 18.1 mW of it in
+                                                   the top's own cells (estimate)
 ====================================  ===========  ===============================
 
 The figures come from the sign-off runs of ``make signoff`` on commit
-``6da9055``.
+``f0a0c59``.
 
 Both drops are static. The partition's has ideal supplies on its 42 M5
 shapes a rail. The top's has them at the bump points, and sign-off draws
@@ -140,20 +142,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   453.4, 465.9, 486.1 ps  266.5, 274.0, 283.7 ps
-``clk``, skew over the top's registers     32.7 ps                 17.1 ps
-``clk``, partition registers (means)       488.2 to 498.0 ps       288.4 to 297.8 ps
-``hclk``, registers, min, mean, max        195.5, 197.0, 198.7 ps  111.2, 113.2, 115.1 ps
+``clk``, top's registers, min, mean, max   449.7, 464.1, 480.0 ps  261.8, 269.3, 279.2 ps
+``clk``, skew over the top's registers     30.4 ps                 17.4 ps
+``clk``, partition registers (means)       458.1 to 471.9 ps       269.2 to 277.3 ps
+``hclk``, registers, min, mean, max        203.7, 206.3, 208.3 ps  115.9, 118.3, 120.7 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-465.9 ps at SS or 274.0 ps at FF, and of an ``hclk`` port plus 197.0 ps or
-113.2 ps. The port registers lie close to that mean: 2,956 ``clk`` port
-registers within 12.5 ps at SS and 7.5 ps at FF, and 319 ``hclk`` port
-registers within 1.7 ps and 2.0 ps.
+464.1 ps at SS or 269.3 ps at FF, and of an ``hclk`` port plus 206.3 ps or
+118.3 ps. The port registers lie close to that mean: 2,957 ``clk`` port
+registers within 14.4 ps at SS and 7.5 ps at FF, and 319 ``hclk`` port
+registers within 2.6 ps and 2.4 ps.
 
 The registers at the ports are these:
 
@@ -167,9 +169,9 @@ The registers at the ports are these:
   register flops. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the
   state register, and ``ahb_hrdata`` comes through the read mux.
 
-At SS the partitions' registers come 22 to 32 ps after the top's mean,
-against 30 ps, because each partition clock pin is delayed in buffer steps
-of about 29 ps. This is a listed miss.
+The partitions' registers lie within 7.8 ps of the top's mean at SS and
+8.0 ps at FF, and within 21.6 ps of the top's port registers that face
+them, against 30 ps in the budgets.
 
 Resets and bring-up
 -------------------
@@ -261,9 +263,8 @@ output, so a chain of odd length gives its input back inverted.
 ``make scan-lane scan-top`` shifted a pattern through every chain of the
 routed netlists, and all 75 pass (Own checks of the routed levels, section
 Scan shift). The capture cycle (``scan_en`` at 0 with ``scan_mode`` at 1) has
-no constraints and is not timed. The scan enable tree misses the slew limit
-on 78 pins (up to 0.37 ns against 0.32 ns, second sign-off run), which is a
-listed miss.
+no constraints and is not timed. The scan enable is a buffer tree built in
+placement, and it meets the slew limit in sign-off.
 
 Port timing budgets
 -------------------
@@ -293,25 +294,39 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-=============================================  ===================  ==============================
-Check                                          Result               Run
-=============================================  ===================  ==============================
-setup at SS, ``egr_tready[3]``                 +30.1 ps             flat timing, worst of the
-                                                                    whole design
-setup at SS, ingest ports                      at least +40.0 ps    flat timing, not among the
-                                                                    five worst
-setup at SS, ``ahb_hrdata[11]``                +501.3 ps            flat timing
-hold at FF, ``egr_tdata[129]``                 -0.5 ps              flat timing, listed miss
-hold at FF, next egress outputs                +0.1 to +2.1 ps      flat timing
-setup and hold, both modes and corners         +49.5 ps, +10.4 ps   second sign-off run, its own
-                                                                    extraction
-=============================================  ===================  ==============================
+The flat timing of the release layouts lists the worst path through every
+port of the top (``make flat-timing``, Own checks of the routed levels,
+section Flat timing). Each budget holds at both corners.
 
-The hold miss shows only when the block is read flat. The mean arrival
-behind the budget then takes in the partitions' later registers, so the
-reference moves later than in the top's own timing, where the path meets.
-The flat runs are recorded in Own checks of the routed levels, section Flat
-timing.
+========================  =============  =============  ===========  ===========
+Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
+========================  =============  =============  ===========  ===========
+``ing_tvalid``            +124.9 ps      +325.1 ps      +63.6 ps     +27.3 ps
+``ing_tdata``             +102.7 ps      +321.2 ps      +39.9 ps     +9.8 ps
+``ing_tkeep``             +115.9 ps      +332.4 ps      +57.1 ps     +20.4 ps
+``ing_tlast``             +131.2 ps      +342.0 ps      +75.2 ps     +27.3 ps
+``ing_tready``            +175.6 ps      +379.2 ps      +154.2 ps    +80.3 ps
+``egr_tvalid``            +182.0 ps      +336.0 ps      +111.8 ps    +35.4 ps
+``egr_tdata``             +169.1 ps      +328.2 ps      +84.7 ps     +25.8 ps
+``egr_tlast``             +196.7 ps      +341.7 ps      +113.9 ps    +34.3 ps
+``egr_tready``            +18.8 ps       +244.4 ps      +59.5 ps     +27.6 ps
+``ahb_*`` inputs          +598.7 ps      +928.7 ps      +68.6 ps     +34.0 ps
+``ahb_hrdata``            +384.9 ps      +842.4 ps      +172.3 ps    +85.6 ps
+``ahb_hreadyout``         +1,024.7 ps    +1,144.6 ps    +188.0 ps    +91.1 ps
+``ahb_hresp``             +951.1 ps      +1,113.2 ps    +168.8 ps    +82.8 ps
+``hresetn``               +503.5 ps      +885.4 ps      +129.1 ps    +60.2 ps
+``scan_in``               +51.3 ps       +258.6 ps      +45.5 ps     +17.8 ps
+``scan_out``              +45.0 ps       +256.3 ps      +98.7 ps     +44.6 ps
+``rst_n``                 +289.7 ps      +657.2 ps      none         none
+========================  =============  =============  ===========  ===========
+
+The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
+``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
+``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the
+whole block starts at ``egr_tready``, which passes through the east bay's
+FIFO pop and bypass logic, so the chip's 480 ps for that input has only
+18.8 ps to spare. The sign-off runs of the top, in its own
+extraction, give the same worst path (Status in the README).
 
 Hand-off views
 --------------
@@ -351,9 +366,10 @@ FF, and the top's clock tree was balanced against it.
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period reads 999.996 ps at SS, where the
-register paths need 919.6 ps, so the period must be taken from the clock and
-not from that attribute. The SDC files read the sign-off command's procedure
+shr_top"). Its ``clk`` minimum period reads 998.2 ps at SS (689.3 ps at
+TT, 549.1 ps at FF) on the release layouts, where the register paths need
+911.2 ps at SS and 975.1 ps with the port paths, so the period must be taken
+from the clock and not from that attribute. The SDC files read the sign-off command's procedure
 for the mean-arrival clock reference, so a timer elsewhere needs an
 equivalent.
 

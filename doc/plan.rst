@@ -18,27 +18,27 @@ floorplan. The budgets of the partition ports are derived in
 Lane pipeline
 -------------
 
-==========  ================  ==============================================
-Stage       Unit              Work
-==========  ================  ==============================================
-L0          ``lane_ingress``  4-entry beat FIFO, filled by the west bay
-                              against credits, ``tkeep`` check
-L1          ``lane_classify`` quote, backslash, bracket, colon, comma and
-                              white-space bitmaps, 16 bits each
-L2          ``lane_string``   escaped quotes from odd backslash runs,
-                              in-string mask by prefix XOR, with the
-                              backslash and in-string carries
-L3          ``lane_depth``    structural mask, per-byte depth by prefix sum
-                              over the open and close bits, depth carry
-L4          ``lane_fields``   key and value boundaries, 24-bit key hash,
-                              value chunker, 4-entry key queue
-L5          ``lane_lookup``   lookup cache, trie read, tag compare, child
-                              select and next address, linear probe, schema
-                              writes
-L6          ``lane_stack``,   path stack by depth, repetition and definition
-            ``lane_emit``     levels, written-leaf mask and nulls, token
-                              register and crossbar credits
-==========  ================  ==============================================
+==========  =================  ==============================================
+Stage       Unit               Work
+==========  =================  ==============================================
+L0          ``lane_ingress``   4-entry beat FIFO, filled by the west bay
+                               against credits, ``tkeep`` check
+L1          ``lane_classify``  quote, backslash, bracket, colon, comma and
+                               white-space bitmaps, 16 bits each
+L2          ``lane_string``    escaped quotes from odd backslash runs,
+                               in-string mask by prefix XOR, with the
+                               backslash and in-string carries
+L3          ``lane_depth``     structural mask, per-byte depth by prefix sum
+                               over the open and close bits, depth carry
+L4          ``lane_fields``    key and value boundaries, 24-bit key hash,
+                               value chunker, 4-entry key queue
+L5          ``lane_lookup``    lookup cache, trie read, tag compare, child
+                               select and next address, linear probe, schema
+                               writes
+L6          ``lane_stack``,    path stack by depth, repetition and definition
+            ``lane_emit``      levels, written-leaf mask and nulls, token
+                               register and crossbar credits
+==========  =================  ==============================================
 
 Each carry loop closes inside its own stage, so L2 and L3 hold one loop
 each and nothing else. The carries advance only with the beat.
@@ -455,8 +455,10 @@ M5                0.12 um pairs every 5.4 um      the partitions' pins, 0.12 um
 M6                0.288 um pairs every 10.8 um    0.544 um pairs every 10.8 um,
                                                   one centred on the middle
 M7                0.288 um pairs every 12.96 um   0.288 um pairs every 6.48 um
-M8                2.0 um pairs every 6.597 um, one centred on each partition
-M9                2.0 um pairs every 6.48 um, over each bay and between
+M8                2.0 um pairs every 6.597 um     the same, one pair centred on
+                                                  each partition row
+M9                2.0 um pairs every 6.48 um,     the same
+                  over each bay and between
 ================  ==============================  ==============================
 
 The currents set the pitches. Each partition draws 36.6 mW in its own

@@ -9,8 +9,8 @@ bounds are 7 cycles from the lane's token register to the bank's value write
 for each of the 64 pairs, and 6 cycles from the bank's read of a page word
 to the east-edge output register.
 
-We ran it on commit ``b668bba`` (frozen RTL of ``2b60c53``), with ``rtl/``,
-``tb/`` and ``tests/`` as committed, from the repository root::
+We ran it on commit ``f0a0c59``, the commit of the release layouts, with
+``rtl/``, ``tb/`` and ``tests/`` as committed, from the repository root::
 
   bash tests/latency/run.sh
 

@@ -16,14 +16,14 @@ the partition's netlist in all eight copies and its SPEF read with ``-path``
 for each, and times it with the top's constraints of each mode, one corner a
 run. It links 2,032,269 instances and takes about 20 seconds a run.
 
-==========  ============  ==========  ==========
-Mode        Corner        Setup       Hold
-==========  ============  ==========  ==========
-func        SS            +18.8 ps    +15.5 ps
-func        FF            +244.4 ps   +8.2 ps
-shift       SS            +7,884.9 ps +15.5 ps
-shift       FF            +8,342.4 ps +8.2 ps
-==========  ============  ==========  ==========
+==========  ============  =============  ==========
+Mode        Corner        Setup          Hold
+==========  ============  =============  ==========
+func        SS            +18.8 ps       +15.5 ps
+func        FF            +244.4 ps      +8.2 ps
+shift       SS            +7,884.9 ps    +15.5 ps
+shift       FF            +8,342.4 ps    +8.2 ps
+==========  ============  =============  ==========
 
 The worst setup path is inside the top, from ``egr_tready[2]`` to the east
 bay's FIFO count, and the worst hold path is inside every partition copy, on

@@ -17,3 +17,11 @@ flat_dea6143_func_SS,flat timing,0.0078,0.000,0.0163,,,
 flat_mingrid_func_SS,flat timing,0.0301,0.000,0.0156,,,
 flat_mingrid_func_FF,flat timing,0.2381,0.000,-0.0005,,,
 flat_dea6143_func_FF,flat timing,0.2385,0.000,0.0063,,,
+signoff_6da9055_shr_lane,sign-off,0.0360,0.000,0.0081,,0,5752
+signoff_6da9055_shr_top,sign-off,0.0193,0.000,0.0089,,0,7202
+signoff_f0a0c59_shr_lane,sign-off,0.0360,0.000,0.0081,,0,5752
+signoff_f0a0c59_shr_top,sign-off,0.0193,0.000,0.0089,,0,7202
+flat_f0a0c59_func_SS,flat timing,0.0188,0.000,0.0155,,,
+flat_f0a0c59_func_FF,flat timing,0.2444,0.000,0.0082,,,
+flat_f0a0c59_shift_SS,flat timing,7.8849,0.000,0.0155,,,
+flat_f0a0c59_shift_FF,flat timing,8.3424,0.000,0.0082,,,

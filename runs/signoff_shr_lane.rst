@@ -130,3 +130,35 @@ ended before the last write``). The case was revised before ``a7d661a``.
 The second failed only on rows of ``signoff/pending`` with no miss left
 under them (rate, coverage, gate simulation, mutants), and the rows were
 removed.
+
+Signed-off runs
+---------------
+
+``make signoff`` on fresh clones of ``6da9055`` and ``f0a0c59`` (the same
+design files) gave SIGNOFF PASS for the partition with the same figures in
+``runs/signoff.csv``. The latter took 29 minutes on 8 cores::
+
+  PASS  slack        36 of 36 items passed, 192 s
+  PASS  bench        11 of 11 items passed, 524 s
+  PASS  routing      6 of 6 items passed, 1068 s
+  PASS  coverage     3 of 3 items passed, 1074 s
+  PASS  gatesim      16 of 16 items passed, 1176 s
+  PASS  drc          3 of 3 items passed, 1249 s
+          note: the deck ran on 36 of the die's 144 windows; --seed draws others
+  PASS  ir           2 of 2 items passed, 1375 s
+  PASS  mutants      2 of 2 items passed, 1470 s
+          note: survivor 92 (control): rtl/lane_lookup.sv:288: ...
+          note: survivor 102 (control): rtl/lane_stack.sv:406: 'state == STACK_RUN' stuck at 1, in the logic of u_stack.begin_close
+  PASS  rtl          7 of 7 items passed, 1717 s
+          note: not a full proof: 7 of 21376 compare points rest on 20000 random cycles (u_classify.open_object[0], ...)
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS shr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +36.0 ps at SS and hold +8.1 ps at FF, the drop 0.66% on VDD
+and 0.69% on VSS, 36.6 mW on the workload at TT, 34,093 cells after
+synthesis and 38,168 placed. Coverage of the partition's RTL is 100% of
+lines and 99.6% of branches, and the draw caught 30 of 30 mutants and 18 of
+20 in control logic. Survivor 92 is killed by the lane's unit harness and
+102 is argued equivalent (``runs/mutants.rst``). The equivalence of RTL and
+netlist is not a full proof for 7 points of ``u_classify``, which rest on
+random cycles.

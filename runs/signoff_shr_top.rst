@@ -106,3 +106,53 @@ power 311 mW on the workload at TT, 22,878 cells after synthesis and
   reach them, because ``scan_en`` is held at 0 by case analysis in the
   flow's constraints and repair passes constant nets by. The tree needs its
   repair with the case analysis lifted.
+
+Signed-off runs
+---------------
+
+The grid of via stacks on legal straps, the scan enable tree, the balanced
+partition clock pins and the bump sources emptied ``signoff/pending``. The
+run of ``make signoff`` on a fresh clone of ``6da9055`` then gave SIGNOFF
+PASS at both levels, and the same target on a fresh clone of ``f0a0c59``
+(the same design files) gave the same verdicts and wrote the same figures to
+``runs/signoff.csv``, value for value. The latter took 50 minutes for the
+top on 8 cores, 43 of them in DRC::
+
+  PASS  slack        36 of 36 items passed, 446 s
+  PASS  lvs          7 of 7 items passed, 676 s
+  PASS  coverage     3 of 3 items passed, 898 s
+  PASS  power        4 of 4 items passed, 1176 s
+  PASS  gatesim      16 of 16 items passed, 1263 s
+  PASS  ir           2 of 2 items passed, 1582 s
+          note: static, with ideal supplies: VDD at the 468 points of power.sources; VSS at the 432 points of power.sources
+  PASS  mutants      2 of 2 items passed, 1903 s
+          note: survivor 21 (all): rtl/rf_32x46.sv:12: u_xbar.g_lane[0].u_input.u_rest.g_entry[0].u_gate.clk inverted at pin wclk of u_lane_5.u_tail.u_macro
+  PASS  drc          3 of 3 items passed, 2593 s
+          note: the deck ran on 297 of the die's 1484 windows; --seed draws others
+          note: 242024 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS shr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  ==================  ==================
+Figure                        Second run          Signed-off runs
+============================  ==================  ==================
+setup at SS                   +49.5 ps            +19.3 ps
+hold at FF                    +10.4 ps            +8.9 ps
+drop VDD, VSS                 3.07%, 3.82%        1.20%, 1.09%
+slew misses                   78 pins             0
+V7 enclosure markers          101                 0
+cells placed                  49,116              48,417
+power at TT                   311 mW              310.8 mW
+============================  ==================  ==================
+
+The worst setup path is now ``egr_tready[2]`` into the east bay's FIFO
+count, an input with 480 ps outside the block. We did not trace which of
+the changes between the runs took the 30 ps. The DRC sample covers 297 of 1,484 windows, so
+the rest of the die was not checked by the deck; ``--seed`` draws others.
+
+The first call of the target on ``f0a0c59`` asked for ``--record`` and
+``--release`` together, which the sign-off command refuses ("CI and
+releases compare figures with the record; write it in a run of your own").
+Its layouts and own checks were kept, and the second call ran the two
+sign-offs with ``--record`` alone.
