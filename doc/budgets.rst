@@ -159,7 +159,8 @@ Results in flat timing
 ----------------------
 
 The figures below come from ``make flat-timing`` on the layouts of the
-release run (commit ``f0a0c59``), with the script of commit ``b79a2e4``. It
+signed-off run of commit ``f0a0c59``, which the release run rebuilt
+unchanged, with the script of commit ``b79a2e4``. It
 times both levels as one design with the top's constraints, and lists for
 every partition port the worst setup and hold path through that port's pins
 on all eight copies. The functional mode is shown at the corner that binds

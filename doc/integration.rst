@@ -9,7 +9,8 @@ routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
 Figures below come from the layouts of commit ``f0a0c59`` built by ``make
-signoff`` in the release run, unless a line names another run.
+signoff``, which the release run of ``98fd9ea`` rebuilt unchanged, unless a
+line names another run.
 
 Outline and placement
 ---------------------
@@ -32,7 +33,7 @@ which keep every layer in its own direction. A quarter turn would turn the
 rows, the pins and the mesh across the kit's preferred directions (M8
 horizontal, M9 vertical), so it is not allowed. Nothing of the chip routes over the block, because its signals and
 its mesh fill M1 to M9 there. The sign-off checks of the top ran on this
-outline, and its figures (release run) are die 143,272 um2 and a core of
+outline, and its figures (signed-off run) are die 143,272 um2 and a core of
 139,882 um2.
 
 Pins

@@ -102,7 +102,7 @@ Misses and open points
   or with the clocks in asynchronous groups. With ``clk`` at 1,200 ps it
   read 1,102.0 ps. We have not found its source, so a user of the view should
   take the top's period from the clock and not from this attribute.
-- On the release layouts (commit ``f0a0c59``) the attribute reads 998.2 ps
+- On the signed-off layouts (commit ``f0a0c59``) the attribute reads 998.2 ps
   at SS, 689.3 ps at TT and 549.1 ps at FF. In a session set up as the SS
   view's, the timer's minimum period report gave 911.2 ps for ``clk`` with
   register paths only, 975.1 ps with the port paths at their budgets, and

@@ -9,7 +9,8 @@ bounds are 7 cycles from the lane's token register to the bank's value write
 for each of the 64 pairs, and 6 cycles from the bank's read of a page word
 to the east-edge output register.
 
-We ran it on commit ``f0a0c59``, the commit of the release layouts, with
+We ran it on commit ``f0a0c59``, the commit of the signed-off layouts, and
+again on the release commit ``98fd9ea`` with the same output, with
 ``rtl/``, ``tb/`` and ``tests/`` as committed, from the repository root::
 
   bash tests/latency/run.sh

@@ -3,7 +3,7 @@ Own checks of the routed levels
 
 These are the project's own scripts for what the sign-off command does not
 measure. The figures below come from the routed partition and top of the
-release run, ``make signoff`` on a fresh clone of commit ``f0a0c59``, unless
+signed-off run, ``make signoff`` on a fresh clone of commit ``f0a0c59``, unless
 a paragraph names an earlier layout. The flat timing with the port lines
 was run with the script of commit ``b79a2e4`` and its successor on the same
 layouts, which the main build gave bit for bit (equal DEF hashes).

@@ -25,3 +25,5 @@ flat_f0a0c59_func_SS,flat timing,0.0188,0.000,0.0155,,,
 flat_f0a0c59_func_FF,flat timing,0.2444,0.000,0.0082,,,
 flat_f0a0c59_shift_SS,flat timing,7.8849,0.000,0.0155,,,
 flat_f0a0c59_shift_FF,flat timing,8.3424,0.000,0.0082,,,
+release_98fd9ea_shr_lane,sign-off release,0.0360,0.000,0.0081,,0,5752
+release_98fd9ea_shr_top,sign-off release,0.0193,0.000,0.0089,,0,7202
