@@ -125,7 +125,7 @@ synth-unit:
 # PARTITION LAYOUT
 LANE_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
 LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
-LANE_PLACE := flow/scan_swap.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+LANE_PLACE := flow/scan_swap.tcl flow/spares.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 lane_stage = $(call layout,shr_lane,$(LANE)/synth.v,$(LANE_SDC),flow/$(1).tcl,$(LANE)/$(2),BUILD_DIR=$(LANE) $(3))
 
 $(LANE)/floorplan.inputs: $(LANE)/synth.v FORCE
@@ -144,6 +144,7 @@ $(LANE)/place.inputs: $(LANE)/2_grid.def FORCE
 
 $(LANE)/6_place.def $(LANE)/6_place.v &: $(LANE)/place.inputs
 	$(call lane_stage,scan_swap,3_scan_swap)
+	$(call lane_stage,spares,3_spares)
 	$(call lane_stage,global_place,4_global_place)
 	$(call lane_stage,scan_stitch,5_scan_stitch)
 	$(call lane_stage,detail_place,6_place)
@@ -189,6 +190,7 @@ $(TOP)/place.inputs: $(TOP)/2_grid.def FORCE
 
 $(TOP)/6_place.def $(TOP)/6_place.v &: $(TOP)/place.inputs
 	$(call top_stage,scan_swap,3_scan_swap)
+	$(call top_stage,spares,3_spares)
 	$(call top_stage,global_place,4_global_place)
 	$(call top_stage,scan_stitch,5_scan_stitch)
 	$(call top_stage,detail_place,6_place)
@@ -411,6 +413,8 @@ clock-report-lane-SS clock-report-lane-FF: clock-report-lane-%:
 clock-report-top-SS clock-report-top-FF: clock-report-top-%: clock-report-lane-%
 	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_$*.txt)
 
+# CHECK_DROP_ISLAND=i5 make check-layout-lane removes one island of spares
+# before the check, to see it fail.
 LAYOUT_STAGE ?= 9_final
 check_layout = DESIGN=$(1) BLOCK_DIR=$(LANE) CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS)/layout_$(1).txt \
 	openroad -no_init -threads 2 -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(1).log

@@ -37,7 +37,7 @@ if {$stage_input eq "9_final"} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

@@ -1,4 +1,4 @@
-set stage_input 3_scan_swap
+set stage_input 3_spares
 source flow/load.tcl
 
 # GLOBAL PLACEMENT

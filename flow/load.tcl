@@ -65,4 +65,19 @@ if {[info exists signal_rc_layers]} {
   set_wire_rc -signal -layers $signal_rc_layers
 }
 set_dont_use $dont_use
+
+# SPARES
+# Spare cells and their tie nets stay out of repair, resizing and buffer
+# removal. The tree builder stops on a flop or clock gate that is marked so,
+# and those spares are fixed in place and reach no timed path anyway.
+set spare_cells {}
+foreach cell [get_cells -quiet spare_*] {
+  if {![regexp {^(SDFH|ICG)} [get_property $cell ref_name]]} {
+    lappend spare_cells $cell
+  }
+}
+if {[llength $spare_cells]} {
+  set_dont_touch $spare_cells
+  set_dont_touch [get_nets -quiet spare_*]
+}
 hook load

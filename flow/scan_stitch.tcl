@@ -38,6 +38,7 @@ proc clock_port {net} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {$clock eq ""} {
     error "scan flop [$inst getName] has no clock port"

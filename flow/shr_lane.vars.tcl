@@ -61,6 +61,51 @@ set scan_chains {{clk 0 8}}   ;# clock, first chain, chains
 set max_chain_length 1000
 set sync_first_stage {*stage1*}
 
+# SPARES
+# Seven islands leave every row site within 27 um of one, in the rows below
+# the macros and in the channel between the trie and the value macros. The
+# content follows the partition netlist's own mix, with a strong inverter
+# and buffer for a port or a long net, and the kit has no mux cell, so a
+# 2:1 mux is an AO22 with an inverter.
+set spare_islands {
+  i0 19.0 18.0
+  i1 57.7 18.0
+  i2 96.3 18.0
+  i3 19.0 54.0
+  i4 57.7 54.0
+  i5 98.0 60.0
+  i6 36.6 94.0
+}
+set spare_island_width 6.0
+set spare_island_rows 12
+set spare_island_cells {
+  INVx1_ASAP7_75t_L 4
+  INVx8_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 3
+  BUFx4_ASAP7_75t_L 1
+  BUFx12f_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 4
+  NAND3x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 4
+  NOR3x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 3
+  OR2x2_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 3
+  AOI22x1_ASAP7_75t_L 2
+  OAI21x1_ASAP7_75t_L 3
+  OAI22x1_ASAP7_75t_L 2
+  AO21x1_ASAP7_75t_L 3
+  AO22x1_ASAP7_75t_L 3
+  OA21x2_ASAP7_75t_L 2
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 5
+  ICGx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_loads 16
+
 # PLACEMENT
 set signal_layers M2-M5
 set clock_layers M4-M5

@@ -86,6 +86,60 @@ set scan_enable_tree {
 set free_test_inputs {scan_en}
 set held_test_inputs {scan_mode 0}
 
+# SPARES
+# Thirteen islands along the middle of the spine, 41.6 um apart, the fifth
+# of them over the register block, and four in each bay leave every row
+# site within 29 um of one. The content follows the top's netlist, which is
+# mostly buffers, inverters, flops and the crossbar's AND-OR gates.
+set spare_islands {
+  spine00 14.0 135.8
+  spine01 55.6 135.8
+  spine02 97.2 135.8
+  spine03 138.8 135.8
+  spine04 180.4 135.8
+  spine05 222.0 135.8
+  spine06 263.6 135.8
+  spine07 305.2 135.8
+  spine08 346.8 135.8
+  spine09 388.4 135.8
+  spine10 430.0 135.8
+  spine11 471.6 135.8
+  spine12 513.2 135.8
+  west0 7.9 30.0
+  west1 7.9 85.0
+  west2 7.9 187.0
+  west3 7.9 242.0
+  east0 519.4 30.0
+  east1 519.4 85.0
+  east2 519.4 187.0
+  east3 519.4 242.0
+}
+set spare_island_width 5.0
+set spare_island_rows 10
+set spare_island_cells {
+  INVx1_ASAP7_75t_L 2
+  INVx8_ASAP7_75t_L 1
+  BUFx2_ASAP7_75t_L 1
+  BUFx12f_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NAND3x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 2
+  NOR3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  AO221x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_R 2
+  ICGx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_loads 16
+
 # PLACEMENT
 # The top's long hauls cross the partitions, where only M6 and M7 are free,
 # so its wires are estimated with their values.

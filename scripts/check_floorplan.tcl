@@ -472,12 +472,19 @@ if {$stage eq "placed"} {
   set plain 0
   set off_enable 0
   set unchained {}
+  set spare_flops 0
+  set spare_on_enable 0
   foreach cell $cells {
     set master [[$cell getMaster] getName]
     if {[string match DFF* $master]} {
       incr plain
     }
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$cell getName]]} {
+      incr spare_flops
+      if {[source_port [[$cell findITerm SE] getNet]] eq "scan_en"} {
+        incr spare_on_enable
+      }
+    } elseif {[string match SDFH* $master]} {
       dict set unchained [$cell getName] 1
       if {[source_port [[$cell findITerm SE] getNet]] ne "scan_en"} {
         incr off_enable
@@ -491,6 +498,11 @@ if {$stage eq "placed"} {
     fail "$off_enable scan flops have SE off scan_en"
   } else {
     pass "every scan flop has SE on scan_en"
+  }
+  if {$spare_on_enable > 0} {
+    fail "$spare_on_enable of $spare_flops spare flops have SE on scan_en"
+  } elseif {$spare_flops > 0} {
+    pass "$spare_flops spare flops stay off scan_en"
   }
 
   foreach entry $scan_chains {

@@ -224,4 +224,151 @@ if {[llength $hard_blocks]} {
   within "north margin less south margin" [expr {$north_gap - $south_gap}] [expr {-$y_step}] $y_step um
 }
 
+
+# SPARES
+# An unused spare has every input on a tie cell's net and its output open.
+# Every placed logic cell but a buffer must lie within max_spare_distance
+# of an island whose unused spares hold every planned kind.
+# CHECK_DROP_ISLAND=NAME removes one island first, to see the check fail.
+set max_spare_distance 30.0
+if {[info exists ::env(CHECK_DROP_ISLAND)]} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_$::env(CHECK_DROP_ISLAND)_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  result "removed $dropped cells of island $::env(CHECK_DROP_ISLAND)"
+}
+
+set kinds {}
+foreach {master count} $spare_island_cells {
+  regsub {_ASAP7_75t_\w+$} $master {} kind
+  dict set kinds $kind $count
+}
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set islands {}
+set counts {}
+set used 0
+set spare_faults 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([^_]+)_(.+)_\d+$} [$inst getName] -> island kind]} continue
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "spare [$inst getName] is not fixed in place"
+    incr spare_faults
+  }
+  if {$kind eq "tie"} continue
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal] && ![tied $iterm]} {
+      set unused 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set unused 0
+    }
+  }
+  if {!$unused} {
+    incr used
+    continue
+  }
+  dict incr counts [list $island $kind]
+  set box [$inst getBBox]
+  if {![dict exists $islands $island]} {
+    dict set islands $island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign [dict get $islands $island] x0 y0 x1 y1
+    dict set islands $island [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+
+set complete {}
+set total 0
+foreach island [lsort -dictionary [dict keys $islands]] {
+  set missing {}
+  set short {}
+  set cells 0
+  dict for {kind count} $kinds {
+    set have [expr {[dict exists $counts [list $island $kind]] ? [dict get $counts [list $island $kind]] : 0}]
+    incr cells $have
+    if {$have == 0} {
+      lappend missing $kind
+    } elseif {$have < $count} {
+      lappend short "$kind $have of $count"
+    }
+  }
+  incr total $cells
+  lassign [dict get $islands $island] x0 y0 x1 y1
+  set text [format "island %s at %.1f %.1f: %d unused spares" $island [um [expr {($x0 + $x1) / 2}]] \
+    [um [expr {($y0 + $y1) / 2}]] $cells]
+  if {[llength $short]} {
+    append text " (" [join $short ", "] ")"
+  }
+  if {[llength $missing]} {
+    result "$text, lacks [join $missing {, }]"
+  } else {
+    result "$text, every kind"
+    dict set complete $island [dict get $islands $island]
+  }
+}
+set kind_totals {}
+dict for {key count} $counts {
+  dict incr kind_totals [lindex $key 1] $count
+}
+result "spares by kind: [join [lmap kind [dict keys $kinds] {format %s=%d $kind [expr {[dict exists $kind_totals $kind] ? [dict get $kind_totals $kind] : 0}]}] { }]"
+result [format "spares: %d unused in %d islands, %d complete, %d used" $total [dict size $islands] \
+  [dict size $complete] $used]
+if {$spare_faults == 0 && [dict size $islands]} {
+  pass "every spare is fixed in place"
+}
+
+if {![dict size $complete]} {
+  fail "no island holds every kind of spare"
+} else {
+  set worst {0 {} {}}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced]} continue
+    if {[string match spare_* [$inst getName]] || [regexp {^(BUF|HB)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    dict for {island island_box} $complete {
+      lassign $island_box x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $island]
+      }
+    }
+    if {[lindex $nearest 0] > [lindex $worst 0]} {
+      set worst [list [lindex $nearest 0] [$inst getName] [lindex $nearest 1]]
+    }
+  }
+  lassign $worst distance name island
+  set text [format "farthest logic cell %s is %.1f um from island %s, at most %.1f um" $name [um $distance] \
+    $island $max_spare_distance]
+  if {[um $distance] > $max_spare_distance} {
+    fail $text
+  } else {
+    pass $text
+  }
+}
+
 finish

@@ -158,10 +158,11 @@ def module_ports(path, module):
 
 
 def scan_flop_count(path):
+    # Spare flops are placed for later fixes and stay off the chains.
     count = 0
     with open(path) as netlist:
         for line in netlist:
-            if re.match(r"\s*SDFH\w+_ASAP7_75t_\w+\s", line):
+            if re.match(r"\s*SDFH\w+_ASAP7_75t_\w+\s", line) and not re.match(r"\s*\S+\s+\\?spare_", line):
                 count += 1
     return count
 
