@@ -258,7 +258,7 @@ equiv-lane: $(EQUIV)/placed/pass
 
 
 # PARTITION CLOCK TREE, ROUTING AND GDS
-LANE_ROUTE := flow/corners.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
+LANE_ROUTE := flow/corners.tcl flow/cts.tcl flow/decap.tcl flow/route.tcl flow/finish.tcl
 KIT := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -8,9 +8,9 @@ set reports $build/reports
 file mkdir $reports
 
 # FILL
-# Plain fillers only, because decap cells placed after routing can break the
-# spacing to wires that already pass over them. Each threshold flavour has
-# its own implant, so each gets its own fillers.
+# Decap went in before detailed routing, so fillers take only the gaps
+# narrower than the smallest decap. Each threshold flavour has its own
+# implant, so each gets its own fillers.
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor

@@ -48,6 +48,9 @@ if {[sta::worst_slack -max -corner SS] < -50} {
   error "global route: setup misses by [format %.1f [sta::worst_slack -max -corner SS]] ps"
 }
 
+# DECOUPLING CAPACITANCE
+source flow/decap.tcl
+
 # DETAILED ROUTE
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]

@@ -113,6 +113,12 @@ set max_row_density 0.70
 set placement_slack_target -50
 set place_density 0.62
 
+# ROUTING
+# Decap goes first within 2 um of the clock tree, the pipelines named here
+# and the macros' pins.
+set decap_reach 2.0
+set decap_priority {u_bank_*}
+
 # PICTURES
 set picture_pixels 440
 set picture_supplies false

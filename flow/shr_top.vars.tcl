@@ -158,6 +158,11 @@ set placement_slack_target -50
 set place_density 0.45
 
 # ROUTING
+# Decap goes first within 2 um of the clock tree, the pipelines named here
+# and the macros' pins.
+set decap_reach 2.0
+set decap_priority {u_xbar*}
+
 # Sign-off extraction read slews up to 0.39 ns against the 0.32 ns limit on
 # the scan enable tree and on nets over the partitions, where the router's
 # estimate had them under 0.31 ns, so repair keeps 25% in hand.
