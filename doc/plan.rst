@@ -495,3 +495,90 @@ with the test enable tied to ``scan_en``, gate the FIFO entries, the stack
 and the chunk registers. SLVT cells stay under 35% of the cell count:
 synthesis starts from RVT and LVT and uses SLVT only on the paths that need
 it.
+
+Spare cells and decoupling
+--------------------------
+
+A late functional fix must be possible in metal alone, so both levels carry
+islands of spare cells, placed and fixed before global placement. Each
+island holds every kind that a small fix of its level's logic needs, and
+every logic cell other than a buffer lies within 30 um of a complete
+island.
+
+The content of an island follows its level's netlist and the usual shape of
+a fix. Inverting gates (NAND, NOR, AOI, OAI) map any small cone, so they
+stand above their share of the netlist. The positive AND-OR gates, which
+are a third of the partition's logic, follow in smaller numbers. The kit
+has no mux cell, so a 2:1 mux is an AO22 with an inverter on its select.
+A strong inverter and buffer can drive a partition port or a long spine
+net, and the flops are the scan flops that the flow swaps in, with the
+design's clock gate beside them. The top's logic is mostly buffers,
+flops, inverters and the crossbar's AND-OR gates, so its islands are
+smaller and add an AO221.
+
+=================  =========  =========  ====================================
+Cell               Partition  Top        Use
+=================  =========  =========  ====================================
+INVx1              4          2          inversion, mux select
+INVx8              1          1          port or long net
+BUFx2              3          1          delay, fanout split
+BUFx4              1          .          fanout split
+BUFx12f            1          1          port or long net
+NAND2x1, NOR2x1    4 each     2 each     general logic
+NAND3x1, NOR3x1    2 each     1 each     general logic
+AND2x2, OR2x2      3, 2       .          enables, qualifiers
+AOI21x1, OAI21x1   3 each     1 each     complex logic
+AOI22x1, OAI22x1   2 each     1 each     complex logic
+AO21x1             3          .          as in the netlist
+AO22x1             3          1          mux
+AO221x1            .          1          crossbar select
+OA21x2             2          .          as in the netlist
+XOR2x1, XNOR2x1    1 each     1 each     compare, invert a bit
+SDFHx1             5          2          a new or retimed register
+ICGx1              1          1          a new clock enable
+TIEHIx1            1          1          a constant one
+Spares             54         23
+TIELOx1 (ties)     10         4          hold every spare input low
+=================  =========  =========  ====================================
+
+Combinational spares are LVT, because a fix usually lands on a path that
+is already short of time, and the flops, clock gate and ties take the
+design's RVT. The partition's seven islands are 6 um wide and five or six
+rows high. Six stand on a 38.7 um grid under the macros (at 19, 57.7 and
+96.3 um in x, 18 and 54 um in y, the sixth moved to 98 by 60 to reach the
+rows below the register files), and the seventh stands in the channel
+between the trie and the value macros (36.6 by 94 um). That is 378 spares,
+1.0% of the 38,168 placed cells of release 1.0, and 70 tie cells. The
+top's islands are 5 um wide and three rows high, 13 along the middle of the
+spine every 41.6 um from x = 14 um (the fifth over the register block, the
+second to tenth along the crossbar) and four in each bay at y = 30, 85, 187
+and 242 um. That is 483 spares, about 1% of the top's own placed cells,
+and 84 tie cells. From each island's middle, the farthest row site is 27 um
+away in the partition and 28.3 um at the top.
+
+Every spare is named ``spare_ISLAND_CELL_N`` and every tie cell
+``spare_ISLAND_tie_N``, on a net ``spare_ISLAND_tie_N_net`` that drives at
+most 16 inputs of its neighbours. Every input of a spare is tied low
+through a tie cell, never straight to a rail, so an ECO only moves the pin
+to another net. Outputs are left open. Spare flops have CLK, D, SE and SI
+tied low, and the clock gate has CLK, ENA and SE tied low. A spare flop
+then loads no clock net, adds no clock power and no sink to balance, and
+can never shift, so it stays out of the chains. A fix that uses one
+connects its CLK to the nearest leaf of the tree. Sign-off treats the tied
+clock pins as constant, so they leave no register unclocked. The scan
+stitcher and the scan checks leave ``spare_*`` flops out, and every stage
+marks the combinational spares and the tie nets dont_touch, so repair,
+resizing and buffer removal leave them alone. The flops and clock gates are
+not marked, because the tree builder stops on a marked flop, and they lie
+on no timed path anyway.
+
+Decap is placed after global routing and its repairs, before detailed
+routing. The decap cells carry obstructions on M1 only, below the router's
+lowest layer, so they take no routing track and cannot crowd the global
+routes. They go first within 2 um of the clock tree's buffers and gates, of
+the bank pipelines (``u_bank_*``) in the partition and the crossbar
+(``u_xbar*``) at the top, and of the macros' and partitions' pins. Every
+other gap of at least four sites follows, with the largest decaps that fit
+and the threshold flavour of the cell to the west, so that implants run on
+unbroken. Plain fillers take the narrower gaps. The figures of each level
+stand in runs/, "Spares and decap".
