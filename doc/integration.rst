@@ -367,10 +367,16 @@ FF, and the top's clock tree was balanced against it.
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period reads 998.2 ps at SS (689.3 ps at
-TT, 549.1 ps at FF) on the release layouts, where the register paths need
-911.2 ps at SS and 975.1 ps with the port paths, so the period must be taken
-from the clock and not from that attribute. The SDC files read the sign-off command's procedure
+shr_top"). Its ``clk`` minimum period (998.2 ps at SS,
+689.3 ps at TT and 549.1 ps at FF on the release layouts) is the period that
+the top's register paths need with every output at its ``max_capacitance`` of
+184.32 fF, because 13 outputs share their net with logic inside the top
+(``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and 7, ``egr_tvalid`` 2
+and 6). At the 4 fF of our budgets the register paths need 911.2 ps at SS. The
+attribute counts no port path, and where the internal paths need more than
+the clock period it reads just under that period, so the loads on these pins
+must stay well below the limit and the period is taken from the clock and the
+port arcs (runs, "Minimum period of clk"). The SDC files read the sign-off command's procedure
 for the mean-arrival clock reference, so a timer elsewhere needs an
 equivalent.
 

@@ -112,3 +112,95 @@ Misses and open points
   partitions' period check either. The source is still open.
 - The views were not timed against the top's layout, and no consumer has
   read them. Sign-off judges no view of the top.
+
+
+Minimum period of clk
+---------------------
+
+The ``clk`` minimum period of the top's view is the period that the top's
+register paths need when every output is loaded to the largest capacitance
+the view allows. The view writer runs the load axis of each output pin's
+tables up to that pin's ``max_capacitance``, and with no limit in the
+constraints this is the limit of the cell that drives the pin (184.32 fF for
+``BUFx4_ASAP7_75t_R``, at every corner). It then times the internal paths at
+that load. Thirteen outputs share their net with a gate inside the top:
+``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and 7, and ``egr_tvalid``
+2 and 6. The worst of these paths starts at the register
+``u_west_bay.ing_tready[3]``, runs through the buffers of the
+``ing_tready[3]`` pin and goes on from the pin's net to the enable of a clock
+gate of the west bay's skid buffer
+(``u_west_bay.g_lane[3].u_skid.g_entry[0].u_gate.u_icg``). At the 4 fF of the
+top's constraints it has 314.8 ps to spare. At 184.32 fF the last port buffer
+takes 280.9 ps instead of 46.8 ps and 3.8 ps are left. No ``hclk`` output
+shares its net, so the ``hclk`` figure equals its register paths.
+
+We wrote the views again in ``build/shr_top/minperiod/`` as the Makefile
+does (6 s and 0.8 GB a corner), and each was identical to the copied one
+apart from its first line. Each test below changed one thing in a copy of the
+view's constraints, or added one command after them, and wrote the SS view to
+a scratch file.
+
+==================================================================================  ==============
+Change from the SS view's session                                                   ``clk`` figure
+==================================================================================  ==============
+none                                                                                998.2 ps
+setup uncertainty 0 instead of 30 ps                                                968.2 ps
+no derates                                                                          950.7 ps
+clock period 1,100 or 1,200 ps                                                      998.2 ps
+clock period 990 ps                                                                 990.0 ps
+clock period 950 ps                                                                 950.0 ps
+clock period 900 ps                                                                 911.2 ps
+one group of ``clk`` port budgets cut by 80 or 100 ps, or the ``hclk`` ones by 200  998.2 ps
+``hclk`` at 2,000 or 3,000 ps, or the crossing exceptions deleted                   998.2 ps
+partition view without its minimum period, pulse width or clock tree delays         998.2 ps
+partition view with 50 ps on every setup, hold or clock to output arc               998.2 ps
+``set_load`` 20 fF on the outputs                                                   998.2 ps
+setup checks of two clock gates in the west bay doubled                             999.996 ps
+false path from the ``u_west_bay.ing_tready`` registers                             911.2 ps
+``set_max_capacitance`` 46.08 fF on the outputs                                     998.2 ps
+``set_max_capacitance`` 184.32 fF on the design                                     998.2 ps
+``set_max_capacitance`` 160 fF on the design                                        955.3 ps
+``set_max_capacitance`` 92.16 fF on the design                                      911.2 ps
+==================================================================================  ==============
+
+The writer never gives these paths more than the clock period. When they
+need more, it writes the period less 0.004 ps, or the register figure at the
+timed load where that is larger. This fits the earlier layout's readings of
+999.996 ps at a 1,000 ps clock and 1,102.0 ps at 1,200 ps. The figure holds
+no share of the period. The uncertainty is counted once and the derates as
+the timer applies them. A capacitance limit on the output ports is not read,
+but one on the design is, and it caps the outputs' ``max_capacitance``.
+
+The timer agrees once the outputs carry the same load. Its register figure
+with ``set_load`` on every output is:
+
+=========  ==========  ==========  ==========  ============
+Corner     View        4 fF        184.32 fF   View, 92.16
+                                               fF limit
+=========  ==========  ==========  ==========  ============
+SS         998.2 ps    911.2 ps    996.2 ps    911.2 ps
+TT         689.3 ps    657.6 ps    698.2 ps    657.6 ps
+FF         549.1 ps    514.0 ps    557.4 ps    514.0 ps
+=========  ==========  ==========  ==========  ============
+
+At 184.32 fF the timer's worst register path is the one named above::
+
+    u_west_bay.g_lane[3].u_skid.g_entry[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1220.16 1216.33    3.83 (MET)
+    187.98  774.86  280.89 1000.56 ^ port_buffer10698/Y (BUFx4_ASAP7_75t_R)
+
+The figure is therefore correct for the load range that the view states, and
+we left the view as it is. A design load limit in the view's constraints
+would bring the figure down to the register paths, but it would also narrow
+the load axis of every output table and hand the integrator a load limit
+that no budget of ours defines. The cause in the layout is that these 13
+pins are not isolated from the logic that reads them, and the next routed
+top should have each of them driven by a buffer of its own. The attribute
+also leaves out the port paths at their budgets (975.1 ps at SS), the
+partitions' own minimum period (969.5 ps) and every path between the clocks.
+The partition's figure of 969.5 ps equals its register paths, with or
+without a 92.16 fF limit.
+
+We did not find the exact load and slew at which the writer times these
+paths. Its figure differs from the timer's at 184.32 fF by 2.1 ps at SS and
+by 8.8 and 8.3 ps at TT and FF. No layout with isolated port nets was built,
+and the chip's loads on the 13 pins are not known.
