@@ -291,6 +291,9 @@ runs/shr_lane_route.png: $(LANE)/9_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=shr_lane BUILD_DIR=$(LANE) PICTURE_DEF=9_final PICTURE=$@ \
 	openroad -no_init -exit flow/picture.tcl
 
+runs/shr_lane_spares.png: $(LANE)/9_final.def scripts/spares_map.py
+	python3 scripts/spares_map.py $< $@ $(addprefix $(KIT)/lef/,$(addsuffix .lef,fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46))
+
 cts-lane: $(LANE)/7_cts.def
 route-lane: $(LANE)/9_final.def
 gds-lane: $(LANE)/9_final.gds
@@ -315,6 +318,9 @@ $(TOP)/9_final.gds: $(TOP)/9_final.def $(LANE)/9_final.gds $(LANE)/shr_lane.lef 
 runs/shr_top_route.png: $(TOP)/9_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=shr_top BUILD_DIR=$(TOP) PICTURE_DEF=9_final PICTURE=$@ \
 	openroad -no_init -exit flow/picture.tcl
+
+runs/shr_top_spares.png: $(TOP)/9_final.def $(LANE)/shr_lane.lef scripts/spares_map.py
+	python3 scripts/spares_map.py $< $@ $(LANE)/shr_lane.lef
 
 cts-top: $(TOP)/7_cts.def
 route-top: $(TOP)/9_final.def
