@@ -8,9 +8,9 @@ north edge, and clocks, resets and scan are on the south edge. The block
 routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
-Figures below come from the layouts of commit ``f0a0c59`` built by ``make
-signoff``, which the release run of ``98fd9ea`` rebuilt unchanged, unless a
-line names another run.
+Figures below come from the layouts of commit ``2a500ea`` (release 1.1, with
+spare cells and decap) built by ``make signoff``, unless a line names another
+run.
 
 Outline and placement
 ---------------------
@@ -25,7 +25,8 @@ partitions                     eight of 115.452 x 115.560 um, four columns
 channels                       11.988 um between partition columns
 spine                          36.17 um between the two partition rows
 bays                           12.636 um (west) and 12.906 um (east)
-cells of the top's own         22,878 after synthesis, 48,417 placed
+cells of the top's own         23,299 after synthesis, 48,297 placed,
+                               567 of them spares and their ties
 =============================  ==========================================
 
 The views are drawn for R0. The block can also be placed MX, MY or R180,
@@ -114,13 +115,14 @@ drop in the top, VDD                  2.0%         1.20%, top's sign-off run
                                                    (estimate)
 drop in the top, VSS                  2.0%         1.09%, top's sign-off run
                                                    (estimate)
-power on the workload at TT           none         36.6 mW a partition, 310.8 mW
-                                                   for the block, 18.1 mW of it in
+power on the workload at TT           none         36.6 mW a partition, 310.9 mW
+                                                   for the block, 18.4 mW of it in
                                                    the top's own cells (estimate)
 ====================================  ===========  ===============================
 
 The figures come from the sign-off runs of ``make signoff`` on commit
-``f0a0c59``.
+``2a500ea``. The decap cells have no Liberty view, so they change neither
+figure.
 
 Both drops are static. The partition's has ideal supplies on its 42 M5
 shapes a rail. The top's has them at the bump points, and sign-off draws
@@ -247,7 +249,7 @@ chain mixes clocks or ends on a synchronizer's first stage.
 =============  ======  ========================  ==============
 Chains         Clock   Registers                 Flip-flops
 =============  ======  ========================  ==============
-0 to 63        clk     chain c of u_lane_n is    856 or 857
+0 to 63        clk     chain c of u_lane_n is    864 or 865
                        chain 8n + c
 64 to 73       clk     bays and crossbar         912 or 913
 74             hclk    register block and        329
@@ -295,39 +297,56 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-The flat timing of the release layouts lists the worst path through every
+The flat timing of the 1.1 layouts lists the worst path through every
 port of the top (``make flat-timing``, Own checks of the routed levels,
 section Flat timing). Each budget holds at both corners.
 
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +124.9 ps      +325.1 ps      +63.6 ps     +27.3 ps
-``ing_tdata``             +102.7 ps      +321.2 ps      +39.9 ps     +9.8 ps
-``ing_tkeep``             +115.9 ps      +332.4 ps      +57.1 ps     +20.4 ps
-``ing_tlast``             +131.2 ps      +342.0 ps      +75.2 ps     +27.3 ps
-``ing_tready``            +175.6 ps      +379.2 ps      +154.2 ps    +80.3 ps
-``egr_tvalid``            +182.0 ps      +336.0 ps      +111.8 ps    +35.4 ps
-``egr_tdata``             +169.1 ps      +328.2 ps      +84.7 ps     +25.8 ps
-``egr_tlast``             +196.7 ps      +341.7 ps      +113.9 ps    +34.3 ps
-``egr_tready``            +18.8 ps       +244.4 ps      +59.5 ps     +27.6 ps
-``ahb_*`` inputs          +598.7 ps      +928.7 ps      +68.6 ps     +34.0 ps
-``ahb_hrdata``            +384.9 ps      +842.4 ps      +172.3 ps    +85.6 ps
-``ahb_hreadyout``         +1,024.7 ps    +1,144.6 ps    +188.0 ps    +91.1 ps
-``ahb_hresp``             +951.1 ps      +1,113.2 ps    +168.8 ps    +82.8 ps
-``hresetn``               +503.5 ps      +885.4 ps      +129.1 ps    +60.2 ps
-``scan_in``               +51.3 ps       +258.6 ps      +45.5 ps     +17.8 ps
-``scan_out``              +45.0 ps       +256.3 ps      +98.7 ps     +44.6 ps
-``rst_n``                 +289.7 ps      +657.2 ps      none         none
+``ing_tvalid``            +103.6 ps      +317.5 ps      +59.5 ps     +26.6 ps
+``ing_tdata``             +134.6 ps      +343.3 ps      +49.8 ps     +16.3 ps
+``ing_tkeep``             +167.2 ps      +359.2 ps      +52.3 ps     +15.7 ps
+``ing_tlast``             +236.3 ps      +388.6 ps      +71.5 ps     +22.9 ps
+``ing_tready``            +202.6 ps      +380.0 ps      +121.8 ps    +50.8 ps
+``egr_tvalid``            +149.1 ps      +331.8 ps      +59.6 ps     +24.7 ps
+``egr_tdata``             +102.8 ps      +312.4 ps      +63.0 ps     +28.2 ps
+``egr_tlast``             +154.0 ps      +342.1 ps      +92.6 ps     +39.4 ps
+``egr_tready``            +60.0 ps       +259.9 ps      +23.6 ps     +8.4 ps
+``ahb_*`` inputs          +551.9 ps      +908.1 ps      +63.3 ps     +26.6 ps
+``ahb_hrdata``            +471.4 ps      +873.3 ps      +162.8 ps    +85.0 ps
+``ahb_hreadyout``         +1,045.2 ps    +1,152.6 ps    +149.7 ps    +76.7 ps
+``ahb_hresp``             +950.3 ps      +1,110.3 ps    +195.7 ps    +96.2 ps
+``hresetn``               +664.2 ps      +967.3 ps      +138.6 ps    +63.3 ps
+``scan_in``               +87.8 ps       +263.0 ps      +48.3 ps     +15.7 ps
+``scan_out``              +59.5 ps       +255.8 ps      +89.8 ps     +36.5 ps
+``rst_n``                 +308.8 ps      +660.8 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the
-whole block starts at ``egr_tready``, which passes through the east bay's
-FIFO pop and bypass logic, so the chip's 480 ps for that input has only
-18.8 ps to spare. The sign-off runs of the top, in its own
+top's own logic starts at ``egr_tready``, which passes through the east bay's
+FIFO pop and bypass logic, so the chip's 480 ps for that input has
+60.0 ps to spare (18.8 ps on the 1.0 layouts). The worst path of the whole
+block, +17.6 ps at SS, lies inside every partition copy. The sign-off runs of the top, in its own
 extraction, give the same worst path (Status in the README).
+
+Spare cells and decap
+---------------------
+
+Both levels carry fixed islands of spare cells for a late fix in metal
+only: seven islands of 54 cells in each partition and 21 islands of 23 cells
+in the top (along the spine, in both bays and beside the register block),
+every input tied low through tie cells and every output open. Spare
+instances and their tie nets are named ``spare_<island>_...``; they are in
+the netlists, the DEF, the GDS and the hand-off views, outside the scan
+chains and the clock tree. An integrator must not remove them, nor treat
+their open outputs as errors. The procedure for using them is in
+Pilinite-SHR metal-only ECO, and their content and places in Pilinite-SHR
+plan, section Spare cells and decoupling. Decap cells fill 88.9% of the partition's free
+sites and 96.2% of the top's, and plain fillers the rest; they carry no
+Liberty view.
 
 Hand-off views
 --------------
@@ -338,7 +357,7 @@ Hand-off views
 View       Made from                                    Leaves out
 =========  ===========================================  ===============================================
 GDS        the routed and filled DEF, merged with the   the memories' layout (empty cells, the kit
-           kit's cell GDS, and for the top each         has none), metal fill, decap cells
+           kit's cell GDS, and for the top each         has none), metal fill
            partition's own GDS
 LEF        the routed layout of each level, every       the inside of the outline
            used layer blocked over the whole outline,
@@ -361,18 +380,20 @@ latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,
 derated by 10% for it, so every slack figure inside a partition that runs
 through a memory is an estimate. The mean flop arrival written beside the
-routed partition's views is 177.1 ps at SS, 130.8 ps at TT and 105.2 ps at
+routed partition's views is 179.5 ps at SS, 133.2 ps at TT and 108.0 ps at
 FF, and the top's clock tree was balanced against it.
 
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period (998.2 ps at SS,
-689.3 ps at TT and 549.1 ps at FF on the release layouts) is the period that
+shr_top"). Its ``clk`` minimum period (983.2 ps at SS,
+700.1 ps at TT and 551.9 ps at FF on the 1.1 layouts; 998.2, 689.3 and
+549.1 ps in release 1.0) is the period that
 the top's register paths need with every output at its ``max_capacitance`` of
 184.32 fF, because 13 outputs share their net with logic inside the top
 (``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and 7, ``egr_tvalid`` 2
-and 6). At the 4 fF of our budgets the register paths need 911.2 ps at SS. The
+and 6). At the 4 fF of our budgets the register paths needed 911.2 ps at SS on the
+1.0 layouts; that figure was not measured again on the 1.1 layouts. The
 attribute counts no port path, and where the internal paths need more than
 the clock period it reads just under that period, so the loads on these pins
 must stay well below the limit and the period is taken from the clock and the

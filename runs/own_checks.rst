@@ -2,11 +2,11 @@ Own checks of the routed levels
 ===============================
 
 These are the project's own scripts for what the sign-off command does not
-measure. The figures below come from the routed partition and top of the
-signed-off run, ``make signoff`` on a fresh clone of commit ``f0a0c59``, unless
-a paragraph names an earlier layout. The flat timing with the port lines
-was run with the script of commit ``b79a2e4`` and its successor on the same
-layouts, which the main build gave bit for bit (equal DEF hashes).
+measure. The figures below come from the routed partition and top of
+release 1.1, with spare cells and decap, signed off by ``make signoff`` with
+``--record`` on the main build of commit ``2a500ea``, unless a paragraph
+names an earlier layout. Release 1.0's figures (layouts of ``f0a0c59``) are
+given beside them where they moved.
 
 Flat timing
 -----------
@@ -14,23 +14,31 @@ Flat timing
 ``make flat-timing`` links both levels' final netlists as one design, with
 the partition's netlist in all eight copies and its SPEF read with ``-path``
 for each, and times it with the top's constraints of each mode, one corner a
-run. It links 2,032,269 instances and takes about 20 seconds a run.
+run. It links 795,916 instances (2,032,269 in 1.0, when single-site fillers
+filled every gap) and takes about 20 seconds a run.
 
 ==========  ============  =============  ==========
 Mode        Corner        Setup          Hold
 ==========  ============  =============  ==========
-func        SS            +18.8 ps       +15.5 ps
-func        FF            +244.4 ps      +8.2 ps
-shift       SS            +7,884.9 ps    +15.5 ps
-shift       FF            +8,342.4 ps    +8.2 ps
+func        SS            +17.6 ps       +16.6 ps
+func        FF            +255.8 ps      +8.4 ps
+shift       SS            +7,971.4 ps    +16.6 ps
+shift       FF            +8,373.3 ps    +8.4 ps
 ==========  ============  =============  ==========
 
-The worst setup path is inside the top, from ``egr_tready[2]`` to the east
-bay's FIFO count, and the worst hold path is inside every partition copy, on
-a scan input behind ``reset_n``, as in the partition's own sign-off. Across
-the partition edge the worst setup slack at SS is +51.3 ps into the
-partitions (``scan_in[12]``) and +45.0 ps out of them (``scan_out[36]``),
-and the worst hold slack at FF is +32.1 ps (``egr_tdata``).
+The worst setup path at SS is inside every partition copy, from
+``u_string.close_object[3]`` to ``u_depth.depth[53]`` (in 1.0 it was inside
+the top, from ``egr_tready[2]``, at +18.8 ps); the top's own worst is
++60.0 ps from ``egr_tready[6]``. The worst hold path at FF is inside the
+top, from ``egr_tready[4]`` to the east bay's ``egr_tvalid[4]`` register
+(+8.4 ps); inside the partition copies it is +9.5 ps, on a scan input of
+``u_string``. Across the partition edge
+the worst setup slack at SS is +87.8 ps into the partitions
+(``scan_in[52]``) and +59.5 ps out of them (``scan_out[57]``), and the worst
+hold slack at FF is +21.4 ps, from ``u_emit.xout_chunk[16]`` to the
+crossbar. With 1.0's layouts these were +51.3, +45.0 and +32.1 ps. The
+3,907 drivers without loads that the script reports without parasitics
+include the open outputs of the spares.
 
 The script also lists the worst setup and hold path through every port of
 the partition, over all eight copies, and through every port of the top.
@@ -67,19 +75,20 @@ between early and late, at one corner a run.
 ==========================================  ==============  ==============
 Figure                                      SS              FF
 ==========================================  ==============  ==============
-partition insertion, min, mean, max         161, 176, 204   reported
-partition port registers off the mean       13.1 ps         within 30 ps
-top ``clk`` insertion, min, mean, max       449.7, 464.1,   261.8, 269.3,
-                                            480.0           279.2
-top ``clk`` skew, all registers             30.4 ps         17.4 ps
-top ``clk`` port registers off the mean     14.4 ps         7.5 ps
-top ``hclk`` insertion, mean                206.3 ps        118.3 ps
-partition flops against the top's mean      -6.0 to +7.8    -0.1 to +8.0
+partition insertion, min, mean, max         161, 179, 207   92, 106, 125
+partition port registers off the mean       17.2 ps         12.4 ps
+top ``clk`` insertion, min, mean, max       435.8, 450.6,   255.0, 261.7,
+                                            470.8           274.2
+top ``clk`` skew, all registers             35.1 ps         19.1 ps
+top ``clk`` port registers off the mean     16.6 ps         12.2 ps
+top ``hclk`` insertion, mean                202.9 ps        117.1 ps
+partition flops against the top's mean      -5.8 to +10.7   -1.2 to +8.0
                                             ps              ps
-partition flops against the top's ports     up to 21.6 ps   up to 15.5 ps
+partition flops against the top's ports     up to 23.1 ps   up to 14.3 ps
 ==========================================  ==============  ==============
 
-Every line passes its 30 ps bound. On the layouts of ``2aa7bb1`` the
+Every line passes its 30 ps bound. The spare flops are left out of the
+partition's figures, since their clock pins are tied low. On the layouts of ``2aa7bb1`` the
 partitions' flops came 22 to 32 ps after the top's mean arrival at SS, and
 up to 44.6 ps from the top's port registers, because the tree stage set each
 partition pin's delay in steps of one buffer (about 29 ps) against its own
@@ -91,11 +100,26 @@ Layout check
 ------------
 
 ``make check-layout-lane check-layout-top`` holds the routed levels to the
-plan. Every rule passes: SLVT share 12.9% (partition) and 5.2% (top),
-against 35%; rows filled 59.6% and 30.9%; six channels of 11.988 um; bays of
-12.636 and 12.906 um; a spine of 36.168 um; a core margin of 2.052 um. The
-check was also seen to fail on an SLVT-heavy copy and on a partition moved
-by 2 um.
+plan. Every rule passes: SLVT share 9.7% (partition, 3,709 of 38,177 logic
+cells) and 6.9% (top, 3,305 of 48,168), against 35%; rows filled 59.9% and
+31.0%; six channels of 11.988 um; bays of 12.636 and 12.906 um; a spine of
+36.168 um; a core margin of 2.052 um. The check was also seen to fail on an
+SLVT-heavy copy and on a partition moved by 2 um.
+
+The check also counts the spare cells by kind and by island, requires every
+spare fixed and unused (inputs on tie nets, output open), and measures the
+straight distance from every placed logic cell other than a buffer or delay
+cell to the nearest island that holds every kind, at most 30 um. All 7
+islands of the partition (378 spares) and all 21 of the top (483) are
+complete, fixed and unused; the farthest cell is 24.3 um from island i5 in
+the partition and 27.2 um from island east0 at the top. With island i5 left
+out (``make check-layout-lane CHECK_DROP_ISLAND=i5``) it failed, as it
+should::
+
+  removed 64 cells of island i5
+  FAIL: farthest logic cell _46851_ is 59.3 um from island i4, at most 30.0 um
+
+The counts by kind and island stand in Spares and decap.
 
 That channel rule was wrong. It held each channel to 12.0 to 12.432 um, so
 it passed the 12.42 um channels of the first routed tops and failed the
@@ -113,7 +137,10 @@ Scan shift
 ----------
 
 ``make scan-lane scan-top`` shifts a stream through every chain of the
-routed netlists. All 8 partition chains (856 or 857 flops) and all 75 chains
+routed netlists. All 8 partition chains (864 or 865 flops) and all 75 chains
 at the top (64 through the partitions, 10 of 912 or 913 flops on ``clk`` and
-one of 329 on ``hclk``) pass, in 1 and 4 seconds. A cut chain and two
-swapped chains fail, as they should.
+one of 329 on ``hclk``) pass, in 1 and 3 seconds. The spare flops are not in
+any chain and are not counted. A cut chain and two swapped chains fail, as
+they should. Earlier versions of this record, the integration notes and the
+README gave 856 or 857 flops for the partition's chains, a figure of an
+earlier layout; the release 1.0 run had 864 or 865, as now.

@@ -27,3 +27,17 @@ flat_f0a0c59_shift_SS,flat timing,7.8849,0.000,0.0155,,,
 flat_f0a0c59_shift_FF,flat timing,8.3424,0.000,0.0082,,,
 release_98fd9ea_shr_lane,sign-off release,0.0360,0.000,0.0081,,0,5752
 release_98fd9ea_shr_top,sign-off release,0.0193,0.000,0.0089,,0,7202
+place_2a500ea_shr_lane,placement,0.0003,0.000,,,,8052
+place_2a500ea_shr_top,placement,0.1043,0.000,,,,113238
+groute_2a500ea_shr_lane,global route,0.0128,,0.0102,0,,
+groute_2a500ea_shr_top,global route,0.0440,,0.0103,0,,
+route_2a500ea_shr_lane,route,0.0176,0.000,0.0095,0,0,
+route_2a500ea_shr_top,route,0.0530,0.000,0.0094,0,0,
+route_nodecap_2a500ea_shr_lane,route,0.0180,,0.0095,0,0,
+route_nodecap_2a500ea_shr_top,route,0.0530,,0.0094,0,0,
+signoff_2a500ea_shr_lane,sign-off,0.0277,0.000,0.0093,,0,5785
+signoff_2a500ea_shr_top,sign-off,0.0574,0.000,0.0091,,0,7239
+flat_2a500ea_func_SS,flat timing,0.0176,0.000,0.0166,,,
+flat_2a500ea_func_FF,flat timing,0.2558,0.000,0.0084,,,
+flat_2a500ea_shift_SS,flat timing,7.9714,0.000,0.0166,,,
+flat_2a500ea_shift_FF,flat timing,8.3733,0.000,0.0084,,,

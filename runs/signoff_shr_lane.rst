@@ -162,3 +162,39 @@ lines and 99.6% of branches, and the draw caught 30 of 30 mutants and 18 of
 102 is argued equivalent (``runs/mutants.rst``). The equivalence of RTL and
 netlist is not a full proof for 7 points of ``u_classify``, which rest on
 random cycles.
+
+Release 1.1 layouts, with spares and decap
+------------------------------------------
+
+With seven islands of spare cells and the decap fill in the partition,
+``make signoff SIGNOFF_CORES=8`` (which passes ``--record``) on the main build
+of ``2a500ea`` gave SIGNOFF PASS for the partition, in 21 minutes of
+sign-off on 8 cores::
+
+  PASS  lvs          7 of 7 items passed, 114 s
+  PASS  slack        36 of 36 items passed, 151 s
+  PASS  equiv        6 of 6 items passed, 192 s
+  PASS  routing      6 of 6 items passed, 673 s
+  PASS  bench        11 of 11 items passed, 759 s
+  PASS  drc          3 of 3 items passed, 825 s
+          note: the deck ran on 36 of the die's 144 windows; --seed draws others
+          note: 19487 markers lie in 10 rules that stock blocks break too, and are not judged
+  PASS  coverage     3 of 3 items passed, 830 s
+  PASS  gatesim      16 of 16 items passed, 860 s
+  PASS  power        3 of 3 items passed, 884 s
+  PASS  ir           2 of 2 items passed, 928 s
+  PASS  mutants      2 of 2 items passed, 1035 s
+          note: survivor 92 (control): rtl/lane_lookup.sv:288: ...
+          note: survivor 102 (control): rtl/lane_stack.sv:406: 'state == STACK_RUN' stuck at 1, in the logic of u_stack.begin_close
+  PASS  rtl          7 of 7 items passed, 1277 s
+          note: not a full proof: 11 of 21376 compare points rest on 20000 random cycles (u_classify.out_data[17], ...)
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS shr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +27.7 ps at SS and hold +9.3 ps at FF (+36.0 and +8.1 ps in
+1.0), the drop 0.66% on VDD and 0.69% on VSS, 36.6 mW on the workload at TT,
+34,093 cells after synthesis (unchanged) and 38,327 placed, 448 of them
+spares and ties. The spares are in the netlist, DEF and GDS that LVS, DRC,
+equivalence and gate simulation read. The equivalence of RTL and netlist
+rests on random cycles for 11 points (7 in 1.0); Spares and decap lists
+them. The figures that moved are tabled in Spares and decap.

@@ -156,3 +156,36 @@ The first call of the target on ``f0a0c59`` asked for ``--record`` and
 releases compare figures with the record; write it in a run of your own").
 Its layouts and own checks were kept, and the second call ran the two
 sign-offs with ``--record`` alone.
+
+Release 1.1 layouts, with spares and decap
+------------------------------------------
+
+With 21 islands of spare cells and the decap fill in the top, on the
+partition of the same run, ``make signoff SIGNOFF_CORES=8`` (with
+``--record``) on the main build of ``2a500ea`` gave SIGNOFF PASS for the top,
+in 35 minutes on 8 cores, most of them in DRC::
+
+  PASS  slack        36 of 36 items passed, 242 s
+  PASS  lvs          7 of 7 items passed, 385 s
+  PASS  bench        12 of 12 items passed, 437 s
+  PASS  power        4 of 4 items passed, 593 s
+  PASS  ir           2 of 2 items passed, 818 s
+          note: static, with ideal supplies: VDD at the 468 points of power.sources; VSS at the 432 points of power.sources
+  PASS  gatesim      16 of 16 items passed, 896 s
+  PASS  routing      6 of 6 items passed, 951 s
+  PASS  mutants      2 of 2 items passed, 1527 s
+          note: survivor 21 (all): rtl/rf_32x46.sv:12: u_xbar.g_lane[0].u_input.u_rest.g_entry[0].u_gate.clk inverted at pin wclk of u_lane_5.u_tail.u_macro
+  PASS  drc          3 of 3 items passed, 2122 s
+          note: the deck ran on 297 of the die's 1484 windows; --seed draws others
+          note: 245814 markers lie in 13 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS shr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +57.4 ps at SS and hold +9.1 ps at FF (+19.3 and +8.9 ps in
+1.0), the drop 1.20% on VDD and 1.09% on VSS, 310.9 mW on the workload at TT,
+23,299 cells after synthesis and 48,297 placed, 567 of them spares and ties.
+The worst setup path is from ``egr_tready[6]`` into the east bay's FIFO
+entry clock gate. The DRC sample again covers 297 of 1,484 windows, so most
+of the die, decap included, was not checked by the deck. The figures that
+moved are tabled in Spares and decap.
