@@ -159,8 +159,8 @@ Results in flat timing
 ----------------------
 
 The figures below come from ``make flat-timing`` on the layouts of the
-signed-off run of commit ``f0a0c59``, which the release run rebuilt
-unchanged, with the script of commit ``b79a2e4``. It
+signed-off run of commit ``2a500ea`` (release 1.1, with spares and decap).
+It
 times both levels as one design with the top's constraints, and lists for
 every partition port the worst setup and hold path through that port's pins
 on all eight copies. The functional mode is shown at the corner that binds
@@ -170,58 +170,64 @@ the worst path crosses.
 ===================  =====  ==============  ==========  =============  ==========
 Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
 ===================  =====  ==============  ==========  =============  ==========
-``ing_tvalid``       in     +147.9 ps       u_lane_2    +125.0 ps      u_lane_4
-``ing_tdata``        in     +152.9 ps       u_lane_3    +53.6 ps       u_lane_0
-``ing_tkeep``        in     +140.2 ps       u_lane_3    +68.7 ps       u_lane_4
-``ing_tlast``        in     +162.9 ps       u_lane_3    +68.3 ps       u_lane_4
-``ing_credit``       out    +184.7 ps       u_lane_3    +56.8 ps       u_lane_0
-``egr_tvalid``       out    +142.1 ps       u_lane_1    +80.4 ps       u_lane_3
-``egr_tdata``        out    +128.8 ps       u_lane_1    +32.1 ps       u_lane_3
-``egr_tlast``        out    +132.7 ps       u_lane_4    +78.1 ps       u_lane_3
-``egr_credit``       in     +299.4 ps       u_lane_4    +70.7 ps       u_lane_3
-``xout_valid``       out    +239.7 ps       u_lane_4    +85.1 ps       u_lane_5
-``xout_bank``        out    +152.6 ps       u_lane_4    +56.1 ps       u_lane_2
-``xout_column``      out    +303.6 ps       u_lane_0    +47.8 ps       u_lane_2
-``xout_rep``         out    +247.8 ps       u_lane_0    +99.0 ps       u_lane_6
-``xout_def``         out    +221.7 ps       u_lane_0    +62.0 ps       u_lane_6
-``xout_len``         out    +379.2 ps       u_lane_0    +50.4 ps       u_lane_1
-``xout_last``        out    +426.1 ps       u_lane_0    +58.2 ps       u_lane_2
-``xout_chunk``       out    +278.4 ps       u_lane_0    +36.9 ps       u_lane_1
-``xout_credit``      in     +435.2 ps       u_lane_0    +62.7 ps       u_lane_5
-``xin_valid``        in     +231.1 ps       u_lane_0    +93.8 ps       u_lane_5
-``xin_lane``         in     +227.4 ps       u_lane_3    +64.1 ps       u_lane_6
-``xin_column``       in     +346.7 ps       u_lane_0    +61.5 ps       u_lane_1
-``xin_rep``          in     +266.8 ps       u_lane_4    +57.9 ps       u_lane_6
-``xin_def``          in     +284.8 ps       u_lane_4    +58.1 ps       u_lane_6
-``xin_len``          in     +347.9 ps       u_lane_4    +52.9 ps       u_lane_6
-``xin_last``         in     +332.2 ps       u_lane_3    +68.0 ps       u_lane_5
-``xin_chunk``        in     +228.0 ps       u_lane_4    +56.6 ps       u_lane_2
-``xin_credit``       out    +372.6 ps       u_lane_0    +54.3 ps       u_lane_2
-``sch_valid``        in     +216.6 ps       u_lane_3    +88.2 ps       u_lane_5
-``sch_op``           in     +196.6 ps       u_lane_3    +67.6 ps       u_lane_1
-``sch_addr``         in     +157.2 ps       u_lane_3    +68.6 ps       u_lane_5
-``sch_data``         in     +141.1 ps       u_lane_0    +63.1 ps       u_lane_5
-``sch_ack``          out    +245.8 ps       u_lane_7    +61.7 ps       u_lane_5
-``sts_ready``        out    +389.4 ps       u_lane_3    +37.9 ps       u_lane_5
-``sts_idle``         out    +359.4 ps       u_lane_3    +64.2 ps       u_lane_1
-``sts_malformed``    out    +389.7 ps       u_lane_3    +37.1 ps       u_lane_5
-``sts_deep``         out    +395.7 ps       u_lane_3    +37.7 ps       u_lane_5
-``sts_skip``         out    +229.5 ps       u_lane_7    +71.7 ps       u_lane_5
-``rst_n``            in     +289.7 ps       u_lane_7    +55.5 ps       u_lane_5
-``scan_in``          in     +51.3 ps        u_lane_1    +57.0 ps       u_lane_7
-``scan_out``         out    +45.0 ps        u_lane_4    +60.2 ps       u_lane_6
+``ing_tvalid``       in     +132.8 ps       u_lane_1    +94.7 ps       u_lane_4
+``ing_tdata``        in     +143.0 ps       u_lane_7    +44.8 ps       u_lane_4
+``ing_tkeep``        in     +164.2 ps       u_lane_2    +45.7 ps       u_lane_4
+``ing_tlast``        in     +181.5 ps       u_lane_7    +53.9 ps       u_lane_4
+``ing_credit``       out    +219.8 ps       u_lane_3    +39.5 ps       u_lane_0
+``egr_tvalid``       out    +130.1 ps       u_lane_1    +94.1 ps       u_lane_7
+``egr_tdata``        out    +147.5 ps       u_lane_1    +35.5 ps       u_lane_7
+``egr_tlast``        out    +179.0 ps       u_lane_1    +49.3 ps       u_lane_3
+``egr_credit``       in     +205.5 ps       u_lane_0    +60.2 ps       u_lane_7
+``xout_valid``       out    +256.5 ps       u_lane_0    +76.0 ps       u_lane_2
+``xout_bank``        out    +148.1 ps       u_lane_0    +57.6 ps       u_lane_2
+``xout_column``      out    +331.8 ps       u_lane_0    +47.1 ps       u_lane_2
+``xout_rep``         out    +228.1 ps       u_lane_0    +104.1 ps      u_lane_5
+``xout_def``         out    +270.9 ps       u_lane_0    +45.1 ps       u_lane_2
+``xout_len``         out    +326.9 ps       u_lane_0    +45.1 ps       u_lane_2
+``xout_last``        out    +415.9 ps       u_lane_3    +42.9 ps       u_lane_2
+``xout_chunk``       out    +330.6 ps       u_lane_0    +21.4 ps       u_lane_2
+``xout_credit``      in     +592.5 ps       u_lane_1    +68.2 ps       u_lane_5
+``xin_valid``        in     +240.4 ps       u_lane_0    +104.6 ps      u_lane_5
+``xin_lane``         in     +323.6 ps       u_lane_0    +63.2 ps       u_lane_2
+``xin_column``       in     +332.0 ps       u_lane_4    +68.9 ps       u_lane_6
+``xin_rep``          in     +331.8 ps       u_lane_7    +58.1 ps       u_lane_1
+``xin_def``          in     +355.6 ps       u_lane_4    +59.7 ps       u_lane_5
+``xin_len``          in     +387.1 ps       u_lane_3    +57.8 ps       u_lane_2
+``xin_last``         in     +458.7 ps       u_lane_4    +60.7 ps       u_lane_5
+``xin_chunk``        in     +334.3 ps       u_lane_0    +61.1 ps       u_lane_5
+``xin_credit``       out    +418.0 ps       u_lane_0    +41.0 ps       u_lane_1
+``sch_valid``        in     +211.1 ps       u_lane_3    +90.3 ps       u_lane_1
+``sch_op``           in     +215.8 ps       u_lane_3    +77.4 ps       u_lane_1
+``sch_addr``         in     +169.4 ps       u_lane_7    +81.9 ps       u_lane_1
+``sch_data``         in     +163.7 ps       u_lane_7    +74.1 ps       u_lane_5
+``sch_ack``          out    +271.9 ps       u_lane_3    +73.3 ps       u_lane_5
+``sts_ready``        out    +299.9 ps       u_lane_7    +45.6 ps       u_lane_1
+``sts_idle``         out    +274.9 ps       u_lane_3    +76.9 ps       u_lane_5
+``sts_malformed``    out    +405.4 ps       u_lane_7    +73.5 ps       u_lane_5
+``sts_deep``         out    +319.8 ps       u_lane_7    +71.6 ps       u_lane_1
+``sts_skip``         out    +282.0 ps       u_lane_7    +66.7 ps       u_lane_5
+``rst_n``            in     +308.8 ps       u_lane_0    +63.9 ps       u_lane_5
+``scan_in``          in     +87.8 ps        u_lane_6    +38.9 ps       u_lane_7
+``scan_out``         out    +59.5 ps        u_lane_7    +50.4 ps       u_lane_2
 ===================  =====  ==============  ==========  =============  ==========
 
 No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
 ``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
-The whole design has +18.8 ps of setup at SS, on ``egr_tready[2]`` inside
-the top, and +8.2 ps of hold at FF, inside every partition on a scan input
-(``reset_n`` to a queue register). At the other corners the boundary has
-more room: at FF setup is at least +256.3 ps, and at SS hold is at least
-+76.4 ps. The shift mode gives at least +9,045.0 ps of setup at SS across
-the boundary, and the same hold as the functional mode.
+The whole design has +17.6 ps of setup at SS, inside every partition copy
+(``u_string`` to ``u_depth``), and +8.4 ps of hold at FF, inside the top
+from ``egr_tready[4]``. At the other corners the boundary has more room: at
+FF setup is at least +255.8 ps, and at SS hold is at least +72.1 ps. The
+shift mode gives at least +9,059.5 ps of setup at SS across the boundary,
+and the same hold as the functional mode. On the 1.0 layouts (``f0a0c59``)
+the whole design had +18.8 ps of setup and +8.2 ps of hold, and the
+closest ports were ``scan_in`` (+51.3 ps) and ``scan_out`` (+45.0 ps).
 
 The scan ports are the closest, and the worst path of each prints in full.
+The parts below were read on the 1.0 layouts (``f0a0c59``) and not read
+again on the 1.1 layouts, where both scan ports have more slack
+(``scan_in[52]`` into u_lane_6 at +87.8 ps, ``scan_out[57]`` of u_lane_7 at
++59.5 ps).
 We read the arrival at the partition pin against the partition's mean clock
 arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
 of the same layouts, and take 465 ps for all. The part of the other level is
