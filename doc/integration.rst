@@ -375,6 +375,14 @@ SDC        the constraints of both modes, func and      a capture mode
            shift, with their port budgets
 =========  ===========================================  ===============================================
 
+The partition's Liberty gives its ``clk`` a minimum period of 999.996 ps at
+SS, 846.5 ps at TT and 684.9 ps at FF. Nine of its outputs share their port
+buffer's net with logic inside the partition, so at the outputs' 184.32 fF
+limit some register paths need more than the period, and the view writer
+then writes the period less 0.004 ps. With the outputs capped at 20 fF the
+SS figure is 982.5 ps (runs, "Minimum period of clk"). The view is read only
+by the top's sign-off, where these outputs drive short nets of the top.
+
 The partition's Liberty gives the clock's insertion only as the earliest and
 latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,

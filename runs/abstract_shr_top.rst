@@ -204,3 +204,41 @@ We did not find the exact load and slew at which the writer times these
 paths. Its figure differs from the timer's at 184.32 fF by 2.1 ps at SS and
 by 8.8 and 8.3 ps at TT and FF. No layout with isolated port nets was built,
 and the chip's loads on the 13 pins are not known.
+
+On the layouts with spares and decap (main build of ``2a500ea``) the top's
+view reads 983.2 ps at SS, 700.1 ps at TT and 551.9 ps at FF for ``clk`` and
+793.9 ps at SS for ``hclk``. The table above was not measured again there.
+The same 13 top outputs still share their nets with logic inside the top.
+
+The partition's view now shows the same effect. Its ``clk`` minimum period
+is 999.996 ps at SS (969.5 ps in 1.0), 846.5 ps at TT (766.7) and 684.9 ps
+at FF (668.9). Nine partition outputs share the net of their BUFx4 port
+buffer with logic inside the partition, where 1.0 had four: ``scan_out`` 0
+to 5, each behind the last flop of its chain, and ``xout_len`` 1 to 3 (read
+from the final DEF: the port buffer's output net has other cell inputs on
+it, a timing repair buffer among them on ``scan_out[2]``). We did not trace
+which stage put them there. We wrote the SS view
+again in a scratch folder, from a wrapper that sources the partition's
+functional constraints and adds one line, with the view stage of the
+Makefile:
+
+==================================================  ===============
+Change from the SS view's session                   ``clk`` figure
+==================================================  ===============
+none                                                999.996 ps, the
+                                                    same view
+``set_max_capacitance`` 92.16 fF on the design      999.996 ps
+clock period 1,200 ps                               1,199.995 ps
+clock period 1,200 ps, ``set_max_capacitance`` 20   982.5 ps
+fF on the design
+==================================================  ===============
+
+So at the outputs' 184.32 fF limit some register path of the partition
+through a shared output net needs more than 1,200 ps, and the writer writes
+the period less 0.004 ps. With the outputs' loads capped at 20 fF the figure
+falls to 982.5 ps, the register paths (the partition's worst setup path in
+flat timing has +17.6 ps). The top's sign-off reads this attribute as the
+partition's minimum period and passes it by 0.004 ps at SS; inside the top
+these outputs drive the top's own short nets, not 184 fF. We did not find
+which path sets the figure, and the partition's port buffers are not
+isolated either; both levels need a buffer of its own on each such port.
