@@ -41,3 +41,5 @@ flat_2a500ea_func_SS,flat timing,0.0176,0.000,0.0166,,,
 flat_2a500ea_func_FF,flat timing,0.2558,0.000,0.0084,,,
 flat_2a500ea_shift_SS,flat timing,7.9714,0.000,0.0166,,,
 flat_2a500ea_shift_FF,flat timing,8.3733,0.000,0.0084,,,
+release_774ecfa_shr_lane,sign-off release,0.0277,0.000,0.0093,,0,5785
+release_774ecfa_shr_top,sign-off release,0.0574,0.000,0.0091,,0,7239
