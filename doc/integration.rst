@@ -325,28 +325,28 @@ Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
-``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the
-top's own logic starts at ``egr_tready``, which passes through the east bay's
-FIFO pop and bypass logic, so the chip's 480 ps for that input has
-60.0 ps to spare (18.8 ps on the 1.0 layouts). The worst path of the whole
-block, +17.6 ps at SS, lies inside every partition copy. The sign-off runs of the top, in its own
-extraction, give the same worst path (Status in the README).
+``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the top's
+own logic starts at ``egr_tready``, which passes through the east bay's FIFO
+pop and bypass logic, so the chip's 480 ps for that input has 60.0 ps to
+spare (18.8 ps on the 1.0 layouts). The worst path of the whole block,
++17.6 ps at SS, lies inside every partition copy. The top's sign-off, in its
+own extraction, gives the same worst path of the top's own logic (Status in
+the README).
 
 Spare cells and decap
 ---------------------
 
-Both levels carry fixed islands of spare cells for a late fix in metal
-only: seven islands of 54 cells in each partition and 21 islands of 23 cells
-in the top (along the spine, in both bays and beside the register block),
-every input tied low through tie cells and every output open. Spare
-instances and their tie nets are named ``spare_<island>_...``; they are in
-the netlists, the DEF, the GDS and the hand-off views, outside the scan
-chains and the clock tree. An integrator must not remove them, nor treat
-their open outputs as errors. The procedure for using them is in
-Pilinite-SHR metal-only ECO, and their content and places in Pilinite-SHR
-plan, section Spare cells and decoupling. Decap cells fill 88.9% of the partition's free
-sites and 96.2% of the top's, and plain fillers the rest; they carry no
-Liberty view.
+Both levels carry fixed islands of spare cells for a late fix in metal only:
+seven islands of 54 cells in each partition and 21 islands of 23 cells in
+the top (along the spine, in both bays and beside the register block), every
+input tied low through tie cells and every output open. Spare instances and
+their tie nets are named ``spare_<island>_...``; they are in the netlists,
+the DEF, the GDS and the hand-off views, outside the scan chains and the
+clock tree. An integrator must not remove them, nor treat their open outputs
+as errors. The procedure for using them is in Pilinite-SHR metal-only ECO,
+and their content and places in Pilinite-SHR plan, section Spare cells and
+decoupling. Decap cells fill 88.9% of the partition's free sites and 96.2%
+of the top's, and plain fillers the rest; they carry no Liberty view.
 
 Hand-off views
 --------------
@@ -394,20 +394,19 @@ FF, and the top's clock tree was balanced against it.
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period (983.2 ps at SS,
-700.1 ps at TT and 551.9 ps at FF on the 1.1 layouts; 998.2, 689.3 and
-549.1 ps in release 1.0) is the period that
-the top's register paths need with every output at its ``max_capacitance`` of
-184.32 fF, because 13 outputs share their net with logic inside the top
-(``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and 7, ``egr_tvalid`` 2
-and 6). At the 4 fF of our budgets the register paths needed 911.2 ps at SS on the
-1.0 layouts; that figure was not measured again on the 1.1 layouts. The
-attribute counts no port path, and where the internal paths need more than
-the clock period it reads just under that period, so the loads on these pins
-must stay well below the limit and the period is taken from the clock and the
-port arcs (runs, "Minimum period of clk"). The SDC files read the sign-off command's procedure
-for the mean-arrival clock reference, so a timer elsewhere needs an
-equivalent.
+shr_top"). Its ``clk`` minimum period (983.2 ps at SS, 700.1 ps at TT and
+551.9 ps at FF on the 1.1 layouts; 998.2, 689.3 and 549.1 ps in release 1.0)
+is the period that the top's register paths need with every output at its
+``max_capacitance`` of 184.32 fF, because 13 outputs share their net with
+logic inside the top (``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and
+7, ``egr_tvalid`` 2 and 6). At the 4 fF of our budgets the register paths
+needed 911.2 ps at SS on the 1.0 layouts; that figure was not measured again
+on the 1.1 layouts. The attribute counts no port path, and where the
+internal paths need more than the clock period it reads just under that
+period, so the loads on these pins must stay well below the limit and the
+period is taken from the clock and the port arcs (runs, "Minimum period of
+clk"). The SDC files read the sign-off command's procedure for the
+mean-arrival clock reference, so a timer elsewhere needs an equivalent.
 
 LVS of both levels traced the GDS's metal and vias to the cells' pins,
 because the kit has no LVS deck, and at the top the partitions are traced to
