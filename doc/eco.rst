@@ -134,8 +134,10 @@ Each ECO works in ``build/eco/LEVEL/``. The release's files are copied into
 and the views), and are read there only. The hand-off folder does not hold
 the DEF, so the release build of 1.1 must be kept, or rebuilt from its tag
 and checked against the hand-off's ``SHA256SUMS``. Only the netlist and
-SPEF can be checked so, because the GDS files of two builds differed in the
-release run (Release 1.0, section Hand-off).
+SPEF can be checked so, because the GDS files of two builds differ in a few
+bytes (Release 1.0 and Release 1.1, section Hand-off). In the 1.1 release
+run KLayout's layout comparison found the two builds' GDS files equal in
+every cell and shape, so a rebuilt GDS is checked that way.
 
 ==================================  ==========================================
 Target                              Builds or checks
