@@ -394,12 +394,14 @@ Registers
 ---------
 
 The register block is an AHB-Lite slave on ``hclk``. Only word transfers
-(``ahb_hsize`` = 2) are accepted. Any other size gets an ERROR response and
-has no effect. Addresses not listed read as zero and ignore writes, with
-OKAY, and writes to the read-only registers are ignored with OKAY. Every
+(``ahb_hsize`` = 2) to the offsets listed below are accepted. A transfer of
+any other size, and a read or a write of any size to an offset that is not
+listed (0x01C, and 0x040 to 0xFFC), gets an ERROR response and has no
+effect. Writes to the read-only registers are ignored with OKAY. Every
 response but a COMMAND write has no wait state. An ERROR response takes two
 cycles, as AHB-Lite requires. ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are
-not read, so BUSY is taken as IDLE and SEQ as NONSEQ.
+not read, so BUSY is taken as IDLE and SEQ as NONSEQ. Up to release 1.1 an
+offset that is not listed read as zero and ignored writes, with OKAY.
 
 ======  ============  ====  =====================================================
 Offset  Name          Type  Fields
@@ -549,7 +551,19 @@ accept every order.
        then show the core's counts. CONFIG reads zero while the core keeps
        its applied configuration.
    * - AHB access during ``hresetn``
-     - No transfer can start. ``hreadyout`` is high.
+     - No transfer can start. ``hreadyout`` is high. A transfer whose
+       address phase or ERROR response meets the assertion of ``hresetn``
+       ends there, its response is lost, and it has no effect.
+   * - a transfer after an ERROR response
+     - An address phase in the ERROR's first cycle waits, as ``hreadyout``
+       is low. One in its second cycle is taken as usual: a listed register
+       answers with no wait, a COMMAND write starts, and another size or an
+       offset that is not listed starts a new two-cycle ERROR.
+   * - a transfer while a COMMAND is in flight
+     - It waits in its address phase while ``hreadyout`` is low, whatever
+       its offset or size, and is taken in the cycle the command's response
+       ends. A transfer to an offset that is not listed then answers ERROR
+       and does not touch the command.
    * - other AHB access during ``rst_n``
      - Registers read and write as usual. STATUS reads with core_ready low.
    * - first AHB transfer after ``hresetn``
