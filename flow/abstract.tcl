@@ -3,13 +3,14 @@
 set sdc_no_drivers 1
 set stage_input [expr {[info exists ::env(ABSTRACT_INPUT)] ? $::env(ABSTRACT_INPUT) : "9_final"}]
 source flow/load.tcl
+set routed [expr {$stage_input ne "6_place"}]
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so the routed partition's SPEF
 # serves every corner. With the tree built, the SDC is read again, so the
 # port budgets count from the mean clock arrival.
-if {$stage_input eq "9_final"} {
-  read_spef $build/9_final_SS.spef
+if {$routed} {
+  read_spef $build/${stage_input}_SS.spef
   set clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
@@ -32,7 +33,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # latest register, memories included. The top balances its tree against the
 # mean late arrival at the partition's flops, so that figure is written
 # beside the view.
-if {$stage_input eq "9_final"} {
+if {$routed} {
   set block [ord::get_db_block]
   set arrivals {}
   foreach pin [all_registers -clock_pins] {

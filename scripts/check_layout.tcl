@@ -263,6 +263,7 @@ proc tied {iterm} {
 set islands {}
 set counts {}
 set used 0
+set used_names {}
 set spare_faults 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([^_]+)_(.+)_\d+$} [$inst getName] -> island kind]} continue
@@ -283,6 +284,7 @@ foreach inst [$block getInsts] {
   }
   if {!$unused} {
     incr used
+    lappend used_names [$inst getName]
     continue
   }
   dict incr counts [list $island $kind]
@@ -336,6 +338,76 @@ if {$spare_faults == 0 && [dict size $islands]} {
   pass "every spare is fixed in place"
 }
 
+# ECO
+# CHECK_ECO_EDITS=FILE names the edits that the layout carries. The spares
+# in use must be exactly the ones they name, and each island's count of each
+# kind must have fallen by the spares used there and by no more. An island
+# that an ECO has drawn on may lack a kind, so the distance rule below is
+# then given as a figure and not judged.
+set eco_layout [expr {[info exists ::env(CHECK_ECO_EDITS)] && $::env(CHECK_ECO_EDITS) ne ""}]
+if {$eco_layout} {
+  set expected {}
+  set input [open $::env(CHECK_ECO_EDITS)]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*(connect|disconnect)\s+(spare_\S+)} $line -> action name] && ![string match *_tie_* $name] \
+        && [lsearch -exact $expected $name] < 0} {
+      lappend expected $name
+    }
+  }
+  close $input
+  set unexpected [lmap name $used_names {expr {[lsearch -exact $expected $name] < 0 ? $name : [continue]}}]
+  set idle [lmap name $expected {expr {[lsearch -exact $used_names $name] < 0 ? $name : [continue]}}]
+  if {[llength $unexpected] || [llength $idle]} {
+    fail "spares in use differ from the edits: in use only [join $unexpected { }], named only [join $idle { }]"
+  } else {
+    pass "the [llength $used_names] spares in use are the ones that [file tail $::env(CHECK_ECO_EDITS)] names"
+  }
+  set fallen {}
+  set count_faults 0
+  foreach island [lsort -dictionary [dict keys $islands]] {
+    dict for {kind planned} $kinds {
+      set taken 0
+      foreach name $expected {
+        if {[regexp {^spare_([^_]+)_(.+)_\d+$} $name -> used_island used_kind] && $used_island eq $island \
+            && $used_kind eq $kind} {
+          incr taken
+        }
+      }
+      set have [expr {[dict exists $counts [list $island $kind]] ? [dict get $counts [list $island $kind]] : 0}]
+      if {$have != $planned - $taken} {
+        fail "island $island holds $have unused $kind, planned $planned less $taken used"
+        incr count_faults
+      } elseif {$taken} {
+        lappend fallen "$island $kind $planned to $have"
+      }
+    }
+  }
+  if {!$count_faults} {
+    pass "spare counts fell by exactly the spares used ([join $fallen {, }]) and no other changed"
+  }
+}
+
+# CHECK_NEAREST=PATTERN gives the nearest complete island of each cell that
+# the pattern matches, to choose the spares of an ECO.
+if {[info exists ::env(CHECK_NEAREST)] && $::env(CHECK_NEAREST) ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(CHECK_NEAREST) [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    dict for {island island_box} $complete {
+      lassign $island_box x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      lappend ranked [list [um [expr {hypot($dx, $dy)}]] $island]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    result [format "nearest complete islands to %s: %s" [$inst getName] \
+      [join [lmap entry [lrange $ranked 0 2] {format "%s %.1f um" [lindex $entry 1] [lindex $entry 0]}] ", "]]
+  }
+}
+
 if {![dict size $complete]} {
   fail "no island holds every kind of spare"
 } else {
@@ -364,7 +436,9 @@ if {![dict size $complete]} {
   lassign $worst distance name island
   set text [format "farthest logic cell %s is %.1f um from island %s, at most %.1f um" $name [um $distance] \
     $island $max_spare_distance]
-  if {[um $distance] > $max_spare_distance} {
+  if {$eco_layout} {
+    result "after the ECO, $text (not judged on an ECO layout)"
+  } elseif {[um $distance] > $max_spare_distance} {
     fail $text
   } else {
     pass $text
