@@ -238,7 +238,9 @@ def main():
 
     print(f"eco_base: total {time.time() - started:.1f} s")
     if failed:
-        fail(f"{len(failed)} of {len(compared)} layers differ: " + " ".join(f"{l}/{d}" for l, d in failed))
+        print(f"eco_base: FAIL: {len(failed)} of {len(compared)} layers differ: "
+              + " ".join(f"{layer}/{datatype}" for layer, datatype in failed))
+        sys.exit(1)
     print(f"eco_base: PASS, {len(compared)} layers equal")
 
 
