@@ -96,12 +96,23 @@ $(LANE)/synth.v: $(LANE_SYNTH)/inputs
 # view out, for a first count before the partition is laid out.
 TOP_BLOCK_VIEW ?= $(LANE_VIEW)
 
+# The top's layout is that of release 1.1, which release 1.2 changes by a
+# metal-only ECO. Its synthesis therefore reads a copy of rtl/ with the ECO's
+# RTL change taken out again. TOP_BASE_ECO= synthesizes rtl/ as it stands.
+TOP_BASE_ECO ?= ahb_hole_error
+TOP_BASE_PATCH := $(if $(TOP_BASE_ECO),eco/$(TOP_BASE_ECO).patch)
+TOP_COPY := $(addprefix $(TOP_SYNTH)/rtl/,$(notdir $(TOP_RTL)))
+
 $(TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
-	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+	$(call inputs_hash,$(TOP_RTL) $(TOP_BASE_PATCH) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
 
 $(TOP)/synth.v: $(TOP_SYNTH)/inputs
-	@mkdir -p $(@D) $(TOP_SYNTH)
-	$(call synthesize,shr_top,$(TOP_SYNTH),$@,$(TOP_SDC),$(TOP_RTL),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
+	@mkdir -p $(@D)
+	rm -rf $(TOP_SYNTH)/rtl
+	mkdir -p $(TOP_SYNTH)/rtl
+	cp $(TOP_RTL) $(TOP_SYNTH)/rtl/
+	$(if $(TOP_BASE_PATCH),patch -R -f -p1 -d $(TOP_SYNTH) < $(TOP_BASE_PATCH))
+	$(call synthesize,shr_top,$(TOP_SYNTH),$@,$(TOP_SDC),$(TOP_COPY),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
 
 # A trial at another chunk width, apart from the main netlist:
 # make synth-trial CHUNK_BYTES=6
@@ -326,6 +337,106 @@ cts-top: $(TOP)/7_cts.def
 route-top: $(TOP)/9_final.def
 gds-top: $(TOP)/9_final.gds
 
+# TOP ECO
+# Release 1.2 is the routed top of release 1.1 with eco/$(ECO).edits made on
+# it in metal only. The base is rebuilt from RTL and must equal the 1.1
+# release run's DEF, netlist and SPEF, whose sums stand in
+# eco/shr_top_1_1.sha256. TOP_BASE_DIR=FOLDER checks another folder, to see
+# the check fail.
+ECO ?= ahb_hole_error
+ECO_TOP := $(BUILD)/eco/shr_top
+ECO_TOP_SYNTH := $(BUILD)/synth/shr_top_eco
+TOP_BASE_DIR ?= $(TOP)
+TOP_BASE_FILES := 9_final.def 9_final.v 9_final_SS.spef 9_final_FF.spef
+
+check-base-top: $(addprefix $(TOP_BASE_DIR)/,$(TOP_BASE_FILES))
+	cd $(TOP_BASE_DIR) && sha256sum --strict -c $(CURDIR)/eco/shr_top_1_1.sha256
+	test "$$(grep -v '^#' eco/shr_top_1_1.sha256 | awk '{print $$2}' | sort | tr '\n' ' ')" = \
+	  "$$(printf '%s\n' $(TOP_BASE_FILES) | sort | tr '\n' ' ')"
+
+base-sums-top:
+	echo "# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the 1.1 release run" > eco/shr_top_1_1.sha256
+	cd $(TOP_BASE_DIR) && sha256sum $(TOP_BASE_FILES) >> $(CURDIR)/eco/shr_top_1_1.sha256
+
+# The resynthesis of rtl/ is the reference of the ECO netlist's proof.
+ECO_TOP_RTL := $(BUILD)/eco/shr_top_rtl
+
+ECO_TOP_COPY := $(addprefix $(ECO_TOP_SYNTH)/rtl/,$(notdir $(TOP_RTL)))
+
+$(ECO_TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+
+$(ECO_TOP_RTL)/synth.v: $(ECO_TOP_SYNTH)/inputs
+	@mkdir -p $(@D)
+	rm -rf $(ECO_TOP_SYNTH)/rtl
+	mkdir -p $(ECO_TOP_SYNTH)/rtl
+	cp $(TOP_RTL) $(ECO_TOP_SYNTH)/rtl/
+	$(call synthesize,shr_top,$(ECO_TOP_SYNTH),$@,$(TOP_SDC),$(ECO_TOP_COPY),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
+
+ECO_STAGE := flow/eco.tcl eco/$(ECO).edits
+
+$(ECO_TOP)/eco.inputs: $(addprefix $(TOP)/,$(TOP_BASE_FILES)) FORCE
+	$(MAKE) --no-print-directory check-base-top
+	$(call inputs_hash,$(addprefix $(TOP)/,$(TOP_BASE_FILES)) $(TOP_SDC_FILES) $(TOP_FLOW) $(LANE_ROUTE) $(ECO_STAGE),ECO=$(ECO))
+
+$(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco.v $(ECO_TOP)/10_eco_SS.spef $(ECO_TOP)/10_eco_FF.spef $(ECO_TOP)/10_eco.nets &: $(ECO_TOP)/eco.inputs
+	cp $(TOP)/9_final.def $(ECO_TOP)/9_final.def
+	$(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/eco.tcl,$(ECO_TOP)/10_eco,BUILD_DIR=$(ECO_TOP) ECO=$(ECO))
+
+# Only the nets that the edits name may change their connections. The
+# report also lists the nets that the router moved to make room.
+$(ECO_TOP)/nets.txt: $(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco.nets scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(TOP)/9_final.def $< --expect $(ECO_TOP)/10_eco.nets --out $@
+
+$(ECO_TOP)/10_eco.gds: $(ECO_TOP)/10_eco.def $(LANE)/9_final.gds $(LANE)/shr_lane.lef flow/gds.py
+	$(call merge_gds,$<,$@,$(LANE)/shr_lane.lef,$(LANE)/9_final.gds,shr_lane) 2>&1 | tee $(ECO_TOP)/gds.log
+
+# OWN COMPARISONS OF THE BASE
+# Every layer below V1, and the mesh above M7, must be the base's, and so
+# must every cell, pin, row and special net. Each comparison is also run once
+# on a copy with one planted fault, which it must fail.
+ECO_FAULTS := $(BUILD)/eco/faults
+
+eco-base-top: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds $(ECO_TOP)/10_eco.def
+	python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_TOP)/10_eco.def
+	$(PYTHON_EXE) scripts/eco_base.py $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds shr_top --signal-top M7
+
+eco-base-faults-top: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds $(ECO_TOP)/10_eco.def
+	mkdir -p $(ECO_FAULTS)
+	python3 scripts/eco_faults.py move-cell $(ECO_TOP)/10_eco.def $(ECO_FAULTS)/moved_cell.def
+	status=0; python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_FAULTS)/moved_cell.def || status=$$?; test $$status -eq 1
+	python3 scripts/eco_faults.py change-special $(ECO_TOP)/10_eco.def $(ECO_FAULTS)/moved_stripe.def
+	status=0; python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_FAULTS)/moved_stripe.def || status=$$?; test $$status -eq 1
+	$(PYTHON_EXE) scripts/eco_faults.py alter-m1 $(ECO_TOP)/10_eco.gds $(ECO_FAULTS)/altered_m1.gds
+	status=0; $(PYTHON_EXE) scripts/eco_base.py $(TOP)/9_final.gds $(ECO_FAULTS)/altered_m1.gds shr_top --signal-top M7 \
+	  || status=$$?; test $$status -eq 1
+
+# The sign-off DRC windows that hold wiring of each changed net.
+eco-windows-top: $(ECO_TOP)/10_eco.def $(ECO_TOP)/nets.txt
+	$(PYTHON_EXE) scripts/eco_windows.py $(BUILD)/signoff/shr_top/drc $(ECO_TOP)/10_eco.def $(ECO_TOP)/nets.txt \
+	  | tee $(ECO_TOP)/windows.txt
+
+$(ECO_TOP)/spares.txt: eco/$(ECO).edits
+	@mkdir -p $(@D)
+	grep -o 'spare_[A-Za-z0-9]*_[A-Za-z0-9]*_[0-9]*' $< | grep -v _tie_ | sort -u > $@
+
+# The picture draws the nets whose pins changed over the base's GDS. The
+# nets that the router only moved reach far along the spine and are listed
+# in nets.txt.
+runs/shr_top_eco.png: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco.nets $(ECO_TOP)/spares.txt scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/9_final.gds -rd def=$(ECO_TOP)/10_eco.def \
+	  -rd nets=$(ECO_TOP)/10_eco.nets -rd cells=$(ECO_TOP)/spares.txt -rd out=$@ -r scripts/eco_picture.py
+
+eco-top: $(ECO_TOP)/10_eco.def $(ECO_TOP)/nets.txt
+eco-gds-top: $(ECO_TOP)/10_eco.gds
+eco-synth-top: $(ECO_TOP_RTL)/synth.v
+
+.PHONY: check-base-top base-sums-top eco-base-top eco-base-faults-top eco-windows-top eco-top eco-gds-top eco-synth-top
+
+# The top's signed-off layout, which the own checks and the hand-off read.
+TOP_FINAL_DIR := $(ECO_TOP)
+TOP_FINAL := 10_eco
+
 # HAND-OFF VIEWS
 # Each level's views come from its routed layout, a corner a session. The
 # top's constraints set the input drivers with no switch to leave them out,
@@ -348,29 +459,47 @@ $(TOP)/shr_top.lef $(TOP)/shr_top_SS.lib $(TOP)/shr_top_TT.lib $(TOP)/shr_top_FF
 	$(call top_view,TT)
 	$(call top_view,FF)
 
+# The ECO's views come from its own layout, the same way.
+eco_top_view = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_VIEW_SDC),flow/abstract.tcl,$(ECO_TOP)/abstract_$(1),BUILD_DIR=$(ECO_TOP) ABSTRACT_INPUT=10_eco CORNER=$(1))
+
+$(ECO_TOP)/abstract.inputs: $(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco_SS.spef $(TOP_VIEW_SDC) FORCE
+	$(call inputs_hash,$(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco_SS.spef $(TOP)/views/shr_top_func.sdc $(TOP)/views/shr_top_io.sdc $(TOP_FLOW) flow/abstract.tcl $(VIEW_HOOKS),)
+
+$(ECO_TOP)/shr_top.lef $(ECO_TOP)/shr_top_SS.lib $(ECO_TOP)/shr_top_TT.lib $(ECO_TOP)/shr_top_FF.lib &: $(ECO_TOP)/abstract.inputs
+	$(call eco_top_view,SS)
+	$(call eco_top_view,TT)
+	$(call eco_top_view,FF)
+
+eco-views-top: $(ECO_TOP)/shr_top.lef
+
+.PHONY: eco-views-top
+
 # Every file of the hand-off is named by its level, and the SDC of each mode
 # sources its level's port budgets beside it.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_views,LEVEL,FOLDER)
-handoff_views = $(2)/9_final.gds $(2)/9_final.v $(2)/9_final_SS.spef $(2)/9_final_FF.spef \
+# $(call handoff_views,LEVEL,FOLDER,STAGE)
+handoff_views = $(2)/$(3).gds $(2)/$(3).v $(2)/$(3)_SS.spef $(2)/$(3)_FF.spef \
 	$(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib
 
-# $(call handoff_level,LEVEL,FOLDER,SDC_FILES)
+# $(call handoff_level,LEVEL,FOLDER,STAGE,SDC_FILES)
 define handoff_level
-	cp $(2)/9_final.gds $(HANDOFF)/$(1).gds
-	cp $(2)/9_final.v $(HANDOFF)/$(1).v
+	cp $(2)/$(3).gds $(HANDOFF)/$(1).gds
+	cp $(2)/$(3).v $(HANDOFF)/$(1).v
 	cp $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_TT.lib $(2)/$(1)_FF.lib $(HANDOFF)/
-	cp $(2)/9_final_SS.spef $(HANDOFF)/$(1)_SS.spef
-	cp $(2)/9_final_FF.spef $(HANDOFF)/$(1)_FF.spef
-	cp $(3) $(HANDOFF)/
+	cp $(2)/$(3)_SS.spef $(HANDOFF)/$(1)_SS.spef
+	cp $(2)/$(3)_FF.spef $(HANDOFF)/$(1)_FF.spef
+	cp $(4) $(HANDOFF)/
 endef
 
-handoff: $(call handoff_views,shr_lane,$(LANE)) $(call handoff_views,shr_top,$(TOP))
+# The top's layout view must not change in a metal-only ECO, so its LEF is
+# compared with the base's.
+handoff: $(call handoff_views,shr_lane,$(LANE),9_final) $(call handoff_views,shr_top,$(TOP_FINAL_DIR),$(TOP_FINAL)) $(TOP)/shr_top.lef
+	cmp $(TOP)/shr_top.lef $(TOP_FINAL_DIR)/shr_top.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call handoff_level,shr_lane,$(LANE),$(LANE_SDC_FILES))
-	$(call handoff_level,shr_top,$(TOP),$(TOP_SDC_FILES))
+	$(call handoff_level,shr_lane,$(LANE),9_final,$(LANE_SDC_FILES))
+	$(call handoff_level,shr_top,$(TOP_FINAL_DIR),$(TOP_FINAL),$(TOP_SDC_FILES))
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 .PHONY: handoff abstract-top
@@ -382,7 +511,7 @@ abstract-top: $(TOP)/shr_top.lef
 BUMP_ROW ?= 60.8
 
 bump-sources: $(TOP)/2_grid.def
-	python3 scripts/bump_sources.py $< --row $(BUMP_ROW) --toml signoff/shr_top.toml
+	python3 scripts/bump_sources.py $< --row $(BUMP_ROW) --toml signoff/shr_top.common.toml
 
 .PHONY: bump-sources
 
@@ -400,7 +529,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT)
 	$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/flat_$(subst -,_,$*).log,\
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
-	TOP_NETLIST=$(TOP)/9_final.v TOP_SPEF=$(TOP)/9_final_$(call flat_corner,$*).spef \
+	TOP_NETLIST=$(TOP_FINAL_DIR)/$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL_DIR)/$(TOP_FINAL)_$(call flat_corner,$*).spef \
 	LANE_NETLIST=$(LANE)/9_final.v LANE_SPEF=$(LANE)/9_final_$(call flat_corner,$*).spef \
 	TOP_SDC=constraints/shr_top_$(call flat_mode,$*).sdc FLAT_REPORT=$(FLAT)/flat_$(subst -,_,$*).txt)
 
@@ -417,7 +546,7 @@ clock-report-lane-SS clock-report-lane-FF: clock-report-lane-%:
 
 # The top's report needs the partition's mean insertion delay from its own.
 clock-report-top-SS clock-report-top-FF: clock-report-top-%: clock-report-lane-%
-	$(call clock_report,shr_top,$(TOP),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_$*.txt)
+	$(call clock_report,shr_top,$(TOP_FINAL_DIR),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_STAGE=$(TOP_FINAL) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_$*.txt)
 
 # CHECK_DROP_ISLAND=i5 make check-layout-lane removes one island of spares
 # before the check, to see it fail.
@@ -429,9 +558,11 @@ check-layout-lane:
 	@mkdir -p $(CHECKS)
 	$(call check_layout,shr_lane,$(LANE)/$(LAYOUT_STAGE).def)
 
+# The top's check reads the ECO's layout, and the spares that its edits use
+# must be the only ones in use.
 check-layout-top:
 	@mkdir -p $(CHECKS)
-	$(call check_layout,shr_top,$(TOP)/$(LAYOUT_STAGE).def)
+	$(if $(ECO),CHECK_ECO_EDITS=eco/$(ECO).edits) $(call check_layout,shr_top,$(TOP_FINAL_DIR)/$(TOP_FINAL).def)
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
@@ -449,18 +580,23 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
-	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top
+	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top \
+	eco-base-top eco-base-faults-top eco-windows-top
 
 build-lane: gds-lane abstract-lane
-build-top: gds-top
+build-top: eco-synth-top eco-top eco-gds-top eco-views-top
 
 # The top's levels check takes the latest run of the partition under
 # build/signoff that judged its GDS, which is the one made just before.
 # A run's folder is removed first, so that a run that does not start leaves
 # no earlier verdict behind.
+# The top is signed off as the ECO of release 1.2.
+SIGNOFF_CONFIG_shr_lane := signoff/shr_lane.toml
+SIGNOFF_CONFIG_shr_top := signoff/shr_top_eco.toml
+
 signoff-shr_lane signoff-shr_top: signoff-%:
 	rm -rf $(BUILD)/signoff/$*
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_CHECKS)
+	signoff run $(SIGNOFF_CONFIG_$*) --out $(BUILD)/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_CHECKS)
 
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error signoff: the sign-off configurations read build/, so BUILD must stay build))
@@ -527,7 +663,7 @@ ci-early-lane: $(LANE)/6_place.def
 TOP_EARLY := $(BUILD)/shr_top_early
 
 ci-early-top: $(LANE_PLACED)/shr_lane_SS.lib
-	$(MAKE) --no-print-directory synth-top TOP=$(TOP_EARLY) TOP_SYNTH=$(BUILD)/synth/shr_top_early TOP_BLOCK_VIEW=$(LANE_PLACED)/shr_lane_SS.lib
+	$(MAKE) --no-print-directory synth-top TOP=$(TOP_EARLY) TOP_SYNTH=$(BUILD)/synth/shr_top_early TOP_BLOCK_VIEW=$(LANE_PLACED)/shr_lane_SS.lib TOP_BASE_ECO=
 	signoff run signoff/shr_top.toml --early $(TOP_EARLY)/synth.v -D lane_views=$(LANE_PLACED)
 
 clean:
@@ -550,7 +686,8 @@ unit-lane:
 SCAN_FAULT ?=
 
 scan-lane scan-top: scan-%:
-	python3 tests/scan/run_scan.py $* --build $(BUILD) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	python3 tests/scan/run_scan.py $* --build $(BUILD) $(if $(filter top,$*),--netlist $(TOP_FINAL_DIR)/$(TOP_FINAL).v) \
+	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
 # FOUR-STATE RESET CHECK
 # make xcheck, and make xcheck XCHECK_ARGS=+no_reset to see it fail
