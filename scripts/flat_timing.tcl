@@ -290,6 +290,46 @@ foreach group $groups {
     close $out
   }
 }
+# CLOCKS AND THE AHB PORTS
+# The worst path into the registers of each clock, and through the AHB-Lite
+# ports, for the run records. They are judged with the groups above.
+set views {}
+foreach clock [get_clocks -quiet {clk hclk}] {
+  lappend views [list "into [get_name $clock] registers" {} [all_registers -clock $clock -edge_triggered]]
+}
+set ahb_inputs [get_ports -quiet ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports -quiet ahb_* -filter "direction == output"]
+if {[llength $ahb_inputs]} {
+  lappend views [list "from the AHB inputs" $ahb_inputs {}]
+  lappend views [list "to the AHB outputs" {} $ahb_outputs]
+}
+foreach view $views {
+  lassign $view label from to
+  foreach side {max min} {
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    set options [list -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $from]} {
+      lappend options -from $from
+    }
+    if {[llength $to]} {
+      lappend options -to $to
+    }
+    set paths [find_timing_paths {*}$options]
+    if {![llength $paths]} {
+      result "$label: no $kind path"
+      continue
+    }
+    set path [lindex $paths 0]
+    foreach other $paths {
+      if {[$other slack] < [$path slack]} {
+        set path $other
+      }
+    }
+    result [format "%s: worst %s slack %.1f ps, %s to %s" $label $kind [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
 # An end may fail in two groups, but every failing end must lie in one.
 foreach side {max min} {
   set kind [expr {$side eq "max" ? "setup" : "hold"}]
