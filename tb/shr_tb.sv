@@ -579,6 +579,7 @@ module shr_tb;
   int          ahb_completed = 0;
   logic [31:0] ahb_result_data [4096];
   int          ahb_result_resp [4096];
+  int          ahb_result_waits [4096];
   int          fabric_reset_cycles = 4;
   bit          ahb_address_active = 1'b0;
   bit          ahb_data_active = 1'b0;
@@ -668,6 +669,10 @@ module shr_tb;
           if (!is_command_write(ahb_data) && resp == OKAY && ahb_data_waited != 0)
             fail($sformatf("%0d wait states on a %s of %03h", ahb_data_waited, ahb_data.write ? "write" : "read",
                            ahb_data.addr));
+          if (!is_command_write(ahb_data) && resp == ERROR && ahb_data_waited != 1)
+            fail($sformatf("%0d wait states before the ERROR on a %s of %03h", ahb_data_waited - 1,
+                           access_text(ahb_data.write), ahb_data.addr));
+          ahb_result_waits[ahb_data.id % 4096] = ahb_data_waited;
           ahb_finish(ahb_data, resp, ahb_hrdata);
           if (resp == OKAY && ahb_data.write && ahb_data.addr == ADDR_CONFIG && ahb_data.size == 3'd2)
             config_enable_shadow = ahb_data.wdata[8];
@@ -759,6 +764,12 @@ module shr_tb;
       ABORTED: return "no response";
       default: return "?";
     endcase
+  endfunction
+
+  function automatic string access_text(input bit write);
+    if (write)
+      return "write";
+    return "read";
   endfunction
 
   task automatic write_ok(input logic [11:0] addr, input logic [31:0] data);
@@ -1576,6 +1587,53 @@ module shr_tb;
   endtask
 
   // REGISTER BLOCK
+  function automatic bit listed_offset(input logic [11:0] addr);
+    return addr[11:6] == 6'd0 && addr[5:2] != 4'd7;
+  endfunction
+
+  task automatic expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    int id;
+    logic [31:0] unused;
+    int resp;
+    ahb_issue(write, addr, data, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id);
+    ahb_wait(id, unused, resp);
+    if (resp != ERROR)
+      fail($sformatf("%s of unlisted %03h ended with %s", access_text(write), addr, resp_text(resp)));
+  endtask
+
+  task automatic expect_writable(input logic [31:0] config_value, input logic [31:0] entry_addr,
+                                 input logic [31:0] entry_lo, input logic [31:0] entry_hi);
+    expect_read(ADDR_CONFIG, 32'h00ff_0103, config_value);
+    expect_read(ADDR_ENTRY_ADDR, 32'h0000_00ff, entry_addr);
+    expect_read(ADDR_ENTRY_LO, 32'hffff_ffff, entry_lo);
+    expect_read(ADDR_ENTRY_HI, 32'h7fff_ffff, entry_hi);
+  endtask
+
+  task automatic expect_ingest_enabled(input bit enabled);
+    repeat (4) @(posedge hclk);
+    expect_read(ADDR_STATUS, 32'h0000_0004, {29'd0, enabled, 2'd0});
+  endtask
+
+  // An unlisted write cut by hresetn. Step 0 lowers hresetn in the transfer's address phase, step 1
+  // in the first cycle of its ERROR and step 2 in the second. The first transfer after the reset
+  // is queued before it ends.
+  task automatic unlisted_under_fabric_reset(input int step);
+    int id;
+    logic [31:0] unused;
+    int resp;
+    ahb_issue(1'b1, 12'h7A0, 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id);
+    wait (ahb_data_active && ahb_data.id == id);
+    if (step == 0)
+      hresetn = 1'b0;
+    else
+      repeat (step - 1) @(posedge hclk);
+    fabric_reset_first_access(2);
+    ahb_wait(id, unused, resp);
+    if (resp != ABORTED)
+      fail($sformatf("unlisted write cut by hresetn at step %0d ended with %s", step, resp_text(resp)));
+    expect_writable(32'd0, 32'd0, 32'd0, 32'd0);
+  endtask
+
   task automatic run_registers();
     int id [8];
     logic [31:0] data;
@@ -1603,11 +1661,51 @@ module shr_tb;
     // unlisted addresses
     foreach (id[index]) begin
       logic [11:0] addr;
-      addr = (index == 0) ? 12'h01C : (index == 1) ? 12'h040 : (index == 2) ? 12'h100 : (index == 3) ? 12'hFFC :
-             12'(12'h044 + 4 * index);
-      write_ok(addr, 32'hffff_ffff);
-      expect_read(addr, 32'hffff_ffff, 32'd0);
+      addr = (index == 0) ? 12'h01C : (index == 1) ? 12'h040 : (index == 2) ? 12'h7A0 : (index == 3) ? 12'hFFC :
+             (index == 4) ? 12'h100 : 12'(12'h044 + 4 * index);
+      expect_refused(1'b0, addr, 32'd0);
+      expect_refused(1'b1, addr, 32'hffff_ffff);
+      expect_refused(1'b0, addr, 32'd0);
     end
+    ahb_issue(1'b1, 12'h01C, 32'hffff_ffff, 3'd1, HTRANS_NONSEQ, 1'b1, 0, id[0]);
+    ahb_wait(id[0], data, resp);
+    if (resp != ERROR)
+      fail($sformatf("halfword write to 01c ended with %s", resp_text(resp)));
+    expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
+
+    // every word of the first 128 bytes, and each address bit alone set and alone clear
+    begin
+      logic [11:0] walk [$];
+      logic [11:0] walk_addr [$];
+      bit walk_write [$];
+      int walk_id [$];
+      for (int word = 0; word < 32; word++)
+        walk.push_back(12'(4 * word));
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        if (bit_index >= 7)
+          walk.push_back(12'(1 << bit_index));
+        walk.push_back(12'hFFC & ~12'(1 << bit_index));
+      end
+      foreach (walk[index]) begin
+        for (int write = 0; write < 2; write++) begin
+          if (write && listed_offset(walk[index]))
+            continue;
+          ahb_issue(write[0], walk[index], 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[0]);
+          walk_addr.push_back(walk[index]);
+          walk_write.push_back(write[0]);
+          walk_id.push_back(id[0]);
+        end
+      end
+      foreach (walk_id[index]) begin
+        ahb_wait(walk_id[index], data, resp);
+        if (resp != (listed_offset(walk_addr[index]) ? OKAY : ERROR))
+          fail($sformatf("%s of %03h ended with %s", access_text(walk_write[index]), walk_addr[index],
+                         resp_text(resp)));
+        if (resp == OKAY && $isunknown(data))
+          fail($sformatf("read of %03h gave %08h", walk_addr[index], data));
+      end
+    end
+    expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
 
     // sizes other than a word
     for (int size = 0; size < 8; size++) begin
@@ -1665,6 +1763,51 @@ module shr_tb;
     ahb_wait(id[1], data, resp);
     if (resp != OKAY || (data & 32'h00ff_0103) !== 32'h0012_0002)
       fail($sformatf("CONFIG read %08h after a refused byte write", data));
+
+    // unlisted transfers back to back with a register write, a command and each other
+    ahb_issue(1'b0, 12'h7A0, 32'd0, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[0]);
+    ahb_issue(1'b1, ADDR_CONFIG, 32'h0012_0102, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[1]);
+    ahb_issue(1'b1, 12'h01C, 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[2]);
+    ahb_issue(1'b1, ADDR_COMMAND, CMD_CONFIG, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[3]);
+    ahb_issue(1'b1, 12'hFFC, 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[4]);
+    ahb_issue(1'b0, 12'h040, 32'd0, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[5]);
+    ahb_issue(1'b0, ADDR_CONFIG, 32'd0, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[6]);
+    for (int index = 0; index < 7; index++) begin
+      ahb_wait(id[index], data, resp);
+      if (resp != ((index == 1 || index == 3 || index == 6) ? OKAY : ERROR))
+        fail($sformatf("transfer %0d of the unlisted sequence ended with %s", index, resp_text(resp)));
+    end
+    if ((data & 32'h00ff_0103) !== 32'h0012_0102)
+      fail($sformatf("CONFIG read %08h after a write between unlisted transfers", data));
+    expect_ingest_enabled(1'b1);
+
+    // unlisted transfers held behind a command in flight
+    write_ok(ADDR_CONFIG, 32'h0012_0002);
+    ahb_issue(1'b1, ADDR_COMMAND, CMD_CONFIG, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[0]);
+    ahb_issue(1'b1, 12'h7A0, 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[1]);
+    ahb_issue(1'b1, ADDR_COMMAND, CMD_FLUSH, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[2]);
+    ahb_issue(1'b0, 12'h01C, 32'd0, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[3]);
+    ahb_issue(1'b0, ADDR_ENTRY_LO, 32'd0, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[4]);
+    for (int index = 0; index < 5; index++) begin
+      ahb_wait(id[index], data, resp);
+      if (resp != ((index == 1 || index == 3) ? ERROR : OKAY))
+        fail($sformatf("transfer %0d of the commands with unlisted transfers ended with %s", index,
+                       resp_text(resp)));
+      if ((index == 0 || index == 2) && ahb_result_waits[id[index] % 4096] < 2)
+        fail($sformatf("command %0d held the bus for %0d cycles only", index, ahb_result_waits[id[index] % 4096]));
+    end
+    if (data !== 32'h6666_6666)
+      fail($sformatf("ENTRY_LO read %08h after commands with unlisted transfers", data));
+    expect_ingest_enabled(1'b0);
+    expect_writable(32'h0012_0002, 32'h0000_00c3, 32'h6666_6666, 32'h0000_3333);
+
+    // unlisted transfers cut by hresetn
+    for (int step = 0; step < 3; step++)
+      unlisted_under_fabric_reset(step);
+    write_ok(ADDR_CONFIG, 32'h0012_0002);
+    write_ok(ADDR_ENTRY_ADDR, 32'h0000_00c3);
+    write_ok(ADDR_ENTRY_LO, 32'h6666_6666);
+    write_ok(ADDR_ENTRY_HI, 32'h0000_3333);
 
     // four commands back to back, at shifting hclk phases
     for (int step = 0; step < 8; step++) begin
