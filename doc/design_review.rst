@@ -240,3 +240,14 @@ These came from building the design and changed the plan.
        repair, and timed free in the layout so that shift paths get hold
        repair.
      - sign-off's electrical, ``runs/timing_closure_top.rst``
+   * - L8
+     - A driver that computed a wrong register offset got OKAY and read
+       zero, so the fault went unseen. Offsets outside the map answered as
+       if they were reserved registers.
+     - moderate
+     - From release 1.2 a read or write of an offset that is not listed
+       (0x01C, 0x040 to 0xFFC) ends with the two-cycle ERROR and has no
+       effect. The top's routed layout of 1.1 takes the change as a
+       metal-only ECO on eight spares of island spine04.
+     - ``test=registers`` on the RTL and in sign-off's gate simulation,
+       ``runs/eco_ahb_hole_error.rst``

@@ -7,9 +7,9 @@ and every layer up to M1 stay as released, and only the layers from V1 up are
 drawn again. This note is the procedure for such a change at either level,
 ``shr_lane`` or ``shr_top``.
 
-We have not run this procedure yet. The scripts, configurations and targets
-that it names below are written with the first ECO, and until then they are
-proposals.
+Release 1.2 is the first ECO made this way, at the top (ECO record
+"Unmapped register addresses answer ERROR"). The targets below are those of
+the top. The partition's would be written the same way and have not been.
 
 What may change
 ---------------
@@ -107,85 +107,100 @@ A constant 0 is taken from the island's tie nets.
 Files and targets
 -----------------
 
-The RTL and the layout scripts of the release stay as they are, so
-``make`` at the release tag still rebuilds the release database. An ECO is
-a set of files of its own, named by the fix (``NAME`` below).
+``rtl/`` holds the function of the newest release. The RTL change of an ECO
+is kept as a patch from the base release's RTL, and the base's synthesis
+applies it in reverse to a copy, so that ``make`` rebuilds the base layout
+from the same sources. The base is then held to the release run by the
+SHA-256 sums of its final DEF, netlist and SPEF.
 
 =================================  ==========================================
 File                               Holds
 =================================  ==========================================
-``eco/NAME.patch``                 the RTL change, for ``patch -p1`` on a copy
-                                   of ``rtl/``
+``eco/NAME.patch``                 the RTL change, from the base release's
+                                   ``rtl/`` to the current one
 ``eco/NAME.edits``                 the connections, one a line:
                                    ``disconnect INSTANCE PIN`` and
                                    ``connect INSTANCE PIN NET``
+``eco/shr_top_1_1.sha256``         the sums of the base's ``9_final`` files
+                                   in the 1.1 release run, written by
+                                   ``make base-sums-top``
 ``flow/eco.tcl``                   the ECO stage, the same for every ECO
+``scripts/eco_nets.py``            the nets whose pins or wires differ
+                                   between two DEF files
 ``scripts/eco_base.py``            the XOR of the base layers of two GDS
-                                   files, run in klayout
-``scripts/eco_places.py``          the comparison of the components of two
-                                   DEF files
-``signoff/shr_lane_eco.toml``,     the sign-off configuration of the ECO at
-``signoff/shr_top_eco.toml``       each level
+                                   files, run in KLayout
+``scripts/eco_places.py``          the comparison of the components, special
+                                   nets, pins, rows and die of two DEF files
+``scripts/eco_faults.py``          the bad inputs on which the two
+                                   comparisons are seen to fail
+``scripts/eco_picture.tcl``        a picture of the changed nets over the
+                                   layout
+``signoff/shr_top_eco.toml``       the ECO's sign-off configuration, which
+                                   shares ``signoff/shr_top.common.toml``
+                                   with the base's
 =================================  ==========================================
 
-Each ECO works in ``build/eco/LEVEL/``. The release's files are copied into
-``build/release/LEVEL/`` first (``9_final.def``, ``9_final.v``,
-``9_final_SS.spef``, ``9_final_FF.spef``, ``9_final.gds``, the chain report
-and the views), and are read there only. The hand-off folder does not hold
-the DEF, so the release build of 1.1 must be kept, or rebuilt from its tag
-and checked against the hand-off's ``SHA256SUMS``. Only the netlist and
-SPEF can be checked so, because the GDS files of two builds differ in a few
-bytes (Release 1.0 and Release 1.1, section Hand-off). In the 1.1 release
-run KLayout's layout comparison found the two builds' GDS files equal in
-every cell and shape, so a rebuilt GDS is checked that way.
+The base stays in ``build/shr_top/``, where the release built it. The ECO
+works in ``build/eco/shr_top/``, and the synthesis of the current ``rtl/``
+goes to ``build/eco/shr_top_rtl/``. ``ECO`` names the ECO and
+``TOP_BASE_ECO`` the patch that the base's synthesis takes out.
 
 ==================================  ==========================================
 Target                              Builds or checks
 ==================================  ==========================================
-``make eco-synth-lane ECO=NAME``    the patched copy in
-                                    ``build/eco/shr_lane/rtl/``, its design
-                                    file, and its synthesis
-                                    (``build/eco/shr_lane/synth.v``)
-``make eco-lane ECO=NAME``          the ECO stage, ``10_eco.def``,
+``make check-base-top``             the base's DEF, netlist and SPEF against
+                                    ``eco/shr_top_1_1.sha256``
+                                    (``TOP_BASE_DIR=FOLDER`` checks another
+                                    folder)
+``make eco-synth-top``              the synthesis of ``rtl/``, which ``equiv``
+                                    reads
+``make eco-top``                    the ECO stage (``10_eco.def``,
                                     ``10_eco.v``, ``10_eco_SS.spef``,
-                                    ``10_eco_FF.spef``
-``make eco-gds-lane``               ``10_eco.gds``, merged as the release's
-``make eco-base-lane``              the base-layer XOR and the comparison of
-                                    places against
-                                    ``build/release/shr_lane/``
-``make equiv-lane-eco``             the ECO netlist against the patched RTL
+                                    ``10_eco_FF.spef``) and the report of
+                                    changed nets (``nets.txt``)
+``make eco-gds-top``                ``10_eco.gds``, merged as the release's
+``make eco-views-top``              the LEF and the Liberty at SS, TT and FF
+                                    from ``10_eco``
+``make eco-base-top``               the base-layer XOR and the comparison of
+                                    the DEF files, and the two runs on bad
+                                    inputs
+``make signoff``                    both levels from RTL, the base check, the
+                                    ECO, sign-off of the top with
+                                    ``signoff/shr_top_eco.toml``, and the own
+                                    checks on the ECO's files
 ==================================  ==========================================
 
-The top's targets end in ``-top``. The own checks that read ``9_final`` by
-name (the scan shift, flat timing, the clock reports and the hand-off) take
-the stage and folder as settings, as ``check-layout-lane`` already does with
-``LAYOUT_STAGE``.
+The own checks and the hand-off read the top from ``TOP_FINAL_DIR`` and
+``TOP_FINAL``, which name the ECO's folder and stage.
 
 Making a fix
 ------------
 
-The RTL change comes first. It is written as ``eco/NAME.patch`` against the
-release's RTL, and its commit names the report, review or failing test that
-calls for it, as for any change after the freeze (Pilinite-SHR plan, section
-RTL freeze). The lane's unit harness takes the patch directly
-(``make unit-lane LANE_PATCH=eco/NAME.patch``), and the testbench runs on
-the patched copy through the ECO's sign-off configuration
-(``signoff run signoff/shr_lane_eco.toml --only lock,design,bench``).
+The RTL change comes first, after the specification. It goes into ``rtl/``
+and into ``eco/NAME.patch``, and its commit names the report, review or
+failing test that calls for it, as for any change after the freeze
+(Pilinite-SHR plan, section RTL freeze). The testbench runs on ``rtl/`` as
+usual.
 
-We then compare the cone of each changed register between the release
-netlist and the synthesis of the patched copy. Registers keep their RTL names
-in synthesis (Tools, section Synthesis), so the changed cones can be found
-by name. A change of a few gates is mapped by hand. A larger one is
+We then compare the cone of each changed register between the base's final
+netlist and the synthesis of ``rtl/``. Registers keep their RTL names in
+synthesis (Tools, section Synthesis), so the changed cones can be found by
+name. A change of a few gates is mapped by hand. A larger one is
 synthesized alone, as a small module with only the spare kinds allowed, and
 the result is assigned to spare instances by hand.
 
 The fix takes its spares from the nearest complete island, that is the
 nearest one that still holds every kind the fix needs. The layout check
-reports the distance from each logic cell to its nearest island
-(``make check-layout-lane``). A fix is not split over islands unless one
-island cannot hold it, because every net between islands is a long wire on a
-spare's weak output. A partition port or a long net across the spine or a
-bay is driven by a ``BUFx12f`` or an ``INVx8``.
+gives the three nearest complete islands of the cells that a pattern
+matches::
+
+  CHECK_NEAREST='u_ahb_regs.state*' make check-layout-top \
+    TOP_FINAL_DIR=build/shr_top TOP_FINAL=9_final ECO=
+
+A fix is not split over islands unless one island cannot hold it, because
+every net between islands is a long wire on a spare's weak output. A
+partition port or a long net across the spine or a bay is driven by a
+``BUFx12f`` or an ``INVx8``.
 
 Unused inputs of a used spare stay on their tie net. An input that must be 1
 takes the island's ``TIEHIx1``, and one that must follow another input is
@@ -194,11 +209,11 @@ within its 16 inputs.
 
 A flop for the fix is one of the island's ``SDFHx1``. It has only the
 inverted output QN, and its reset is logic in front of D, as everywhere in
-the design. Its CLK comes off the tie net and
-goes onto the nearest leaf net of the clock tree, that is a net driven by a
-leaf buffer that loads flop clock pins. The leaf must be on the ungated tree,
-unless the RTL register sits behind a clock gate, in which case it goes on
-that gate's branch or on the island's ``ICGx1``. The hazards are these:
+the design. Its CLK comes off the tie net and goes onto the nearest leaf net
+of the clock tree, that is a net driven by a leaf buffer that loads flop
+clock pins. The leaf must be on the ungated tree, unless the RTL register
+sits behind a clock gate, in which case it goes on that gate's branch or on
+the island's ``ICGx1``. The hazards are these:
 
 - Hold at FF. The new flop is clocked at its leaf's arrival, and nothing can
   be added to mend a miss. A short path into it gets a spare ``BUFx2`` or an
@@ -220,198 +235,144 @@ RTL register or gate.
 The ECO stage
 -------------
 
-``flow/eco.tcl`` is a stage like the others, run by ``make eco-lane`` through
-the router. It reads ``9_final.def`` of the release and does this, in order:
+``flow/eco.tcl`` is a stage like the others, run by ``make eco-top``
+through the router. It reads the base's ``9_final.def``, copied into the
+ECO's folder, and does this, in order:
 
-1. Source ``flow/load.tcl`` and ``flow/corners.tcl``, set the routing layers
-   from the level's settings, and read ``eco/NAME.edits``.
-2. Stop if an edit names an instance other than a spare, a tie cell or a
-   logic cell of the netlist, or a spare pin that is not on its tie net.
-3. ``global_route -start_incremental``.
+1. Source ``flow/corners.tcl`` (and with it ``flow/load.tcl``) and read
+   ``eco/NAME.edits``.
+2. Stop if an edit names an instance that is not in the layout, a filler,
+   decap or tap, a pin that the cell lacks, or a spare input that is not on
+   its tie net, and lift ``dont_touch`` from the spares and tie nets that
+   the edits name. ``dont_touch`` also bars a change of connections, and the
+   first run stopped there.
+3. Set the routing layers from the level's settings and start incremental
+   global routing.
 4. Make the connections with ``dbITerm disconnect`` and ``dbITerm connect``,
-   creating each new net with ``odb::dbNet_create``, and collect every net whose
-   pins changed, the tie nets included.
+   creating each new net with ``odb::dbNet_create``, and collect every net
+   whose pins changed, the tie nets included.
 5. ``odb::dbWire_destroy`` on the wire of each such net.
-6. ``global_route -end_incremental``, then ``detailed_route`` with the
-   level's signal layers.
-7. ``global_connect``, ``check_placement`` and ``drt::check_drc``.
-8. Write ``10_eco.def`` and ``10_eco.v``, then extract and write
-   ``10_eco_SS.spef`` and ``10_eco_FF.spef``, and report the timing as the
-   finish stage does.
+6. End incremental global routing, then ``detailed_route`` with the level's
+   signal layers.
+7. ``global_connect``, ``check_placement`` and ``drt::check_drc`` over the
+   whole die.
+8. Write ``10_eco.def``, ``10_eco.v`` and the touched nets
+   (``10_eco.nets``), then extract and write ``10_eco_SS.spef`` and
+   ``10_eco_FF.spef``, and report the timing through the new logic.
 
 The stage runs no repair, placement or filler command, so the fill and the
 decaps stay where they are. The DEF is written before extraction, because
-extraction drops the router's patches.
+extraction drops the router's patches. ``scripts/eco_nets.py`` then fails if
+the nets whose pins changed differ from the touched ones, and lists the nets
+that the router moved to make room.
 
-The router may also move wires of untouched nets near the change, the clock
-wiring among them, so the run reports the nets rerouted, and the clock report
-is read again. ``detailed_route`` on a routed block can stop after some
-minutes with DRT-1231, a pin with no access point, on nets that the ECO did
-not touch. We then add those nets to the list of step 5 and run the stage
-again. Destroying every signal wire and keeping the guides also serves, at
-the cost of rerouting the whole level.
+At the top the stage took 15 s. The router moved 25 untouched nets near
+the change, none of them a clock net, and found no violation. It can also
+stop with DRT-1231, a pin with no access point, on nets that the ECO did not
+touch. Those nets' wires are then destroyed too and the stage is run again.
+This did not happen at the top.
 
 The GDS is merged from ``10_eco.def`` with the same LEF and cell GDS as the
-release (``make eco-gds-lane``). The top's GDS takes the partition's ECO GDS
-when the partition changed.
+release (``make eco-gds-top``).
 
 The function
 ------------
 
-``make equiv-lane`` proves the placed partition against the copy of the RTL
-that synthesis read. ``make equiv-lane-eco`` runs the same job on
-``build/eco/shr_lane/10_eco.v`` against a reference from the patched copy,
-with the patched synthesis's stages as hints. The ECO netlist is written
-after fill, so its job also leaves out the filler and decap cells, where the
-placed netlist's job leaves out only the taps. The top has no such job, and
-its function rests on sign-off's checks alone.
-
 In sign-off, ``equiv`` compares the final netlist with ``files.synth`` and
 ``rtl`` compares it with the Verilog of the design file. After an ECO the
-release synthesis no longer matches, so the ECO's configuration sets:
-
-- ``design`` to the design file that ``make eco-synth-lane`` writes, which
-  lists the patched copy in place of ``rtl/`` (the top's lists the
-  partition's sources too, patched where the partition changed);
-- ``files.synth`` to the synthesis of the patched copy, so that ``equiv``
-  proves the ECO netlist against the changed RTL, register by register;
-- ``files.def`` and ``files.gds`` to ``10_eco.def`` and ``10_eco.gds``.
-
-``rtl`` then proves the final netlist against the patched RTL. Points that it
-cannot decide rest on random runs, as they did in the release (7 of the
-partition's 21,376), and ``points.txt`` in the check's folder lists them.
+base's synthesis no longer matches, so the ECO's configuration sets
+``files.synth`` to the synthesis of ``rtl/`` (``make eco-synth-top``), and
+``equiv`` proves the ECO netlist against the changed RTL, register by
+register. ``equiv`` fails on any point that it cannot decide. The design
+file lists ``rtl/``, so ``rtl`` compares the ECO netlist with the current
+RTL directly. ``files.def`` and ``files.gds`` name ``10_eco.def`` and
+``10_eco.gds``.
 
 The unchanged base
 ------------------
 
-Sign-off's ``frozen`` check compares the ECO layout with the release layout.
-The release runs gave it nothing to judge, and the ECO's configuration sets
-it as follows:
+Sign-off's ``frozen`` check compares the ECO layout with the base, and the
+ECO's configuration sets it as follows:
 
 =======================  ===================================================
 Key                      ECO setting
 =======================  ===================================================
-``frozen.start``         ``build/release/LEVEL/9_final.def``
+``frozen.start``         ``build/shr_top/9_final.def``
 ``frozen.keep``          ``ports``, ``pins``, ``pin_order``, ``outline``,
                          ``placement``, ``base_layers``, ``clock_tree``
-``frozen.layers``        ``M1``, whose wires, vias and fill must be those of
-                         the start
 ``frozen.except``        each spare flop or clock gate that joined the
-                         clock tree, named as the failure prints it
-``frozen.reason``        one sentence naming the ECO and why those spares
-                         are new sinks of the tree
+                         clock tree, named as the failure prints it, with
+                         ``frozen.reason`` saying why
 =======================  ===================================================
 
 ``placement`` fails on any start cell that moved or is gone, and
 ``base_layers`` on any cell, filler included, that is not the same in the
 same place. ``netlist`` and ``logic`` are not kept, because the connections
-and the function change by design, and the ``rtl`` check covers them.
+and the function change by design, and ``equiv`` and ``rtl`` cover them.
+``frozen.layers`` is not set. With ``M1`` named it failed on 25 nets, one
+for each new ``VIA12``, because a via counts on its bottom layer too. The
+vias' M1 enclosures lie inside the cells' M1 pins, and the XOR below finds
+M1 unchanged.
 
-Two own comparisons back this up (``make eco-base-lane``):
+Two own comparisons back this up (``make eco-base-top``):
 
-- ``scripts/eco_base.py`` runs in klayout on the release GDS and the ECO GDS
-  and takes the XOR of every layer except the routing layers V1 and up (GDS
-  layers 20, 21, 25, 30 and so on to 90, all datatypes). Each result must be
-  empty. It takes every other layer, so that a layer left out of a list
-  cannot pass unseen. At the top this covers the partitions inside it.
+- ``scripts/eco_base.py`` runs in KLayout on the base GDS and the ECO GDS
+  and takes the XOR of every layer except the routing layers from V1 up.
+  Each result must be empty. It takes every other layer that either file
+  holds, so that a layer left out of a list cannot pass unseen. At the top
+  this covers the partitions inside it.
 - ``scripts/eco_places.py`` compares the two DEF files' components, with the
-  master, place, orientation and status of each, and their special nets.
-  Both must be equal, name for name.
+  master, place, orientation and status of each, their special nets, pins,
+  rows and die. All must be equal, name for name.
+
+Each was seen to fail once on a bad input that ``scripts/eco_faults.py``
+writes: a cell moved by one site for the DEF comparison and an altered M1
+shape for the XOR.
 
 Sign-off of the ECO
 -------------------
 
-``signoff/shr_lane_eco.toml`` and ``signoff/shr_top_eco.toml`` include the
-same locked limits files as the release configurations. An included file
-cannot be overridden, so each ECO configuration repeats its level's
-configuration (modes, macros, port budgets, scan, crossings, power) with the
-files above and the ``[frozen]`` table, rather than including it. It sets
-``name`` to the level's name, because the lock looks for the locked limits
-file of that name, and ``record`` then compares the ECO's figures with the
-release's row in ``runs/signoff.csv``.
+``signoff/shr_top_eco.toml`` includes the same locked limits file as the
+base's configuration and the common part of both, and sets ``name`` to
+``shr_top``, because the lock looks for the locked limits file of that name
+and ``record`` compares the ECO's figures with the top's row in
+``runs/signoff.csv``. Its goals are the ECO's targets: ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0, with
+``nets_rerouted`` recorded.
 
-The ECO is signed off as the release was:
+``make signoff`` signs the ECO off as the release was: the partition with
+``signoff/shr_lane.toml`` and the top with ``signoff/shr_top_eco.toml``,
+then these own checks on the ECO's files:
 
-1. ``signoff run signoff/shr_lane_eco.toml --release --out
-   build/signoff/shr_lane_eco``, the whole run, with ``signoff/pending``
-   empty.
-2. For a partition ECO, the partition's LEF, Liberty at SS, TT and FF and
-   mean clock latency written again from ``10_eco``, and the top signed off
-   with ``signoff/shr_top_eco.toml``, whose ``shr_lane`` macro names the
-   partition's ECO GDS and views, so that ``levels`` finds the partition's
-   run on that GDS and RTL. The LEF must equal the release's.
-3. The own checks on the ECO layouts:
+================================  =========================================
+Check                             Passes when
+================================  =========================================
+scan shift (``scan-top``)         every chain shifts as in the release, and
+                                  the spares, used or not, are outside the
+                                  chains
+four-state reset check            no control output is unknown after reset
+(``xcheck``)
+flat timing, func and shift,      every port budget holds, with the ECO
+SS and FF                         netlist and SPEF
+clock reports, SS and FF          skew and the port registers' spread
+                                  within the release's bounds
+layout check                      the spares in use are exactly those that
+(``check-layout-top``)            the edits name, and the count of each kind
+                                  in each island has fallen by them and by
+                                  no more
+================================  =========================================
 
-   ================================  =========================================
-   Check                             Passes when
-   ================================  =========================================
-   scan shift (``scan-lane``,        every chain shifts as in the release, and
-   ``scan-top``)                     the spares, used or not, are outside the
-                                     chains
-   four-state reset check            no control output is unknown after reset,
-   (``xcheck``)                      on the patched copy
-   flat timing, func and shift,      every port budget holds, with the ECO
-   SS and FF                         netlists and SPEF
-   clock reports, SS and FF          skew and the port registers' spread
-                                     within the release's bounds, the used
-                                     leaf included
-   layout check                      the count of each kind in each island has
-   (``check-layout-lane``,           fallen by the spares used and no other
-   ``check-layout-top``)             count has changed
-   ================================  =========================================
+An island that an ECO has drawn on may lack a kind. The layout check then
+gives the farthest logic cell's distance from a complete island as a
+figure and does not judge it against the plan's 30 um, and the ECO's run
+record states it.
 
-4. The hand-off folder written again from the ECO files, under the level
-   names as before, with a new ``SHA256SUMS``.
+The hand-off folder is written again from the ECO files, under the level
+names as before, with a new ``SHA256SUMS``. ``make handoff`` stops if the
+ECO's LEF differs from the base's.
 
 A figure that moves by more than the ``record`` bar is recorded again with
 ``--record`` in the ECO's commit, and its run record gives the reason. The
 ECO's run record in ``runs/`` gives the cause and the fix, the spares used,
 a before-and-after table of the main figures, and whatever failed or went
 unchecked.
-
-Worked example
---------------
-
-This example has not been run. It inverts the bit that CONFIG bit 16 loads
-into ``last_leaf[0]`` of every partition, using an XOR2 and the ``TIEHIx1``
-of the nearest island. The change is made up to show the steps, and the
-spare names are those the islands will have, with ``iN`` for the island that
-the layout check gives.
-
-1. Write ``eco/last_leaf_invert.patch``, which loads
-   ``command_data[16] ^ 1'b1`` into ``last_leaf[0]`` in ``rtl/shr_lane.sv``,
-   and run ``make unit-lane LANE_PATCH=eco/last_leaf_invert.patch``.
-2. ``make eco-synth-lane ECO=last_leaf_invert``, then compare the D cone of
-   the ``last_leaf[0]`` register with the release netlist. Only the pin that
-   takes ``command_data[16]`` into that cone should differ, by an inversion.
-3. ``make check-layout-lane LANE=build/release/shr_lane``, and read the
-   island nearest the cell that owns that pin.
-4. Write ``eco/last_leaf_invert.edits``::
-
-     disconnect CELL PIN
-     disconnect spare_iN_XOR2x1_0 A
-     disconnect spare_iN_XOR2x1_0 B
-     connect spare_iN_XOR2x1_0 A command_data[16]
-     connect spare_iN_XOR2x1_0 B spare_iN_tiehi
-     connect spare_iN_TIEHIx1_0 H spare_iN_tiehi
-     connect spare_iN_XOR2x1_0 Y eco_last_leaf_invert_0
-     connect CELL PIN eco_last_leaf_invert_0
-
-   ``CELL PIN`` is the pin of step 2, and the two new nets are created by the
-   stage.
-5. ``make eco-lane ECO=last_leaf_invert``. Its log must show four touched
-   nets (``command_data[16]``, the XOR's tie net and the two new nets), no
-   DRT-1231 and no marker from ``drt::check_drc``.
-6. ``make eco-gds-lane eco-base-lane``. The XOR is empty on every base layer,
-   and the components and special nets equal the release's.
-7. ``make equiv-lane-eco`` passes.
-8. Write the partition's views from ``10_eco``, then ``signoff run
-   signoff/shr_lane_eco.toml --release``. ``frozen`` passes with no
-   ``except``, since no flop was used, and ``rtl`` and ``equiv`` pass against
-   the patched copy.
-9. ``make gds-top`` with the partition's ECO GDS, and ``signoff run
-   signoff/shr_top_eco.toml --release``.
-10. ``make scan-lane scan-top xcheck flat-timing clock-report-top`` and the
-    layout checks on the ECO files. Island ``iN`` shows one XOR2 and one
-    ``TIEHIx1`` fewer.
-11. Write the hand-off again and the run record.
