@@ -164,6 +164,8 @@ Target                              Builds or checks
 ``make eco-base-top``               the base-layer XOR and the comparison of
                                     the DEF files, and the two runs on bad
                                     inputs
+``make eco-windows-top``            the sign-off DRC windows that hold wiring
+                                    of each changed net
 ``make signoff``                    both levels from RTL, the base check, the
                                     ECO, sign-off of the top with
                                     ``signoff/shr_top_eco.toml``, and the own

@@ -10,7 +10,10 @@ the chip reaches it only at its pins and at the M9 supply straps.
 
 Figures below come from the layouts of commit ``2a500ea`` (release 1.1, with
 spare cells and decap) built by ``make signoff``, unless a line names another
-run.
+run. Release 1.2 changes the top by a metal-only ECO in the register block
+(runs, "ECO: unmapped register addresses answer ERROR"). Its outline, pins,
+cells and places are those of 1.1, and the minimum periods of its timing
+views moved by less than 0.001 ps.
 
 Outline and placement
 ---------------------
@@ -217,7 +220,10 @@ sections Clocks and resets and Requests that meet).
 Software sequence
 -----------------
 
-Registers are word accesses only. Every command write holds
+Registers are word accesses only, to the listed offsets. From release 1.2
+a transfer of another size, or to an offset outside the map (0x01C, and
+0x040 to 0xFFC), ends with ERROR and has no effect. Release 1.1 answered an
+unlisted offset with OKAY and read zero. Every command write holds
 ``ahb_hreadyout`` low until all eight lanes have taken it.
 
 1. Load the schema. For each trie entry write ENTRY_ADDR (0x008), ENTRY_LO
