@@ -43,3 +43,8 @@ flat_2a500ea_shift_SS,flat timing,7.9714,0.000,0.0166,,,
 flat_2a500ea_shift_FF,flat timing,8.3733,0.000,0.0084,,,
 release_774ecfa_shr_lane,sign-off release,0.0277,0.000,0.0093,,0,5785
 release_774ecfa_shr_top,sign-off release,0.0574,0.000,0.0091,,0,7239
+eco_ahb_hole_error_shr_top,ECO stage,0.0530,0.000,0.0094,,0,7239
+flat_444c89c_func_SS,flat timing,0.0176,0.000,0.0166,,,
+flat_444c89c_func_FF,flat timing,0.2556,0.000,0.0094,,,
+release_444c89c_shr_lane,sign-off release,0.0277,0.000,0.0093,,0,5785
+release_444c89c_shr_top,sign-off release,0.0551,0.000,0.0091,,0,7239
