@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``98fd9ea``, tagged ``v1.0``. Its RTL, constraints,
-layout scripts and sign-off configurations are those of ``f0a0c59``, whose
-layouts were signed off with ``--record``. The commits between them add the
-lane harness's rate cases, the port lines of flat timing and the records.
+Release 1.0 is commit ``98fd9ea``, rebuilt by ``git checkout 98fd9ea && make
+signoff``. Its RTL, constraints, layout scripts and sign-off configurations
+are those of ``f0a0c59``, whose layouts were signed off with ``--record``. The
+commits between them add the lane harness's rate cases, the port lines of flat
+timing and the records.
 
 Release run
 -----------

@@ -1,12 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``774ecfa``, tagged ``v1.1``. It adds spare cells and
-decap to both levels (Spares and decap) and changes no RTL, outline, pin,
-power grid or locked limit. Its layout scripts and sign-off configurations
-are those of ``2a500ea``, whose layouts were signed off with ``--record``;
-the commits between them add the spare maps and records, and bring the
-README and port budgets to those layouts.
+Release 1.1 is commit ``774ecfa``, rebuilt by ``git checkout 774ecfa && make
+signoff``. It adds spare cells and decap to both levels (Spares and decap) and
+changes no RTL, outline, pin, power grid or locked limit. Its layout scripts
+and sign-off configurations are those of ``2a500ea``, whose layouts were
+signed off with ``--record``; the commits between them add the spare maps and
+records, and bring the README and port budgets to those layouts.
 
 Release run
 -----------
@@ -79,7 +79,7 @@ of the routed levels and the README stand for the release.
 A first release run, on a fresh clone of ``2a500ea``, was stopped by us
 during the partition's sign-off, because the README and port budgets were
 then brought to the layouts in later commits, and the release run had to be
-on the commit to be tagged. It gave no verdict.
+on the commit to be released. It gave no verdict.
 
 Second draw of DRC windows
 --------------------------
