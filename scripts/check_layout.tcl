@@ -225,6 +225,86 @@ if {[llength $hard_blocks]} {
 }
 
 
+# PORTS
+# Every output port is driven by a buffer of its own, whose output net holds
+# the port and nothing else, and every input port's net holds the port and
+# one buffer's input. The level's settings list the ports that are exempt in
+# port_exceptions, each with its reason. Every other port net with another
+# load or driver is listed.
+set exempt [expr {[info exists port_exceptions] ? $port_exceptions : {}}]
+proc port_net_fault {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return "no net"
+  }
+  set iterms [$net getITerms]
+  set others [expr {[llength [$net getBTerms]] - 1}]
+  set names [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set text "net [$net getName] holds [llength $iterms] pins ([join [lrange $names 0 3] { }][expr {[llength $names] > 4 ? { ...} : {}}])"
+  if {$others} {
+    append text " and $others other ports"
+  }
+  if {[llength $iterms] != 1 || $others} {
+    return $text
+  }
+  set iterm [lindex $iterms 0]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![string match BUF* $master]} {
+    return "$text, a $master and no buffer"
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} {
+    return "$text, which does not drive it"
+  }
+  if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} {
+    return "$text, which it does not drive"
+  }
+  return ""
+}
+set port_count 0
+set port_faults {}
+set exempted {}
+set unread {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 0 \
+      && [llength [$net getBTerms]] == 1} {
+    lappend unread $name
+    continue
+  }
+  set fault [port_net_fault $bterm]
+  set reason ""
+  dict for {pattern why} $exempt {
+    if {[string match $pattern $name]} {
+      set reason $why
+    }
+  }
+  if {$reason ne ""} {
+    lappend exempted "$name ($reason)"
+    continue
+  }
+  incr port_count
+  if {$fault ne ""} {
+    lappend port_faults "[string tolower [$bterm getIoType]] $name: $fault"
+  }
+}
+foreach text $exempted {
+  result "port exempt: $text"
+}
+if {[llength $unread]} {
+  result "inputs that nothing reads: [join $unread { }]"
+}
+foreach text $port_faults {
+  result "port shares its net: $text"
+}
+set text "[llength $port_faults] of $port_count port nets hold another load or driver"
+if {[llength $port_faults]} {
+  fail $text
+} else {
+  pass "$text: each output has a buffer of its own and each input one buffer"
+}
+
 # SPARES
 # An unused spare has every input on a tie cell's net and its output open.
 # Every placed logic cell but a buffer must lie within max_spare_distance
@@ -339,7 +419,8 @@ if {$spare_faults == 0 && [dict size $islands]} {
 }
 
 # ECO
-# CHECK_ECO_EDITS=FILE names the edits that the layout carries. The spares
+# CHECK_ECO_EDITS=FILE names the edits that the layout carries, and none
+# that it carries none, as on a release layout. The spares
 # in use must be exactly the ones they name, and each island's count of each
 # kind must have fallen by the spares used there and by no more. An island
 # that an ECO has drawn on may lack a kind, so the distance rule below is
@@ -347,14 +428,16 @@ if {$spare_faults == 0 && [dict size $islands]} {
 set eco_layout [expr {[info exists ::env(CHECK_ECO_EDITS)] && $::env(CHECK_ECO_EDITS) ne ""}]
 if {$eco_layout} {
   set expected {}
-  set input [open $::env(CHECK_ECO_EDITS)]
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*(connect|disconnect)\s+(spare_\S+)} $line -> action name] && ![string match *_tie_* $name] \
-        && [lsearch -exact $expected $name] < 0} {
-      lappend expected $name
+  if {$::env(CHECK_ECO_EDITS) ne "none"} {
+    set input [open $::env(CHECK_ECO_EDITS)]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*(connect|disconnect)\s+(spare_\S+)} $line -> action name] && ![string match *_tie_* $name] \
+          && [lsearch -exact $expected $name] < 0} {
+        lappend expected $name
+      }
     }
+    close $input
   }
-  close $input
   set unexpected [lmap name $used_names {expr {[lsearch -exact $expected $name] < 0 ? $name : [continue]}}]
   set idle [lmap name $expected {expr {[lsearch -exact $used_names $name] < 0 ? $name : [continue]}}]
   if {[llength $unexpected] || [llength $idle]} {
