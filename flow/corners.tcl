@@ -24,3 +24,6 @@ proc worst_corner_slack {side} {
   set slacks [lmap corner $::timing_corners {sta::worst_slack $side -corner $corner}]
   return [tcl::mathfunc::min {*}$slacks]
 }
+
+# Repair after the tree aims at the level's setup margin, where it gives one.
+set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-buffer_ports $block $clock_port
+isolate_ports $block $clock_ports
 
 # MACRO CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own, which
@@ -222,12 +222,13 @@ puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps a
 # The hold margin covers the few ps by which hold inside a partition reads
 # worse in flat timing of the top.
 repair_design_with_test_nets
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
 repair_design_with_test_nets
 detailed_placement
 estimate_parasitics -placement
-if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {
-  repair_timing -setup -hold -hold_margin 10
+if {[sta::worst_slack -max -corner SS] < $setup_margin || [worst_corner_slack -min] < 0} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+  repair_design_with_test_nets
   detailed_placement
   estimate_parasitics -placement
 }
@@ -306,5 +307,6 @@ foreach corner $timing_corners {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $electrical
 }
 
+check_ports_isolated $block $clock_ports
 hook cts
 write_def $build/7_cts.def

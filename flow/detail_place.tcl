@@ -2,6 +2,7 @@ set stage_input 5_scan_stitch
 source flow/load.tcl
 source flow/port_buffers.tcl
 free_test_inputs
+isolate_ports [ord::get_db_block] $clock_ports
 
 # REPAIR
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,6 +32,7 @@ if {[sta::worst_slack -max] < 0} {
 }
 global_connect
 check_placement
+check_ports_isolated [ord::get_db_block] $clock_ports
 
 # REPORTS
 set reports $build/reports

@@ -140,10 +140,13 @@ report_checks -path_delay max -corner SS -group_path_count 10 -fields {fanout ca
   -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout capacitance slew} \
   -digits 1 > $reports/eco_hold.rpt
-report_checks -path_delay max -corner SS -through [get_nets eco_word_listed] -fields {fanout capacitance slew} \
-  -digits 1 > $reports/eco_paths_setup.rpt
-report_checks -path_delay min -corner FF -through [get_nets eco_word_listed] -fields {fanout capacitance slew} \
-  -digits 1 > $reports/eco_paths_hold.rpt
+set eco_nets [get_nets -quiet [lmap name $touched {expr {[string match spare_*_tie_* $name] ? [continue] : $name}}]]
+if {[llength $eco_nets]} {
+  report_checks -path_delay max -corner SS -through $eco_nets -fields {fanout capacitance slew} \
+    -digits 1 > $reports/eco_paths_setup.rpt
+  report_checks -path_delay min -corner FF -through $eco_nets -fields {fanout capacitance slew} \
+    -digits 1 > $reports/eco_paths_hold.rpt
+}
 set electrical $reports/eco_electrical.rpt
 file delete $electrical
 foreach corner $timing_corners {

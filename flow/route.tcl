@@ -6,6 +6,7 @@ free_test_inputs
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+isolate_ports $block $clock_ports
 set reports $build/reports
 file mkdir $reports
 
@@ -23,15 +24,15 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 # unless the level's settings give slew_margin.
 set slew_margin [expr {[info exists slew_margin] ? $slew_margin : 3}]
 repair_design_with_test_nets -slew_margin $slew_margin
-repair_timing -setup -hold -hold_margin 10
-buffer_ports $block $clock_port
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+check_ports_isolated $block $clock_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-if {[sta::worst_slack -max -corner SS] < 0 || [worst_corner_slack -min] < 0} {
-  repair_timing -setup -hold -hold_margin 10
-  buffer_ports $block $clock_port
+if {[sta::worst_slack -max -corner SS] < $setup_margin || [worst_corner_slack -min] < 0} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+  check_ports_isolated $block $clock_ports
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -57,6 +58,32 @@ set top_layer [lindex [split $signal_layers -] 1]
 hook route_rules
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+
+# KNOTS
+# The router can leave a knot where a wire meets a macro pin between the
+# macro's obstruction and a rail. The signal nets of each marker lose their
+# wires and are routed again from new guides, once.
+set knotted {}
+set markers [open $reports/route_drc.rpt]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $knotted} {
+    lappend knotted $net
+  }
+}
+close $markers
+if {[llength $knotted]} {
+  puts "route: [llength $knotted] nets in the router's markers are routed again: [lmap net $knotted {$net getName}]"
+  global_route -start_incremental
+  foreach net $knotted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
 global_connect
 write_def $build/8_route.def
 

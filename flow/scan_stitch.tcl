@@ -288,5 +288,11 @@ if {[info exists scan_enable_tree]} {
   puts "scan enable: [llength $chain] placement buffers replaced by a tree of $level levels over [llength $pins] pins"
 }
 
+# PORT BUFFERS
+# The chains are the last to join port nets, so each port gets its buffer
+# here and keeps it to the end.
+source flow/port_buffers.tcl
+isolate_ports $block $clock_ports
+
 hook scan_stitch
 write_def $build/5_scan_stitch.def

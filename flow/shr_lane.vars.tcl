@@ -42,6 +42,7 @@ set pin_edges {
 set pin_layers {left M4 right M4 top M5 bottom M5}
 set pin_spans {left {0.0 0.45} right {0.0 0.45}}   ;# share of the edge from its south end
 set clock_port clk
+set clock_ports {clk}
 set spine_edge bottom
 
 # POWER
@@ -112,6 +113,11 @@ set clock_layers M4-M5
 set max_row_density 0.70
 set placement_slack_target -50
 set place_density 0.62
+
+# The partition's timing view gives the period less the worst register
+# path's slack as its clk minimum period, and the top needs 975 ps at most.
+# Repair from the tree on therefore aims at 30 ps of setup slack.
+set setup_margin 30
 
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here

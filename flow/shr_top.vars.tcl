@@ -35,6 +35,7 @@ set pin_edges {
 }
 set pin_layers {left {M4 M6} right {M4 M6} top {M5 M7} bottom {M5 M7}}
 set clock_port clk
+set clock_ports {clk hclk}
 set spine_edge bottom
 
 # POWER
