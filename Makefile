@@ -96,22 +96,16 @@ $(LANE)/synth.v: $(LANE_SYNTH)/inputs
 # view out, for a first count before the partition is laid out.
 TOP_BLOCK_VIEW ?= $(LANE_VIEW)
 
-# The top's layout is that of release 1.1, which release 1.2 changes by a
-# metal-only ECO. Its synthesis therefore reads a copy of rtl/ with the ECO's
-# RTL change taken out again. TOP_BASE_ECO= synthesizes rtl/ as it stands.
-TOP_BASE_ECO ?= ahb_hole_error
-TOP_BASE_PATCH := $(if $(TOP_BASE_ECO),eco/$(TOP_BASE_ECO).patch)
 TOP_COPY := $(addprefix $(TOP_SYNTH)/rtl/,$(notdir $(TOP_RTL)))
 
 $(TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
-	$(call inputs_hash,$(TOP_RTL) $(TOP_BASE_PATCH) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
 
 $(TOP)/synth.v: $(TOP_SYNTH)/inputs
 	@mkdir -p $(@D)
 	rm -rf $(TOP_SYNTH)/rtl
 	mkdir -p $(TOP_SYNTH)/rtl
 	cp $(TOP_RTL) $(TOP_SYNTH)/rtl/
-	$(if $(TOP_BASE_PATCH),patch -R -f -p1 -d $(TOP_SYNTH) < $(TOP_BASE_PATCH))
 	$(call synthesize,shr_top,$(TOP_SYNTH),$@,$(TOP_SDC),$(TOP_COPY),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
 
 # A trial at another chunk width, apart from the main netlist:
@@ -338,44 +332,58 @@ route-top: $(TOP)/9_final.def
 gds-top: $(TOP)/9_final.gds
 
 # TOP ECO
-# Release 1.2 is the routed top of release 1.1 with eco/$(ECO).edits made on
-# it in metal only. The base is rebuilt from RTL and must equal the 1.1
-# release run's DEF, netlist and SPEF, whose sums stand in
-# eco/shr_top_1_1.sha256. TOP_BASE_DIR=FOLDER checks another folder, to see
-# the check fail.
-ECO ?= ahb_hole_error
+# An ECO is a script on the routed top of the frozen release, which make
+# rebuilds from rtl/ as it stands. ECO=NAME takes its RTL change from
+# eco/NAME.patch, applied to a copy of rtl/, and its connections from
+# eco/NAME.edits. The base must first equal the release run, whose sums
+# make base-sums-top writes into eco/shr_top_base.sha256 from that run's
+# folder. Without ECO the comparisons below hold the base against itself.
+ECO ?=
 ECO_TOP := $(BUILD)/eco/shr_top
 ECO_TOP_SYNTH := $(BUILD)/synth/shr_top_eco
 TOP_BASE_DIR ?= $(TOP)
 TOP_BASE_FILES := 9_final.def 9_final.v 9_final_SS.spef 9_final_FF.spef
+TOP_BASE_SUMS := eco/shr_top_base.sha256
 
 check-base-top: $(addprefix $(TOP_BASE_DIR)/,$(TOP_BASE_FILES))
-	cd $(TOP_BASE_DIR) && sha256sum --strict -c $(CURDIR)/eco/shr_top_1_1.sha256
-	test "$$(grep -v '^#' eco/shr_top_1_1.sha256 | awk '{print $$2}' | sort | tr '\n' ' ')" = \
+	$(call need,$(TOP_BASE_SUMS),check-base-top)
+	cd $(TOP_BASE_DIR) && sha256sum --strict -c $(CURDIR)/$(TOP_BASE_SUMS)
+	test "$$(grep -v '^#' $(TOP_BASE_SUMS) | awk '{print $$2}' | sort | tr '\n' ' ')" = \
 	  "$$(printf '%s\n' $(TOP_BASE_FILES) | sort | tr '\n' ' ')"
 
 base-sums-top:
-	echo "# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the 1.1 release run" > eco/shr_top_1_1.sha256
-	cd $(TOP_BASE_DIR) && sha256sum $(TOP_BASE_FILES) >> $(CURDIR)/eco/shr_top_1_1.sha256
+	echo "# Written by make base-sums-top TOP_BASE_DIR=$(TOP_BASE_DIR) from the top of a release run" > $(TOP_BASE_SUMS)
+	cd $(TOP_BASE_DIR) && sha256sum $(TOP_BASE_FILES) >> $(CURDIR)/$(TOP_BASE_SUMS)
 
-# The resynthesis of rtl/ is the reference of the ECO netlist's proof.
+# The ECO's RTL and test changes are made on a copy of rtl/, tb/ and tests/,
+# with a design file of its own for sign-off. The ECO's netlist is proved
+# against a synthesis of that copy.
+ECO_SOURCE := $(BUILD)/eco/shr_top_source
 ECO_TOP_RTL := $(BUILD)/eco/shr_top_rtl
+ECO_TOP_COPY := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_PATCH := $(wildcard eco/$(ECO).patch)
 
-ECO_TOP_COPY := $(addprefix $(ECO_TOP_SYNTH)/rtl/,$(notdir $(TOP_RTL)))
+$(ECO_SOURCE)/inputs: FORCE
+	$(if $(ECO),,$(error eco-source-top: give ECO=NAME))
+	$(call inputs_hash,$(TOP_RTL) $(shell git ls-files tb tests) designs/shr_top.json $(ECO_PATCH) scripts/eco_design.py,ECO=$(ECO))
 
-$(ECO_TOP_SYNTH)/inputs: $(TOP_BLOCK_VIEW) FORCE
-	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
+$(ECO_SOURCE)/shr_top.json: $(ECO_SOURCE)/inputs
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	cp -r --parents rtl tb tests $(ECO_SOURCE)/
+	$(if $(ECO_PATCH),patch -f -p1 -d $(ECO_SOURCE) < $(ECO_PATCH))
+	python3 scripts/eco_design.py designs/shr_top.json $(ECO_SOURCE) --out $@
+
+$(ECO_TOP_SYNTH)/inputs: $(ECO_SOURCE)/shr_top.json $(TOP_BLOCK_VIEW) FORCE
+	$(call inputs_hash,$(ECO_TOP_COPY) $(TOP_SDC_FILES) $(TOP_BLOCK_VIEW) tools/synth.tcl tools/synthesis.mk,$(TOP_PARAMETERS) $(SYNTH_OPTIONS) $(LIBERTY))
 
 $(ECO_TOP_RTL)/synth.v: $(ECO_TOP_SYNTH)/inputs
-	@mkdir -p $(@D)
-	rm -rf $(ECO_TOP_SYNTH)/rtl
-	mkdir -p $(ECO_TOP_SYNTH)/rtl
-	cp $(TOP_RTL) $(ECO_TOP_SYNTH)/rtl/
+	@mkdir -p $(@D) $(ECO_TOP_SYNTH)
 	$(call synthesize,shr_top,$(ECO_TOP_SYNTH),$@,$(TOP_SDC),$(ECO_TOP_COPY),-blackboxes shr_lane -parameters "$(TOP_PARAMETERS)" -blocks "$(TOP_BLOCK_VIEW)" $(SYNTH_OPTIONS))
 
 ECO_STAGE := flow/eco.tcl eco/$(ECO).edits
 
 $(ECO_TOP)/eco.inputs: $(addprefix $(TOP)/,$(TOP_BASE_FILES)) FORCE
+	$(if $(ECO),,$(error eco-top: give ECO=NAME))
 	$(MAKE) --no-print-directory check-base-top
 	$(call inputs_hash,$(addprefix $(TOP)/,$(TOP_BASE_FILES)) $(TOP_SDC_FILES) $(TOP_FLOW) $(LANE_ROUTE) $(ECO_STAGE),ECO=$(ECO))
 
@@ -391,23 +399,29 @@ $(ECO_TOP)/nets.txt: $(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco.nets scripts/eco_ne
 $(ECO_TOP)/10_eco.gds: $(ECO_TOP)/10_eco.def $(LANE)/9_final.gds $(LANE)/shr_lane.lef flow/gds.py
 	$(call merge_gds,$<,$@,$(LANE)/shr_lane.lef,$(LANE)/9_final.gds,shr_lane) 2>&1 | tee $(ECO_TOP)/gds.log
 
+# The top's signed-off layout, which the own checks and the hand-off read,
+# and the ECO's edits, which the layout check holds the spares to.
+TOP_FINAL_DIR := $(if $(ECO),$(ECO_TOP),$(TOP))
+TOP_FINAL := $(if $(ECO),10_eco,9_final)
+ECO_EDITS := $(if $(ECO),eco/$(ECO).edits,none)
+
 # OWN COMPARISONS OF THE BASE
 # Every layer below V1, and the mesh above M7, must be the base's, and so
 # must every cell, pin, row and special net. Each comparison is also run once
 # on a copy with one planted fault, which it must fail.
 ECO_FAULTS := $(BUILD)/eco/faults
 
-eco-base-top: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds $(ECO_TOP)/10_eco.def
-	python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_TOP)/10_eco.def
-	$(PYTHON_EXE) scripts/eco_base.py $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds shr_top --signal-top M7
+eco-base-top: $(TOP)/9_final.gds $(TOP_FINAL_DIR)/$(TOP_FINAL).gds $(TOP_FINAL_DIR)/$(TOP_FINAL).def
+	python3 scripts/eco_places.py $(TOP)/9_final.def $(TOP_FINAL_DIR)/$(TOP_FINAL).def
+	$(PYTHON_EXE) scripts/eco_base.py $(TOP)/9_final.gds $(TOP_FINAL_DIR)/$(TOP_FINAL).gds shr_top --signal-top M7
 
-eco-base-faults-top: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.gds $(ECO_TOP)/10_eco.def
+eco-base-faults-top: $(TOP)/9_final.gds $(TOP_FINAL_DIR)/$(TOP_FINAL).gds $(TOP_FINAL_DIR)/$(TOP_FINAL).def
 	mkdir -p $(ECO_FAULTS)
-	python3 scripts/eco_faults.py move-cell $(ECO_TOP)/10_eco.def $(ECO_FAULTS)/moved_cell.def
+	python3 scripts/eco_faults.py move-cell $(TOP_FINAL_DIR)/$(TOP_FINAL).def $(ECO_FAULTS)/moved_cell.def
 	status=0; python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_FAULTS)/moved_cell.def || status=$$?; test $$status -eq 1
-	python3 scripts/eco_faults.py change-special $(ECO_TOP)/10_eco.def $(ECO_FAULTS)/moved_stripe.def
+	python3 scripts/eco_faults.py change-special $(TOP_FINAL_DIR)/$(TOP_FINAL).def $(ECO_FAULTS)/moved_stripe.def
 	status=0; python3 scripts/eco_places.py $(TOP)/9_final.def $(ECO_FAULTS)/moved_stripe.def || status=$$?; test $$status -eq 1
-	$(PYTHON_EXE) scripts/eco_faults.py alter-m1 $(ECO_TOP)/10_eco.gds $(ECO_FAULTS)/altered_m1.gds
+	$(PYTHON_EXE) scripts/eco_faults.py alter-m1 $(TOP_FINAL_DIR)/$(TOP_FINAL).gds $(ECO_FAULTS)/altered_m1.gds
 	status=0; $(PYTHON_EXE) scripts/eco_base.py $(TOP)/9_final.gds $(ECO_FAULTS)/altered_m1.gds shr_top --signal-top M7 \
 	  || status=$$?; test $$status -eq 1
 
@@ -427,15 +441,19 @@ runs/shr_top_eco.png: $(TOP)/9_final.gds $(ECO_TOP)/10_eco.def $(ECO_TOP)/10_eco
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/9_final.gds -rd def=$(ECO_TOP)/10_eco.def \
 	  -rd nets=$(ECO_TOP)/10_eco.nets -rd cells=$(ECO_TOP)/spares.txt -rd out=$@ -r scripts/eco_picture.py
 
+# The layout check's ECO mode, which holds the spares in use to the edits.
+# Without ECO it reads the base, where no spare may be in use.
+check-layout-top-eco:
+	@mkdir -p $(CHECKS)
+	CHECK_ECO_EDITS=$(ECO_EDITS) $(call check_layout,shr_top,$(TOP_FINAL_DIR)/$(TOP_FINAL).def,_eco)
+
 eco-top: $(ECO_TOP)/10_eco.def $(ECO_TOP)/nets.txt
 eco-gds-top: $(ECO_TOP)/10_eco.gds
 eco-synth-top: $(ECO_TOP_RTL)/synth.v
+eco-source-top: $(ECO_SOURCE)/shr_top.json
 
-.PHONY: check-base-top base-sums-top eco-base-top eco-base-faults-top eco-windows-top eco-top eco-gds-top eco-synth-top
-
-# The top's signed-off layout, which the own checks and the hand-off read.
-TOP_FINAL_DIR := $(ECO_TOP)
-TOP_FINAL := 10_eco
+.PHONY: check-base-top base-sums-top eco-base-top eco-base-faults-top eco-windows-top eco-top eco-gds-top eco-synth-top \
+	eco-source-top check-layout-top-eco
 
 # HAND-OFF VIEWS
 # Each level's views come from its routed layout, a corner a session. The
@@ -492,10 +510,10 @@ define handoff_level
 	cp $(4) $(HANDOFF)/
 endef
 
-# The top's layout view must not change in a metal-only ECO, so its LEF is
-# compared with the base's.
+# The top's layout view must not change in a metal-only ECO, so an ECO's LEF
+# is compared with the base's.
 handoff: $(call handoff_views,shr_lane,$(LANE),9_final) $(call handoff_views,shr_top,$(TOP_FINAL_DIR),$(TOP_FINAL)) $(TOP)/shr_top.lef
-	cmp $(TOP)/shr_top.lef $(TOP_FINAL_DIR)/shr_top.lef
+	$(if $(ECO),cmp $(TOP)/shr_top.lef $(TOP_FINAL_DIR)/shr_top.lef)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(call handoff_level,shr_lane,$(LANE),9_final,$(LANE_SDC_FILES))
@@ -551,15 +569,15 @@ clock-report-top-SS clock-report-top-FF: clock-report-top-%: clock-report-lane-%
 # CHECK_DROP_ISLAND=i5 make check-layout-lane removes one island of spares
 # before the check, to see it fail.
 LAYOUT_STAGE ?= 9_final
-check_layout = DESIGN=$(1) BLOCK_DIR=$(LANE) CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS)/layout_$(1).txt \
-	openroad -no_init -threads 2 -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(1).log
+check_layout = DESIGN=$(1) BLOCK_DIR=$(LANE) CHECK_DEF=$(2) CHECK_REPORT=$(CHECKS)/layout_$(1)$(3).txt \
+	openroad -no_init -threads 2 -exit scripts/check_layout.tcl 2>&1 | tee $(CHECKS)/layout_$(1)$(3).log
 
 check-layout-lane:
 	@mkdir -p $(CHECKS)
 	$(call check_layout,shr_lane,$(LANE)/$(LAYOUT_STAGE).def)
 
-# The top's check reads the ECO's layout, and the spares that its edits use
-# must be the only ones in use.
+# After an ECO the top's check reads the ECO's layout, and the spares that
+# its edits use must be the only ones in use.
 check-layout-top:
 	@mkdir -p $(CHECKS)
 	$(if $(ECO),CHECK_ECO_EDITS=eco/$(ECO).edits) $(call check_layout,shr_top,$(TOP_FINAL_DIR)/$(TOP_FINAL).def)
@@ -580,19 +598,18 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
-	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top \
-	eco-base-top eco-base-faults-top eco-windows-top
+	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top latency \
+	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top)
 
 build-lane: gds-lane abstract-lane
-build-top: eco-synth-top eco-top eco-gds-top eco-views-top
+build-top: gds-top abstract-top $(if $(ECO),eco-source-top eco-synth-top eco-top eco-gds-top eco-views-top)
 
 # The top's levels check takes the latest run of the partition under
 # build/signoff that judged its GDS, which is the one made just before.
 # A run's folder is removed first, so that a run that does not start leaves
 # no earlier verdict behind.
-# The top is signed off as the ECO of release 1.2.
 SIGNOFF_CONFIG_shr_lane := signoff/shr_lane.toml
-SIGNOFF_CONFIG_shr_top := signoff/shr_top_eco.toml
+SIGNOFF_CONFIG_shr_top := $(if $(ECO),signoff/shr_top_eco.toml,signoff/shr_top.toml)
 
 signoff-shr_lane signoff-shr_top: signoff-%:
 	rm -rf $(BUILD)/signoff/$*
@@ -663,7 +680,7 @@ ci-early-lane: $(LANE)/6_place.def
 TOP_EARLY := $(BUILD)/shr_top_early
 
 ci-early-top: $(LANE_PLACED)/shr_lane_SS.lib
-	$(MAKE) --no-print-directory synth-top TOP=$(TOP_EARLY) TOP_SYNTH=$(BUILD)/synth/shr_top_early TOP_BLOCK_VIEW=$(LANE_PLACED)/shr_lane_SS.lib TOP_BASE_ECO=
+	$(MAKE) --no-print-directory synth-top TOP=$(TOP_EARLY) TOP_SYNTH=$(BUILD)/synth/shr_top_early TOP_BLOCK_VIEW=$(LANE_PLACED)/shr_lane_SS.lib
 	signoff run signoff/shr_top.toml --early $(TOP_EARLY)/synth.v -D lane_views=$(LANE_PLACED)
 
 clean:
@@ -688,6 +705,12 @@ SCAN_FAULT ?=
 scan-lane scan-top: scan-%:
 	python3 tests/scan/run_scan.py $* --build $(BUILD) $(if $(filter top,$*),--netlist $(TOP_FINAL_DIR)/$(TOP_FINAL).v) \
 	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+# LATENCY
+latency:
+	bash tests/latency/run.sh
+
+.PHONY: latency
 
 # FOUR-STATE RESET CHECK
 # make xcheck, and make xcheck XCHECK_ARGS=+no_reset to see it fail

@@ -7,9 +7,13 @@ and every layer up to M1 stay as released, and only the layers from V1 up are
 drawn again. This note is the procedure for such a change at either level,
 ``shr_lane`` or ``shr_top``.
 
-Release 1.2 is the first ECO made this way, at the top (ECO record
-"Unmapped register addresses answer ERROR"). The targets below are those of
-the top. The partition's would be written the same way and have not been.
+Release 1.2 (commit ``444c89c``) is the first ECO made this way, at the top
+(ECO record "Unmapped register addresses answer ERROR"). It kept the newest
+function in ``rtl/`` and rebuilt its base with the change taken out again.
+From release 1.3 the procedure runs the other way round, as below: the
+frozen release's RTL and scripts stay as they are, and the ECO's changes are
+patches that make applies to a copy. The targets below are those of the
+top. The partition's would be written the same way and have not been.
 
 What may change
 ---------------
@@ -107,24 +111,28 @@ A constant 0 is taken from the island's tie nets.
 Files and targets
 -----------------
 
-``rtl/`` holds the function of the newest release. The RTL change of an ECO
-is kept as a patch from the base release's RTL, and the base's synthesis
-applies it in reverse to a copy, so that ``make`` rebuilds the base layout
-from the same sources. The base is then held to the release run by the
-SHA-256 sums of its final DEF, netlist and SPEF.
+``rtl/``, ``tb/``, ``tests/``, the constraints and the layout scripts stay
+those of the frozen release, so that ``make`` rebuilds its database. An ECO
+named ``NAME`` is made with ``ECO=NAME`` on the command line. Its RTL and
+test changes are one patch, which make applies to a copy of ``rtl/``,
+``tb/`` and ``tests/`` in ``build/eco/shr_top_source/``, together with a
+design file for that copy. Before the first ECO on a release, the sums of
+the release run's final files are committed, and the base is held to them.
 
 =================================  ==========================================
 File                               Holds
 =================================  ==========================================
-``eco/NAME.patch``                 the RTL change, from the base release's
-                                   ``rtl/`` to the current one
+``eco/NAME.patch``                 the RTL and test change, from the frozen
+                                   ``rtl/``, ``tb/`` and ``tests/``
 ``eco/NAME.edits``                 the connections, one a line:
                                    ``disconnect INSTANCE PIN`` and
                                    ``connect INSTANCE PIN NET``
-``eco/shr_top_1_1.sha256``         the sums of the base's ``9_final`` files
-                                   in the 1.1 release run, written by
-                                   ``make base-sums-top``
+``eco/shr_top_base.sha256``        the sums of the base's ``9_final`` files
+                                   in the release run, written by
+                                   ``make base-sums-top
+                                   TOP_BASE_DIR=FOLDER``
 ``flow/eco.tcl``                   the ECO stage, the same for every ECO
+``scripts/eco_design.py``          the design file of the patched copy
 ``scripts/eco_nets.py``            the nets whose pins or wires differ
                                    between two DEF files
 ``scripts/eco_base.py``            the XOR of the base layers of two GDS
@@ -133,7 +141,7 @@ File                               Holds
                                    nets, pins, rows and die of two DEF files
 ``scripts/eco_faults.py``          the bad inputs on which the two
                                    comparisons are seen to fail
-``scripts/eco_picture.tcl``        a picture of the changed nets over the
+``scripts/eco_picture.py``         a picture of the changed nets over the
                                    layout
 ``signoff/shr_top_eco.toml``       the ECO's sign-off configuration, which
                                    shares ``signoff/shr_top.common.toml``
@@ -141,19 +149,19 @@ File                               Holds
 =================================  ==========================================
 
 The base stays in ``build/shr_top/``, where the release built it. The ECO
-works in ``build/eco/shr_top/``, and the synthesis of the current ``rtl/``
-goes to ``build/eco/shr_top_rtl/``. ``ECO`` names the ECO and
-``TOP_BASE_ECO`` the patch that the base's synthesis takes out.
+works in ``build/eco/shr_top/``, and the synthesis of the patched copy goes
+to ``build/eco/shr_top_rtl/``.
 
 ==================================  ==========================================
 Target                              Builds or checks
 ==================================  ==========================================
 ``make check-base-top``             the base's DEF, netlist and SPEF against
-                                    ``eco/shr_top_1_1.sha256``
+                                    ``eco/shr_top_base.sha256``
                                     (``TOP_BASE_DIR=FOLDER`` checks another
                                     folder)
-``make eco-synth-top``              the synthesis of ``rtl/``, which ``equiv``
-                                    reads
+``make eco-source-top``             the patched copy and its design file
+``make eco-synth-top``              the synthesis of the patched copy, which
+                                    ``equiv`` reads
 ``make eco-top``                    the ECO stage (``10_eco.def``,
                                     ``10_eco.v``, ``10_eco_SS.spef``,
                                     ``10_eco_FF.spef``) and the report of
@@ -162,30 +170,38 @@ Target                              Builds or checks
 ``make eco-views-top``              the LEF and the Liberty at SS, TT and FF
                                     from ``10_eco``
 ``make eco-base-top``               the base-layer XOR and the comparison of
-                                    the DEF files, and the two runs on bad
-                                    inputs
+                                    the DEF files
+``make eco-base-faults-top``        the two comparisons on bad inputs
+``make check-layout-top-eco``       the layout check in its ECO mode
 ``make eco-windows-top``            the sign-off DRC windows that hold wiring
                                     of each changed net
-``make signoff``                    both levels from RTL, the base check, the
+``make signoff ECO=NAME``           both levels from RTL, the base check, the
                                     ECO, sign-off of the top with
                                     ``signoff/shr_top_eco.toml``, and the own
                                     checks on the ECO's files
 ==================================  ==========================================
 
-The own checks and the hand-off read the top from ``TOP_FINAL_DIR`` and
-``TOP_FINAL``, which name the ECO's folder and stage.
+Every target above takes ``ECO=NAME``. Without it, the comparisons and the
+layout check's ECO mode read the release's own layout in place of the ECO's,
+so ``make signoff`` on a release runs them with the base compared to itself.
+That shows on every release that the scripts work on its database before an
+ECO needs them. The own checks and the hand-off read the top from
+``TOP_FINAL_DIR`` and ``TOP_FINAL``, which name the ECO's folder and stage
+when ``ECO`` is given.
 
 Making a fix
 ------------
 
-The RTL change comes first, after the specification. It goes into ``rtl/``
-and into ``eco/NAME.patch``, and its commit names the report, review or
-failing test that calls for it, as for any change after the freeze
-(Pilinite-SHR plan, section RTL freeze). The testbench runs on ``rtl/`` as
-usual.
+The RTL change comes first, after the specification. It is written on a
+copy of the frozen sources and kept as ``eco/NAME.patch``, together with the
+testbench cases that show the fault and the fix, and its commit names the
+report, review or failing test that calls for it, as for any change after
+the freeze (Pilinite-SHR plan, section RTL freeze). ``rtl/`` and ``tb/`` do
+not change. Sign-off's testbench runs on the patched copy, through the
+design file that ``make eco-source-top`` writes.
 
 We then compare the cone of each changed register between the base's final
-netlist and the synthesis of ``rtl/``. Registers keep their RTL names in
+netlist and the synthesis of the patched copy. Registers keep their RTL names in
 synthesis (Tools, section Synthesis), so the changed cones can be found by
 name. A change of a few gates is mapped by hand. A larger one is
 synthesized alone, as a small module with only the spare kinds allowed, and
@@ -196,8 +212,7 @@ nearest one that still holds every kind the fix needs. The layout check
 gives the three nearest complete islands of the cells that a pattern
 matches::
 
-  CHECK_NEAREST='u_ahb_regs.state*' make check-layout-top \
-    TOP_FINAL_DIR=build/shr_top TOP_FINAL=9_final ECO=
+  CHECK_NEAREST='u_ahb_regs.state*' make check-layout-top
 
 A fix is not split over islands unless one island cannot hold it, because
 every net between islands is a long wire on a spare's weak output. A
@@ -268,8 +283,9 @@ extraction drops the router's patches. ``scripts/eco_nets.py`` then fails if
 the nets whose pins changed differ from the touched ones, and lists the nets
 that the router moved to make room.
 
-At the top the stage took 15 s. The router moved 25 untouched nets near
-the change, none of them a clock net, and found no violation. It can also
+In release 1.2 the stage took 15 s at the top. The router moved 25
+untouched nets near the change, none of them a clock net, and found no
+violation. It can also
 stop with DRT-1231, a pin with no access point, on nets that the ECO did not
 touch. Those nets' wires are then destroyed too and the stage is run again.
 This did not happen at the top.
@@ -283,11 +299,12 @@ The function
 In sign-off, ``equiv`` compares the final netlist with ``files.synth`` and
 ``rtl`` compares it with the Verilog of the design file. After an ECO the
 base's synthesis no longer matches, so the ECO's configuration sets
-``files.synth`` to the synthesis of ``rtl/`` (``make eco-synth-top``), and
-``equiv`` proves the ECO netlist against the changed RTL, register by
-register. ``equiv`` fails on any point that it cannot decide. The design
-file lists ``rtl/``, so ``rtl`` compares the ECO netlist with the current
-RTL directly. ``files.def`` and ``files.gds`` name ``10_eco.def`` and
+``files.synth`` to the synthesis of the patched copy
+(``make eco-synth-top``), and ``equiv`` proves the ECO netlist against the
+changed RTL, register by register. ``equiv`` fails on any point that it
+cannot decide. The configuration's design file is the one that make writes
+for the patched copy, so ``rtl`` compares the ECO netlist with the changed
+RTL directly, and the testbench, coverage and mutants run on it. ``files.def`` and ``files.gds`` name ``10_eco.def`` and
 ``10_eco.gds``.
 
 The unchanged base
@@ -339,12 +356,14 @@ base's configuration and the common part of both, and sets ``name`` to
 ``shr_top``, because the lock looks for the locked limits file of that name
 and ``record`` compares the ECO's figures with the top's row in
 ``runs/signoff.csv``. Its goals are the ECO's targets: ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0, with
-``nets_rerouted`` recorded.
+``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0, and
+``nets_rerouted`` at most 150. A fix takes its spares from one island, at
+most 23 cells with about 80 pins, and the router may move about as many
+nets again to make room. Release 1.2's ECO rerouted 46.
 
-``make signoff`` signs the ECO off as the release was: the partition with
-``signoff/shr_lane.toml`` and the top with ``signoff/shr_top_eco.toml``,
-then these own checks on the ECO's files:
+``make signoff ECO=NAME`` signs the ECO off as the release was: the
+partition with ``signoff/shr_lane.toml`` and the top with
+``signoff/shr_top_eco.toml``, then these own checks on the ECO's files:
 
 ================================  =========================================
 Check                             Passes when

@@ -1,9 +1,9 @@
 name = "shr_top"
 include = ["signoff/shr_top.limits.toml", "signoff/shr_top.common.toml"]
-design = "designs/shr_top.json"
+design = "build/eco/shr_top_source/shr_top.json"
 
-# Release 1.2 is the routed top of release 1.1 with a metal-only ECO, so the
-# netlist is proved against a synthesis of rtl/ as it stands.
+# An ECO is made on the routed top of the frozen release, so its netlist is
+# proved against a synthesis of rtl/ with the ECO's patch applied.
 [files]
 synth = "build/eco/shr_top_rtl/synth.v"
 def = "build/eco/shr_top/10_eco.def"
@@ -30,5 +30,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# A fix takes its spares from one island, at most 23 cells with some 80
+# pins, and the router may move about as many nets again to make room.
 [[goal]]
 figure = "nets_rerouted"
+max = 150
