@@ -523,6 +523,21 @@ handoff: $(call handoff_views,shr_lane,$(LANE),9_final) $(call handoff_views,shr
 .PHONY: handoff abstract-top
 abstract-top: $(TOP)/shr_top.lef
 
+# FOOTPRINT
+# make footprint BASE=FOLDER compares each level's LEF, OBS left out, the
+# places of the memories and partitions, and the supply straps that the
+# other level meets, with those in an earlier release's build folder.
+LANE_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+
+footprint:
+	$(if $(BASE),,$(error footprint: give BASE=FOLDER, the build folder of the earlier release))
+	python3 scripts/footprint.py --lef $(BASE)/shr_lane/shr_lane.lef $(LANE)/shr_lane.lef \
+	  --def $(BASE)/shr_lane/9_final.def $(LANE)/9_final.def --masters $(LANE_MACROS) --layers M4 M5
+	python3 scripts/footprint.py --lef $(BASE)/shr_top/shr_top.lef $(TOP)/shr_top.lef \
+	  --def $(BASE)/shr_top/9_final.def $(TOP)/9_final.def --masters shr_lane --layers M8 M9
+
+.PHONY: footprint
+
 # BUMP SOURCES
 # The top's sign-off feeds its rails at the bumps' points on the M9 straps,
 # which follow from the grid. make bump-sources writes them again.
