@@ -28,6 +28,15 @@ file mkdir $views
 source tools/views/abstract.tcl
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# MINIMUM PERIOD
+# No register path passes a port's net, so the view's minimum period is set
+# by the worst path between registers, which is reported here.
+if {$routed} {
+  file mkdir $build/reports
+  report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $build/reports/abstract_${corner}_period.rpt
+}
+
 # CLOCK LATENCY
 # The timing view gives the clock's insertion delay only as the earliest and
 # latest register, memories included. The top balances its tree against the
