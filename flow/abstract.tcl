@@ -30,10 +30,12 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 
 # MINIMUM PERIOD
 # No register path passes a port's net, so the view's minimum period is set
-# by the worst path between registers, which is reported here.
+# by the worst path from a register to a register or a clock gate's enable,
+# which is reported here for each clock.
 if {$routed} {
   file mkdir $build/reports
-  report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 1 \
+  set ends [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]]
+  report_checks -path_delay max -from [all_registers] -to $ends -group_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $build/reports/abstract_${corner}_period.rpt
 }
 

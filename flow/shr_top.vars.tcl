@@ -158,6 +158,11 @@ set placement_slack_target -50
 # global routing over capacity at the partitions' spine edges.
 set place_density 0.45
 
+# Repair from the tree on aims at 40 ps of setup slack. The egress inputs
+# meet clock gates that the tree clocks about 160 ps ahead of the flops, and
+# share their port buffer's net with the hold buffers of the flops.
+set setup_margin 40
+
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here
 # and the macros' pins.
