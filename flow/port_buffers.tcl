@@ -7,6 +7,10 @@
 # here by hand, next to their pins, and both they and the port nets are kept
 # by dont_touch, so that repair and the tree leave them alone. Clock ports
 # are left to the tree.
+#
+# Only a buffer made here counts, because a buffer that placement put on a
+# port net can stand far from the pin, and the port net, held by dont_touch,
+# would then keep a long wire that no repair can mend.
 proc port_driver {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
@@ -14,7 +18,7 @@ proc port_driver {bterm} {
   }
   set iterm [lindex [$net getITerms] 0]
   set inst [$iterm getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![string match port_buffer_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
     return ""
   }
   if {[$bterm getIoType] eq "OUTPUT" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
