@@ -1587,9 +1587,147 @@ module shr_tb;
   endtask
 
   // REGISTER BLOCK
-  function automatic bit listed_offset(input logic [11:0] addr);
-    return addr[11:6] == 6'd0 && addr[5:2] != 4'd7;
+  typedef enum int {ACCESS_RO, ACCESS_RW, ACCESS_WO} access_t;
+
+  typedef struct {
+    logic [11:0] offset;
+    string       name;
+    access_t     access;
+    logic [31:0] writable;
+    logic [31:0] reset;
+    bit          from_core;                  // value comes from the core
+  } register_t;
+
+  localparam int REGISTERS = 15;
+
+  // Every offset not in this table answers ERROR.
+  register_t register_map [REGISTERS] = '{
+    '{12'h000, "ID",         ACCESS_RO, 32'h0000_0000, 32'h5348_5201, 1'b0},
+    '{12'h004, "CONFIG",     ACCESS_RW, 32'h00ff_0103, 32'h0000_0000, 1'b0},
+    '{12'h008, "ENTRY_ADDR", ACCESS_RW, 32'h0000_00ff, 32'h0000_0000, 1'b0},
+    '{12'h00C, "ENTRY_LO",   ACCESS_RW, 32'hffff_ffff, 32'h0000_0000, 1'b0},
+    '{12'h010, "ENTRY_HI",   ACCESS_RW, 32'h7fff_ffff, 32'h0000_0000, 1'b0},
+    '{12'h014, "COMMAND",    ACCESS_WO, 32'h0000_0007, 32'h0000_0000, 1'b0},
+    '{12'h018, "STATUS",     ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b1},
+    '{12'h020, "SKIPPED0",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h024, "SKIPPED1",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h028, "SKIPPED2",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h02C, "SKIPPED3",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h030, "SKIPPED4",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h034, "SKIPPED5",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h038, "SKIPPED6",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0},
+    '{12'h03C, "SKIPPED7",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0}
+  };
+
+  function automatic int map_index(input logic [11:0] addr);
+    foreach (register_map[index])
+      if (register_map[index].offset == {addr[11:2], 2'b00})
+        return index;
+    return -1;
   endfunction
+
+  function automatic string offset_text(input logic [11:0] addr);
+    int index;
+    index = map_index(addr);
+    if (index < 0)
+      return $sformatf("unlisted %03h", addr);
+    return $sformatf("%03h (%s)", addr, register_map[index].name);
+  endfunction
+
+  // WINDOW WALK
+  // Transfers go out back to back, each with the response and read data it must give. Reads are
+  // compared on the whole word, and bits outside a register's fields must read zero.
+  typedef struct {
+    int          id;
+    bit          write;
+    logic [11:0] addr;
+    int          resp;
+    bit          judge_data;
+    logic [31:0] data;
+  } walk_step_t;
+
+  walk_step_t walk_steps [$];
+  logic [31:0] map_value [REGISTERS];        // read data each listed register must give
+
+  task automatic walk_issue(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int resp,
+                            input bit judge_data, input logic [31:0] data);
+    walk_step_t step;
+    ahb_issue(write, addr, wdata, 3'd2, HTRANS_NONSEQ, 1'b1, 0, step.id);
+    step.write = write;
+    step.addr = addr;
+    step.resp = resp;
+    step.judge_data = judge_data;
+    step.data = data;
+    walk_steps.push_back(step);
+  endtask
+
+  task automatic walk_judge();
+    logic [31:0] data;
+    int resp;
+    foreach (walk_steps[index]) begin
+      ahb_wait(walk_steps[index].id, data, resp);
+      if (resp != walk_steps[index].resp)
+        fail($sformatf("%s of %s ended with %s", access_text(walk_steps[index].write),
+                       offset_text(walk_steps[index].addr), resp_text(resp)));
+      if (walk_steps[index].judge_data && data !== walk_steps[index].data)
+        fail($sformatf("read of %s gave %08h, expected %08h", offset_text(walk_steps[index].addr), data,
+                       walk_steps[index].data));
+    end
+    walk_steps.delete();
+  endtask
+
+  task automatic walk_read_map();
+    foreach (register_map[index])
+      walk_issue(1'b0, register_map[index].offset, 32'd0, OKAY, 1'b1, map_value[index]);
+  endtask
+
+  // The whole map is read back after every 64 words, so that a write which reaches a register
+  // from an unlisted offset is found near that offset. A write to an RW register is undone at once.
+  task automatic walk_window(input logic [31:0] config_value, input logic [31:0] entry_addr,
+                             input logic [31:0] entry_lo, input logic [31:0] entry_hi, input logic [31:0] status);
+    foreach (register_map[index])
+      map_value[index] = register_map[index].from_core ? status : register_map[index].reset;
+    map_value[map_index(ADDR_CONFIG)] = config_value;
+    map_value[map_index(ADDR_ENTRY_ADDR)] = entry_addr;
+    map_value[map_index(ADDR_ENTRY_LO)] = entry_lo;
+    map_value[map_index(ADDR_ENTRY_HI)] = entry_hi;
+
+    for (int word = 0; word < 1024; word++) begin
+      logic [11:0] addr;
+      int index;
+      logic [31:0] value;
+      addr = 12'(4 * word);
+      index = map_index(addr);
+      if (index < 0) begin
+        walk_issue(1'b0, addr, 32'd0, ERROR, 1'b0, 32'd0);
+        walk_issue(1'b1, addr, 32'hffff_ffff, ERROR, 1'b0, 32'd0);
+      end else begin
+        value = map_value[index];
+        walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+        case (register_map[index].access)
+          ACCESS_RW: begin
+            walk_issue(1'b1, addr, ~value, OKAY, 1'b0, 32'd0);
+            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, ~value & register_map[index].writable);
+            walk_issue(1'b1, addr, value, OKAY, 1'b0, 32'd0);
+          end
+          // COMMAND takes code 0 with every other bit set, which must end with ERROR and start
+          // nothing. A valid code would start a command in the core, and the cases below cover those.
+          ACCESS_WO: begin
+            walk_issue(1'b1, addr, ~register_map[index].writable, ERROR, 1'b0, 32'd0);
+            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+          end
+          default: begin
+            walk_issue(1'b1, addr, ~value, OKAY, 1'b0, 32'd0);
+            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+          end
+        endcase
+      end
+      if (word % 64 == 63) begin
+        walk_read_map();
+        walk_judge();
+      end
+    end
+  endtask
 
   task automatic expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data);
     int id;
@@ -1673,38 +1811,8 @@ module shr_tb;
       fail($sformatf("halfword write to 01c ended with %s", resp_text(resp)));
     expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
 
-    // every word of the first 128 bytes, and each address bit alone set and alone clear
-    begin
-      logic [11:0] walk [$];
-      logic [11:0] walk_addr [$];
-      bit walk_write [$];
-      int walk_id [$];
-      for (int word = 0; word < 32; word++)
-        walk.push_back(12'(4 * word));
-      for (int bit_index = 2; bit_index < 12; bit_index++) begin
-        if (bit_index >= 7)
-          walk.push_back(12'(1 << bit_index));
-        walk.push_back(12'hFFC & ~12'(1 << bit_index));
-      end
-      foreach (walk[index]) begin
-        for (int write = 0; write < 2; write++) begin
-          if (write && listed_offset(walk[index]))
-            continue;
-          ahb_issue(write[0], walk[index], 32'hffff_ffff, 3'd2, HTRANS_NONSEQ, 1'b1, 0, id[0]);
-          walk_addr.push_back(walk[index]);
-          walk_write.push_back(write[0]);
-          walk_id.push_back(id[0]);
-        end
-      end
-      foreach (walk_id[index]) begin
-        ahb_wait(walk_id[index], data, resp);
-        if (resp != (listed_offset(walk_addr[index]) ? OKAY : ERROR))
-          fail($sformatf("%s of %03h ended with %s", access_text(walk_write[index]), walk_addr[index],
-                         resp_text(resp)));
-        if (resp == OKAY && $isunknown(data))
-          fail($sformatf("read of %03h gave %08h", walk_addr[index], data));
-      end
-    end
+    // every word offset of the window
+    walk_window(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01, 32'h0000_0003);
     expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
 
     // sizes other than a word
@@ -1869,6 +1977,7 @@ module shr_tb;
       "backpressure": limit_ns = 60_000;
       "rate": limit_ns = 50_000;
       "parse": limit_ns = 200_000;
+      "registers": limit_ns = 45_000;
       default: limit_ns = 40_000;
     endcase
     void'($value$plusargs("limit_ns=%d", limit_ns));
