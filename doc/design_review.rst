@@ -251,3 +251,32 @@ These came from building the design and changed the plan.
        metal-only ECO on eight spares of island spine04.
      - ``test=registers`` on the RTL and in sign-off's gate simulation,
        ``runs/eco_ahb_hole_error.rst``
+   * - L9
+     - Nine outputs of the partition (``scan_out`` 0 to 5, ``xout_len`` 1 to
+       3) and thirteen of the top shared their port buffer's net with logic
+       inside, because the buffer was put ahead of every load of the net.
+       With the outputs at their capacitance limit the register paths
+       through those nets needed the whole period, so each timing view read
+       a ``clk`` minimum period of 999.996 ps (partition) or 983.2 ps (top).
+     - serious
+     - From release 1.3 every output port is driven by a buffer of its own
+       next to its pin, and every input port's net holds one buffer, made
+       after scan stitching and kept from repair to the end. The layout
+       check fails on any shared port net. The partition's repair after the
+       tree aims at 30 ps of setup slack, so that its view's figure stays
+       under 975 ps.
+     - ``make check-layout-lane check-layout-top``, the views' minimum
+       period, ``runs/port_isolation.rst``
+   * - L10
+     - Sign-off's RTL check left 7 to 11 of the partition's 21,376 compare
+       points on random cycles, all next states behind the field stage's
+       step decision, which synthesis rebuilds for its late arrival.
+     - moderate
+     - Every point was proved with a larger budget, and our own
+       equivalence stage proves the netlists in full. Of three synthesis
+       settings tried, only keeping the late logic as written proved every
+       point, at a synthesis estimate of -167 ps against -18 ps and with a
+       proof that node order can break again, so none was taken. The
+       points stay listed as open.
+     - sign-off's ``rtl``, ``make equiv-lane``,
+       ``runs/equivalence_points.rst``
