@@ -443,11 +443,21 @@ if {$eco_layout} {
   if {[llength $unexpected] || [llength $idle]} {
     fail "spares in use differ from the edits: in use only [join $unexpected { }], named only [join $idle { }]"
   } else {
-    pass "the [llength $used_names] spares in use are the ones that [file tail $::env(CHECK_ECO_EDITS)] names"
+    if {$::env(CHECK_ECO_EDITS) eq "none"} {
+      pass "no spare is in use, and no edits are given"
+    } else {
+      pass "the [llength $used_names] spares in use are the ones that [file tail $::env(CHECK_ECO_EDITS)] names"
+    }
   }
   set fallen {}
   set count_faults 0
-  foreach island [lsort -dictionary [dict keys $islands]] {
+  # The planned islands are counted, so that an island gone from the
+  # layout fails as well as one short of a kind.
+  set planned_islands {}
+  foreach {name x y} $spare_islands {
+    lappend planned_islands $name
+  }
+  foreach island [lsort -dictionary $planned_islands] {
     dict for {kind planned} $kinds {
       set taken 0
       foreach name $expected {
@@ -465,8 +475,10 @@ if {$eco_layout} {
       }
     }
   }
-  if {!$count_faults} {
+  if {!$count_faults && [llength $fallen]} {
     pass "spare counts fell by exactly the spares used ([join $fallen {, }]) and no other changed"
+  } elseif {!$count_faults} {
+    pass "every island holds its planned count of each kind"
   }
 }
 
