@@ -158,9 +158,8 @@ port paths have ample room.
 Results in flat timing
 ----------------------
 
-The figures below come from ``make flat-timing`` on the layouts of the
-signed-off run of commit ``2a500ea`` (release 1.1, with spares and decap).
-It
+The figures below come from ``make flat-timing`` on the layouts of release
+1.3, in which every port of both levels has a buffer of its own. It
 times both levels as one design with the top's constraints, and lists for
 every partition port the worst setup and hold path through that port's pins
 on all eight copies. The functional mode is shown at the corner that binds
@@ -170,64 +169,64 @@ the worst path crosses.
 ===================  =====  ==============  ==========  =============  ==========
 Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
 ===================  =====  ==============  ==========  =============  ==========
-``ing_tvalid``       in     +132.8 ps       u_lane_1    +94.7 ps       u_lane_4
-``ing_tdata``        in     +143.0 ps       u_lane_7    +44.8 ps       u_lane_4
-``ing_tkeep``        in     +164.2 ps       u_lane_2    +45.7 ps       u_lane_4
-``ing_tlast``        in     +181.5 ps       u_lane_7    +53.9 ps       u_lane_4
-``ing_credit``       out    +219.8 ps       u_lane_3    +39.5 ps       u_lane_0
-``egr_tvalid``       out    +130.1 ps       u_lane_1    +94.1 ps       u_lane_7
-``egr_tdata``        out    +147.5 ps       u_lane_1    +35.5 ps       u_lane_7
-``egr_tlast``        out    +179.0 ps       u_lane_1    +49.3 ps       u_lane_3
-``egr_credit``       in     +205.5 ps       u_lane_0    +60.2 ps       u_lane_7
-``xout_valid``       out    +256.5 ps       u_lane_0    +76.0 ps       u_lane_2
-``xout_bank``        out    +148.1 ps       u_lane_0    +57.6 ps       u_lane_2
-``xout_column``      out    +331.8 ps       u_lane_0    +47.1 ps       u_lane_2
-``xout_rep``         out    +228.1 ps       u_lane_0    +104.1 ps      u_lane_5
-``xout_def``         out    +270.9 ps       u_lane_0    +45.1 ps       u_lane_2
-``xout_len``         out    +326.9 ps       u_lane_0    +45.1 ps       u_lane_2
-``xout_last``        out    +415.9 ps       u_lane_3    +42.9 ps       u_lane_2
-``xout_chunk``       out    +330.6 ps       u_lane_0    +21.4 ps       u_lane_2
-``xout_credit``      in     +592.5 ps       u_lane_1    +68.2 ps       u_lane_5
-``xin_valid``        in     +240.4 ps       u_lane_0    +104.6 ps      u_lane_5
-``xin_lane``         in     +323.6 ps       u_lane_0    +63.2 ps       u_lane_2
-``xin_column``       in     +332.0 ps       u_lane_4    +68.9 ps       u_lane_6
-``xin_rep``          in     +331.8 ps       u_lane_7    +58.1 ps       u_lane_1
-``xin_def``          in     +355.6 ps       u_lane_4    +59.7 ps       u_lane_5
-``xin_len``          in     +387.1 ps       u_lane_3    +57.8 ps       u_lane_2
-``xin_last``         in     +458.7 ps       u_lane_4    +60.7 ps       u_lane_5
-``xin_chunk``        in     +334.3 ps       u_lane_0    +61.1 ps       u_lane_5
-``xin_credit``       out    +418.0 ps       u_lane_0    +41.0 ps       u_lane_1
-``sch_valid``        in     +211.1 ps       u_lane_3    +90.3 ps       u_lane_1
-``sch_op``           in     +215.8 ps       u_lane_3    +77.4 ps       u_lane_1
-``sch_addr``         in     +169.4 ps       u_lane_7    +81.9 ps       u_lane_1
-``sch_data``         in     +163.7 ps       u_lane_7    +74.1 ps       u_lane_5
-``sch_ack``          out    +271.9 ps       u_lane_3    +73.3 ps       u_lane_5
-``sts_ready``        out    +299.9 ps       u_lane_7    +45.6 ps       u_lane_1
-``sts_idle``         out    +274.9 ps       u_lane_3    +76.9 ps       u_lane_5
-``sts_malformed``    out    +405.4 ps       u_lane_7    +73.5 ps       u_lane_5
-``sts_deep``         out    +319.8 ps       u_lane_7    +71.6 ps       u_lane_1
-``sts_skip``         out    +282.0 ps       u_lane_7    +66.7 ps       u_lane_5
-``rst_n``            in     +308.8 ps       u_lane_0    +63.9 ps       u_lane_5
-``scan_in``          in     +87.8 ps        u_lane_6    +38.9 ps       u_lane_7
-``scan_out``         out    +59.5 ps        u_lane_7    +50.4 ps       u_lane_2
+``ing_tvalid``       in     +148.6 ps       u_lane_3    +117.3 ps      u_lane_4
+``ing_tdata``        in     +136.9 ps       u_lane_6    +46.1 ps       u_lane_4
+``ing_tkeep``        in     +116.7 ps       u_lane_6    +47.8 ps       u_lane_4
+``ing_tlast``        in     +197.6 ps       u_lane_1    +47.5 ps       u_lane_4
+``ing_credit``       out    +204.5 ps       u_lane_3    +52.2 ps       u_lane_1
+``egr_tvalid``       out    +110.2 ps       u_lane_4    +90.9 ps       u_lane_3
+``egr_tdata``        out    +144.2 ps       u_lane_1    +32.4 ps       u_lane_3
+``egr_tlast``        out    +204.4 ps       u_lane_0    +40.4 ps       u_lane_3
+``egr_credit``       in     +300.9 ps       u_lane_4    +74.3 ps       u_lane_7
+``xout_valid``       out    +226.8 ps       u_lane_0    +80.5 ps       u_lane_2
+``xout_bank``        out    +232.9 ps       u_lane_0    +45.8 ps       u_lane_5
+``xout_column``      out    +296.0 ps       u_lane_0    +41.7 ps       u_lane_6
+``xout_rep``         out    +289.6 ps       u_lane_0    +77.1 ps       u_lane_5
+``xout_def``         out    +325.0 ps       u_lane_0    +42.2 ps       u_lane_5
+``xout_len``         out    +342.7 ps       u_lane_0    +37.6 ps       u_lane_5
+``xout_last``        out    +348.0 ps       u_lane_0    +41.5 ps       u_lane_5
+``xout_chunk``       out    +320.3 ps       u_lane_0    +24.0 ps       u_lane_5
+``xout_credit``      in     +440.2 ps       u_lane_0    +70.8 ps       u_lane_2
+``xin_valid``        in     +298.9 ps       u_lane_7    +91.3 ps       u_lane_2
+``xin_lane``         in     +308.5 ps       u_lane_0    +62.4 ps       u_lane_6
+``xin_column``       in     +322.8 ps       u_lane_3    +63.3 ps       u_lane_5
+``xin_rep``          in     +342.0 ps       u_lane_4    +62.5 ps       u_lane_2
+``xin_def``          in     +382.2 ps       u_lane_4    +68.8 ps       u_lane_1
+``xin_len``          in     +288.5 ps       u_lane_3    +58.3 ps       u_lane_5
+``xin_last``         in     +357.6 ps       u_lane_0    +60.1 ps       u_lane_6
+``xin_chunk``        in     +289.4 ps       u_lane_0    +59.8 ps       u_lane_5
+``xin_credit``       out    +444.4 ps       u_lane_7    +45.9 ps       u_lane_6
+``sch_valid``        in     +352.9 ps       u_lane_3    +101.1 ps      u_lane_1
+``sch_op``           in     +313.2 ps       u_lane_3    +80.9 ps       u_lane_5
+``sch_addr``         in     +173.0 ps       u_lane_3    +69.8 ps       u_lane_5
+``sch_data``         in     +140.5 ps       u_lane_3    +74.9 ps       u_lane_5
+``sch_ack``          out    +340.2 ps       u_lane_3    +56.7 ps       u_lane_5
+``sts_ready``        out    +401.0 ps       u_lane_7    +41.6 ps       u_lane_5
+``sts_idle``         out    +318.6 ps       u_lane_3    +59.6 ps       u_lane_5
+``sts_malformed``    out    +350.0 ps       u_lane_3    +52.1 ps       u_lane_5
+``sts_deep``         out    +358.1 ps       u_lane_3    +52.4 ps       u_lane_5
+``sts_skip``         out    +223.1 ps       u_lane_7    +43.2 ps       u_lane_5
+``rst_n``            in     +366.4 ps       u_lane_4    +76.5 ps       u_lane_1
+``scan_in``          in     +65.3 ps        u_lane_6    +45.6 ps       u_lane_4
+``scan_out``         out    +51.0 ps        u_lane_4    +77.1 ps       u_lane_6
 ===================  =====  ==============  ==========  =============  ==========
 
 No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
 ``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
-The whole design has +17.6 ps of setup at SS, inside every partition copy
-(``u_string`` to ``u_depth``), and +8.4 ps of hold at FF, inside the top
-from ``egr_tready[4]``. At the other corners the boundary has more room: at
-FF setup is at least +255.8 ps, and at SS hold is at least +72.1 ps. The
-shift mode gives at least +9,059.5 ps of setup at SS across the boundary,
-and the same hold as the functional mode. On the 1.0 layouts (``f0a0c59``)
-the whole design had +18.8 ps of setup and +8.2 ps of hold, and the
-closest ports were ``scan_in`` (+51.3 ps) and ``scan_out`` (+45.0 ps).
+The whole design has +51.0 ps of setup at SS, on the ``scan_out`` path of
+partition ``u_lane_4`` (+60.0 ps inside every partition copy, ``u_string``
+to ``u_depth``), and +8.6 ps of hold at FF, inside every partition copy on
+a scan path of ``u_stack``. At the other corners the boundary has more
+room: at FF setup is at least +225.1 ps, and at SS hold is at least
++69.6 ps. The shift mode gives at least 9,051.0 ps of setup at SS across the
+boundary, and the same hold as the functional mode. On the 1.1 layouts
+(``2a500ea``) the whole design had +17.6 ps of setup and +8.4 ps of hold,
+and on the 1.0 layouts (``f0a0c59``) +18.8 ps and +8.2 ps.
 
 The scan ports are the closest, and the worst path of each prints in full.
 The parts below were read on the 1.0 layouts (``f0a0c59``) and not read
-again on the 1.1 layouts, where both scan ports have more slack
-(``scan_in[52]`` into u_lane_6 at +87.8 ps, ``scan_out[57]`` of u_lane_7 at
-+59.5 ps).
+again on later layouts. On the 1.3 layouts ``scan_in[52]`` into u_lane_6
+has +65.3 ps and ``scan_out[38]`` of u_lane_4 +51.0 ps.
 We read the arrival at the partition pin against the partition's mean clock
 arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
 of the same layouts, and take 465 ps for all. The part of the other level is

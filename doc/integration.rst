@@ -8,12 +8,11 @@ north edge, and clocks, resets and scan are on the south edge. The block
 routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
-Figures below come from the layouts of commit ``2a500ea`` (release 1.1, with
-spare cells and decap) built by ``make signoff``, unless a line names another
-run. Release 1.2 changes the top by a metal-only ECO in the register block
-(runs, "ECO: unmapped register addresses answer ERROR"). Its outline, pins,
-cells and places are those of 1.1, and the minimum periods of its timing
-views moved by less than 0.001 ps.
+Figures below come from the layouts of release 1.3 built by ``make
+signoff`` (runs, "Release 1.3"), unless a line names another run. Release
+1.3 rebuilt both levels from the RTL of release 1.2 with every port on a
+buffer of its own. Its outlines and pins are those of 1.2, and only the LEF
+files' OBS sections differ.
 
 Outline and placement
 ---------------------
@@ -28,8 +27,8 @@ partitions                     eight of 115.452 x 115.560 um, four columns
 channels                       11.988 um between partition columns
 spine                          36.17 um between the two partition rows
 bays                           12.636 um (west) and 12.906 um (east)
-cells of the top's own         23,299 after synthesis, 48,297 placed,
-                               567 of them spares and their ties
+cells of the top's own         23,123 after synthesis, 48,311 logic cells
+                               placed, 567 of them spares and their ties
 =============================  ==========================================
 
 The views are drawn for R0. The block can also be placed MX, MY or R180,
@@ -114,25 +113,24 @@ drop inside a partition, VDD          1.0%         0.66%, partition's sign-off
                                                    run (estimate)
 drop inside a partition, VSS          1.0%         0.69%, partition's sign-off
                                                    run (estimate)
-drop in the top, VDD                  2.0%         1.20%, top's sign-off run
+drop in the top, VDD                  2.0%         1.21%, top's sign-off run
                                                    (estimate)
-drop in the top, VSS                  2.0%         1.09%, top's sign-off run
+drop in the top, VSS                  2.0%         1.10%, top's sign-off run
                                                    (estimate)
-power on the workload at TT           none         36.6 mW a partition, 310.9 mW
-                                                   for the block, 18.4 mW of it in
+power on the workload at TT           none         36.9 mW a partition, 313.5 mW
+                                                   for the block, 18.5 mW of it in
                                                    the top's own cells (estimate)
 ====================================  ===========  ===============================
 
-The figures come from the sign-off runs of ``make signoff`` on commit
-``2a500ea``. The decap cells have no Liberty view, so they change neither
-figure.
+The figures come from the sign-off runs of ``make signoff`` on release
+1.3. The decap cells have no Liberty view, so they change neither figure.
 
 Both drops are static. The partition's has ideal supplies on its 42 M5
 shapes a rail. The top's has them at the bump points, and sign-off draws
 each partition's current at the middle of its supply pins. The memories'
 power comes from their typical-only views and from the per-macro figures of
 the sign-off configuration (2.0, 1.2 and 0.5 mW), and it is 27.3 mW of the
-partition's 36.6 mW, so the power and drop figures are estimates.
+partition's 36.9 mW, so the power and drop figures are estimates.
 
 Clocks
 ------
@@ -148,20 +146,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   449.7, 464.1, 480.0 ps  261.8, 269.3, 279.2 ps
-``clk``, skew over the top's registers     30.4 ps                 17.4 ps
-``clk``, partition registers (means)       458.1 to 471.9 ps       269.2 to 277.3 ps
-``hclk``, registers, min, mean, max        203.7, 206.3, 208.3 ps  115.9, 118.3, 120.7 ps
+``clk``, top's registers, min, mean, max   443.4, 452.6, 473.4 ps  256.1, 262.8, 272.2 ps
+``clk``, skew over the top's registers     30.0 ps                 16.2 ps
+``clk``, partition registers (means)       452.1 to 459.3 ps       265.4 to 268.5 ps
+``hclk``, registers, min, mean, max        162.1, 164.2, 166.7 ps  94.5, 96.6, 98.5 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-464.1 ps at SS or 269.3 ps at FF, and of an ``hclk`` port plus 206.3 ps or
-118.3 ps. The port registers lie close to that mean: 2,957 ``clk`` port
-registers within 14.4 ps at SS and 7.5 ps at FF, and 319 ``hclk`` port
-registers within 2.6 ps and 2.4 ps.
+452.6 ps at SS or 262.8 ps at FF, and of an ``hclk`` port plus 164.2 ps or
+96.6 ps. The port registers lie close to that mean: 2,956 ``clk`` port
+registers within 9.2 ps at SS and 5.7 ps at FF, and 320 ``hclk`` port
+registers within 2.4 ps and 2.1 ps.
 
 The registers at the ports are these:
 
@@ -175,8 +173,8 @@ The registers at the ports are these:
   register flops. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the
   state register, and ``ahb_hrdata`` comes through the read mux.
 
-The partitions' registers lie within 7.8 ps of the top's mean at SS and
-8.0 ps at FF, and within 21.6 ps of the top's port registers that face
+The partitions' registers lie within 6.7 ps of the top's mean at SS and
+5.7 ps at FF, and within 15.9 ps of the top's port registers that face
 them, against 30 ps in the budgets.
 
 Resets and bring-up
@@ -303,41 +301,42 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-The flat timing of the 1.1 layouts lists the worst path through every
+The flat timing of the 1.3 layouts lists the worst path through every
 port of the top (``make flat-timing``, Own checks of the routed levels,
 section Flat timing). Each budget holds at both corners.
 
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +103.6 ps      +317.5 ps      +59.5 ps     +26.6 ps
-``ing_tdata``             +134.6 ps      +343.3 ps      +49.8 ps     +16.3 ps
-``ing_tkeep``             +167.2 ps      +359.2 ps      +52.3 ps     +15.7 ps
-``ing_tlast``             +236.3 ps      +388.6 ps      +71.5 ps     +22.9 ps
-``ing_tready``            +202.6 ps      +380.0 ps      +121.8 ps    +50.8 ps
-``egr_tvalid``            +149.1 ps      +331.8 ps      +59.6 ps     +24.7 ps
-``egr_tdata``             +102.8 ps      +312.4 ps      +63.0 ps     +28.2 ps
-``egr_tlast``             +154.0 ps      +342.1 ps      +92.6 ps     +39.4 ps
-``egr_tready``            +60.0 ps       +259.9 ps      +23.6 ps     +8.4 ps
-``ahb_*`` inputs          +551.9 ps      +908.1 ps      +63.3 ps     +26.6 ps
-``ahb_hrdata``            +471.4 ps      +873.3 ps      +162.8 ps    +85.0 ps
-``ahb_hreadyout``         +1,045.2 ps    +1,152.6 ps    +149.7 ps    +76.7 ps
-``ahb_hresp``             +950.3 ps      +1,110.3 ps    +195.7 ps    +96.2 ps
-``hresetn``               +664.2 ps      +967.3 ps      +138.6 ps    +63.3 ps
-``scan_in``               +87.8 ps       +263.0 ps      +48.3 ps     +15.7 ps
-``scan_out``              +59.5 ps       +255.8 ps      +89.8 ps     +36.5 ps
-``rst_n``                 +308.8 ps      +660.8 ps      none         none
+``ing_tvalid``            +128.5 ps      +321.3 ps      +43.1 ps     +18.7 ps
+``ing_tdata``             +147.7 ps      +334.5 ps      +37.8 ps     +13.2 ps
+``ing_tkeep``             +152.5 ps      +345.2 ps      +33.3 ps     +17.0 ps
+``ing_tlast``             +176.2 ps      +358.9 ps      +65.9 ps     +22.2 ps
+``ing_tready``            +181.3 ps      +369.3 ps      +153.7 ps    +53.0 ps
+``egr_tvalid``            +121.4 ps      +308.6 ps      +101.8 ps    +42.9 ps
+``egr_tdata``             +129.4 ps      +318.4 ps      +99.8 ps     +39.5 ps
+``egr_tlast``             +149.9 ps      +327.9 ps      +107.0 ps    +42.7 ps
+``egr_tready``            +76.4 ps       +273.9 ps      +38.5 ps     +16.8 ps
+``ahb_*`` inputs          +535.7 ps      +897.3 ps      +81.9 ps     +37.6 ps
+``ahb_hrdata``            +409.5 ps      +847.3 ps      +210.5 ps    +104.4 ps
+``ahb_hreadyout``         +996.8 ps      +1,130.7 ps    +203.4 ps    +99.6 ps
+``ahb_hresp``             +895.9 ps      +1,086.0 ps    +222.7 ps    +107.6 ps
+``hresetn``               +538.1 ps      +900.4 ps      +102.5 ps    +50.0 ps
+``scan_in``               +65.3 ps       +260.3 ps      +43.8 ps     +13.3 ps
+``scan_out``              +51.0 ps       +225.1 ps      +92.9 ps     +37.1 ps
+``rst_n``                 +366.4 ps      +690.9 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the top's
 own logic starts at ``egr_tready``, which passes through the east bay's FIFO
-pop and bypass logic, so the chip's 480 ps for that input has 60.0 ps to
-spare (18.8 ps on the 1.0 layouts). The worst path of the whole block,
-+17.6 ps at SS, lies inside every partition copy. The top's sign-off, in its
-own extraction, gives the same worst path of the top's own logic (Status in
-the README).
+pop and bypass logic to the egress clock gates, so the chip's 480 ps for
+that input has 76.4 ps to spare (60.0 ps on the 1.1 layouts). The worst path
+of the whole block, +51.0 ps at SS, runs from a partition's last scan flop
+to its ``scan_out`` pin. Every port now has a buffer of its own at its
+pin. The AHB read data, whose path ends in such a buffer, has 409.5 ps to
+spare, 61.9 ps less than on the 1.1 layouts.
 
 Spare cells and decap
 ---------------------
@@ -381,37 +380,32 @@ SDC        the constraints of both modes, func and      a capture mode
            shift, with their port budgets
 =========  ===========================================  ===============================================
 
-The partition's Liberty gives its ``clk`` a minimum period of 999.996 ps at
-SS, 846.5 ps at TT and 684.9 ps at FF. Nine of its outputs share their port
-buffer's net with logic inside the partition, so at the outputs' 184.32 fF
-limit some register paths need more than the period, and the view writer
-then writes the period less 0.004 ps. With the outputs capped at 20 fF the
-SS figure is 982.5 ps (runs, "Minimum period of clk"). The view is read only
-by the top's sign-off, where these outputs drive short nets of the top.
+The partition's Liberty gives its ``clk`` a minimum period of 940.2 ps at
+SS, 755.5 ps at TT and 667.2 ps at FF. Every output is driven by a buffer
+of its own, so no register path sees an output's load, and each figure is
+the period less the slack of the partition's worst register path (runs,
+"Port isolation"). At TT and FF that path is a memory's own, so those two
+figures are estimates. The top's sign-off finds 59.8 ps to spare on the SS
+figure.
 
 The partition's Liberty gives the clock's insertion only as the earliest and
 latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,
 derated by 10% for it, so every slack figure inside a partition that runs
 through a memory is an estimate. The mean flop arrival written beside the
-routed partition's views is 179.5 ps at SS, 133.2 ps at TT and 108.0 ps at
+routed partition's views is 183.8 ps at SS, 135.5 ps at TT and 109.1 ps at
 FF, and the top's clock tree was balanced against it.
 
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period (983.2 ps at SS, 700.1 ps at TT and
-551.9 ps at FF on the 1.1 layouts; 998.2, 689.3 and 549.1 ps in release 1.0)
-is the period that the top's register paths need with every output at its
-``max_capacitance`` of 184.32 fF, because 13 outputs share their net with
-logic inside the top (``ing_tready`` 0 and 2 to 7, ``egr_tlast`` 2, 3, 6 and
-7, ``egr_tvalid`` 2 and 6). At the 4 fF of our budgets the register paths
-needed 911.2 ps at SS on the 1.0 layouts; that figure was not measured again
-on the 1.1 layouts. The attribute counts no port path, and where the
-internal paths need more than the clock period it reads just under that
-period, so the loads on these pins must stay well below the limit and the
-period is taken from the clock and the port arcs (runs, "Minimum period of
-clk"). The SDC files read the sign-off command's procedure for the
+shr_top"). Its ``clk`` minimum period is 894.5 ps at SS, 647.9 ps at TT and
+515.8 ps at FF, and its ``hclk`` minimum period 717.3 ps at SS. As in the
+partition, every output has a buffer of its own, so these are the top's
+register paths at any load up to the outputs' ``max_capacitance`` of
+184.32 fF. The attribute counts no port path and no path between the
+clocks, so the period is taken from the clock and the port arcs (runs,
+"Port isolation" and "Minimum period of clk"). The SDC files read the sign-off command's procedure for the
 mean-arrival clock reference, so a timer elsewhere needs an equivalent.
 
 LVS of both levels traced the GDS's metal and vias to the cells' pins,

@@ -48,3 +48,14 @@ flat_444c89c_func_SS,flat timing,0.0176,0.000,0.0166,,,
 flat_444c89c_func_FF,flat timing,0.2556,0.000,0.0094,,,
 release_444c89c_shr_lane,sign-off release,0.0277,0.000,0.0093,,0,5785
 release_444c89c_shr_top,sign-off release,0.0551,0.000,0.0091,,0,7239
+place_9fc9588_shr_lane,placement,0.0003,0.000,,,,8102
+place_9fc9588_shr_top,placement,0.0065,0.000,,,,113475
+groute_9fc9588_shr_lane,global route,0.0434,,0.0102,0,,
+groute_9fc9588_shr_top,global route,0.0280,,0.0100,0,,
+route_9fc9588_shr_lane,route,0.0600,0.000,0.0086,0,0,
+route_9fc9588_shr_top,route,0.0543,0.000,0.0056,0,0,
+signoff_9fc9588_shr_lane,sign-off,0.0683,0.000,0.0078,,0,5910
+flat_9fc9588_func_SS,flat timing,0.0510,0.000,0.0164,,,
+flat_9fc9588_func_FF,flat timing,0.2251,0.000,0.0086,,,
+flat_9fc9588_shift_SS,flat timing,7.9095,0.000,0.0164,,,
+flat_9fc9588_shift_FF,flat timing,8.3473,0.000,0.0086,,,
