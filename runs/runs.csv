@@ -59,3 +59,4 @@ flat_9fc9588_func_SS,flat timing,0.0510,0.000,0.0164,,,
 flat_9fc9588_func_FF,flat timing,0.2251,0.000,0.0086,,,
 flat_9fc9588_shift_SS,flat timing,7.9095,0.000,0.0164,,,
 flat_9fc9588_shift_FF,flat timing,8.3473,0.000,0.0086,,,
+signoff_9fc9588_shr_top,sign-off,0.0586,0.000,0.0095,,0,7275
