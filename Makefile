@@ -178,7 +178,7 @@ $(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_la
 
 # TOP LAYOUT
 TOP_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
-TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl
+TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl flow/shr_top.pins
 top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(LANE)/shr_lane.lef FORCE
@@ -597,7 +597,18 @@ check-layout-top:
 	@mkdir -p $(CHECKS)
 	$(if $(ECO),CHECK_ECO_EDITS=eco/$(ECO).edits) $(call check_layout,shr_top,$(TOP_FINAL_DIR)/$(TOP_FINAL).def)
 
-.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
+# The top's routed pins must be those that its floorplan made from
+# flow/shr_top.pins. PINS_DEF=FILE checks another layout.
+PINS_DEF ?= $(TOP_FINAL_DIR)/$(TOP_FINAL).def
+
+check-pins-top:
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_places.py $(PINS_DEF) --source $(PINS_DEF) --out $(CHECKS)/pins_shr_top.txt
+	if ! diff <(grep -v '^#' flow/shr_top.pins) <(grep -v '^#' $(CHECKS)/pins_shr_top.txt) > $(CHECKS)/pins_shr_top.diff; then \
+	  echo "check-pins-top: $$(grep -c '^<' $(CHECKS)/pins_shr_top.diff) pins differ from flow/shr_top.pins"; exit 1; fi
+	echo "check-pins-top: $$(grep -vc '^#' flow/shr_top.pins) pins as in flow/shr_top.pins"
+
+.PHONY: check-pins-top flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
 
@@ -613,7 +624,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
-	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top latency \
+	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top check-pins-top latency \
 	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top)
 
 build-lane: gds-lane abstract-lane

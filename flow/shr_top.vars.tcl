@@ -34,6 +34,7 @@ set pin_edges {
   scan_   bottom
 }
 set pin_layers {left {M4 M6} right {M4 M6} top {M5 M7} bottom {M5 M7}}
+set pin_places flow/shr_top.pins   ;# the pins of release 1.2
 set clock_port clk
 set clock_ports {clk hclk}
 set spine_edge bottom

@@ -92,48 +92,79 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $block_halo -halo_width_y $block_halo
 
 # PINS
-set pins {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set edge ""
-  foreach {prefix side} $pin_edges {
-    if {[string first $prefix $name] == 0} {
-      set edge $side
-      break
+# Once released, every pin keeps its layer, place and size, because the chip
+# routes to them. The pin placer would move them with any change of the
+# netlist, so the pins are made from the release's list where the settings
+# give one.
+if {[info exists pin_places]} {
+  set tech [ord::get_db_tech]
+  set input [open $pin_places]
+  set made 0
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+      error "pins: $name is no port of the netlist, or is listed twice"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer_name] [expr {round($x0 * $dbu)}] \
+      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr made
+  }
+  close $input
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "pins: port [$bterm getName] is not in $pin_places"
     }
   }
-  if {$edge eq ""} {
-    error "port $name has no edge"
-  }
-  if {$name ne $clock_port} {
-    dict lappend pins $edge $name
-  }
-}
-dict for {edge names} $pins {
-  set_io_pin_constraint -pin_names $names -region $edge:*
-}
-set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name $clock_port -layer [lindex [dict get $pin_layers $spine_edge] 0] \
-  -location [list $clock_x 0] -force_to_die_boundary
-
-# The chain ports of each clock are spread along the spine edge, a pair to
-# each stripe of the die, so that the chains stitched later by location start
-# and end beside their own ports.
-set spine_layer [lindex [dict get $pin_layers $spine_edge] 0]
-foreach entry $scan_chains {
-  lassign $entry clock first count
-  for {set index 0} {$index < $count} {incr index} {
-    foreach {port share} {scan_in 0.25 scan_out 0.75} {
-      set x [expr {($index + $share) / $count * $die_width}]
-      set x [expr {round($x / 0.048) * 0.048 + 0.012}]
-      place_pin -pin_name $port\[[expr {$first + $index}]\] -layer $spine_layer \
-        -location [list $x 0] -force_to_die_boundary
+  puts "pins: $made pins made from $pin_places"
+} else {
+  set pins {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set edge ""
+    foreach {prefix side} $pin_edges {
+      if {[string first $prefix $name] == 0} {
+        set edge $side
+        break
+      }
+    }
+    if {$edge eq ""} {
+      error "port $name has no edge"
+    }
+    if {$name ne $clock_port} {
+      dict lappend pins $edge $name
     }
   }
-}
+  dict for {edge names} $pins {
+    set_io_pin_constraint -pin_names $names -region $edge:*
+  }
+  set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $clock_port -layer [lindex [dict get $pin_layers $spine_edge] 0] \
+    -location [list $clock_x 0] -force_to_die_boundary
 
-place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers bottom] \
-  -corner_avoidance 4.0
+  # The chain ports of each clock are spread along the spine edge, a pair to
+  # each stripe of the die, so that the chains stitched later by location start
+  # and end beside their own ports.
+  set spine_layer [lindex [dict get $pin_layers $spine_edge] 0]
+  foreach entry $scan_chains {
+    lassign $entry clock first count
+    for {set index 0} {$index < $count} {incr index} {
+      foreach {port share} {scan_in 0.25 scan_out 0.75} {
+        set x [expr {($index + $share) / $count * $die_width}]
+        set x [expr {round($x / 0.048) * 0.048 + 0.012}]
+        place_pin -pin_name $port\[[expr {$first + $index}]\] -layer $spine_layer \
+          -location [list $x 0] -force_to_die_boundary
+      }
+    }
+  }
+
+  place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers bottom] \
+    -corner_avoidance 4.0
+
+}
 
 hook floorplan
 write_def $build/1_floorplan.def
