@@ -169,64 +169,64 @@ the worst path crosses.
 ===================  =====  ==============  ==========  =============  ==========
 Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
 ===================  =====  ==============  ==========  =============  ==========
-``ing_tvalid``       in     +148.6 ps       u_lane_3    +117.3 ps      u_lane_4
-``ing_tdata``        in     +136.9 ps       u_lane_6    +46.1 ps       u_lane_4
-``ing_tkeep``        in     +116.7 ps       u_lane_6    +47.8 ps       u_lane_4
-``ing_tlast``        in     +197.6 ps       u_lane_1    +47.5 ps       u_lane_4
-``ing_credit``       out    +204.5 ps       u_lane_3    +52.2 ps       u_lane_1
-``egr_tvalid``       out    +110.2 ps       u_lane_4    +90.9 ps       u_lane_3
-``egr_tdata``        out    +144.2 ps       u_lane_1    +32.4 ps       u_lane_3
-``egr_tlast``        out    +204.4 ps       u_lane_0    +40.4 ps       u_lane_3
-``egr_credit``       in     +300.9 ps       u_lane_4    +74.3 ps       u_lane_7
-``xout_valid``       out    +226.8 ps       u_lane_0    +80.5 ps       u_lane_2
-``xout_bank``        out    +232.9 ps       u_lane_0    +45.8 ps       u_lane_5
-``xout_column``      out    +296.0 ps       u_lane_0    +41.7 ps       u_lane_6
-``xout_rep``         out    +289.6 ps       u_lane_0    +77.1 ps       u_lane_5
-``xout_def``         out    +325.0 ps       u_lane_0    +42.2 ps       u_lane_5
-``xout_len``         out    +342.7 ps       u_lane_0    +37.6 ps       u_lane_5
-``xout_last``        out    +348.0 ps       u_lane_0    +41.5 ps       u_lane_5
-``xout_chunk``       out    +320.3 ps       u_lane_0    +24.0 ps       u_lane_5
-``xout_credit``      in     +440.2 ps       u_lane_0    +70.8 ps       u_lane_2
-``xin_valid``        in     +298.9 ps       u_lane_7    +91.3 ps       u_lane_2
-``xin_lane``         in     +308.5 ps       u_lane_0    +62.4 ps       u_lane_6
-``xin_column``       in     +322.8 ps       u_lane_3    +63.3 ps       u_lane_5
-``xin_rep``          in     +342.0 ps       u_lane_4    +62.5 ps       u_lane_2
-``xin_def``          in     +382.2 ps       u_lane_4    +68.8 ps       u_lane_1
-``xin_len``          in     +288.5 ps       u_lane_3    +58.3 ps       u_lane_5
-``xin_last``         in     +357.6 ps       u_lane_0    +60.1 ps       u_lane_6
-``xin_chunk``        in     +289.4 ps       u_lane_0    +59.8 ps       u_lane_5
-``xin_credit``       out    +444.4 ps       u_lane_7    +45.9 ps       u_lane_6
-``sch_valid``        in     +352.9 ps       u_lane_3    +101.1 ps      u_lane_1
-``sch_op``           in     +313.2 ps       u_lane_3    +80.9 ps       u_lane_5
-``sch_addr``         in     +173.0 ps       u_lane_3    +69.8 ps       u_lane_5
-``sch_data``         in     +140.5 ps       u_lane_3    +74.9 ps       u_lane_5
-``sch_ack``          out    +340.2 ps       u_lane_3    +56.7 ps       u_lane_5
-``sts_ready``        out    +401.0 ps       u_lane_7    +41.6 ps       u_lane_5
-``sts_idle``         out    +318.6 ps       u_lane_3    +59.6 ps       u_lane_5
-``sts_malformed``    out    +350.0 ps       u_lane_3    +52.1 ps       u_lane_5
-``sts_deep``         out    +358.1 ps       u_lane_3    +52.4 ps       u_lane_5
-``sts_skip``         out    +223.1 ps       u_lane_7    +43.2 ps       u_lane_5
-``rst_n``            in     +366.4 ps       u_lane_4    +76.5 ps       u_lane_1
-``scan_in``          in     +65.3 ps        u_lane_6    +45.6 ps       u_lane_4
-``scan_out``         out    +51.0 ps        u_lane_4    +77.1 ps       u_lane_6
+``ing_tvalid``       in     +145.0 ps       u_lane_7    +123.0 ps      u_lane_0
+``ing_tdata``        in     +169.3 ps       u_lane_3    +46.8 ps       u_lane_4
+``ing_tkeep``        in     +178.5 ps       u_lane_3    +51.0 ps       u_lane_0
+``ing_tlast``        in     +188.0 ps       u_lane_3    +48.2 ps       u_lane_0
+``ing_credit``       out    +207.3 ps       u_lane_3    +50.1 ps       u_lane_0
+``egr_tvalid``       out    +159.8 ps       u_lane_4    +81.9 ps       u_lane_7
+``egr_tdata``        out    +151.9 ps       u_lane_1    +29.7 ps       u_lane_3
+``egr_tlast``        out    +159.7 ps       u_lane_0    +36.5 ps       u_lane_3
+``egr_credit``       in     +224.6 ps       u_lane_4    +62.6 ps       u_lane_7
+``xout_valid``       out    +233.5 ps       u_lane_0    +64.8 ps       u_lane_2
+``xout_bank``        out    +145.1 ps       u_lane_0    +35.5 ps       u_lane_2
+``xout_column``      out    +268.9 ps       u_lane_0    +31.5 ps       u_lane_2
+``xout_rep``         out    +316.6 ps       u_lane_0    +67.7 ps       u_lane_2
+``xout_def``         out    +274.4 ps       u_lane_0    +34.2 ps       u_lane_5
+``xout_len``         out    +320.2 ps       u_lane_0    +30.3 ps       u_lane_5
+``xout_last``        out    +439.1 ps       u_lane_0    +31.9 ps       u_lane_5
+``xout_chunk``       out    +352.4 ps       u_lane_0    +15.8 ps       u_lane_5
+``xout_credit``      in     +384.3 ps       u_lane_0    +76.0 ps       u_lane_6
+``xin_valid``        in     +206.7 ps       u_lane_0    +92.4 ps       u_lane_2
+``xin_lane``         in     +285.8 ps       u_lane_3    +66.3 ps       u_lane_6
+``xin_column``       in     +322.8 ps       u_lane_7    +65.6 ps       u_lane_5
+``xin_rep``          in     +293.7 ps       u_lane_4    +69.2 ps       u_lane_6
+``xin_def``          in     +347.3 ps       u_lane_3    +58.4 ps       u_lane_1
+``xin_len``          in     +288.2 ps       u_lane_4    +60.5 ps       u_lane_2
+``xin_last``         in     +273.4 ps       u_lane_3    +69.6 ps       u_lane_2
+``xin_chunk``        in     +222.3 ps       u_lane_0    +57.7 ps       u_lane_5
+``xin_credit``       out    +435.2 ps       u_lane_0    +31.0 ps       u_lane_6
+``sch_valid``        in     +266.4 ps       u_lane_3    +85.3 ps       u_lane_1
+``sch_op``           in     +227.4 ps       u_lane_3    +94.4 ps       u_lane_1
+``sch_addr``         in     +175.3 ps       u_lane_3    +78.2 ps       u_lane_1
+``sch_data``         in     +169.1 ps       u_lane_3    +73.2 ps       u_lane_5
+``sch_ack``          out    +396.3 ps       u_lane_7    +49.4 ps       u_lane_5
+``sts_ready``        out    +350.6 ps       u_lane_7    +36.5 ps       u_lane_5
+``sts_idle``         out    +388.4 ps       u_lane_0    +38.6 ps       u_lane_2
+``sts_malformed``    out    +344.4 ps       u_lane_3    +45.0 ps       u_lane_5
+``sts_deep``         out    +388.0 ps       u_lane_7    +45.8 ps       u_lane_5
+``sts_skip``         out    +211.2 ps       u_lane_3    +38.4 ps       u_lane_5
+``rst_n``            in     +379.0 ps       u_lane_7    +74.7 ps       u_lane_2
+``scan_in``          in     +100.1 ps       u_lane_3    +37.2 ps       u_lane_4
+``scan_out``         out    +18.8 ps        u_lane_0    +71.0 ps       u_lane_6
 ===================  =====  ==============  ==========  =============  ==========
 
 No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
 ``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
-The whole design has +51.0 ps of setup at SS, on the ``scan_out`` path of
-partition ``u_lane_4`` (+60.0 ps inside every partition copy, ``u_string``
-to ``u_depth``), and +8.6 ps of hold at FF, inside every partition copy on
-a scan path of ``u_stack``. At the other corners the boundary has more
-room: at FF setup is at least +225.1 ps, and at SS hold is at least
-+69.6 ps. The shift mode gives at least 9,051.0 ps of setup at SS across the
-boundary, and the same hold as the functional mode. On the 1.1 layouts
-(``2a500ea``) the whole design had +17.6 ps of setup and +8.4 ps of hold,
-and on the 1.0 layouts (``f0a0c59``) +18.8 ps and +8.2 ps.
+The whole design has +18.8 ps of setup at SS, on the ``scan_out[6]`` path
+of partition ``u_lane_0`` (+60.0 ps inside every partition copy,
+``u_string`` to ``u_depth``), and +2.6 ps of hold at FF, inside the top
+from ``scan_in[64]`` to the first flop of its chain. At the other corners
+the boundary has more room: at FF setup is at least +220.3 ps, and at SS
+hold is at least +68.0 ps. The shift mode gives at least 9,018.8 ps of
+setup at SS across the boundary, and the same hold as the functional mode.
+On the 1.1 layouts (``2a500ea``) the whole design had +17.6 ps of setup and
++8.4 ps of hold, and on the 1.0 layouts (``f0a0c59``) +18.8 ps and +8.2 ps.
 
 The scan ports are the closest, and the worst path of each prints in full.
 The parts below were read on the 1.0 layouts (``f0a0c59``) and not read
-again on later layouts. On the 1.3 layouts ``scan_in[52]`` into u_lane_6
-has +65.3 ps and ``scan_out[38]`` of u_lane_4 +51.0 ps.
+again on later layouts. On the 1.3 layouts ``scan_in[24]`` into u_lane_3
+has +100.1 ps and ``scan_out[6]`` of u_lane_0 +18.8 ps.
 We read the arrival at the partition pin against the partition's mean clock
 arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
 of the same layouts, and take 465 ps for all. The part of the other level is

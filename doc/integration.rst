@@ -27,7 +27,7 @@ partitions                     eight of 115.452 x 115.560 um, four columns
 channels                       11.988 um between partition columns
 spine                          36.17 um between the two partition rows
 bays                           12.636 um (west) and 12.906 um (east)
-cells of the top's own         23,123 after synthesis, 48,311 logic cells
+cells of the top's own         23,123 after synthesis, 49,805 logic cells
                                placed, 567 of them spares and their ties
 =============================  ==========================================
 
@@ -146,20 +146,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   443.4, 452.6, 473.4 ps  256.1, 262.8, 272.2 ps
-``clk``, skew over the top's registers     30.0 ps                 16.2 ps
-``clk``, partition registers (means)       452.1 to 459.3 ps       265.4 to 268.5 ps
-``hclk``, registers, min, mean, max        162.1, 164.2, 166.7 ps  94.5, 96.6, 98.5 ps
+``clk``, top's registers, min, mean, max   453.8, 462.4, 476.3 ps  265.6, 271.2, 278.5 ps
+``clk``, skew over the top's registers     22.5 ps                 12.9 ps
+``clk``, partition registers (means)       459.7 to 471.4 ps       270.5 to 274.8 ps
+``hclk``, registers, min, mean, max        147.5, 149.7, 152.6 ps  85.9, 88.2, 91.3 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-452.6 ps at SS or 262.8 ps at FF, and of an ``hclk`` port plus 164.2 ps or
-96.6 ps. The port registers lie close to that mean: 2,956 ``clk`` port
-registers within 9.2 ps at SS and 5.7 ps at FF, and 320 ``hclk`` port
-registers within 2.4 ps and 2.1 ps.
+462.4 ps at SS or 271.2 ps at FF, and of an ``hclk`` port plus 149.7 ps or
+88.2 ps. The port registers lie close to that mean: 2,957 ``clk`` port
+registers within 10.6 ps at SS and 6.9 ps at FF, and 320 ``hclk`` port
+registers within 2.9 ps and 3.1 ps.
 
 The registers at the ports are these:
 
@@ -173,8 +173,8 @@ The registers at the ports are these:
   register flops. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the
   state register, and ``ahb_hrdata`` comes through the read mux.
 
-The partitions' registers lie within 6.7 ps of the top's mean at SS and
-5.7 ps at FF, and within 15.9 ps of the top's port registers that face
+The partitions' registers lie within 9.0 ps of the top's mean at SS and
+3.6 ps at FF, and within 14.4 ps of the top's port registers that face
 them, against 30 ps in the budgets.
 
 Resets and bring-up
@@ -308,35 +308,34 @@ section Flat timing). Each budget holds at both corners.
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +128.5 ps      +321.3 ps      +43.1 ps     +18.7 ps
-``ing_tdata``             +147.7 ps      +334.5 ps      +37.8 ps     +13.2 ps
-``ing_tkeep``             +152.5 ps      +345.2 ps      +33.3 ps     +17.0 ps
-``ing_tlast``             +176.2 ps      +358.9 ps      +65.9 ps     +22.2 ps
-``ing_tready``            +181.3 ps      +369.3 ps      +153.7 ps    +53.0 ps
-``egr_tvalid``            +121.4 ps      +308.6 ps      +101.8 ps    +42.9 ps
-``egr_tdata``             +129.4 ps      +318.4 ps      +99.8 ps     +39.5 ps
-``egr_tlast``             +149.9 ps      +327.9 ps      +107.0 ps    +42.7 ps
-``egr_tready``            +76.4 ps       +273.9 ps      +38.5 ps     +16.8 ps
-``ahb_*`` inputs          +535.7 ps      +897.3 ps      +81.9 ps     +37.6 ps
-``ahb_hrdata``            +409.5 ps      +847.3 ps      +210.5 ps    +104.4 ps
-``ahb_hreadyout``         +996.8 ps      +1,130.7 ps    +203.4 ps    +99.6 ps
-``ahb_hresp``             +895.9 ps      +1,086.0 ps    +222.7 ps    +107.6 ps
-``hresetn``               +538.1 ps      +900.4 ps      +102.5 ps    +50.0 ps
-``scan_in``               +65.3 ps       +260.3 ps      +43.8 ps     +13.3 ps
-``scan_out``              +51.0 ps       +225.1 ps      +92.9 ps     +37.1 ps
-``rst_n``                 +366.4 ps      +690.9 ps      none         none
+``ing_tvalid``            +114.1 ps      +329.8 ps      +52.6 ps     +16.5 ps
+``ing_tdata``             +137.4 ps      +332.0 ps      +45.9 ps     +7.8 ps
+``ing_tkeep``             +154.8 ps      +340.7 ps      +53.0 ps     +10.4 ps
+``ing_tlast``             +172.8 ps      +349.6 ps      +54.7 ps     +11.3 ps
+``ing_tready``            +202.4 ps      +378.1 ps      +142.8 ps    +60.0 ps
+``egr_tvalid``            +197.6 ps      +326.1 ps      +143.5 ps    +50.2 ps
+``egr_tdata``             +157.4 ps      +308.8 ps      +113.9 ps    +36.8 ps
+``egr_tlast``             +200.3 ps      +329.8 ps      +134.8 ps    +46.1 ps
+``egr_tready``            +68.7 ps       +278.8 ps      +36.9 ps     +13.1 ps
+``ahb_*`` inputs          +582.8 ps      +931.7 ps      +89.6 ps     +42.4 ps
+``ahb_hrdata``            +483.5 ps      +886.5 ps      +206.5 ps    +105.9 ps
+``ahb_hreadyout``         +996.9 ps      +1,131.2 ps    +211.0 ps    +102.9 ps
+``ahb_hresp``             +899.8 ps      +1,086.6 ps    +240.3 ps    +116.1 ps
+``hresetn``               +541.8 ps      +912.0 ps      +124.1 ps    +57.7 ps
+``scan_in``               +100.1 ps      +261.7 ps      +34.2 ps     +2.6 ps
+``scan_out``              +18.8 ps       +220.3 ps      +122.8 ps    +44.9 ps
+``rst_n``                 +379.0 ps      +695.8 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the top's
 own logic starts at ``egr_tready``, which passes through the east bay's FIFO
-pop and bypass logic to the egress clock gates, so the chip's 480 ps for
-that input has 76.4 ps to spare (60.0 ps on the 1.1 layouts). The worst path
-of the whole block, +51.0 ps at SS, runs from a partition's last scan flop
-to its ``scan_out`` pin. Every port now has a buffer of its own at its
-pin. The AHB read data, whose path ends in such a buffer, has 409.5 ps to
-spare, 61.9 ps less than on the 1.1 layouts.
+pop and bypass logic, so the chip's 480 ps for that input has 68.7 ps to
+spare (60.0 ps on the 1.1 layouts). The worst path of the whole block,
++18.8 ps at SS, runs from the last scan flop of partition ``u_lane_0`` to
+``scan_out[6]``. The least hold, +2.6 ps at FF, is from ``scan_in[64]`` to
+the first flop of its chain in the west bay.
 
 Spare cells and decap
 ---------------------
@@ -399,8 +398,8 @@ FF, and the top's clock tree was balanced against it.
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period is 894.5 ps at SS, 647.9 ps at TT and
-515.8 ps at FF, and its ``hclk`` minimum period 717.3 ps at SS. As in the
+shr_top"). Its ``clk`` minimum period is 903.3 ps at SS, 654.2 ps at TT and
+511.5 ps at FF, and its ``hclk`` minimum period 761.2 ps at SS. As in the
 partition, every output has a buffer of its own, so these are the top's
 register paths at any load up to the outputs' ``max_capacitance`` of
 184.32 fF. The attribute counts no port path and no path between the

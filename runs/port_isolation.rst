@@ -92,7 +92,8 @@ Fix
   +60.0 ps routed. The top's egress inputs then met their clock gates
   24.3 ps inside the period, because the hold buffers of the egress flops
   sit on the port buffer's output net ahead of the gates' enables, so the
-  top's repair aims at 40 ps, which gave +54.3 ps.
+  top's repair aims at 40 ps, which gave +54.3 ps. With the pins held to
+their 1.2 places (below) the routed top has +42.9 ps.
 
 Three faults were met on the way, each mended in the flow:
 
@@ -104,6 +105,11 @@ Three faults were met on the way, each mended in the flow:
   slew limit. Design repair now follows it.
 - The far top buffers mentioned above broke the slew limit on 13 input
   nets once their nets were held by ``dont_touch``.
+- On the rebuilt netlist the pin placer moved 1,769 of the top's 1,954
+  signal pins, which ``make footprint`` against the 1.2 release run found.
+  The top's floorplan now makes every pin from ``flow/shr_top.pins``, the
+  pins of the 1.2 routed top, and ``make check-pins-top`` holds the routed
+  pins to that list. The partition's pins came out as in 1.2.
 
 Results
 -------
@@ -114,10 +120,10 @@ Figure                                         1.2             1.3
 partition view, ``clk`` minimum period, SS     999.996 ps      940.2 ps
 partition view, TT                             846.5 ps        755.5 ps
 partition view, FF                             684.9 ps        667.2 ps
-top view, ``clk`` minimum period, SS           983.2 ps        894.5 ps
-top view, TT                                   700.1 ps        647.9 ps
-top view, FF                                   551.9 ps        515.8 ps
-top view, ``hclk`` minimum period, SS          794.0 ps        717.3 ps
+top view, ``clk`` minimum period, SS           983.2 ps        903.3 ps
+top view, TT                                   700.1 ps        654.2 ps
+top view, FF                                   551.9 ps        511.5 ps
+top view, ``hclk`` minimum period, SS          794.0 ps        761.2 ps
 top's sign-off margin on the partition view's  0.004 ps        59.8 ps
 minimum period at SS
 port buffers of their own (partition, top)    none            489 and 1,949
@@ -133,11 +139,10 @@ lane   SS      ``u_string.open_array[0]`` to ``u_depth.depth_carry[2]``,
                +60.0 ps
 lane   TT      ``u_trie.u_macro`` to itself, +244.5 ps
 lane   FF      ``u_trie.u_macro`` to itself, +332.8 ps
-top    SS      ``u_xbar.g_lane[1].u_input.head_bank[7]`` to
-               ``u_xbar.g_bank[7].credits[1]``, +105.5 ps
-top    TT      ``u_west_bay.g_lane[6].u_skid.read_pointer`` to the
-               partition ``u_lane_6``, +352.1 ps
-top    FF      the same path, +484.2 ps
+top    SS      ``u_xbar.g_lane[3].u_input.head_valid`` to the clock gate
+               enable of ``u_xbar.g_lane[4].u_input.u_head_gate``, +96.7 ps
+top    TT      the same path, +345.8 ps
+top    FF      the same path, +488.5 ps
 =====  ======  ============================================================
 
 At TT and FF the partition's figure comes from the memory's own read path,
@@ -149,7 +154,7 @@ The isolation and the margins cost the partition 125 um2 of logic cell area
 path is now a scan path (``u_stack.top[37]`` to
 ``u_stack.g_frame[1].stored[25]``), whose launching flop setup repair
 made SLVT, with its faster clock to output. The top's SLVT share went from
-6.9% to 7.4%.
+6.9% to 6.4%.
 
 Not checked
 -----------
