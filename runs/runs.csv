@@ -60,3 +60,7 @@ flat_9fc9588_func_FF,flat timing,0.2251,0.000,0.0086,,,
 flat_9fc9588_shift_SS,flat timing,7.9095,0.000,0.0164,,,
 flat_9fc9588_shift_FF,flat timing,8.3473,0.000,0.0086,,,
 signoff_9fc9588_shr_top,sign-off,0.0586,0.000,0.0095,,0,7275
+release_9fe270c_shr_lane,sign-off release,0.0683,0.000,0.0078,,0,5910
+release_9fe270c_shr_top,sign-off release,0.0667,0.000,0.0073,,0,7396
+flat_9fe270c_func_SS,flat timing,0.0188,0.000,0.0164,,,
+flat_9fe270c_func_FF,flat timing,0.2203,0.000,0.0026,,,
