@@ -105,7 +105,9 @@ Own checks
   partitions in their 1.2 places, and the partition's M4 and M5 and the
   top's M8 and M9 supply shapes equal. ``make check-pins-top`` held all
   1,954 signal pins to ``flow/shr_top.pins``.
-- ``make handoff`` built the hand-off folder with its ``SHA256SUMS``.
+- ``make handoff`` built the hand-off folder with its ``SHA256SUMS``, and
+  ``make ci`` passed 10 of 10 steps in 16 minutes in the same clone after
+  the release run.
 
 Figures that moved from 1.2
 ---------------------------
