@@ -12,3 +12,17 @@ equivalence_job = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) \
 
 # $(call equivalence,FOLDER)
 equivalence = cd $(1) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+
+# WRAPPERS
+# The memory wrappers against those of release 1.3, at the macro pins and
+# with the macro models in place, and once with a gate enable inverted.
+WRAPPER_BASE ?= 9fe270c
+WRAPPER_EQUIV ?= $(REAL_BUILD)/equiv/wrappers
+
+.PHONY: equiv-wrappers
+equiv-wrappers:
+	tools/equiv_wrappers.sh $(WRAPPER_EQUIV) $(WRAPPER_BASE) "$(LIBERTY)" "$(EQUIV_LIBERTY)"
+
+# A rule here would become the default goal of the Makefile, which includes
+# this file first, so the choice is left to the next rule.
+.DEFAULT_GOAL :=
