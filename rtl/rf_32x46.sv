@@ -9,9 +9,28 @@ module rf_32x46 (
   output logic [45:0] rdata
 );
 
+  logic write_clock;
+  logic read_clock;
+
+  // Each port's clock pin draws its energy on every edge, enabled or not,
+  // so each clock is stopped in cycles without an access on its port.
+  cg_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (1'b0),
+    .gclk        (write_clock)
+  );
+
+  cg_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (1'b0),
+    .gclk        (read_clock)
+  );
+
   fakeregfile_32x46 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clock),
+    .rclk      (read_clock),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
