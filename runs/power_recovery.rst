@@ -9,26 +9,25 @@ Release 1.4 must bring the block to 282.6 mW or less, and each partition to
 Breakdown of release 1.3
 ------------------------
 
-Every figure below comes from the 1.3 release layouts, commit ``9fe270c``
-(the copy of its build in ``/var/cache/shr_pwr13``), read from the
-worktree at ``6d8fddc``. The sign-off power group ran once for each level,
-the lane first::
+Every figure below comes from the 1.3 release layouts, commit ``9fe270c``,
+in a build folder of that release. The sign-off power group ran once for
+each level, the lane first::
 
-  signoff run signoff/shr_lane.toml --only power -j 4 --out /var/cache/pwr_out/lane
-  signoff run signoff/shr_top.toml --only power -j 3 --out /var/cache/pwr_out/top
+  signoff run signoff/shr_lane.toml --only power -j 4 --out build/power_1_3/lane
+  signoff run signoff/shr_top.toml --only power -j 3 --out build/power_1_3/top
 
 Both passed (lane 3 of 3 items in 448 s, top 4 of 4 in 318 s). The
 workload is 23,334.675 ns of ``test=workload`` with clk at 1 ns, simulated
 without cell delays, so glitch power is left out. The rest was made from
-those two folders by the scripts, run from the worktree's root::
+those two folders by the scripts, run from the project's root::
 
-  POWER_RUN=/var/cache/pwr_out/lane POWER_TABLES=/var/cache/pwr_out/tables/lane \
+  POWER_RUN=build/power_1_3/lane POWER_TABLES=build/power_1_3/tables/lane \
     openroad -no_init -threads 1 -exit scripts/power_breakdown.tcl
   (the same with POWER_CLOCK_ONLY=1, and for top)
-  DESIGN=shr_lane POWER_RUN=/var/cache/pwr_out/lane POWER_TABLES=/var/cache/pwr_out/tables/lane \
+  DESIGN=shr_lane POWER_RUN=build/power_1_3/lane POWER_TABLES=build/power_1_3/tables/lane \
     openroad -no_init -threads 1 -exit scripts/leakage_ss.tcl
   (the same for shr_top)
-  python3 scripts/power_breakdown.py /var/cache/pwr_out --json /var/cache/pwr_out/tables/breakdown.json
+  python3 scripts/power_breakdown.py build/power_1_3 --json build/power_1_3/tables/breakdown.json
 
 ``scripts/power_breakdown.tcl`` repeats the sign-off power session (same
 libraries, database, parasitics, port loads and activity, read from the
