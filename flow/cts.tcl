@@ -13,20 +13,46 @@ isolate_ports $block $clock_ports
 # MACRO CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own, which
 # clocks them well ahead of the flops and costs hold buffers at every input.
-# Their clock pins come off the clock net here and go onto the register tree
-# once it is built. Partition clock pins stay on the net, so that the tree is
-# balanced against the insertion delay in the partitions' timing views.
+# Their clock pins, or the clock gates that drive only memory clock pins, come
+# off the clock net here and go onto the register tree once it is built.
+# Partition clock pins stay on the net, so that the tree is balanced against
+# the insertion delay in the partitions' timing views.
+proc macro_gate_loads {inst kit_macros} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ni $kit_macros} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
 set clock_net [$block findNet $clock_port]
 set macro_clocks {}
+set macro_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] in $kit_macros} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master in $kit_macros} {
     lappend macro_clocks $iterm
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* $master]} {
+    set loads [macro_gate_loads [$iterm getInst] $kit_macros]
+    if {[llength $loads]} {
+      lappend macro_clocks $iterm
+      lappend macro_pins {*}$loads
+    }
   }
 }
 foreach iterm $macro_clocks {
   $iterm disconnect
 }
-puts "clock tree: [llength $macro_clocks] macro clock pins taken off $clock_port"
+puts "clock tree: [llength $macro_clocks] macro clock pins and gates taken off $clock_port"
 
 # CLOCK TREE
 # LVT buffers keep the insertion delay, and with it the derated share of the
@@ -82,15 +108,31 @@ if {[llength $macro_clocks] && ![dict size $feeder_nets]} {
 # The memory clock pins load 25 fF each at the end of a pin channel without
 # rows, up to 33 um from the nearest site. A buffer shared by the two pins of
 # a register file left 133 ps of slew at them.
-set macro_buffer BUFx16f_ASAP7_75t_L
-foreach iterm $macro_clocks {
-  set name [[$iterm getInst] getName]
-  set pin [[$iterm getMTerm] getName]
+proc pin_center {iterm} {
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock gate in front of a memory adds its own delay, about one tree
+# stage, so the gate is hung one stage further up, on the net that drives
+# the feeder's buffer.
+set parent_nets {}
+dict for {feeder_name net} $feeder_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+      dict set parent_nets [$parent getName] $parent
+    }
+  }
+}
+
+foreach iterm $macro_clocks {
+  lassign [pin_center $iterm] pin_x pin_y
+  set candidates [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [dict size $parent_nets] ? $parent_nets : $feeder_nets}]
   set best ""
-  dict for {feeder_name net} $feeder_nets {
+  dict for {feeder_name net} $candidates {
     foreach sink [$net getITerms] {
       lassign [[$sink getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -101,11 +143,18 @@ foreach iterm $macro_clocks {
   }
   set net [lindex $best 0]
   $iterm connect $net
+  puts [format "clock tree: %s/%s clocked from %s, %.1f um from the nearest sink" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {double([lindex $best 1]) / $dbu}]]
+}
+
+set macro_buffer BUFx16f_ASAP7_75t_L
+foreach iterm $macro_pins {
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  lassign [pin_center $iterm] pin_x pin_y
   set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
   insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name/$pin] -location $location \
     -buffer_name ${name}_${pin} -net_name ${name}_${pin}
-  puts [format "clock tree: %s/%s clocked from %s, %.1f um from the nearest sink" $name $pin \
-    [$net getName] [expr {double([lindex $best 1]) / $dbu}]]
 }
 
 # PARTITION CLOCK PINS
