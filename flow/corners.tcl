@@ -25,5 +25,7 @@ proc worst_corner_slack {side} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
-# Repair after the tree aims at the level's setup margin, where it gives one.
+# Repair after the tree aims at the level's setup margin, where it gives one,
+# and threshold recovery on the routed layout keeps its own margin.
 set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]
+set recovery_margin [expr {[info exists recovery_margin] ? $recovery_margin : $setup_margin}]

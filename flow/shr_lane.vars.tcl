@@ -116,8 +116,11 @@ set place_density 0.62
 
 # The partition's timing view gives the period less the worst register
 # path's slack as its clk minimum period, and the top needs 975 ps at most.
-# Repair from the tree on therefore aims at 30 ps of setup slack.
+# Repair from the tree on therefore aims at 30 ps of setup slack. Routed
+# slack came out at +60 to +68 ps, and the SLVT cells bought for it are
+# given back above 35 ps, which leaves the view at 965 ps at most.
 set setup_margin 30
+set recovery_margin 35
 
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here

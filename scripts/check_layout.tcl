@@ -4,7 +4,9 @@ set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/9
 set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "build/checks/layout_$design.txt"}]
 source flow/$design.vars.tcl
 
-set max_slvt_share 0.35
+# SLVT leaks about seven times more at SS than at TT, so the partition,
+# which is placed eight times, keeps to 12%.
+set max_slvt_share [dict get {shr_lane 0.12 shr_top 0.35} $design]
 # Channels, bays and the spine are laid on a 0.432 um grid in x and a
 # 0.27 um row grid in y. A plain channel may be at most its planned width,
 # and so up to one step narrower; bays and the spine may be one step wider.
