@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
+
+# POWER
+# The workload's power for each partition, 10% under release 1.3's 36.9 mW.
+[[goal]]
+figure = "power_mw"
+max = 33.2
