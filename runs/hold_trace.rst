@@ -106,16 +106,16 @@ reference clock arrives at 247.5 ps). The top repairs against its own mean,
 so flat timing loses that gap on every top input, on top of the 10.8 ps
 above.
 
-=====================================  ==========  ==========  =======
-Element, flat                          1.2         1.3         Change
-=====================================  ==========  ==========  =======
-input reference, clock arrival         238.1 ps    243.0 ps    +4.9
-reference register                     ``u_lane_4`` ``u_lane_1``
-data path, pin to SI                   68.5        63.5        -5.0
-capture clock arrival                  278.7       292.6       +13.9
-library hold time                      7.8         7.9         +0.1
-slack                                  +12.2       -2.0        -14.2
-=====================================  ==========  ==========  =======
+=====================================  ============  ============  =======
+Element, flat                          1.2           1.3           Change
+=====================================  ============  ============  =======
+input reference, clock arrival         238.1 ps      243.0 ps      +4.9
+reference register                     ``u_lane_4``  ``u_lane_1``
+data path, pin to SI                   68.5          63.5          -5.0
+capture clock arrival                  278.7         292.6         +13.9
+library hold time                      7.8           7.9           +0.1
+slack                                  +12.2         -2.0          -14.2
+=====================================  ============  ============  =======
 
 Ingest, ``ing_tdata``
 ---------------------
