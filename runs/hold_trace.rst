@@ -155,7 +155,7 @@ partition stood at +10.2 ps at FF, and detailed routing took 1.6 ps of it
 (0.7 ps in 1.2). The 1.2 worst path now has a hold buffer and +14.3 ps.
 
 =====================================  ==========  ==========  =======
-Element, ``top[37]`` to ``stored[25]``  1.2         1.3         Change
+Element, partition                     1.2         1.3         Change
 =====================================  ==========  ==========  =======
 launch clock arrival                   106.4 ps    102.4 ps    -4.0
 launch flop                            SDFHx1 L    SDFHx1 SL
