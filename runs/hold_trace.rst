@@ -12,10 +12,10 @@ register clock pin nearest the mean arrival.
 Runs
 ----
 
-- Release 1.2: build folder ``/var/cache/shr_rel12`` of commit ``444c89c``
+- Release 1.2: a build folder of commit ``444c89c``
   (recorded by ``7f9ef00``). Its top is the ECO layout ``eco/shr_top/10_eco``
   on the 1.1 base, and its partition that of 1.1.
-- Release 1.3: build folder ``/var/cache/shr_rel13`` of commit ``9fe270c``.
+- Release 1.3: a build folder of commit ``9fe270c``.
 - The constraints are the same in both (``git diff 444c89c 9fe270c --
   constraints`` is empty).
 
