@@ -113,26 +113,25 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A clock gate in front of a memory adds its own delay, about one tree
-# stage, so the gate is hung one stage further up, on the net that drives
-# the feeder's buffer.
-set parent_nets {}
-dict for {feeder_name net} $feeder_nets {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set parent [[$driver findITerm A] getNet]
-      dict set parent_nets [$parent getName] $parent
-    }
+# A clock gate in front of a memory goes to the memory's clock pin, so that
+# the gate drives the pin's buffer, and the strong buffer the long wire.
+# Placed by its enable logic, a gate had driven 40 um of wire and left the
+# value memories 130 ps behind the flops.
+set gate_pins {}
+foreach iterm $macro_clocks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set load [lindex [macro_gate_loads $inst $kit_macros] 0]
+    lassign [pin_center $load] load_x load_y
+    $inst setLocation $load_x $load_y
+    dict set gate_pins [$inst getName] [[$load getInst] getName]/[[$load getMTerm] getName]
   }
 }
 
 foreach iterm $macro_clocks {
   lassign [pin_center $iterm] pin_x pin_y
-  set candidates [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [dict size $parent_nets] ? $parent_nets : $feeder_nets}]
   set best ""
-  dict for {feeder_name net} $candidates {
+  dict for {feeder_name net} $feeder_nets {
     foreach sink [$net getITerms] {
       lassign [[$sink getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -157,17 +156,7 @@ foreach iterm $macro_pins {
     -buffer_name ${name}_${pin} -net_name ${name}_${pin}
 }
 
-# PARTITION CLOCK PINS
-# The tree builder balances a partition's clock pin against its timing
-# view, which gives only the earliest and latest register, a memory among
-# them, so the partitions' flops come ahead of the top's. Each partition's
-# pin gets a chain of delay buffers until its arrival plus the partition's
-# mean latency meets the mean arrival at the top's flops, with arrivals at
-# SS midway between early and late, as the port budgets count them. One
-# coarse buffer is about 29 ps, against a bound of 30 ps between the
-# partitions' flops and the top's port registers, so the buffer next to the
-# pin then takes the size and flavour that comes nearest, and a chain that
-# overshoots loses its last buffer where that comes nearer.
+# ARRIVALS
 # The pin's arrival properties give the latest and earliest over all
 # corners, which would mix SS and FF, so the arrival is read from the SS
 # report.
@@ -189,6 +178,48 @@ proc top_flop_mean {block clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# A gated memory comes one gate later than the tree's leaves, so each of its
+# clock gates climbs the tree one stage at a time, while the memory's clock
+# comes more than 25 ps after the flops' mean and a buffer lies above.
+set gates [lmap iterm $macro_clocks {
+  expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+}]
+if {[llength $gates]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set flop_mean [top_flop_mean $block $clock_port]
+}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set pin [get_pins [dict get $gate_pins [$gate getName]]]
+  for {set step 0} {$step < 3 && [middle_arrival $pin] > $flop_mean + 25.0} {incr step} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    estimate_parasitics -placement
+  }
+  puts [format "clock tree: %s/CLK on %s, memory clock at %.1f ps against the flops' %.1f ps" \
+    [$gate getName] [[$iterm getNet] getName] [middle_arrival $pin] $flop_mean]
+}
+
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin against its timing
+# view, which gives only the earliest and latest register, a memory among
+# them, so the partitions' flops come ahead of the top's. Each partition's
+# pin gets a chain of delay buffers until its arrival plus the partition's
+# mean latency meets the mean arrival at the top's flops, with arrivals at
+# SS midway between early and late, as the port budgets count them. One
+# coarse buffer is about 29 ps, against a bound of 30 ps between the
+# partitions' flops and the top's port registers, so the buffer next to the
+# pin then takes the size and flavour that comes nearest, and a chain that
+# overshoots loses its last buffer where that comes nearer.
 proc nearest_size {name pin target cells} {
   set best {}
   foreach cell $cells {
@@ -271,12 +302,12 @@ puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps a
 # The hold margin covers the few ps by which hold inside a partition reads
 # worse in flat timing of the top.
 repair_design_with_test_nets
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 repair_design_with_test_nets
 detailed_placement
 estimate_parasitics -placement
 if {[sta::worst_slack -max -corner SS] < $setup_margin || [worst_corner_slack -min] < 0} {
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   repair_design_with_test_nets
   detailed_placement
   estimate_parasitics -placement
