@@ -11,28 +11,47 @@ file mkdir $reports
 # Repair leaves SLVT and LVT cells on paths with setup slack to spare. Each
 # goes one flavour up, SLVT to LVT and then LVT to RVT, the cell with most
 # slack first, where the paths through it keep recovery_margin on the routed
-# extraction. The flavours share their
-# footprint, pins and wiring, and the deck holds their implants only to
-# not overlapping, so no wire or decap moves.
+# extraction. The flavours share their footprint, pins and wiring, and the
+# deck holds their implants only to not overlapping, so no wire or decap
+# moves.
 foreach corner $timing_corners {
   read_spef -corner $corner $build/8_route.spef
 }
 
 # A swap also moves the input load, so the drivers of the cell's inputs
 # are timed again with its outputs, and none may fall below the margin or
-# below where it stood.
-proc output_slack {name {drivers 0}} {
+# below where it stood. A slower flop needs a longer hold, so hold at the
+# cell's inputs keeps the hold margin of repair, or where it stood.
+proc swap_slacks {name} {
   set cell [get_cells $name]
-  set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
-  if {$drivers} {
-    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      foreach net [get_nets -quiet -of_objects $input] {
-        lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
-      }
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+  set drivers $outputs
+  foreach input $inputs {
+    foreach net [get_nets -quiet -of_objects $input] {
+      lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
     }
   }
+  set setup 1e9
+  foreach pin $drivers {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup [expr {min($setup, $slack)}]
+    }
+  }
+  set hold 1e9
+  foreach pin $inputs {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc output_slack {name} {
   set worst 1e9
-  foreach pin $pins {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack]} {
       set worst [expr {min($worst, $slack)}]
@@ -41,46 +60,102 @@ proc output_slack {name {drivers 0}} {
   return $worst
 }
 
+# Cells on port paths keep their flavour, because the level above times
+# those paths through the view's arcs and its own share of the period. The
+# clock's buffers and gates keep theirs, behind the gates too.
+set fixed_cells {}
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] \
+    [get_fanout -from [all_inputs -no_clocks] -flat -only_cells]] {
+  dict set fixed_cells [get_full_name $cell] 1
+}
+set nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $fixed_cells [$inst getName]]} continue
+      if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      dict set fixed_cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
 proc recover_flavor {block from to margin} {
+  global fixed_cells
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$from [$master getName]] || [$inst isDoNotTouch]} continue
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clocked 1
-      }
-    }
-    if {!$clocked} {
+    if {![dict exists $fixed_cells [$inst getName]]} {
       lappend candidates [list [$inst getName] [output_slack [$inst getName]] [$master getName]]
     }
   }
   set swapped 0
   set kept 0
+  set changed {}
   foreach entry [lsort -real -decreasing -index 1 $candidates] {
     lassign $entry name slack master
     if {$slack < $margin} break
     set cell [get_cells $name]
-    set floor [expr {min($margin, [output_slack $name 1])}]
+    lassign [swap_slacks $name] setup hold
+    set setup_floor [expr {min($margin, $setup)}]
+    set hold_floor [expr {min($::hold_margin, $hold)}]
     replace_cell $cell [get_lib_cells */[string range $master 0 end-[string length $from]]$to]
-    if {[output_slack $name 1] < $floor} {
+    lassign [swap_slacks $name] setup hold
+    if {$setup < $setup_floor || $hold < $hold_floor} {
       replace_cell $cell [get_lib_cells */$master]
       incr kept
     } else {
       incr swapped
+      dict set changed $name $master
     }
   }
   puts [format "threshold recovery: %d of %d %s cells to %s, %d kept for the margin" \
     $swapped [llength $candidates] $from $to $kept]
+  return $changed
 }
 
-puts [format "before threshold recovery: setup %.1f ps at SS, hold %.1f ps at FF" \
-  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
-recover_flavor $block SL L $recovery_margin
-recover_flavor $block L R $recovery_margin
-puts [format "after threshold recovery: setup %.1f ps at SS, hold %.1f ps at FF" \
-  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
+# A slower flavour can take a weak driver past its slew or capacitance
+# limit, so the driver of each pin over a limit goes back, until none is.
+proc restore_limits {changed} {
+  for {set round 0} {$round < 5} {incr round} {
+    set restored 0
+    foreach corner $::timing_corners {
+      with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators -corner $corner
+      }
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {![dict exists $changed $name]} {
+          set name [string map {\\ {}} $name]
+        }
+        if {[dict exists $changed $name]} {
+          replace_cell [get_cells $name] [get_lib_cells */[dict get $changed $name]]
+          dict unset changed $name
+          incr restored
+        }
+      }
+    }
+    puts "threshold recovery: $restored cells restored for slew and capacitance limits"
+    if {!$restored} {
+      return
+    }
+  }
+}
+
+puts [format "before threshold recovery: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
+set changed [recover_flavor $block SL L $recovery_margin]
+restore_limits [dict merge [recover_flavor $block L R $recovery_margin] $changed]
+puts [format "after threshold recovery: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+  [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
 
 # FILL
 # Decap went in before detailed routing, so fillers take only the gaps
