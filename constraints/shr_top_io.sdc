@@ -7,11 +7,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
+# The layout's repair can time the inputs' hold from an earlier arrival, in
+# ps, because flat timing measures a top input from a partition register
+# that comes ahead of the top's own mean. Sign-off reads 0.
+set input_min [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
+
 # Ingest, west edge
 set ingest_in [get_ports -filter "direction == input" ing_*]
 set ingest_out [get_ports -filter "direction == output" ing_*]
 set_input_delay {*}$core -max 420 $ingest_in
-set_input_delay {*}$core -min 0 $ingest_in
+set_input_delay {*}$core -min $input_min $ingest_in
 set_output_delay {*}$core -max 420 $ingest_out
 set_output_delay {*}$core -min 0 $ingest_out
 
@@ -19,7 +24,7 @@ set_output_delay {*}$core -min 0 $ingest_out
 set egress_in [get_ports -filter "direction == input" egr_*]
 set egress_out [get_ports -filter "direction == output" egr_*]
 set_input_delay {*}$core -max 480 $egress_in
-set_input_delay {*}$core -min 0 $egress_in
+set_input_delay {*}$core -min $input_min $egress_in
 set_output_delay {*}$core -max 480 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
@@ -38,7 +43,7 @@ foreach port [get_ports -filter "direction == input" {ahb_* hresetn}] {
 }
 set bus_out [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$fabric -max 1200 $bus_in
-set_input_delay {*}$fabric -min 0 $bus_in
+set_input_delay {*}$fabric -min $input_min $bus_in
 set_output_delay {*}$fabric -max 1200 $bus_out
 set_output_delay {*}$fabric -min 0 $bus_out
 
@@ -65,10 +70,10 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
 set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
 set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
 set_input_delay {*}$core -max 500 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min $input_min $core_scan_in
 set_output_delay {*}$core -max 500 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 500 $fabric_scan_in
-set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_input_delay {*}$fabric -min $input_min $fabric_scan_in
 set_output_delay {*}$fabric -max 500 $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out

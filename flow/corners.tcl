@@ -29,3 +29,4 @@ proc worst_corner_slack {side} {
 # and threshold recovery on the routed layout keeps its own margin.
 set setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]
 set recovery_margin [expr {[info exists recovery_margin] ? $recovery_margin : $setup_margin}]
+set hold_margin [expr {[info exists hold_margin] ? $hold_margin : 10}]

@@ -24,14 +24,14 @@ puts [format "global route: setup %.1f ps at SS, hold %.1f ps at SS, %.1f ps at 
 # unless the level's settings give slew_margin.
 set slew_margin [expr {[info exists slew_margin] ? $slew_margin : 3}]
 repair_design_with_test_nets -slew_margin $slew_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 check_ports_isolated $block $clock_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 if {[sta::worst_slack -max -corner SS] < $setup_margin || [worst_corner_slack -min] < 0} {
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   check_ports_isolated $block $clock_ports
   global_route -start_incremental
   detailed_placement

@@ -122,6 +122,10 @@ set place_density 0.62
 set setup_margin 30
 set recovery_margin 35
 
+# Detailed routing took up to 2 ps of hold at FF from the 10 ps that repair
+# keeps by default, on scan paths with no hold buffer.
+set hold_margin 12
+
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here
 # and the macros' pins.

@@ -164,6 +164,11 @@ set place_density 0.45
 # share their port buffer's net with the hold buffers of the flops.
 set setup_margin 40
 
+# Flat timing measures the top's inputs from a partition register that
+# comes up to 10 ps ahead of the top's mean, and detailed routing took 2 ps
+# more, so repair times their hold from 16 ps earlier.
+set input_hold_margin 16
+
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here
 # and the macros' pins.
