@@ -129,7 +129,7 @@ synth-unit:
 
 # PARTITION LAYOUT
 LANE_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_lane.vars.tcl $(HOOKS) tools/layout.mk
-LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl
+LANE_FLOORPLAN := flow/lane_floorplan.tcl flow/lane_grid.tcl flow/listed_pins.tcl flow/shr_lane.pins
 LANE_PLACE := flow/scan_swap.tcl flow/spares.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 lane_stage = $(call layout,shr_lane,$(LANE)/synth.v,$(LANE_SDC),flow/$(1).tcl,$(LANE)/$(2),BUILD_DIR=$(LANE) $(3))
 
@@ -178,7 +178,7 @@ $(LANE_PLACED)/shr_lane.lef $(LANE_PLACED)/shr_lane_SS.lib $(LANE_PLACED)/shr_la
 
 # TOP LAYOUT
 TOP_FLOW := flow/load.tcl flow/port_buffers.tcl flow/shr_top.vars.tcl $(HOOKS) tools/layout.mk
-TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl flow/shr_top.pins
+TOP_FLOORPLAN := flow/top_floorplan.tcl flow/top_grid.tcl flow/listed_pins.tcl flow/shr_top.pins
 top_stage = $(call layout,shr_top,$(TOP)/synth.v,$(TOP_SDC),flow/$(1).tcl,$(TOP)/$(2),BUILD_DIR=$(TOP) $(3))
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(LANE)/shr_lane.lef FORCE
@@ -608,7 +608,17 @@ check-pins-top:
 	  echo "check-pins-top: $$(grep -c '^<' $(CHECKS)/pins_shr_top.diff) pins differ from flow/shr_top.pins"; exit 1; fi
 	echo "check-pins-top: $$(grep -vc '^#' flow/shr_top.pins) pins as in flow/shr_top.pins"
 
-.PHONY: check-pins-top flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
+# The partition's routed pins must be those of flow/shr_lane.pins.
+LANE_PINS_DEF ?= $(LANE)/9_final.def
+
+check-pins-lane:
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_places.py $(LANE_PINS_DEF) --source $(LANE_PINS_DEF) --out $(CHECKS)/pins_shr_lane.txt
+	if ! diff <(grep -v '^#' flow/shr_lane.pins) <(grep -v '^#' $(CHECKS)/pins_shr_lane.txt) > $(CHECKS)/pins_shr_lane.diff; then \
+	  echo "check-pins-lane: $$(grep -c '^<' $(CHECKS)/pins_shr_lane.diff) pins differ from flow/shr_lane.pins"; exit 1; fi
+	echo "check-pins-lane: $$(grep -vc '^#' flow/shr_lane.pins) pins as in flow/shr_lane.pins"
+
+.PHONY: check-pins-top check-pins-lane flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) clock-report-lane clock-report-top \
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
 
@@ -624,7 +634,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
-	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top check-pins-top latency \
+	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top check-pins-lane check-pins-top latency \
 	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top)
 
 build-lane: gds-lane abstract-lane

@@ -1,5 +1,6 @@
 set stage_input netlist
 source flow/load.tcl
+source flow/listed_pins.tcl
 
 # OUTLINE
 set block [ord::get_db_block]
@@ -84,72 +85,76 @@ foreach entry $macros {
 }
 
 # PINS
-set pins {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set edge ""
-  foreach {prefix side} $pin_edges {
-    if {[string first $prefix $name] == 0} {
-      set edge $side
-      break
+if {[info exists pin_places]} {
+  make_listed_pins $block $pin_places
+} else {
+  set pins {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set edge ""
+    foreach {prefix side} $pin_edges {
+      if {[string first $prefix $name] == 0} {
+        set edge $side
+        break
+      }
+    }
+    if {$edge eq ""} {
+      error "port $name has no edge"
+    }
+    if {$name ne $clock_port} {
+      dict lappend pins $edge $name
     }
   }
-  if {$edge eq ""} {
-    error "port $name has no edge"
-  }
-  if {$name ne $clock_port} {
-    dict lappend pins $edge $name
-  }
-}
 
-# Pins stay clear of the stretch of an edge that a macro stands against.
-set excludes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set low [expr {double([$box yMin]) / $dbu - $macro_halo}]
-  set high [expr {double([$box yMax]) / $dbu + $macro_halo}]
-  if {[$box xMin] <= $core_margin * $dbu + 1} {
-    lappend excludes -exclude left:$low-$high
-  }
-  if {[$box xMax] >= $core_right * $dbu - 1} {
-    lappend excludes -exclude right:$low-$high
-  }
-}
-
-# The west and east pins keep to the spine end of their edges, because the
-# top can buffer their long hauls only in the spine and the bays.
-dict for {edge names} $pins {
-  set region $edge:*
-  if {[dict exists $pin_spans $edge]} {
-    lassign [dict get $pin_spans $edge] low high
-    set length [expr {$edge in {left right} ? $die_height : $die_width}]
-    set region [format "%s:%.3f-%.3f" $edge [expr {$low * $length}] [expr {$high * $length}]]
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-}
-set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name $clock_port -layer [dict get $pin_layers $spine_edge] \
-  -location [list $clock_x 0] -force_to_die_boundary
-
-# The chain ports of each clock are spread along the spine edge, a pair to
-# each stripe of the die, so that the chains stitched later by location start
-# and end beside their own ports.
-set spine_layer [lindex [dict get $pin_layers $spine_edge] 0]
-foreach entry $scan_chains {
-  lassign $entry clock first count
-  for {set index 0} {$index < $count} {incr index} {
-    foreach {port share} {scan_in 0.25 scan_out 0.75} {
-      set x [expr {($index + $share) / $count * $die_width}]
-      set x [expr {round($x / 0.048) * 0.048 + 0.012}]
-      place_pin -pin_name $port\[[expr {$first + $index}]\] -layer $spine_layer \
-        -location [list $x 0] -force_to_die_boundary
+  # Pins stay clear of the stretch of an edge that a macro stands against.
+  set excludes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set low [expr {double([$box yMin]) / $dbu - $macro_halo}]
+    set high [expr {double([$box yMax]) / $dbu + $macro_halo}]
+    if {[$box xMin] <= $core_margin * $dbu + 1} {
+      lappend excludes -exclude left:$low-$high
+    }
+    if {[$box xMax] >= $core_right * $dbu - 1} {
+      lappend excludes -exclude right:$low-$high
     }
   }
-}
 
-place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers bottom] \
-  -corner_avoidance 2.0 {*}$excludes
+  # The west and east pins keep to the spine end of their edges, because the
+  # top can buffer their long hauls only in the spine and the bays.
+  dict for {edge names} $pins {
+    set region $edge:*
+    if {[dict exists $pin_spans $edge]} {
+      lassign [dict get $pin_spans $edge] low high
+      set length [expr {$edge in {left right} ? $die_height : $die_width}]
+      set region [format "%s:%.3f-%.3f" $edge [expr {$low * $length}] [expr {$high * $length}]]
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+  set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $clock_port -layer [dict get $pin_layers $spine_edge] \
+    -location [list $clock_x 0] -force_to_die_boundary
+
+  # The chain ports of each clock are spread along the spine edge, a pair to
+  # each stripe of the die, so that the chains stitched later by location start
+  # and end beside their own ports.
+  set spine_layer [lindex [dict get $pin_layers $spine_edge] 0]
+  foreach entry $scan_chains {
+    lassign $entry clock first count
+    for {set index 0} {$index < $count} {incr index} {
+      foreach {port share} {scan_in 0.25 scan_out 0.75} {
+        set x [expr {($index + $share) / $count * $die_width}]
+        set x [expr {round($x / 0.048) * 0.048 + 0.012}]
+        place_pin -pin_name $port\[[expr {$first + $index}]\] -layer $spine_layer \
+          -location [list $x 0] -force_to_die_boundary
+      }
+    }
+  }
+
+  place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers bottom] \
+    -corner_avoidance 2.0 {*}$excludes
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -41,6 +41,7 @@ set pin_edges {
 }
 set pin_layers {left M4 right M4 top M5 bottom M5}
 set pin_spans {left {0.0 0.45} right {0.0 0.45}}   ;# share of the edge from its south end
+set pin_places flow/shr_lane.pins   ;# the pins of release 1.3
 set clock_port clk
 set clock_ports {clk}
 set spine_edge bottom

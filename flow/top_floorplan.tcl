@@ -1,5 +1,6 @@
 set stage_input netlist
 source flow/load.tcl
+source flow/listed_pins.tcl
 
 # OUTLINE
 set block [ord::get_db_block]
@@ -92,34 +93,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $block_halo -halo_width_y $block_halo
 
 # PINS
-# Once released, every pin keeps its layer, place and size, because the chip
-# routes to them. The pin placer would move them with any change of the
-# netlist, so the pins are made from the release's list where the settings
-# give one.
 if {[info exists pin_places]} {
-  set tech [ord::get_db_tech]
-  set input [open $pin_places]
-  set made 0
-  while {[gets $input line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign $line name layer_name x0 y0 x1 y1 status
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
-      error "pins: $name is no port of the netlist, or is listed twice"
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin [$tech findLayer $layer_name] [expr {round($x0 * $dbu)}] \
-      [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    $pin setPlacementStatus [string map {FIXED FIRM} $status]
-    incr made
-  }
-  close $input
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-      error "pins: port [$bterm getName] is not in $pin_places"
-    }
-  }
-  puts "pins: $made pins made from $pin_places"
+  make_listed_pins $block $pin_places
 } else {
   set pins {}
   foreach port [get_ports *] {
