@@ -62,21 +62,25 @@ proc output_slack {name} {
 
 # Cells on port paths keep their flavour, because the level above times
 # those paths through the view's arcs and its own share of the period. The
-# clock's buffers and gates keep theirs, behind the gates too.
+# clock's buffers and gates keep theirs, behind the gates too. Names are
+# compared without the escapes that the database keeps before brackets.
 set fixed_cells {}
 foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] \
     [get_fanout -from [all_inputs -no_clocks] -flat -only_cells]] {
-  dict set fixed_cells [get_full_name $cell] 1
+  dict set fixed_cells [string map {\\ {}} [get_full_name $cell]] 1
 }
 set nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
+set clock_cells {}
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [dict exists $fixed_cells [$inst getName]]} continue
+      set name [string map {\\ {}} [$inst getName]]
+      if {[$iterm isOutputSignal] || [dict exists $clock_cells $name]} continue
       if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
-      dict set fixed_cells [$inst getName] 1
+      dict set clock_cells $name 1
+      dict set fixed_cells $name 1
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
@@ -87,13 +91,15 @@ while {[llength $nets]} {
   set nets $next
 }
 
+puts "threshold recovery: [dict size $fixed_cells] cells on port paths and clocks keep their flavour"
+
 proc recover_flavor {block from to margin} {
   global fixed_cells
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$from [$master getName]] || [$inst isDoNotTouch]} continue
-    if {![dict exists $fixed_cells [$inst getName]]} {
+    if {![dict exists $fixed_cells [string map {\\ {}} [$inst getName]]]} {
       lappend candidates [list [$inst getName] [output_slack [$inst getName]] [$master getName]]
     }
   }
