@@ -282,3 +282,158 @@ replaces it. The target is 3.7 mW per partition and 31.4 mW for the block.
 #. Leakage: 0.77 mW per partition at TT, of which the macros' Liberty
    states most. Swapping SLVT cells matters at SS (0.61 mW per lane) rather
    than on the workload at TT.
+
+Changes in release 1.4
+----------------------
+
+We took the changes in the order of the breakdown above. The first two
+were enough for the targets, so the third and fourth candidates were not
+taken (below).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper now drives its macro's clock pin through a clock gate
+(``cg_gate``) enabled by the macro's own enable: ``ce`` for the three RAMs,
+``wen`` for a register file's write clock and ``ren`` for its read clock.
+The test enable is tied low, because the macros are not on the chains. In
+the macro models a clock edge with the enable low changes nothing, so the
+wrappers' ports see the same values in every cycle (``runs/equivalence_wrappers.rst``).
+
+The first layouts with the gates showed that where the gate stands matters
+more than the gate itself:
+
+- Placed by its enable logic, a gate drove up to 40 um of wire into the
+  memory's pin buffer. The value memories were then clocked 130 ps after
+  the flops, hold repair at their inputs grew, and the partition's view put
+  its latest register at 299 ps against 211 ps in 1.3. The top's tree
+  builder balances a partition pin against that figure, and the top's
+  whole tree came out 85 ps deeper (its flops at 552 ps against 467 ps),
+  which left ``scan_out[6]`` at +1.8 ps in the top's layout.
+- The flow now places each gate at its memory's clock pin, hangs it on the
+  register tree where 1.3 hung the pin, and then moves it up the tree one
+  stage at a time while the memory comes more than 25 ps after the flops'
+  mean (``flow/cts.tcl``). At placement the memories are clocked at 174
+  to 209 ps against a mean of 189 ps, and the routed view puts its latest
+  register at 213.1 ps (1.3: 211.1 ps).
+
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+Repair after the tree still aims at 30 ps of setup slack in the partition
+and 40 ps at the top, and routing left the partition at +64 ps. The
+finishing stage now gives back the SLVT and LVT cells that this slack does
+not need, on the routed layout and its extraction (``flow/finish.tcl``):
+
+- Each SLVT cell, the one with the most slack first, goes to LVT, and then
+  each LVT cell to RVT. A swap is kept only where its own paths and those of
+  its input drivers stay at ``recovery_margin`` (35 ps in the partition,
+  the setup margin of 40 ps at the top) or where they stood, and where hold
+  at its inputs stays at the repair's hold margin or where it stood.
+- Cells on port paths keep their flavour, because the level above times
+  those paths through the view's arcs. So do the clock's buffers and gates.
+- A driver pushed past its slew or capacitance limit goes back.
+- The flavours share their footprint, pins and wiring, and the kit's deck
+  holds their implant layers only to not overlapping, so no wire, decap or
+  fill moves.
+
+Repair's own power recovery (``repair_timing -recover_power``) was tried
+first and is not used (below).
+
+Breakdown of release 1.4
+------------------------
+
+The same scripts ran on the 1.4 layouts of commit ``439fcb4``: the lane's
+figures come from its ``--record`` sign-off run, and the top's own from a
+power-only run of the top (``signoff run signoff/shr_top.toml --only power
+-j 2``), because the full run of the top counts the partitions in its
+``power_mw``.
+
+======================  ==========  ==========  ==========  ==========
+figure (mW)             lane 1.3    lane 1.4    top 1.3     top 1.4
+======================  ==========  ==========  ==========  ==========
+internal                25.202      15.692      9.933       9.688
+switching               3.199       3.108       8.990       9.078
+leakage (TT)            0.773       0.706       0.068       0.026
+clock                   2.096       2.162       3.393       3.256
+sequential              5.132       5.132       5.617       5.602
+combinational           2.365       2.179       9.981       9.935
+macro                   27.281      17.734      0.000       0.000
+power_mw                36.875      27.207      18.991      18.792
+======================  ==========  ==========  ==========  ==========
+
+The block comes to 18.792 + 8 x 27.207 = 236.5 mW, 24.7% under 1.3's
+314.0 mW, against a target of 282.6 mW. The partition is 26.2% under 1.3,
+against a target of 33.2 mW.
+
+===========================================  ===========  ===========
+lane part                                    1.3          1.4
+===========================================  ===========  ===========
+memory clock pins (Liberty)                  18.830 mW    9.286 mW
+memory clock gates                           none         0.014 mW
+tree buffers and their clock nets            2.053 mW     2.106 mW
+register clock pins                          4.523 mW     4.534 mW
+hold cells after the tree                    3,005        3,055
+SLVT share of logic cells (layout check)     21.7%        6.4%
+leakage at SS, our estimate                  1.393 mW     1.047 mW
+SLVT leakage at SS                           0.608 mW     0.237 mW
+cell area (sign-off)                         5,910.3 um2  5,831.9 um2
+setup at SS (sign-off)                       +68.3 ps     +38.5 ps
+hold at FF (sign-off)                        +7.8 ps      +10.7 ps
+===========================================  ===========  ===========
+
+Each change's share:
+
+- The memory clock gates removed 9.54 mW of the memories' clock-pin power
+  per partition, as the breakdown foretold, and their seven gates and
+  buffers added 0.07 mW to the clock group. The enables' shares did not
+  change.
+- Threshold recovery took the partition's SLVT share from 28.9% of its
+  logic cells before recovery (11,048 of 38,269) to 6.4%, and leakage at SS from an
+  estimated 1.393 to 1.047 mW. At TT it saves 0.07 mW of leakage, and the
+  slower cells cut combinational power by 0.19 mW. Setup at SS fell from
+  +63.9 ps on the routed partition to +33.1 ps in the flow's timing
+  (+38.5 ps at sign-off); the view's ``clk`` minimum period is 966.9 ps
+  at SS. The top took 2,350 SLVT and 6,185 LVT cells to the next flavour,
+  and its SLVT share is 1.3% (6.4% in 1.3).
+- Cell area fell by 1.3% in the partition, because synthesis of the new
+  wrappers gave 32,508 cells against 34,093.
+
+Tried and not kept
+~~~~~~~~~~~~~~~~~~
+
+Each attempt below ran the partition from the tree or from placement to
+its routed layout, and was judged on the routed setup slack and the SLVT
+share of the layout check.
+
+- Repair's power recovery (``repair_timing -recover_power 100``) after the
+  tree's repair and again after global-route repair. On the 1.3 partition
+  it took the SLVT share at the tree from 19.7% to 13.0% and hold at FF from
+  10.0 to 5.6 ps. In the 1.4 flow it left 12.9% and 12.7% at setup margins
+  of 20 and 15 ps, and its hold repair added 189 buffers.
+- SLVT kept out of placement and out of the first round of repair after
+  the tree. Placement then stood at -27.3 ps against +30.5 ps, and the
+  first round after the tree could not move at all, so the second round
+  took 15.8% of the cells to SLVT anyway.
+- A setup margin of 15 ps instead of 30 ps. The router left one knot at a
+  register file's pins in one run, and the share stayed at 12.7%.
+- Repair's power recovery on the routed partition, restricted to the same
+  footprint or to threshold swaps: it changed no cell. Unrestricted, it
+  resized 3,867 cells, spent the slack down to the margin and cut the SLVT
+  share only from 12.9% to 12.6%, with hold at FF down from 9.4 to 6.2 ps.
+- Threshold recovery without the hold test swapped capture flops to RVT,
+  whose longer hold time took the partition's hold at SS from +7.8 to
+  +1.0 ps. Without the port rule it slowed the partition's ``scan_out``
+  arcs by 21 ps, which the top's ``scan_out[6]`` path could not absorb.
+
+Not taken
+~~~~~~~~~
+
+- Registers loaded with unchanged data (up to 4.27 mW per partition and
+  3.11 mW at the top). Gating them needs RTL changes in six units with new
+  enable logic that the locked testbench was not written to reach, and the
+  targets were met without them.
+- The clock tree's buffers and wire, beyond the memory gates. The tree is
+  unchanged in structure.
+- The top's route-stage ``load_slew`` buffers (2.09 mW), which electrical
+  repair adds on global routes.
