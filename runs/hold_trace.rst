@@ -204,6 +204,34 @@ constraints as they are.
   passes it, and ``flow/abstract.tcl`` writes the views a corner a session
   without driving cells in both releases.
 
+Fixes in release 1.4
+--------------------
+
+Release 1.4 took both repair fixes. ``constraints/shr_top_io.sdc`` sets
+the top's minimum input delays from ``input_min``, which is
+``-input_hold_margin`` where the flow's settings give one (16 ps at the top)
+and 0 otherwise, so sign-off reads the constraints unchanged. The
+partition's repair keeps ``hold_margin`` (12 ps) in place of 10. The
+placing of the first hold buffer next to the port buffer was not taken.
+Figures at FF from the 1.4 main build of ``439fcb4`` (``make flat-timing``
+and the partition's ``--record`` run):
+
+=============================================  ==========  ==========  ==========
+Figure                                         1.2         1.3         1.4
+=============================================  ==========  ==========  ==========
+flat, worst hold                               +9.4 ps     +2.6 ps     +10.2 ps
+flat, ``scan_in`` worst hold                   +17.0 ps    +2.6 ps     +34.1 ps
+flat, ``ing_tdata`` worst hold                 +17.6 ps    +7.8 ps     +35.2 ps
+partition sign-off hold                        +9.3 ps     +7.8 ps     +10.7 ps
+=============================================  ==========  ==========  ==========
+
+The flat worst is now a scan path inside the crossbar's input FIFO
+(``u_xbar.g_lane[2].u_input.u_rest``, entry 0 to entry 1), which the input
+margin does not reach. The input
+margin cost setup on the top's inputs at SS in flat timing: ``ing_tvalid``
+fell from +114.1 to +44.7 ps and ``egr_tready`` from +68.7 to +56.1 ps,
+both within their budgets.
+
 What was not traced
 -------------------
 
