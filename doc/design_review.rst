@@ -280,3 +280,32 @@ These came from building the design and changed the plan.
        points stay listed as open.
      - sign-off's ``rtl``, ``make equiv-lane``,
        ``runs/equivalence_points.rst``
+   * - L11
+     - Release 1.3 drew 314.0 mW on the workload. The seven memory clock
+       pins of each partition drew 18.8 of its 29.2 mW of cell power,
+       charged at every edge while the enables were high in 13% to 63% of
+       cycles, and repair had left 21.7% of the partition's cells SLVT for
+       setup slack that routing then exceeded by 30 ps.
+     - moderate
+     - From release 1.4 each memory clock is gated by the memory's own
+       enable, with the gate placed at the memory's pin and hung on the
+       register tree so that the memories stay with the flops. The routed
+       layout gives back SLVT and LVT cells where setup keeps 35 ps in the
+       partition and 40 ps at the top. The layout check holds the
+       partition's SLVT share to 12%, and the sign-off configurations hold
+       the workload power to 33.2 mW a partition and 282.6 mW for the block.
+     - sign-off's ``power`` and ``goals``, ``make check-layout-lane``,
+       ``make equiv-wrappers``, ``runs/power_recovery.rst``
+   * - L12
+     - Hold at FF fell from 1.2 to 1.3 on the top's inputs (flat
+       ``scan_in[64]`` +17.0 to +2.6 ps, ``ing_tdata`` +17.6 to +7.8 ps)
+       and in the partition (+9.3 to +7.8 ps at sign-off). Flat timing
+       measures a top input from a partition register up to 10 ps ahead of
+       the top's own mean, which the top's repair does not see, and
+       detailed routing took up to 2 ps after repair.
+     - minor
+     - The top's repair times its inputs' hold from 16 ps before their
+       minimum input delay, and the partition's repair keeps 12 ps of hold
+       in place of 10. Sign-off reads the constraints unchanged.
+     - ``make flat-timing``, sign-off's ``slack``,
+       ``runs/hold_trace.rst``
