@@ -8,11 +8,11 @@ north edge, and clocks, resets and scan are on the south edge. The block
 routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
-Figures below come from the layouts of release 1.3 built by ``make
-signoff`` (runs, "Release 1.3"), unless a line names another run. Release
-1.3 rebuilt both levels from the RTL of release 1.2 with every port on a
-buffer of its own. Its outlines and pins are those of 1.2, and only the LEF
-files' OBS sections differ.
+Figures below come from the layouts of release 1.4 (runs, "Release 1.4"),
+unless a line names another run. Release 1.4 gates each memory's clock by
+its enable and gives back the faster cells that setup does not need
+(runs, "Power recovery"). Its outlines and pins are those of 1.3 and 1.2,
+and only the LEF files' OBS sections differ.
 
 Outline and placement
 ---------------------
@@ -27,7 +27,7 @@ partitions                     eight of 115.452 x 115.560 um, four columns
 channels                       11.988 um between partition columns
 spine                          36.17 um between the two partition rows
 bays                           12.636 um (west) and 12.906 um (east)
-cells of the top's own         23,123 after synthesis, 49,805 logic cells
+cells of the top's own         22,815 after synthesis, 49,962 logic cells
                                placed, 567 of them spares and their ties
 =============================  ==========================================
 
@@ -109,28 +109,30 @@ the M9 straps is the chip's own and is not in these figures.
 ====================================  ===========  ===============================
 Figure                                Limit        Measured
 ====================================  ===========  ===============================
-drop inside a partition, VDD          1.0%         0.66%, partition's sign-off
+drop inside a partition, VDD          1.0%         0.41%, partition's sign-off
                                                    run (estimate)
-drop inside a partition, VSS          1.0%         0.69%, partition's sign-off
+drop inside a partition, VSS          1.0%         0.42%, partition's sign-off
                                                    run (estimate)
-drop in the top, VDD                  2.0%         1.21%, top's sign-off run
+drop in the top, VDD                  2.0%         0.89%, top's sign-off run
                                                    (estimate)
-drop in the top, VSS                  2.0%         1.10%, top's sign-off run
+drop in the top, VSS                  2.0%         0.81%, top's sign-off run
                                                    (estimate)
-power on the workload at TT           none         36.9 mW a partition, 313.5 mW
-                                                   for the block, 18.5 mW of it in
+power on the workload at TT           282.6 mW     27.2 mW a partition, 236.5 mW
+                                                   for the block, 18.8 mW of it in
                                                    the top's own cells (estimate)
 ====================================  ===========  ===============================
 
-The figures come from the sign-off runs of ``make signoff`` on release
-1.3. The decap cells have no Liberty view, so they change neither figure.
+The figures come from the ``--record`` sign-off runs of the 1.4 layouts
+(commit ``0d03a14``). The decap cells have no Liberty view, so they change neither figure.
 
 Both drops are static. The partition's has ideal supplies on its 42 M5
 shapes a rail. The top's has them at the bump points, and sign-off draws
 each partition's current at the middle of its supply pins. The memories'
 power comes from their typical-only views and from the per-macro figures of
-the sign-off configuration (2.0, 1.2 and 0.5 mW), and it is 27.3 mW of the
-partition's 36.9 mW, so the power and drop figures are estimates.
+the sign-off configuration (2.0, 1.2 and 0.5 mW), and it is 17.7 mW of the
+partition's 27.2 mW, so the power and drop figures are estimates. The
+memories' clocks are gated by their enables, so their clock-pin energy is
+charged only in the cycles that access them.
 
 Clocks
 ------
@@ -146,20 +148,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   453.8, 462.4, 476.3 ps  265.6, 271.2, 278.5 ps
-``clk``, skew over the top's registers     22.5 ps                 12.9 ps
-``clk``, partition registers (means)       459.7 to 471.4 ps       270.5 to 274.8 ps
-``hclk``, registers, min, mean, max        147.5, 149.7, 152.6 ps  85.9, 88.2, 91.3 ps
+``clk``, top's registers, min, mean, max   470.1, 477.7, 489.6 ps  272.3, 279.4, 293.9 ps
+``clk``, skew over the top's registers     19.4 ps                 21.7 ps
+``clk``, partition registers (means)       470.9 to 478.2 ps       283.6 to 286.6 ps
+``hclk``, registers, min, mean, max        150.5, 152.5, 153.9 ps  86.3, 89.0, 90.9 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-462.4 ps at SS or 271.2 ps at FF, and of an ``hclk`` port plus 149.7 ps or
-88.2 ps. The port registers lie close to that mean: 2,957 ``clk`` port
-registers within 10.6 ps at SS and 6.9 ps at FF, and 320 ``hclk`` port
-registers within 2.9 ps and 3.1 ps.
+477.7 ps at SS or 279.4 ps at FF, and of an ``hclk`` port plus 152.5 ps or
+89.0 ps. The port registers lie close to that mean: 2,955 ``clk`` port
+registers within 10.8 ps at SS and 14.6 ps at FF, and 320 ``hclk`` port
+registers within 2.0 ps and 2.7 ps.
 
 The registers at the ports are these:
 
@@ -301,41 +303,41 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-The flat timing of the 1.3 layouts lists the worst path through every
+The flat timing of the 1.4 layouts lists the worst path through every
 port of the top (``make flat-timing``, Own checks of the routed levels,
 section Flat timing). Each budget holds at both corners.
 
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +114.1 ps      +329.8 ps      +52.6 ps     +16.5 ps
-``ing_tdata``             +137.4 ps      +332.0 ps      +45.9 ps     +7.8 ps
-``ing_tkeep``             +154.8 ps      +340.7 ps      +53.0 ps     +10.4 ps
-``ing_tlast``             +172.8 ps      +349.6 ps      +54.7 ps     +11.3 ps
-``ing_tready``            +202.4 ps      +378.1 ps      +142.8 ps    +60.0 ps
-``egr_tvalid``            +197.6 ps      +326.1 ps      +143.5 ps    +50.2 ps
-``egr_tdata``             +157.4 ps      +308.8 ps      +113.9 ps    +36.8 ps
-``egr_tlast``             +200.3 ps      +329.8 ps      +134.8 ps    +46.1 ps
-``egr_tready``            +68.7 ps       +278.8 ps      +36.9 ps     +13.1 ps
-``ahb_*`` inputs          +582.8 ps      +931.7 ps      +89.6 ps     +42.4 ps
-``ahb_hrdata``            +483.5 ps      +886.5 ps      +206.5 ps    +105.9 ps
-``ahb_hreadyout``         +996.9 ps      +1,131.2 ps    +211.0 ps    +102.9 ps
-``ahb_hresp``             +899.8 ps      +1,086.6 ps    +240.3 ps    +116.1 ps
-``hresetn``               +541.8 ps      +912.0 ps      +124.1 ps    +57.7 ps
-``scan_in``               +100.1 ps      +261.7 ps      +34.2 ps     +2.6 ps
-``scan_out``              +18.8 ps       +220.3 ps      +122.8 ps    +44.9 ps
-``rst_n``                 +379.0 ps      +695.8 ps      none         none
+``ing_tvalid``            +44.7 ps       +296.7 ps      +116.7 ps    +49.9 ps
+``ing_tdata``             +119.8 ps      +308.3 ps      +83.3 ps     +35.2 ps
+``ing_tkeep``             +116.0 ps      +309.2 ps      +94.5 ps     +41.4 ps
+``ing_tlast``             +174.0 ps      +349.6 ps      +103.0 ps    +42.5 ps
+``ing_tready``            +180.8 ps      +369.5 ps      +136.0 ps    +52.7 ps
+``egr_tvalid``            +153.2 ps      +320.1 ps      +122.4 ps    +46.7 ps
+``egr_tdata``             +109.8 ps      +301.1 ps      +89.8 ps     +29.2 ps
+``egr_tlast``             +192.8 ps      +344.1 ps      +105.3 ps    +38.3 ps
+``egr_tready``            +56.1 ps       +241.7 ps      +89.0 ps     +39.9 ps
+``ahb_*`` inputs          +529.8 ps      +905.8 ps      +95.9 ps     +47.3 ps
+``ahb_hrdata``            +406.7 ps      +849.9 ps      +207.1 ps    +104.0 ps
+``ahb_hreadyout``         +980.7 ps      +1,126.2 ps    +222.1 ps    +109.3 ps
+``ahb_hresp``             +906.6 ps      +1,095.2 ps    +249.8 ps    +121.2 ps
+``hresetn``               +450.3 ps      +869.5 ps      +127.4 ps    +63.9 ps
+``scan_in``               +60.5 ps       +249.0 ps      +63.8 ps     +34.1 ps
+``scan_out``              +32.2 ps       +221.7 ps      +93.8 ps     +32.2 ps
+``rst_n``                 +365.2 ps      +694.0 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
-``ahb_hready`` (``ahb_hwdata`` in every column). The worst path of the top's
-own logic starts at ``egr_tready``, which passes through the east bay's FIFO
-pop and bypass logic, so the chip's 480 ps for that input has 68.7 ps to
-spare (60.0 ps on the 1.1 layouts). The worst path of the whole block,
-+18.8 ps at SS, runs from the last scan flop of partition ``u_lane_0`` to
-``scan_out[6]``. The least hold, +2.6 ps at FF, is from ``scan_in[64]`` to
-the first flop of its chain in the west bay.
+``ahb_hready`` (``ahb_hwdata`` in every column). The least setup of the
+top's own logic is on ``ing_tvalid`` (+44.7 ps at SS), through the west
+bay's skid buffer to a clock gate's enable, against +114.1 ps in 1.3.
+Hold repair of the top's inputs now aims 16 ps past their budget (runs,
+"Hold at FF"); how much of the fall its buffers make was not traced. The worst path of the whole
+block, +30.6 ps at SS, lies inside partition ``u_lane_1``, and the least
+hold, +10.2 ps at FF, is a scan path inside the crossbar's input FIFO.
 
 Spare cells and decap
 ---------------------
@@ -379,27 +381,26 @@ SDC        the constraints of both modes, func and      a capture mode
            shift, with their port budgets
 =========  ===========================================  ===============================================
 
-The partition's Liberty gives its ``clk`` a minimum period of 940.2 ps at
-SS, 755.5 ps at TT and 667.2 ps at FF. Every output is driven by a buffer
+The partition's Liberty gives its ``clk`` a minimum period of 966.9 ps at
+SS, 773.8 ps at TT and 679.8 ps at FF. Every output is driven by a buffer
 of its own, so no register path sees an output's load, and each figure is
 the period less the slack of the partition's worst register path (runs,
 "Port isolation"). At TT and FF that path is a memory's own, so those two
-figures are estimates. The top's sign-off finds 59.8 ps to spare on the SS
-figure.
+figures are estimates.
 
 The partition's Liberty gives the clock's insertion only as the earliest and
 latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,
 derated by 10% for it, so every slack figure inside a partition that runs
 through a memory is an estimate. The mean flop arrival written beside the
-routed partition's views is 183.8 ps at SS, 135.5 ps at TT and 109.1 ps at
+routed partition's views is 192.8 ps at SS, 144.8 ps at TT and 119.0 ps at
 FF, and the top's clock tree was balanced against it.
 
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period is 903.3 ps at SS, 654.2 ps at TT and
-511.5 ps at FF, and its ``hclk`` minimum period 761.2 ps at SS. As in the
+shr_top"). Its ``clk`` minimum period is 960.0 ps at SS, 693.1 ps at TT and
+541.9 ps at FF, and its ``hclk`` minimum period 870.8 ps at SS. As in the
 partition, every output has a buffer of its own, so these are the top's
 register paths at any load up to the outputs' ``max_capacitance`` of
 184.32 fF. The attribute counts no port path and no path between the
