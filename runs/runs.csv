@@ -64,3 +64,15 @@ release_9fe270c_shr_lane,sign-off release,0.0683,0.000,0.0078,,0,5910
 release_9fe270c_shr_top,sign-off release,0.0667,0.000,0.0073,,0,7396
 flat_9fe270c_func_SS,flat timing,0.0188,0.000,0.0164,,,
 flat_9fe270c_func_FF,flat timing,0.2203,0.000,0.0026,,,
+trial_shr_lane_gates_by_logic,route,0.0407,0.000,0.0091,0,0,
+trial_shr_lane_recover_margin20,route,0.0443,0.000,0.0094,0,0,
+trial_shr_lane_recover_margin15,route,0.0416,0.000,0.0094,0,0,
+trial_shr_top_gates_by_logic,route,0.0018,0.000,0.0100,0,0,
+route_439fcb4_shr_lane,route,0.0639,0.000,0.0104,0,0,
+route_439fcb4_shr_top,route,0.0369,0.000,0.0048,0,0,
+signoff_0d03a14_shr_lane,sign-off,0.0385,0.000,0.0107,,0,5832
+signoff_0d03a14_shr_top,sign-off,0.0410,0.000,0.0093,,0,7418
+flat_439fcb4_func_SS,flat timing,0.0306,0.000,0.0281,,,
+flat_439fcb4_func_FF,flat timing,0.2217,0.000,0.0102,,,
+flat_439fcb4_shift_SS,flat timing,7.9067,0.000,0.0281,,,
+flat_439fcb4_shift_FF,flat timing,8.3499,0.000,0.0102,,,
