@@ -1,5 +1,5 @@
-# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the release run of 1.3 (commit 9fe270c)
-1b4932168a10ecbc2bb2f689e6813dab82521e61b73429d7a41794c67880a538  9_final.def
-c4830486c3370f35e6bccd765288f9ebade56f5b1ec51408200dfc3e92bc2385  9_final.v
-df96192a3ae502b1f68b6b917eafd58d595122a105dd171b6c33e69c98879fb5  9_final_SS.spef
-df96192a3ae502b1f68b6b917eafd58d595122a105dd171b6c33e69c98879fb5  9_final_FF.spef
+# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the release run of 1.4 (commit 0d03a14)
+da159a776afcd41a0b7571c64d8703d071eda5bdfb2bf67e33962cbd4e9070c2  9_final.def
+650ba38a69c5f9b3d1d627474dd3f951e87dd2f92643a202f8bda20fbca4538f  9_final.v
+ff116a479f2f3ed0ee68c56bfd9f3a77bd6805ad9584fbf9f23b22751fb59ab0  9_final_SS.spef
+ff116a479f2f3ed0ee68c56bfd9f3a77bd6805ad9584fbf9f23b22751fb59ab0  9_final_FF.spef

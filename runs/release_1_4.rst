@@ -20,10 +20,30 @@ ran from its root on 2026-12-25::
   make handoff
   make footprint BASE=FOLDER
 
-where ``FOLDER`` is the build folder of the 1.3 release run. The first line started at 10:41 UTC on 15 cores, with the continuous
-integration run beside it on a second fresh clone of ``0d03a14``, with an
-empty environment but for ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``; that
-passed 10 of 10 steps in 22 minutes.
+where ``FOLDER`` is the build folder of the 1.3 release run. The first line took 79 minutes on 15 cores (10:41 to 12:00 UTC), with
+the continuous integration run beside it for its first 22 minutes on a
+second fresh clone of ``0d03a14``, with an empty environment but for
+``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``; that passed 10 of 10 steps::
+
+  signoff: build-lane           PASS
+  signoff: build-top            PASS
+  signoff: shr_lane             SIGNOFF PASS
+  signoff: shr_top              SIGNOFF PASS
+  signoff: scan-lane            PASS
+  signoff: scan-top             PASS
+  signoff: xcheck               PASS
+  signoff: flat-timing          PASS
+  signoff: clock-report-lane    PASS
+  signoff: clock-report-top     PASS
+  signoff: check-layout-lane    PASS
+  signoff: check-layout-top     PASS
+  signoff: check-pins-lane      PASS
+  signoff: check-pins-top       PASS
+  signoff: latency              PASS
+  signoff: check-layout-top-eco PASS
+  signoff: eco-base-top         PASS
+  signoff: eco-base-faults-top  PASS
+  signoff: 18 passed, 0 failed
 
 The partition's run ended::
 
@@ -37,12 +57,29 @@ The partition's run ended::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS shr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's run had not ended when this record was written.
+The top's ended::
+
+  PASS  power        4 of 4 items passed, 1018 s
+  PASS  mutants      2 of 2 items passed, 1539 s
+  PASS  drc          3 of 3 items passed, 1997 s
+          note: the deck ran on 297 of the die's 1484 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS shr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every recorded figure was measured again within the bars of ``record``, and
+the goals of 33.2 mW a partition and 282.6 mW for the block passed.
 
 The final DEF and netlist of both levels have the same SHA-256 as those of
 the main build whose ``--record`` runs wrote ``runs/signoff.csv`` in
 ``0d03a14``, so the figures of the README, the integration notes and the
-power record stand for the release.
+power record stand for the release. ``eco/shr_top_base.sha256`` now holds
+the sums of the top's final files from this run, for the next ECO.
+``make footprint`` in the release clone against the 1.3 release build found
+both levels equal (LEF with OBS left out, 492 and 1,956 pins, memory and
+partition places, M4, M5, M8 and M9 supply shapes). ``make handoff`` ran in
+the release clone after the run.
 
 Own checks
 ----------
