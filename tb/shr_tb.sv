@@ -125,20 +125,34 @@ module shr_tb;
   endfunction
 
   // CLOCK GENERATION
-  // At 2.5 clk periods hclk meets clk at only two phases from its offset. The reset run moves the
-  // phase by stretching one low half of hclk between its steps.
+  // +period_ns sets clk and +hclk_ns sets hclk (default 2.5 ns), each on its own. clk's halves are
+  // whole picoseconds that add up to the period, so 0.909 ns runs at 0.909 ns.
+  // hclk rises hclk_phase after time zero, and clk at the end of its first low half. At 1.0 ns
+  // core and 2.5 ns fabric, hclk rises 200 or 700 ps before a clk rising edge, and only there. At
+  // 0.909 ns core and 2.5 ns fabric, four hclk periods are eleven clk periods and 1 ps, so hclk
+  // rises at four phases about a quarter of a clk period apart, which move by 1 ps every 10 ns:
+  // a run of 2.3 us or more passes every phase in 1 ps steps. Each stretch in the reset and
+  // registers runs widens one low half of hclk by 0.37 clk periods, which moves the phases at
+  // either period.
   initial begin
     int phase_ps;
+    real clk_high;
+    real clk_low;
     void'($value$plusargs("period_ns=%f", clk_period));
     if (clk_period <= 0.0)
       clk_period = 1.0;
-    hclk_period = 2.5 * clk_period;
+    if (!$value$plusargs("hclk_ns=%f", hclk_period) || hclk_period <= 0.0)
+      hclk_period = 2.5;
     if ($value$plusargs("hclk_phase_ps=%d", phase_ps))
       hclk_phase = phase_ps / 1000.0;
+    clk_low = $floor(clk_period * 1000.0 / 2.0) / 1000.0;
+    clk_high = clk_period - clk_low;
     fork
       forever begin
-        #(clk_period / 2.0);
-        clk = ~clk;
+        #(clk_low);
+        clk = 1'b1;
+        #(clk_high);
+        clk = 1'b0;
       end
       begin
         #(hclk_phase);
