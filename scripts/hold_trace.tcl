@@ -7,11 +7,15 @@ proc setting {name default} {
 
 set level [setting TRACE_LEVEL top]
 set corner [setting TRACE_CORNER FF]
+set delay [setting TRACE_DELAY min]   ;# min for hold, max for setup
+set kind [expr {$delay eq "max" ? "setup" : "hold"}]
 set sdc [setting TRACE_SDC constraints/shr_top_func.sdc]
-set report [setting TRACE_REPORT build/hold_trace/hold_${level}_$corner.txt]
+set report [setting TRACE_REPORT build/hold_trace/${kind}_${level}_$corner.txt]
 set starts [setting TRACE_FROM {}]
 set ends [setting TRACE_TO {}]
-set bound [setting TRACE_BELOW ""]   ;# ps, counts the hold ends under it
+set throughs [setting TRACE_THROUGH {}]
+set pairs [setting TRACE_PATHS {}]   ;# {start end} pairs, one path each
+set bound [setting TRACE_BELOW ""]   ;# ps, counts the ends under it
 set partitions 8
 
 set lines {}
@@ -52,6 +56,10 @@ if {$corner ni {SS FF}} {
   fail "corner $corner is neither SS nor FF"
   finish
 }
+if {$delay ni {min max}} {
+  fail "delay $delay is neither min nor max"
+  finish
+}
 set files [list constraints $sdc]
 switch $level {
   lane {
@@ -66,7 +74,7 @@ switch $level {
       "partition netlist" [setting TRACE_LANE_NETLIST ""] "partition parasitics" [setting TRACE_LANE_SPEF ""]
   }
 }
-result "hold trace of $level at $corner"
+result "$kind trace of $level at $corner"
 foreach {role file} $files {
   if {$file eq ""} {
     fail "no $role given"
@@ -79,8 +87,16 @@ foreach {role file} $files {
 if {$failures} {
   finish
 }
-if {![llength $starts] && ![llength $ends]} {
-  result "no start or end named, so the worst hold path alone is traced"
+foreach pair $pairs {
+  if {[llength $pair] != 2} {
+    fail "path {$pair} is not a start and an end"
+  }
+}
+if {$failures} {
+  finish
+}
+if {![llength $starts] && ![llength $ends] && ![llength $throughs] && ![llength $pairs]} {
+  result "no start or end named, so the worst $kind path alone is traced"
 }
 
 # LIBRARIES
@@ -191,8 +207,14 @@ if {[llength $missing] + $partial > 0} {
 
 # CONSTRAINTS
 # As in sign-off, the port budgets count from the mean clock arrival of the
-# routed tree.
+# routed tree. TRACE_INPUT_MARGIN gives the top's inputs the earlier minimum
+# delay that its hold repair times them from.
 set clock_tree_built 1
+set margin [setting TRACE_INPUT_MARGIN ""]
+if {$margin ne ""} {
+  set input_hold_margin $margin
+  result "input hold margin: $margin ps"
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -213,7 +235,8 @@ if {[llength [all_inputs]] && $level ne "lane"} {
 
 # PATHS
 proc trace {label options} {
-  set paths [find_timing_paths -path_delay min {*}$options -group_path_count 1 -endpoint_path_count 1]
+  global delay kind
+  set paths [find_timing_paths -path_delay $delay {*}$options -group_path_count 1 -endpoint_path_count 1]
   set path {}
   foreach candidate $paths {
     if {$path eq {} || [get_property $candidate slack] < [get_property $path slack]} {
@@ -221,7 +244,7 @@ proc trace {label options} {
     }
   }
   if {$path eq {}} {
-    fail "$label: no hold path"
+    fail "$label: no $kind path"
     return
   }
   foreach point [get_property $path points] {
@@ -232,9 +255,9 @@ proc trace {label options} {
   }
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
-  result [format "%s: hold slack %.1f ps, %s to %s" $label [get_property $path slack] \
+  result [format "%s: %s slack %.1f ps, %s to %s" $label $kind [get_property $path slack] \
     [get_full_name $start] [get_full_name $end]]
-  set command [list report_checks -path_delay min -from $start -to $end -format full_clock_expanded \
+  set command [list report_checks -path_delay $delay -from $start -to $end -format full_clock_expanded \
     -fields {fanout capacitance slew input_pin} -digits 1]
   with_output_to_variable text $command
   if {![string match "*slack*" $text]} {
@@ -261,32 +284,42 @@ foreach pattern $starts {
 foreach pattern $ends {
   lappend requests "to $pattern" [list -to $pattern]
 }
+foreach pattern $throughs {
+  lappend requests "through $pattern" [list -through $pattern]
+}
+foreach pair $pairs {
+  lassign $pair start end
+  lappend requests "from $start to $end" [list -from $start -to $end]
+}
 foreach {label options} $requests {
-  if {[llength $options]} {
-    lassign $options side pattern
+  set matched {}
+  foreach {side pattern} $options {
     set found [objects $pattern]
     if {![llength $found]} {
-      fail "$label matches nothing"
-      continue
+      fail "$label: $pattern matches nothing"
+      break
     }
-    set options [list $side $found]
+    lappend matched $side $found
   }
-  if {[catch {trace $label $options} message]} {
+  if {[llength $matched] != [llength $options]} {
+    continue
+  }
+  if {[catch {trace $label $matched} message]} {
     fail "$label: $message"
   }
 }
 
 # ENDS UNDER A BOUND
-# The ends that a larger hold margin would send to repair.
+# The ends that a larger margin would send to repair.
 if {$bound ne ""} {
   set count 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max $bound] {
     if {[get_property $path slack] < $bound} {
       incr count
     }
   }
-  result [format "hold ends under %.1f ps: %d" $bound $count]
+  result [format "%s ends under %.1f ps: %d" $kind $bound $count]
 }
 
 finish
