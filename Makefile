@@ -622,6 +622,31 @@ check-pins-lane:
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
 
+# PATH TRACES
+# make path-trace TRACE_BUILD=FOLDER traces the paths that TRACE_FROM,
+# TRACE_TO and TRACE_PATHS name through the routed layouts in FOLDER.
+# Register names hold a dollar sign, so those three must come from the
+# environment and not from make's command line, which would expand it.
+TRACE_BUILD ?= $(BUILD)
+TRACE_LEVEL ?= flat
+TRACE_CORNER ?= SS
+TRACE_DELAY ?= min
+TRACE_NAME ?= $(notdir $(realpath $(TRACE_BUILD)))
+TRACE_OUT = $(BUILD)/trace/$(TRACE_NAME)_$(TRACE_LEVEL)_$(TRACE_CORNER)_$(TRACE_DELAY)
+trace_files_lane = TRACE_DEF=$(1)/shr_lane/9_final.def TRACE_SPEF=$(1)/shr_lane/9_final_$(2).spef
+trace_files_top = TRACE_DEF=$(1)/shr_top/9_final.def TRACE_SPEF=$(1)/shr_top/9_final_$(2).spef \
+	TRACE_BLOCK_LEF=$(1)/shr_lane/shr_lane.lef TRACE_BLOCK_LIB=$(1)/shr_lane/shr_lane_$(2).lib
+trace_files_flat = TRACE_TOP_NETLIST=$(1)/shr_top/9_final.v TRACE_TOP_SPEF=$(1)/shr_top/9_final_$(2).spef \
+	TRACE_LANE_NETLIST=$(1)/shr_lane/9_final.v TRACE_LANE_SPEF=$(1)/shr_lane/9_final_$(2).spef
+
+path-trace:
+	@mkdir -p $(BUILD)/trace
+	$(call layout_check,scripts/hold_trace.tcl,$(TRACE_OUT).log,\
+	TRACE_LEVEL=$(TRACE_LEVEL) TRACE_CORNER=$(TRACE_CORNER) TRACE_DELAY=$(TRACE_DELAY) TRACE_REPORT=$(TRACE_OUT).txt \
+	$(call trace_files_$(TRACE_LEVEL),$(TRACE_BUILD),$(TRACE_CORNER)))
+
+.PHONY: path-trace
+
 # SIGN-OFF
 # make signoff rebuilds the partition to GDS and its views and the top to
 # GDS, runs the whole sign-off of each level, and then the project's own
