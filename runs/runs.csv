@@ -76,3 +76,11 @@ flat_439fcb4_func_SS,flat timing,0.0306,0.000,0.0281,,,
 flat_439fcb4_func_FF,flat timing,0.2217,0.000,0.0102,,,
 flat_439fcb4_shift_SS,flat timing,7.9067,0.000,0.0281,,,
 flat_439fcb4_shift_FF,flat timing,8.3499,0.000,0.0102,,,
+trace_9fe270c_flat_SS,path trace,0.0188,,,,,
+trace_0d03a14_flat_SS,path trace,0.0306,,,,,
+trace_9fe270c_top_SS,path trace,0.0248,,,,,
+trace_0d03a14_top_SS,path trace,0.0349,,,,,
+trace_9fe270c_flat_FF,path trace,,,0.0026,,,
+trace_0d03a14_flat_FF,path trace,,,0.0102,,,
+trace_9fe270c_top_FF,path trace,,,0.0072,,,
+trace_0d03a14_top_FF,path trace,,,0.0102,,,
