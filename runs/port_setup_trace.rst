@@ -138,9 +138,9 @@ path from ``ing_tvalid[4]`` itself has 90.8 ps. In 1.3 the margin would
 have asked for 4.2 ps more on this trunk, which is less than one buffer
 (11.2 ps at FF), so the margin explains at most one of the three added
 buffers. The others come from the repair after the tree and at global
-route, which time on estimated wires. Its logs read 5,336 hold buffers
-after the tree (1.3: 3,641), from a post-tree hold of -54.9 ps at FF (1.3:
--36.6 ps).
+route, which time on estimated wires. The top's ``7_cts.log`` reads 5,336
+hold buffers after the tree (1.3: 3,641), from a hold of -54.9 ps at FF
+after the tree, with the margin (1.3: -36.6 ps, without it).
 
 ``egr_tready``
 --------------
