@@ -332,10 +332,10 @@ Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The least setup of the
-top's own logic is on ``ing_tvalid`` (+44.7 ps at SS), through the west
-bay's skid buffer to a clock gate's enable, against +114.1 ps in 1.3.
-Hold repair of the top's inputs now aims 16 ps past their budget (runs,
-"Hold at FF"); how much of the fall its buffers make was not traced. The worst path of the whole
+top's own logic is on ``ing_tvalid`` (+44.7 ps at SS), from the port to
+the west bay's ``ing_tready[4]`` register, against +114.1 ps in 1.3. Five
+hold buffers of the top's repair stand on that path, where 1.3 had two
+(``runs/port_setup_trace.rst``). The worst path of the whole
 block, +30.6 ps at SS, lies inside partition ``u_lane_1``, and the least
 hold, +10.2 ps at FF, is a scan path inside the crossbar's input FIFO.
 
