@@ -1295,12 +1295,79 @@ def case_restart(workdir):
     write_case("schema_restart", "its schema restart generator", trie, [all_entries(trie)], lanes)
 
 
+# REGISTER WALKS
+# Traffic that sets the status registers while the register walks run. Lanes
+# with an odd number send a malformed document, lanes 0, 3 and 6 one nested too
+# deep, and lane n skips 2n + 2 keys and elements a pass, and one more where
+# the deep array opens as an element of an array, so that a bit or a counter
+# read from the wrong lane shows.
+WALK_SCHEMA = {"ts": "leaf", "level": "leaf", "msg": "leaf", "user": {"id": "leaf", "name": "leaf"},
+               "tags": ["leaf"], "one": "leaf"}
+
+
+def walk_record(rng, skips):
+    fields = ['"ts":%d' % rng.randrange(10 ** 9), '"level":"%s"' % rng.choice(["info", "warn", "error"])]
+    if rng.random() < 0.7:
+        fields.append('"msg":"%s"' % value_text(rng, rng.randrange(0, 20)))
+    if rng.random() < 0.6:
+        fields.append('"user":{"id":%d,"name":"%s"}' % (rng.randrange(1000), value_text(rng, 5)))
+    if rng.random() < 0.5:
+        fields.append('"tags":[%s]' % ",".join('"%s"' % value_text(rng, 3) for _ in range(rng.randrange(4))))
+    for _ in range(skips):
+        fields.append(rng.choice(['"zz%d":%d' % (rng.randrange(10), rng.randrange(100)), '"one":[1,2]']))
+    rng.shuffle(fields)
+    return "{%s}\n" % ",".join(fields)
+
+
+def check_events(name, lane, items, malformed, deep, skips):
+    counts = {kind: sum(1 for item in items if item == ("event", kind)) for kind in KIND_EVENT}
+    if counts != {"malformed": malformed, "deep": deep, "skip": skips}:
+        raise CaseError("%s lane %d gives events %s" % (name, lane, counts))
+
+
+def case_walk(workdir):
+    rng = random.Random(53)
+    trie = Trie(WALK_SCHEMA, workdir)
+    lanes = []
+    for lane in range(LANES):
+        documents = []
+        for number in range(2 * lane + 2):
+            documents.append("".join(walk_record(rng, 1 if record == number % 3 else 0) for record in range(3)))
+        if lane % 2 == 1:
+            documents.insert(1, '{"ts":1,"msg":"cut"]\n')
+        if lane % 3 == 0:
+            documents.insert(2, '{"tags":[%s%s],"ts":2}\n' % ("[" * 15, "]" * 15))
+        beats = stream_beats({"documents": documents})
+        items = model_tokens(trie, beats, workdir)
+        check_events("walk_traffic", lane, items, lane % 2, int(lane % 3 == 0), 2 * lane + 2 + int(lane % 3 == 0))
+        lanes.append((beats, plain_items(items)))
+    write_case("walk_traffic", "its register walk generator", trie, [all_entries(trie)], lanes)
+
+    # Every element of the array after the first is skipped, one a field step, and each pass
+    # ends with a malformed and a too-deep document in every lane. A pass stays within the
+    # testbench's token table, so the run queues the case again until every counter is full.
+    trie = Trie({"a": "leaf", "b": ["leaf"]}, workdir)
+    lanes = []
+    for lane in range(LANES):
+        elements = SATURATE_SKIPS + 1
+        documents = ['{"a":[%s]}\n' % ",".join(["1"] * elements), '{"a":1}}\n', '{"b":[%s%s]}\n' % ("[" * 15, "]" * 15)]
+        beats = stream_beats({"documents": documents})
+        items = model_tokens(trie, beats, workdir)
+        check_events("walk_saturate", lane, items, 1, 1, SATURATE_SKIPS + 1)
+        lanes.append((beats, plain_items(items)))
+    write_case("walk_saturate", "its register walk generator", trie, [all_entries(trie)], lanes)
+
+
+SATURATE_SKIPS = 3960                   # skipped elements a lane a pass, and one at the deep array
+
+
 JSON_CASES = ["parse_keys", "parse_errors", "parse_shapes", "schema_reset"]
 GENERATED = {"workload": case_workload, "rate": case_rate, "backpressure": case_backpressure,
              "schema_switch": case_switch, "parse_splits": case_splits, "parse_probe": case_probe,
              "reset": case_reset, "latency": case_latency, "parse_deep": case_deep, "parse_wide": case_wide,
              "parse_edges": case_edges, "parse_one": case_one_leaf, "parse_hash": case_hash,
-             "parse_link": case_link, "parse_range": case_range, "schema_restart": case_restart}
+             "parse_link": case_link, "parse_range": case_range, "schema_restart": case_restart,
+             "walk": case_walk}
 
 
 def main(names):
