@@ -5,7 +5,8 @@ ERROR = "ERROR"
 
 WORD = 2
 IDLE, BUSY, NONSEQ, SEQ = range(4)
-COMMAND_CODES = range(1, 5)
+COMMANDS = {1: "write entry", 2: "flush", 3: "apply config", 4: "clear status"}
+COMMAND_CODES = tuple(COMMANDS)
 
 
 @dataclass(frozen=True)
@@ -33,6 +34,11 @@ BY_OFFSET = {register.offset: register for register in REGISTERS}
 def register_at(address):
     """The register of a byte address, or None for an offset outside the map."""
     return BY_OFFSET.get(address & 0xFFC)
+
+
+def command_started(code):
+    """The command that a COMMAND write of this code starts, or None for a code that answers ERROR."""
+    return COMMANDS.get(code & 7)
 
 
 # TRANSFERS
@@ -85,3 +91,12 @@ class RegisterFile:
             value = 0 if register.kind == "WO" else self.values[register.name]
             return outcome.response, value
         return outcome.response, None
+
+    def access_behind(self, code, address, size, write, data=0, trans=NONSEQ, core_ready=True):
+        """A COMMAND write and a transfer that waits behind it in its address phase.
+
+        The transfer is taken in the cycle the command's response ends, so it gets the answer it
+        would get alone, after the command's effect.
+        """
+        command = self.access(0x014, WORD, True, code, NONSEQ, core_ready)[0]
+        return command, self.access(address, size, write, data, trans, core_ready)

@@ -1633,8 +1633,12 @@ module shr_tb;
     '{12'h03C, "SKIPPED7",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0}
   };
 
+  // Loops over the map run to these counts rather than to constants, because a constant bound
+  // is unrolled in the compiled testbench, and nested walks then grow it several times over.
+  int map_size = REGISTERS;
+
   function automatic int map_index(input logic [11:0] addr);
-    foreach (register_map[index])
+    for (int index = 0; index < map_size; index++)
       if (register_map[index].offset == {addr[11:2], 2'b00})
         return index;
     return -1;
@@ -1648,64 +1652,186 @@ module shr_tb;
     return $sformatf("%03h (%s)", addr, register_map[index].name);
   endfunction
 
-  // WINDOW WALK
-  // Transfers go out back to back, each with the response and read data it must give. Reads are
-  // compared on the whole word, and bits outside a register's fields must read zero.
+  // COMMAND CODES
+  // The command that each code of a COMMAND write starts. Every other code answers ERROR.
+  localparam int COMMAND_CODES = 8;
+  int code_count = COMMAND_CODES;
+  int size_count = 8;
+
+  string command_map [COMMAND_CODES] = '{
+    "none", "write entry", "flush", "apply config", "clear status", "none", "none", "none"
+  };
+
+  // Response of one NONSEQ transfer. A transfer that waits behind a command in flight gets the
+  // same answer once it is taken.
+  function automatic int model_response(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                                        input logic [31:0] data, input bit ready);
+    int index;
+    index = map_index(addr);
+    if (size != 3'd2 || index < 0)
+      return ERROR;
+    if (write && register_map[index].access == ACCESS_WO)
+      return (command_map[data[2:0]] != "none" && ready) ? OKAY : ERROR;
+    return OKAY;
+  endfunction
+
+  // REGISTER WALKS
+  // Transfers go out back to back, each with the response and read data that the model above
+  // gives. Reads are compared on the whole word, so bits outside a register's fields must read
+  // zero. Under traffic STATUS and SKIPPED are held to bounds instead (judge_live).
   typedef struct {
     int          id;
     bit          write;
     logic [11:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
     int          resp;
     bit          judge_data;
     logic [31:0] data;
   } walk_step_t;
 
-  walk_step_t walk_steps [$];
+  walk_step_t  walk_steps [$];
   logic [31:0] map_value [REGISTERS];        // read data each listed register must give
+  bit          map_ready = 1'b1;             // core_ready as the register block sees it
+  bit          walk_live = 1'b0;             // traffic is flowing
+  string       walk_state = "idle";
+  logic [15:0] live_flags;                   // malformed and too-deep bits read so far
+  logic [15:0] live_skipped [LANES];
 
-  task automatic walk_issue(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int resp,
-                            input bit judge_data, input logic [31:0] data);
+  int          walk_judged = 0;
+  longint      walk_start = 0;
+
+  // Names the state for the messages, and logs the transfers judged in the state before.
+  task automatic walk_begin(input string state);
+    if (walk_judged != 0)
+      $display("walk %s: %0d transfers judged in cycles %0d to %0d", walk_state, walk_judged, walk_start, clk_cycle);
+    walk_state = state;
+    walk_judged = 0;
+    walk_start = clk_cycle;
+  endtask
+
+  function automatic string size_text(input logic [2:0] size);
+    if (size == 3'd2)
+      return "";
+    return $sformatf(" of size %0d", size);
+  endfunction
+
+  task automatic walk_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                               input logic [2:0] size);
     walk_step_t step;
-    ahb_issue(write, addr, wdata, 3'd2, HTRANS_NONSEQ, 1'b1, 0, step.id);
+    int index;
+    index = map_index(addr);
+    ahb_issue(write, addr, wdata, size, HTRANS_NONSEQ, 1'b1, 0, step.id);
     step.write = write;
     step.addr = addr;
-    step.resp = resp;
-    step.judge_data = judge_data;
-    step.data = data;
+    step.size = size;
+    step.wdata = wdata;
+    step.resp = model_response(write, addr, size, wdata, map_ready);
+    step.judge_data = !write && step.resp == OKAY;
+    step.data = step.judge_data ? map_value[index] : 32'd0;
+    if (write && step.resp == OKAY && register_map[index].access == ACCESS_RW)
+      map_value[index] = wdata & register_map[index].writable;
     walk_steps.push_back(step);
   endtask
 
+  function automatic bit from_status(input logic [11:0] addr);
+    return addr == ADDR_STATUS || (addr >= ADDR_SKIPPED && addr < ADDR_SKIPPED + 12'(4 * LANES));
+  endfunction
+
+  // Under traffic a flag or a count may lag its event by the snapshot, but it never goes back,
+  // never runs ahead of the documents queued so far and never shows in another lane.
+  task automatic judge_live(input logic [11:0] addr, input logic [31:0] data);
+    logic [15:0] allowed;
+    int lane;
+    int limit;
+    if ($isunknown(data))
+      fail($sformatf("%s: read of %s gave %08h", walk_state, offset_text(addr), data));
+    if (addr == ADDR_STATUS) begin
+      for (lane = 0; lane < LANES; lane++) begin
+        allowed[lane] = expect_malformed[lane] != 0;
+        allowed[8 + lane] = expect_deep[lane] != 0;
+      end
+      if (data[0] !== 1'b1 || data[2] !== map_value[map_index(ADDR_STATUS)][2] || data[7:3] != 5'd0
+          || data[31:24] != 8'd0)
+        fail($sformatf("%s: STATUS read %08h, expected core_ready 1 and ingest_enabled %0d", walk_state, data,
+                       map_value[map_index(ADDR_STATUS)][2]));
+      if ((data[23:8] & ~allowed) != 16'd0)
+        fail($sformatf("%s: STATUS %08h sets error bits outside %04h, the lanes given such documents", walk_state,
+                       data, allowed));
+      if ((live_flags & ~data[23:8]) != 16'd0)
+        fail($sformatf("%s: STATUS %08h dropped error bits %04h read before", walk_state, data, live_flags));
+      live_flags = data[23:8];
+    end else begin
+      lane = int'(addr - ADDR_SKIPPED) / 4;
+      limit = expect_skip[lane] > 65535 ? 65535 : expect_skip[lane];
+      if (data[31:16] != 16'd0 || int'(data[15:0]) < int'(live_skipped[lane]) || int'(data[15:0]) > limit)
+        fail($sformatf("%s: SKIPPED%0d read %08h, expected %0d to %0d", walk_state, lane, data,
+                       live_skipped[lane], limit));
+      live_skipped[lane] = data[15:0];
+    end
+  endtask
+
+  // A command that ends with OKAY must have held its data phase while it crossed to the core.
   task automatic walk_judge();
     logic [31:0] data;
     int resp;
     foreach (walk_steps[index]) begin
-      ahb_wait(walk_steps[index].id, data, resp);
-      if (resp != walk_steps[index].resp)
-        fail($sformatf("%s of %s ended with %s", access_text(walk_steps[index].write),
-                       offset_text(walk_steps[index].addr), resp_text(resp)));
-      if (walk_steps[index].judge_data && data !== walk_steps[index].data)
-        fail($sformatf("read of %s gave %08h, expected %08h", offset_text(walk_steps[index].addr), data,
-                       walk_steps[index].data));
+      walk_step_t step;
+      step = walk_steps[index];
+      ahb_wait(step.id, data, resp);
+      walk_judged++;
+      if (resp != step.resp) begin
+        if (step.write && step.addr[11:2] == ADDR_COMMAND[11:2])
+          fail($sformatf("%s: COMMAND write of code %0d%s ended with %s, expected %s", walk_state, step.wdata[2:0],
+                         size_text(step.size), resp_text(resp), resp_text(step.resp)));
+        fail($sformatf("%s: %s of %s%s ended with %s, expected %s", walk_state, access_text(step.write),
+                       offset_text(step.addr), size_text(step.size), resp_text(resp), resp_text(step.resp)));
+      end
+      if (step.write && resp == OKAY && step.addr[11:2] == ADDR_COMMAND[11:2] && ahb_result_waits[step.id % 4096] < 2)
+        fail($sformatf("%s: COMMAND write of code %0d ended after %0d wait states", walk_state, step.wdata[2:0],
+                       ahb_result_waits[step.id % 4096]));
+      if (step.judge_data) begin
+        if (walk_live && from_status(step.addr))
+          judge_live(step.addr, data);
+        else if (data !== step.data)
+          fail($sformatf("%s: read of %s gave %08h, expected %08h", walk_state, offset_text(step.addr), data,
+                         step.data));
+      end
     end
     walk_steps.delete();
   endtask
 
   task automatic walk_read_map();
-    foreach (register_map[index])
-      walk_issue(1'b0, register_map[index].offset, 32'd0, OKAY, 1'b1, map_value[index]);
+    for (int index = 0; index < map_size; index++)
+      walk_transfer(1'b0, register_map[index].offset, 32'd0, 3'd2);
   endtask
 
-  // The whole map is read back after every 64 words, so that a write which reaches a register
-  // from an unlisted offset is found near that offset. A write to an RW register is undone at once.
-  task automatic walk_window(input logic [31:0] config_value, input logic [31:0] entry_addr,
-                             input logic [31:0] entry_lo, input logic [31:0] entry_hi, input logic [31:0] status);
-    foreach (register_map[index])
+  // The fabric registers, and STATUS and the SKIPPED registers as the core should give them.
+  task automatic map_set(input logic [31:0] config_value, input logic [31:0] entry_addr, input logic [31:0] entry_lo,
+                         input logic [31:0] entry_hi, input logic [31:0] status);
+    for (int index = 0; index < map_size; index++)
       map_value[index] = register_map[index].from_core ? status : register_map[index].reset;
     map_value[map_index(ADDR_CONFIG)] = config_value;
     map_value[map_index(ADDR_ENTRY_ADDR)] = entry_addr;
     map_value[map_index(ADDR_ENTRY_LO)] = entry_lo;
     map_value[map_index(ADDR_ENTRY_HI)] = entry_hi;
+  endtask
 
+  task automatic map_status(input logic [2:0] flags);
+    logic [31:0] status;
+    status = {8'd0, 8'd0, 8'd0, 5'd0, flags};
+    for (int lane = 0; lane < LANES; lane++) begin
+      status[8 + lane] = expect_malformed[lane] != 0;
+      status[16 + lane] = expect_deep[lane] != 0;
+      map_value[map_index(ADDR_SKIPPED + 12'(4 * lane))] = expect_skip[lane] > 65535 ? 32'hffff : 32'(expect_skip[lane]);
+    end
+    map_value[map_index(ADDR_STATUS)] = status;
+  endtask
+
+  // Every word offset. The whole map is read back after every 64 words, so that a write which
+  // reaches a register from an unlisted offset is found near that offset. A write to an RW
+  // register is undone at once.
+  task automatic walk_window();
     for (int word = 0; word < 1024; word++) begin
       logic [11:0] addr;
       int index;
@@ -1713,26 +1839,26 @@ module shr_tb;
       addr = 12'(4 * word);
       index = map_index(addr);
       if (index < 0) begin
-        walk_issue(1'b0, addr, 32'd0, ERROR, 1'b0, 32'd0);
-        walk_issue(1'b1, addr, 32'hffff_ffff, ERROR, 1'b0, 32'd0);
+        walk_transfer(1'b0, addr, 32'd0, 3'd2);
+        walk_transfer(1'b1, addr, 32'hffff_ffff, 3'd2);
       end else begin
         value = map_value[index];
-        walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+        walk_transfer(1'b0, addr, 32'd0, 3'd2);
         case (register_map[index].access)
           ACCESS_RW: begin
-            walk_issue(1'b1, addr, ~value, OKAY, 1'b0, 32'd0);
-            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, ~value & register_map[index].writable);
-            walk_issue(1'b1, addr, value, OKAY, 1'b0, 32'd0);
+            walk_transfer(1'b1, addr, ~value, 3'd2);
+            walk_transfer(1'b0, addr, 32'd0, 3'd2);
+            walk_transfer(1'b1, addr, value, 3'd2);
           end
           // COMMAND takes code 0 with every other bit set, which must end with ERROR and start
-          // nothing. A valid code would start a command in the core, and the cases below cover those.
+          // nothing. The command walks below give the other codes.
           ACCESS_WO: begin
-            walk_issue(1'b1, addr, ~register_map[index].writable, ERROR, 1'b0, 32'd0);
-            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+            walk_transfer(1'b1, addr, ~register_map[index].writable, 3'd2);
+            walk_transfer(1'b0, addr, 32'd0, 3'd2);
           end
           default: begin
-            walk_issue(1'b1, addr, ~value, OKAY, 1'b0, 32'd0);
-            walk_issue(1'b0, addr, 32'd0, OKAY, 1'b1, value);
+            walk_transfer(1'b1, addr, ~value, 3'd2);
+            walk_transfer(1'b0, addr, 32'd0, 3'd2);
           end
         endcase
       end
@@ -1741,6 +1867,67 @@ module shr_tb;
         walk_judge();
       end
     end
+  endtask
+
+  // Every listed register read, written with its inverse and read with the whole map, and an RW
+  // register written back.
+  task automatic walk_listed();
+    for (int index = 0; index < map_size; index++) begin
+      logic [31:0] value;
+      value = map_value[index];
+      walk_transfer(1'b0, register_map[index].offset, 32'd0, 3'd2);
+      if (register_map[index].access != ACCESS_WO) begin
+        walk_transfer(1'b1, register_map[index].offset, ~value, 3'd2);
+        walk_read_map();
+        if (register_map[index].access == ACCESS_RW)
+          walk_transfer(1'b1, register_map[index].offset, value, 3'd2);
+      end
+    end
+    walk_read_map();
+    walk_judge();
+  endtask
+
+  // Each size read and written at a listed and an unlisted offset. A write carries a valid
+  // command code, or the inverse of the register, and the word write is undone at the end.
+  logic [11:0] size_listed [8] = '{ADDR_COMMAND, ADDR_CONFIG, ADDR_ENTRY_LO, ADDR_COMMAND, ADDR_STATUS,
+                                   ADDR_ENTRY_HI, 12'h034, ADDR_ENTRY_ADDR};
+  logic [11:0] size_unlisted [8] = '{12'h01C, 12'h040, 12'h7A0, 12'hFFC, 12'h01C, 12'h100, 12'h3F8, 12'h044};
+
+  task automatic walk_sizes();
+    logic [31:0] word_value;
+    word_value = map_value[map_index(size_listed[2])];
+    for (int size = 0; size < size_count; size++) begin
+      logic [11:0] addr;
+      logic [31:0] value;
+      addr = size_listed[size];
+      value = (addr == ADDR_COMMAND) ? CMD_FLUSH : ~map_value[map_index(addr)];
+      walk_transfer(1'b0, addr, 32'd0, 3'(size));
+      walk_transfer(1'b1, addr, value, 3'(size));
+      walk_transfer(1'b0, size_unlisted[size], 32'd0, 3'(size));
+      walk_transfer(1'b1, size_unlisted[size], 32'hffff_ffff, 3'(size));
+    end
+    walk_read_map();
+    walk_transfer(1'b1, size_listed[2], word_value, 3'd2);
+    walk_judge();
+  endtask
+
+  task automatic walk_command(input int code);
+    walk_transfer(1'b1, ADDR_COMMAND, {29'h0aa5_5a5a, 3'(code)}, 3'd2);
+    walk_judge();
+  endtask
+
+  task automatic walk_write(input logic [11:0] addr, input logic [31:0] data);
+    walk_transfer(1'b1, addr, data, 3'd2);
+    walk_judge();
+  endtask
+
+  // STATUS and the SKIPPED registers after their lag: three hclk cycles for the flags, a snapshot
+  // of up to 30 clk cycles for the rest.
+  task automatic walk_status_settled();
+    repeat (40) @(posedge clk);
+    repeat (4) @(posedge hclk);
+    walk_read_map();
+    walk_judge();
   endtask
 
   task automatic expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data);
@@ -1826,11 +2013,14 @@ module shr_tb;
     expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
 
     // every word offset of the window
-    walk_window(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01, 32'h0000_0003);
+    walk_begin("registers written");
+    map_set(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01, 32'h0000_0003);
+    walk_window();
+    walk_begin("done");
     expect_writable(32'h0012_0002, 32'h0000_00c3, 32'hdead_beef, 32'h7bcd_ef01);
 
     // sizes other than a word
-    for (int size = 0; size < 8; size++) begin
+    for (int size = 0; size < size_count; size++) begin
       if (size == 2)
         continue;
       ahb_issue(1'b1, ADDR_ENTRY_LO, 32'h0bad_0bad, 3'(size), HTRANS_NONSEQ, 1'b1, 0, id[0]);
@@ -1960,6 +2150,285 @@ module shr_tb;
     finish_case(1'b1);
   endtask
 
+  // REGISTER WALKS FROM EVERY STATE
+  bit walk_feeding = 1'b0;
+
+  // Keeps every lane's queue filled with the loaded case while walk_feeding is set.
+  task automatic feed_lanes();
+    while (walk_feeding) begin
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() < 64)
+          start_lane(lane);
+    end
+  endtask
+
+  function automatic longint beats_taken();
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      total += lane_accepted[lane];
+    return total;
+  endfunction
+
+  task automatic map_flag(input int position, input bit value);
+    logic [31:0] status;
+    status = map_value[map_index(ADDR_STATUS)];
+    status[position] = value;
+    map_value[map_index(ADDR_STATUS)] = status;
+  endtask
+
+  // Pairs of a command and a transfer that waits behind it in its address phase. The command
+  // is a clear status or a code that answers ERROR, so the core's state stays as it is.
+  int behind_count = 0;
+
+  task automatic walk_behind(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                             input logic [2:0] size);
+    int code;
+    code = (behind_count % 3 != 0) ? CMD_CLEAR : (behind_count % 12 == 0) ? 0 : 4 + (behind_count % 12) / 3;
+    behind_count++;
+    walk_transfer(1'b1, ADDR_COMMAND, code, 3'd2);
+    walk_transfer(write, addr, data, size);
+    if (behind_count % 16 == 0)
+      walk_judge();
+  endtask
+
+  task automatic walk_in_flight();
+    for (int index = 0; index < map_size; index++)
+      walk_behind(1'b0, register_map[index].offset, 32'd0, 3'd2);
+    for (int index = 0; index < map_size; index++)
+      if (register_map[index].access != ACCESS_WO)
+        walk_behind(1'b1, register_map[index].offset, ~map_value[index], 3'd2);
+    walk_read_map();
+    for (int index = 0; index < map_size; index++)
+      if (register_map[index].access == ACCESS_RW)
+        walk_behind(1'b1, register_map[index].offset, 32'd0, 3'd2);
+    walk_behind(1'b0, 12'h7A0, 32'd0, 3'd2);
+    walk_behind(1'b1, 12'h01C, 32'hffff_ffff, 3'd2);
+    for (int size = 0; size < size_count; size++) begin
+      if (size == 2)
+        continue;
+      walk_behind(1'b0, size_listed[size], 32'd0, 3'(size));
+      walk_behind(1'b1, size_listed[size], size_listed[size] == ADDR_COMMAND ? CMD_FLUSH : 32'hffff_ffff, 3'(size));
+      walk_behind(1'b1, size_unlisted[size], 32'hffff_ffff, 3'(size));
+    end
+    for (int code = 0; code < code_count; code++)
+      walk_behind(1'b1, ADDR_COMMAND, code, 3'd2);
+    walk_judge();
+    walk_status_settled();
+  endtask
+
+  // Errors and skips counted, with no traffic. A code that answers ERROR must leave every count
+  // and the applied CONFIG as they are, the legal codes but clear status too, and clear status
+  // must zero every count.
+  task automatic walk_counted(input string state);
+    logic [63:0] last_entry;
+    last_entry = trie_mem[entry_count][63:0];
+    walk_begin(state);
+    wait_lanes(400000);
+    wait_idle();
+    command_ok(CMD_FLUSH);
+    wait_tokens(20000);
+    wait_egress_quiet();
+    map_status(3'b111);
+    walk_status_settled();
+    walk_listed();
+    walk_sizes();
+    walk_write(ADDR_CONFIG, config_word(1'b0));
+    for (int code = 0; code < code_count; code++)
+      if (command_map[code] == "none")
+        walk_command(code);
+    walk_status_settled();
+    walk_write(ADDR_ENTRY_ADDR, {24'd0, trie_mem[entry_count][71:64]});
+    walk_write(ADDR_ENTRY_LO, last_entry[31:0]);
+    walk_write(ADDR_ENTRY_HI, {1'b0, last_entry[62:32]});
+    walk_command(CMD_ENTRY);
+    walk_command(CMD_FLUSH);
+    walk_write(ADDR_CONFIG, config_word(1'b1));
+    walk_command(CMD_CONFIG);
+    walk_status_settled();
+    walk_command(CMD_CLEAR);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_malformed[lane] = 0;
+      expect_deep[lane] = 0;
+      expect_skip[lane] = 0;
+    end
+    map_status(3'b111);
+    walk_begin({state, ", then clear status"});
+    walk_status_settled();
+    walk_listed();
+    $display("case %s: %0d tokens checked, %0d pages, %0d closed by flush", case_name,
+             tokens_received - case_tokens_start, pages_received - case_pages_start, flush_pages - case_flush_start);
+    case_tokens_start = tokens_received;
+    case_pages_start = pages_received;
+    case_flush_start = flush_pages;
+  endtask
+
+  // Polls STATUS until core_ready rises after rst_n, with ingest_enabled low all the while.
+  task automatic walk_wait_ready();
+    logic [31:0] status;
+    longint limit;
+    limit = clk_cycle + 2000;
+    do begin
+      read_ok(ADDR_STATUS, status);
+      if (status[2] !== 1'b0 || status[31:3] !== 29'd0)
+        fail($sformatf("%s: STATUS read %08h, with no command applied since rst_n", walk_state, status));
+      if (clk_cycle > limit)
+        fail($sformatf("%s: core_ready did not rise, STATUS %08h", walk_state, status));
+    end while (!status[0]);
+  endtask
+
+  // Apply config goes first in the clear, because a command that the core took there would
+  // hold the bridge until the clear ends and keep the later codes out.
+  int clear_codes [COMMAND_CODES] = '{3, 0, 1, 2, 4, 5, 6, 7};
+
+  task automatic run_registers_live();
+    longint flushed;
+    longint taken;
+    longint stop;
+    logic [79:0] key_line;
+    logic [79:0] last_line;
+
+    // hresetn over, rst_n still held from time zero
+    wait (fabric_reset_cycles == 0);
+    repeat (2) @(posedge hclk);
+    assert_core_reset();
+    walk_begin("rst_n held");
+    map_ready = 1'b0;
+    map_set(32'd0, 32'd0, 32'd0, 32'd0, 32'd0);
+    walk_listed();
+    walk_sizes();
+    walk_write(ADDR_CONFIG, 32'h0000_0100);
+    for (int code = 0; code < code_count; code++)
+      walk_command(code);
+    walk_read_map();
+    walk_judge();
+
+    // every code again in the clear after rst_n, with ingest enable staged
+    walk_begin("clear after rst_n");
+    core_reset_end();
+    for (int index = 0; index < code_count; index++)
+      walk_command(clear_codes[index]);
+    if (clk_cycle >= reset_released_cycle + 255)
+      fail($sformatf("the commands of the clear took until %0d cycles after rst_n", clk_cycle - reset_released_cycle));
+    walk_wait_ready();
+    map_ready = 1'b1;
+    map_value[map_index(ADDR_STATUS)] = 32'h0000_0003;
+    walk_status_settled();
+
+    // both resets just over
+    reset_both();
+    walk_begin("both resets");
+    map_set(32'd0, 32'd0, 32'd0, 32'd0, 32'h0000_0003);
+    walk_listed();
+    walk_sizes();
+    walk_write(ADDR_CONFIG, 32'h0000_0100);
+    for (int code = 0; code < 4; code++) begin
+      walk_command(code);
+      if (code == CMD_CONFIG)
+        map_flag(2, 1'b1);
+      walk_status_settled();
+    end
+    walk_write(ADDR_CONFIG, 32'd0);
+    for (int code = 4; code < code_count; code++) begin
+      walk_command(code);
+      walk_status_settled();
+    end
+    walk_command(CMD_CONFIG);
+    map_flag(2, 1'b0);
+    walk_status_settled();
+
+    // a command in flight
+    walk_begin("behind a command");
+    walk_in_flight();
+
+    // traffic through every lane
+    walk_begin("under traffic");
+    setup_case("walk_traffic");
+    key_line = trie_mem[1];
+    last_line = trie_mem[entry_count];
+    map_set(config_word(1'b1), {24'd0, last_line[71:64]}, last_line[31:0], {1'b0, last_line[62:32]}, 32'h0000_0005);
+    live_flags = '0;
+    foreach (live_skipped[lane])
+      live_skipped[lane] = '0;
+    walk_live = 1'b1;
+    walk_feeding = 1'b1;
+    fork
+      feed_lanes();
+    join_none
+    stop = clk_cycle + 2000;
+    while (beats_taken() <= 200 && clk_cycle <= stop)
+      @(negedge clk);
+    if (beats_taken() <= 200)
+      fail("walk_traffic did not start");
+
+    // Codes that answer ERROR, with an empty entry for a key in use and ingest off staged, so
+    // that a write entry, flush or apply config started by any of them shows.
+    walk_write(ADDR_ENTRY_ADDR, {24'd0, key_line[71:64]});
+    walk_write(ADDR_ENTRY_LO, 32'd0);
+    walk_write(ADDR_ENTRY_HI, 32'd0);
+    walk_write(ADDR_CONFIG, config_word(1'b0));
+    flushed = flush_pages;
+    for (int code = 0; code < code_count; code++)
+      if (command_map[code] == "none")
+        walk_command(code);
+    repeat (300) @(negedge clk);
+    if (flush_pages != flushed)
+      fail($sformatf("under traffic: %0d pages closed by flush after the codes that answer ERROR",
+                     flush_pages - flushed));
+    walk_read_map();
+    walk_judge();
+
+    // legal codes, each with its effect
+    walk_write(ADDR_ENTRY_LO, key_line[31:0]);
+    walk_write(ADDR_ENTRY_HI, {1'b0, key_line[62:32]});
+    walk_command(CMD_ENTRY);
+    walk_write(ADDR_CONFIG, config_word(1'b1));
+    walk_command(CMD_CONFIG);
+    walk_command(CMD_FLUSH);
+    stop = clk_cycle + 2000;
+    while (flush_pages == flushed && clk_cycle <= stop)
+      @(negedge clk);
+    if (flush_pages == flushed)
+      fail("under traffic: no page closed by flush after COMMAND code 2");
+    walk_write(ADDR_CONFIG, config_word(1'b0));
+    walk_command(CMD_CONFIG);
+    map_flag(2, 1'b0);
+    repeat (2) @(negedge clk);
+    taken = beats_taken();
+    walk_status_settled();
+    if (beats_taken() != taken)
+      fail($sformatf("under traffic: %0d beats taken after ingest enable was cleared", beats_taken() - taken));
+    walk_write(ADDR_CONFIG, config_word(1'b1));
+    walk_command(CMD_CONFIG);
+    map_flag(2, 1'b1);
+
+    // every word offset while the lanes stream
+    walk_window();
+    walk_feeding = 1'b0;
+    walk_live = 1'b0;
+    $display("traffic: %0d beats taken by the end of the walk", beats_taken());
+
+    walk_counted("errors and skips counted");
+    walk_begin("done");
+  endtask
+
+  // Every counter is driven to 0xFFFF and past it. This run is longer than sign-off allows.
+  task automatic run_registers_saturate();
+    longint start;
+    reset_both();
+    setup_case("walk_saturate");
+    map_set(config_word(1'b1), {24'd0, trie_mem[entry_count][71:64]}, trie_mem[entry_count][31:0],
+            {1'b0, trie_mem[entry_count][62:32]}, 32'd0);
+    while (expect_skip[0] <= 65535)
+      start_all_lanes();
+    start = clk_cycle;
+    wait_lanes(400000);
+    $display("walk_saturate: %0d skips a lane in %0d cycles", expect_skip[0], clk_cycle - start);
+    walk_counted("counters full");
+    walk_begin("done");
+  endtask
+
   // LATENCY TRAFFIC
   // Traffic for the latency testbench in tests/latency, which watches the partitions. Lanes
   // send one at a time, and the bench checks the tokens as in every other run.
@@ -1992,6 +2461,8 @@ module shr_tb;
       "rate": limit_ns = 50_000;
       "parse": limit_ns = 200_000;
       "registers": limit_ns = 45_000;
+      "registers_live": limit_ns = 90_000;
+      "registers_saturate": limit_ns = 300_000;
       default: limit_ns = 40_000;
     endcase
     void'($value$plusargs("limit_ns=%d", limit_ns));
@@ -2027,6 +2498,10 @@ module shr_tb;
       run_rate();
     else if (test_name == "registers")
       run_registers();
+    else if (test_name == "registers_live")
+      run_registers_live();
+    else if (test_name == "registers_saturate")
+      run_registers_saturate();
     else if (test_name == "latency")
       run_latency();
     else

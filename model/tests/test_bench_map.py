@@ -3,7 +3,7 @@ import unittest
 from pathlib import Path
 
 import support  # noqa: F401
-from registers import register_at
+from registers import command_started, register_at
 
 BENCH = Path(__file__).resolve().parents[2] / "tb" / "shr_tb.sv"
 
@@ -11,6 +11,7 @@ TABLE = re.compile(r"^\s*register_t register_map \[REGISTERS\] = '\{\n(.*?)^\s*\
 ROW = re.compile(r"\s*'\{12'h([0-9A-Fa-f]{3}), \"(\w+)\",\s+ACCESS_(RO|RW|WO), 32'h([0-9a-f_]{9}), "
                  r"32'h([0-9a-f_]{9}), 1'b([01])\},?")
 COUNT = re.compile(r"^\s*localparam int REGISTERS = (\d+);", re.M)
+COMMAND_TABLE = re.compile(r"^\s*string command_map \[COMMAND_CODES\] = '\{\n(.*?)^\s*\};", re.M | re.S)
 
 
 def bench_map(text):
@@ -32,6 +33,17 @@ def bench_map(text):
     if len(registers) != int(count[1]):
         raise ValueError("%d rows for REGISTERS = %s" % (len(registers), count[1]))
     return registers
+
+
+def bench_commands(text):
+    """The command that each code 0 to 7 starts in the testbench's table, None where it answers ERROR."""
+    table = COMMAND_TABLE.search(text)
+    if not table:
+        raise ValueError("no command table in the testbench")
+    names = re.findall(r'"([^"]*)"', table[1])
+    if len(names) != 8 or re.sub(r'"[^"]*"|[,\s]', "", table[1]):
+        raise ValueError("unread command table: %r" % table[1])
+    return [None if name == "none" else name for name in names]
 
 
 def describe(entry):
@@ -65,6 +77,14 @@ class BenchMapTest(unittest.TestCase):
         self.assertEqual(differences(bench_map(moved)), [
             "03c: bench unlisted, model SKIPPED7 RO writable 00000000 reset 00000000",
             "040: bench SKIPPED7 RO writable 00000000 reset 00000000, model unlisted"])
+
+    def test_bench_commands_equal_model(self):
+        self.assertEqual(bench_commands(self.text), [command_started(code) for code in range(8)])
+
+    def test_moved_command_is_found(self):
+        moved = self.text.replace('"none", "write entry", "flush"', '"write entry", "none", "flush"')
+        self.assertNotEqual(moved, self.text)
+        self.assertNotEqual(bench_commands(moved), [command_started(code) for code in range(8)])
 
     def test_unread_row_fails(self):
         broken = self.text.replace("ACCESS_RW, 32'h00ff_0103", "ACCESS_RW, 32'h00ff0103")

@@ -1,8 +1,8 @@
 import unittest
 
 import support  # noqa: F401
-from registers import (BUSY, ERROR, IDLE, OKAY, REGISTERS, SEQ, WORD, RegisterFile, register_at,
-                       transfer)
+from registers import (BUSY, ERROR, IDLE, OKAY, REGISTERS, SEQ, WORD, RegisterFile, command_started,
+                       register_at, transfer)
 
 RW_VALUES = {"CONFIG": 0x0012_0002, "ENTRY_ADDR": 0xC3, "ENTRY_LO": 0xDEAD_BEEF, "ENTRY_HI": 0x7BCD_EF01}
 
@@ -86,6 +86,26 @@ class TransferTest(unittest.TestCase):
         self.assertEqual(self.registers.access(0x014, WORD, True, 2, core_ready=False), (ERROR, None))
         self.assertEqual(self.registers.commands, [1, 2, 3, 4])
         self.assertEqual(self.registers.access(0x014, WORD, False), (OKAY, 0))
+
+    def test_command_codes(self):
+        self.assertEqual([command_started(code) for code in range(8)],
+                         [None, "write entry", "flush", "apply config", "clear status", None, None, None])
+        self.assertEqual(command_started(0xFFFF_FFF9), "write entry")
+
+    def test_every_code_while_core_ready_is_low(self):
+        for code in range(8):
+            self.assertEqual(self.registers.access(0x014, WORD, True, code, core_ready=False), (ERROR, None))
+        self.assertEqual(self.registers.commands, [])
+
+    def test_transfer_behind_a_command(self):
+        self.assertEqual(self.registers.access_behind(4, 0x00C, WORD, False), (OKAY, (OKAY, 0xDEAD_BEEF)))
+        self.assertEqual(self.registers.access_behind(0, 0x010, WORD, True, 5), (ERROR, (OKAY, None)))
+        self.assertEqual(self.registers.access_behind(2, 0x7A0, WORD, True, 1), (OKAY, (ERROR, None)))
+        self.assertEqual(self.registers.access_behind(3, 0x014, 6, True, 2), (OKAY, (ERROR, None)))
+        self.assertEqual(self.registers.access_behind(4, 0x014, WORD, True, 7), (OKAY, (ERROR, None)))
+        self.assertEqual(self.registers.access_behind(2, 0x014, WORD, True, 1), (OKAY, (OKAY, None)))
+        self.assertEqual(self.registers.access(0x010, WORD, False), (OKAY, 5))
+        self.assertEqual(self.registers.commands, [4, 2, 3, 4, 2, 1])
 
     def test_idle_and_busy_are_no_transfer(self):
         for trans in (IDLE, BUSY):
