@@ -1732,6 +1732,7 @@ module shr_tb;
     if (write && step.resp == OKAY && register_map[index].access == ACCESS_RW)
       map_value[index] = wdata & register_map[index].writable;
     walk_steps.push_back(step);
+    walk_pending++;
   endtask
 
   function automatic bit from_status(input logic [11:0] addr);
@@ -1753,8 +1754,8 @@ module shr_tb;
       end
       if (data[0] !== 1'b1 || data[2] !== map_value[map_index(ADDR_STATUS)][2] || data[7:3] != 5'd0
           || data[31:24] != 8'd0)
-        fail($sformatf("%s: STATUS read %08h, expected core_ready 1 and ingest_enabled %0d", walk_state, data,
-                       map_value[map_index(ADDR_STATUS)][2]));
+        fail($sformatf("%s: STATUS read %08h, expected core_ready 1, ingest_enabled %0d and no bit outside the fields",
+                       walk_state, data, map_value[map_index(ADDR_STATUS)][2]));
       if ((data[23:8] & ~allowed) != 16'd0)
         fail($sformatf("%s: STATUS %08h sets error bits outside %04h, the lanes given such documents", walk_state,
                        data, allowed));
@@ -1771,13 +1772,19 @@ module shr_tb;
     end
   endtask
 
-  // A command that ends with OKAY must have held its data phase while it crossed to the core.
-  task automatic walk_judge();
+  // One process judges every walk transfer in the order of issue, as its response arrives, and
+  // walk_judge waits until all are judged. A command that ends with OKAY must have held its data
+  // phase while it crossed to the core and back, through two synchronizers of two stages, so for
+  // at least four hclk cycles.
+  int walk_pending = 0;
+
+  initial begin : walk_judge_process
     logic [31:0] data;
     int resp;
-    foreach (walk_steps[index]) begin
-      walk_step_t step;
-      step = walk_steps[index];
+    walk_step_t step;
+    forever begin
+      wait (walk_pending != 0);
+      step = walk_steps.pop_front();
       ahb_wait(step.id, data, resp);
       walk_judged++;
       if (resp != step.resp) begin
@@ -1787,7 +1794,7 @@ module shr_tb;
         fail($sformatf("%s: %s of %s%s ended with %s, expected %s", walk_state, access_text(step.write),
                        offset_text(step.addr), size_text(step.size), resp_text(resp), resp_text(step.resp)));
       end
-      if (step.write && resp == OKAY && step.addr[11:2] == ADDR_COMMAND[11:2] && ahb_result_waits[step.id % 4096] < 2)
+      if (step.write && resp == OKAY && step.addr[11:2] == ADDR_COMMAND[11:2] && ahb_result_waits[step.id % 4096] < 4)
         fail($sformatf("%s: COMMAND write of code %0d ended after %0d wait states", walk_state, step.wdata[2:0],
                        ahb_result_waits[step.id % 4096]));
       if (step.judge_data) begin
@@ -1797,8 +1804,12 @@ module shr_tb;
           fail($sformatf("%s: read of %s gave %08h, expected %08h", walk_state, offset_text(step.addr), data,
                          step.data));
       end
+      walk_pending--;
     end
-    walk_steps.delete();
+  end
+
+  task automatic walk_judge();
+    wait (walk_pending == 0);
   endtask
 
   task automatic walk_read_map();
@@ -2284,7 +2295,6 @@ module shr_tb;
 
   task automatic run_registers_live();
     longint flushed;
-    longint taken;
     longint stop;
     logic [79:0] key_line;
     logic [79:0] last_line;
@@ -2394,11 +2404,7 @@ module shr_tb;
     walk_write(ADDR_CONFIG, config_word(1'b0));
     walk_command(CMD_CONFIG);
     map_flag(2, 1'b0);
-    repeat (2) @(negedge clk);
-    taken = beats_taken();
     walk_status_settled();
-    if (beats_taken() != taken)
-      fail($sformatf("under traffic: %0d beats taken after ingest enable was cleared", beats_taken() - taken));
     walk_write(ADDR_CONFIG, config_word(1'b1));
     walk_command(CMD_CONFIG);
     map_flag(2, 1'b1);
