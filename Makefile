@@ -748,6 +748,36 @@ latency:
 
 .PHONY: latency
 
+# TESTBENCH ON A PATCHED COPY
+# make bench-patch BENCH_PATCH=tests/registers/NAME.patch BENCH_TEST=registers_live
+# runs one run of the testbench on a copy of rtl/ with the patch applied, in a
+# folder of its own. The target passes when the run ends with a BENCH FAIL line,
+# which it prints, and fails when the run passes or gives no verdict.
+BENCH_PATCH ?=
+BENCH_TEST ?= registers
+BENCH_COPY := $(BUILD)/bench_patch
+
+bench-patch:
+	$(if $(BENCH_PATCH),,$(error bench-patch: give BENCH_PATCH=FILE))
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)
+	cp -r rtl $(BENCH_COPY)/
+	patch -f -p1 -d $(BENCH_COPY) < $(BENCH_PATCH)
+	$(MAKE) --no-print-directory sim BUILD=$(BENCH_COPY) SIM_ARGS="+test=$(BENCH_TEST) $(SIM_THREADS)" \
+	  SIM_FILES="$(addprefix $(BENCH_COPY)/,$(TOP_RTL)) $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) tb/shr_tb.sv" || true
+	if grep -q '^BENCH PASS' $(BENCH_COPY)/sim/seed$(SEED).log; then \
+	  echo "bench-patch: $(BENCH_PATCH) passed +test=$(BENCH_TEST)"; exit 1; fi
+	grep -m1 '^BENCH FAIL' $(BENCH_COPY)/sim/seed$(SEED).log \
+	  || { echo "bench-patch: +test=$(BENCH_TEST) gave no verdict on $(BENCH_PATCH)"; exit 1; }
+
+# The register walk with every skipped counter driven past 0xFFFF takes longer
+# than sign-off allows for all runs together, so it runs here.
+bench-saturate:
+	$(MAKE) --no-print-directory sim BUILD=$(BUILD)/saturate SIM_ARGS="+test=registers_saturate $(SIM_THREADS)"
+	grep -q '^BENCH PASS' $(BUILD)/saturate/sim/seed$(SEED).log
+
+.PHONY: bench-patch bench-saturate
+
 # FOUR-STATE RESET CHECK
 # make xcheck, and make xcheck XCHECK_ARGS=+no_reset to see it fail
 XCHECK_FILES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/macros/*.v tb/cells/*.v)) tests/xcheck/xcheck_tb.sv
