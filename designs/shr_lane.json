@@ -62,6 +62,7 @@
       "+test=reset",
       "+test=rate",
       "+test=registers",
+      "+test=registers_live",
       "+test=latency"
     ],
     "instance": "dut.u_lane_0"

@@ -74,6 +74,7 @@
       "+test=reset",
       "+test=rate",
       "+test=registers",
+      "+test=registers_live",
       "+test=latency"
     ]
   },
