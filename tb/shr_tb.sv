@@ -1633,9 +1633,14 @@ module shr_tb;
     '{12'h03C, "SKIPPED7",   ACCESS_RO, 32'h0000_0000, 32'h0000_0000, 1'b0}
   };
 
-  // Loops over the map run to these counts rather than to constants, because a constant bound
-  // is unrolled in the compiled testbench, and nested walks then grow it several times over.
+  localparam int COMMAND_CODES = 8;
+
+  // Loops over the map, the command codes and the sizes run to these counts rather than to
+  // constants, because a constant bound is unrolled in the compiled testbench, and nested walks
+  // then grow it several times over.
   int map_size = REGISTERS;
+  int code_count = COMMAND_CODES;
+  int size_count = 8;
 
   function automatic int map_index(input logic [11:0] addr);
     for (int index = 0; index < map_size; index++)
@@ -1654,10 +1659,6 @@ module shr_tb;
 
   // COMMAND CODES
   // The command that each code of a COMMAND write starts. Every other code answers ERROR.
-  localparam int COMMAND_CODES = 8;
-  int code_count = COMMAND_CODES;
-  int size_count = 8;
-
   string command_map [COMMAND_CODES] = '{
     "none", "write entry", "flush", "apply config", "clear status", "none", "none", "none"
   };
@@ -1698,6 +1699,7 @@ module shr_tb;
   logic [15:0] live_flags;                   // malformed and too-deep bits read so far
   logic [15:0] live_skipped [LANES];
 
+  int          walk_pending = 0;             // issued and not yet judged
   int          walk_judged = 0;
   longint      walk_start = 0;
 
@@ -1776,8 +1778,6 @@ module shr_tb;
   // walk_judge waits until all are judged. A command that ends with OKAY must have held its data
   // phase while it crossed to the core and back, through two synchronizers of two stages, so for
   // at least four hclk cycles.
-  int walk_pending = 0;
-
   initial begin : walk_judge_process
     logic [31:0] data;
     int resp;
