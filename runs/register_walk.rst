@@ -76,9 +76,9 @@ alone, as follows:
   because a command that the core wrongly took there would hold the bridge
   until the clear ends.
 - After both resets, apply config with ingest_enable set must raise
-  STATUS.ingest_enabled. Codes 5, 6 and 7 then follow with ingest_enable
-  cleared in CONFIG and zero in the entry registers, and STATUS must keep
-  ingest_enabled after each. The last apply config must clear it.
+  STATUS.ingest_enabled. Clear status and codes 5, 6 and 7 then follow with
+  ingest_enable cleared in CONFIG and zero in the entry registers, and STATUS
+  must keep ingest_enabled after each. The last apply config must clear it.
 - Under traffic, the codes that answer ERROR are written with an empty entry
   staged at the address of a key in use and ingest_enable cleared. No page
   closed by flush may arrive in the next 300 cycles, and the token
@@ -196,7 +196,10 @@ at commit ``0905658``) passed all nine runs at 1.0 ns:
 
 The eight runs of release 1.4 took 39.8 s of this, so the new run adds
 4.2 s. The same check on commit ``4c69444``, before our change, gave 49.8 s on a
-busier machine (folder ``/var/cache/shr_wt_walk/so_base``). The 0.909 ns figures come from the compiled testbench of
+busier machine (folder ``/var/cache/shr_wt_walk/so_base``). On the last
+commit of the walks, ``05c05bc`` (folder ``/var/cache/shr_wt_walk/so_final``,
+load average about 4), the nine runs took 54.7 s, of which
+``registers_live`` took 5.1 s and the other eight 49.7 s. The 0.909 ns figures come from the compiled testbench of
 that check, run with ``+period_ns=0.909 +hclk_ns=2.5``, two runs at a time.
 
 ====================  =========  ========  =========  ========
