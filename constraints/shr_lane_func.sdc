@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# A faster grade is timed by setting ::core_period_ps before the constraints
+# are read. Sign-off, synthesis and the layout flow leave it unset.
+set core_period [expr {[info exists ::core_period_ps] ? $::core_period_ps : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

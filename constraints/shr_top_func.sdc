@@ -1,5 +1,8 @@
 # CLOCKS
-set core_period 1000
+# A faster grade is timed by setting ::core_period_ps before the constraints
+# are read. Sign-off, synthesis and the layout flow leave it unset. The
+# crossing bounds and the rst_n bound follow core_period.
+set core_period [expr {[info exists ::core_period_ps] ? $::core_period_ps : 1000}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
