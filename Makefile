@@ -622,6 +622,69 @@ check-pins-lane:
 	clock-report-lane-SS clock-report-lane-FF clock-report-top-SS clock-report-top-FF \
 	check-layout-lane check-layout-top
 
+# SPEED GRADE
+# Static timing at SS of finished layouts at another core period, for a
+# faster grade. The layouts are read from SPEED_BASE, a release build for
+# example, and the reports go to this build folder. The partition's port
+# budgets are given again for the period: the top takes 60% of each path,
+# and of the scan paths its own estimate (runs/speed_grade_1g1.rst).
+CORE_PERIOD ?= 909
+SPEED_BASE ?= $(BUILD)
+SPEED := $(BUILD)/speed_$(CORE_PERIOD)
+SPEED_LANE := $(SPEED_BASE)/shr_lane
+SPEED_TOP := $(patsubst $(BUILD)/%,$(SPEED_BASE)/%,$(TOP_FINAL_DIR))
+SPEED_LANE_SPEF ?= $(SPEED_LANE)/9_final_SS.spef
+SPEED_TOP_SHARE = $(shell expr $(CORE_PERIOD) \* 6 / 10)
+SPEED_SCAN_SHARE ?= 617
+SPEED_BUDGETS = ingest {ing_*} $(SPEED_TOP_SHARE) egress {egr_*} $(SPEED_TOP_SHARE) \
+	crossbar {xout_* xin_*} $(SPEED_TOP_SHARE) command {sch_* sts_*} $(SPEED_TOP_SHARE) \
+	reset rst_n $(SPEED_TOP_SHARE) scan {scan_in* scan_out*} $(SPEED_SCAN_SHARE)
+
+speed_inputs_lane = SPEED_DEF=$(SPEED_LANE)/9_final.def SPEED_SPEF=$(SPEED_LANE_SPEF)
+speed_inputs_top = SPEED_DEF=$(SPEED_TOP)/$(TOP_FINAL).def SPEED_SPEF=$(SPEED_TOP)/$(TOP_FINAL)_SS.spef \
+	SPEED_BLOCK_LEF=$(SPEED_LANE)/shr_lane.lef SPEED_BLOCK_LIB=$(SPEED_LANE)/shr_lane_SS.lib
+speed_inputs_flat = SPEED_TOP_NETLIST=$(SPEED_TOP)/$(TOP_FINAL).v SPEED_TOP_SPEF=$(SPEED_TOP)/$(TOP_FINAL)_SS.spef \
+	SPEED_LANE_NETLIST=$(SPEED_LANE)/9_final.v SPEED_LANE_SPEF=$(SPEED_LANE_SPEF)
+speed_sdc = $(if $(filter lane,$(1)),$(LANE_SDC),$(TOP_SDC))
+
+speed-grade: speed-grade-lane speed-grade-top speed-grade-flat
+
+speed-grade-lane speed-grade-top speed-grade-flat: speed-grade-%:
+	@mkdir -p $(SPEED)
+	$(call layout_check,scripts/speed_grade.tcl,$(SPEED)/speed_$*.log,\
+	SPEED_LEVEL=$* CORE_PERIOD=$(CORE_PERIOD) SPEED_SDC=$(call speed_sdc,$*) $(speed_inputs_$*) \
+	SPEED_BUDGETS='$(SPEED_BUDGETS)' SPEED_REPORT=$(SPEED)/speed_$*.txt)
+
+# The functional constraints with the period left unset against those of
+# the release commit PERIOD_BASE, on the layouts of SPEED_BASE: both must be
+# read back alike and time alike. PERIOD_CHECK_PERIOD sets the period of the
+# new constraints, to see the check fail.
+PERIOD_BASE ?= 0d03a14
+PERIOD_CHECK_PERIOD ?=
+PERIOD_CHECK := $(BUILD)/period_check
+
+period-check: period-check-lane period-check-top
+
+period-check-lane period-check-top: period-check-%:
+	@mkdir -p $(PERIOD_CHECK)/$(PERIOD_BASE)
+	for file in $(if $(filter lane,$*),$(LANE_SDC_FILES),$(TOP_SDC_FILES)); do \
+	  git show $(PERIOD_BASE):$$file > $(PERIOD_CHECK)/$(PERIOD_BASE)/$$(basename $$file); done
+	$(call layout_check,scripts/speed_grade.tcl,$(PERIOD_CHECK)/$*_$(PERIOD_BASE).log,\
+	SPEED_LEVEL=$* SPEED_SUMMARY_ONLY=1 $(speed_inputs_$*) \
+	SPEED_SDC=$(PERIOD_CHECK)/$(PERIOD_BASE)/$(notdir $(call speed_sdc,$*)) \
+	SPEED_SDC_OUT=$(PERIOD_CHECK)/$*_$(PERIOD_BASE).sdc SPEED_REPORT=$(PERIOD_CHECK)/$*_$(PERIOD_BASE).txt)
+	$(call layout_check,scripts/speed_grade.tcl,$(PERIOD_CHECK)/$*_new.log,\
+	SPEED_LEVEL=$* SPEED_SUMMARY_ONLY=1 CORE_PERIOD=$(PERIOD_CHECK_PERIOD) $(speed_inputs_$*) \
+	SPEED_SDC=$(call speed_sdc,$*) SPEED_SDC_OUT=$(PERIOD_CHECK)/$*_new.sdc SPEED_REPORT=$(PERIOD_CHECK)/$*_new.txt)
+	diff <(grep -v '^#' $(PERIOD_CHECK)/$*_$(PERIOD_BASE).sdc) <(grep -v '^#' $(PERIOD_CHECK)/$*_new.sdc) \
+	  > $(PERIOD_CHECK)/$*.diff || { echo "period-check-$*: the constraints differ, $(PERIOD_CHECK)/$*.diff"; exit 1; }
+	diff <(grep '^figure' $(PERIOD_CHECK)/$*_$(PERIOD_BASE).txt) <(grep '^figure' $(PERIOD_CHECK)/$*_new.txt) \
+	  >> $(PERIOD_CHECK)/$*.diff || { echo "period-check-$*: the figures differ, $(PERIOD_CHECK)/$*.diff"; exit 1; }
+	test $$(grep -c '^figure' $(PERIOD_CHECK)/$*_new.txt) = 3
+	echo "period-check-$*: $$(grep -vc '^#' $(PERIOD_CHECK)/$*_new.sdc) constraint lines and 3 figures as in $(PERIOD_BASE)"
+
+.PHONY: speed-grade speed-grade-lane speed-grade-top speed-grade-flat period-check period-check-lane period-check-top
+
 # SIGN-OFF
 # make signoff rebuilds the partition to GDS and its views and the top to
 # GDS, runs the whole sign-off of each level, and then the project's own
