@@ -349,6 +349,20 @@ if {[dict size $worst_ends] != [dict get $total_failing max]} {
   fail "[dict size $worst_ends] failing ends found by path, [dict get $total_failing max] counted"
 }
 
+# How far the failing ends miss, in steps of 10 ps, shows how much of the
+# miss a cell swap must recover.
+set bins {}
+dict for {end path_end} $worst_ends {
+  set bin [expr {min(5, int(floor(-[sta::time_sta_ui [$path_end slack]] / 10.0)))}]
+  dict incr bins $bin
+}
+set text "failing setup ends by miss:"
+for {set bin 0} {$bin <= 5} {incr bin} {
+  set count [expr {[dict exists $bins $bin] ? [dict get $bins $bin] : 0}]
+  append text [expr {$bin < 5 ? " [expr {$bin * 10}] to [expr {$bin * 10 + 10}] ps $count," : " 50 ps or more $count"}]
+}
+result $text
+
 set classes [dict create]
 dict for {end path_end} $worst_ends {
   lassign [classify $path_end] class group
