@@ -683,7 +683,19 @@ period-check-lane period-check-top: period-check-%:
 	test $$(grep -c '^figure' $(PERIOD_CHECK)/$*_new.txt) = 3
 	echo "period-check-$*: $$(grep -vc '^#' $(PERIOD_CHECK)/$*_new.sdc) constraint lines and 3 figures as in $(PERIOD_BASE)"
 
-.PHONY: speed-grade speed-grade-lane speed-grade-top speed-grade-flat period-check period-check-lane period-check-top
+# The top's own power in a sign-off run, split into the hclk domain and the
+# rest, for the power of a faster grade: only clk's part scales with it.
+SPEED_POWER_RUN ?= $(SPEED_BASE)/signoff/shr_top
+
+domain-power:
+	@mkdir -p $(SPEED)
+	$(call layout_check,scripts/domain_power.tcl,$(SPEED)/domain_power.log,\
+	DOMAIN_DEF=$(SPEED_TOP)/$(TOP_FINAL).def DOMAIN_BLOCK_LEF=$(SPEED_LANE)/shr_lane.lef \
+	DOMAIN_BLOCK_LIB=$(SPEED_LANE)/shr_lane_SS.lib DOMAIN_SDC=$(TOP_SDC) \
+	DOMAIN_POWER=$(SPEED_POWER_RUN)/power/instances.tsv DOMAIN_REPORT=$(SPEED)/domain_power.txt)
+
+.PHONY: speed-grade speed-grade-lane speed-grade-top speed-grade-flat period-check period-check-lane period-check-top \
+	domain-power
 
 # SIGN-OFF
 # make signoff rebuilds the partition to GDS and its views and the top to
