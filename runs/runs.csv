@@ -76,3 +76,8 @@ flat_439fcb4_func_SS,flat timing,0.0306,0.000,0.0281,,,
 flat_439fcb4_func_FF,flat timing,0.2217,0.000,0.0102,,,
 flat_439fcb4_shift_SS,flat timing,7.9067,0.000,0.0281,,,
 flat_439fcb4_shift_FF,flat timing,8.3499,0.000,0.0102,,,
+period_0d03a14_shr_lane,period check 1000 ps,0.0331,0.000,0.0128,,,
+period_0d03a14_shr_top,period check 1000 ps,0.0349,0.000,0.0296,,,
+speed909_0d03a14_shr_lane,speed grade 909 ps,-0.0579,-121.873,0.0128,,,
+speed909_0d03a14_shr_top,speed grade 909 ps,-0.0561,-25.024,0.0296,,,
+speed909_0d03a14_flat,speed grade 909 ps,-0.0604,-1011.647,0.0281,,,
