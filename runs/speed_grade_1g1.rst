@@ -551,7 +551,12 @@ energy among them, scale by 1000/909. Leakage, the ``hclk`` domain and
 the fixed memory power that sign-off adds (``[power.macro_mw]``, 7.7 mW a
 partition) do not. ``make domain-power`` split the top's own 18.793 mW
 into the ``hclk`` domain, 329 registers, 15 tree buffers and 623 cells
-that only ``hclk`` data reaches, 0.323 mW, and the rest, 18.470 mW.
+that only ``hclk`` data reaches, 0.323 mW, and the rest, 18.470 mW. The
+two parts add up to the sign-off total. The script fails on a missing
+input, an unparsed line of the power table or a domain cell without a
+power line, and failed when pointed at the partition's power table instead
+(``SPEED_POWER_RUN=/var/cache/shr_rel14/signoff/shr_lane``, 903 cells
+without a line).
 
 =====================================  ===========  ===========  ===========
 Figure (mW, TT, workload)              1.0 GHz      909 ps,      Goal
