@@ -84,3 +84,8 @@ trace_9fe270c_flat_FF,path trace,,,0.0026,,,
 trace_0d03a14_flat_FF,path trace,,,0.0102,,,
 trace_9fe270c_top_FF,path trace,,,0.0072,,,
 trace_0d03a14_top_FF,path trace,,,0.0102,,,
+period_0d03a14_shr_lane,period check 1000 ps,0.0331,0.000,0.0128,,,
+period_0d03a14_shr_top,period check 1000 ps,0.0349,0.000,0.0296,,,
+speed909_0d03a14_shr_lane,speed grade 909 ps,-0.0579,-121.873,0.0128,,,
+speed909_0d03a14_shr_top,speed grade 909 ps,-0.0561,-25.024,0.0296,,,
+speed909_0d03a14_flat,speed grade 909 ps,-0.0604,-1011.647,0.0281,,,
