@@ -752,8 +752,11 @@ module shr_tb;
     ahb_requests.push_back(request);
   endtask
 
+  // Every caller waits on the one counter, not on its own expression. The simulator inlines each
+  // call and would otherwise evaluate a trigger per call site in every time slot.
   task automatic ahb_wait(input int id, output logic [31:0] rdata, output int resp);
-    wait (ahb_completed > id);
+    while (ahb_completed <= id)
+      @(ahb_completed);
     rdata = ahb_result_data[id % 4096];
     resp = ahb_result_resp[id % 4096];
   endtask
