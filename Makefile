@@ -742,6 +742,26 @@ scan-lane scan-top: scan-%:
 	python3 tests/scan/run_scan.py $* --build $(BUILD) $(if $(filter top,$*),--netlist $(TOP_FINAL_DIR)/$(TOP_FINAL).v) \
 	  $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 
+# TESTBENCH AT ANOTHER CLOCK PERIOD
+# make bench-period BENCH_PERIOD=0.909 builds the testbench on the RTL and on
+# both routed netlists (the partition's in all eight places) and runs every
+# listed run side by side, one thread each. The netlist runs start from a
+# random state, one for each of BENCH_SEEDS. A missing netlist fails.
+BENCH_PERIOD ?= 0.909
+BENCH_HCLK ?= 2.5
+BENCH_SEEDS ?= 1
+BENCH_JOBS ?= 4
+BENCH_MODELS ?= rtl,netlist
+BENCH_TOP_NETLIST ?= $(TOP)/9_final.v
+BENCH_LANE_NETLIST ?= $(LANE)/9_final.v
+
+bench-period:
+	python3 tests/period/run_period.py --period $(BENCH_PERIOD) --hclk $(BENCH_HCLK) --seeds $(BENCH_SEEDS) \
+	  --jobs $(BENCH_JOBS) --models $(BENCH_MODELS) --build $(BUILD) \
+	  --top-netlist $(BENCH_TOP_NETLIST) --lane-netlist $(BENCH_LANE_NETLIST)
+
+.PHONY: bench-period
+
 # LATENCY
 latency:
 	bash tests/latency/run.sh
