@@ -116,8 +116,8 @@ def run_one(job, arguments, trailer):
     random_state = []
     if kind == "netlist":
         random_state = [word.format(seed=seed) for word in shlex.split(setting("PERIOD_RANDOM"))]
-    command = [str(model)] + random_state + [f"+test={test}", f"+hclk_ns={arguments.hclk}",
-                                             f"+period_ns={arguments.period}"]
+    command = [str(model)] + random_state + [f"+test={test}"] + arguments.plusargs.split() + \
+        [f"+hclk_ns={arguments.hclk}", f"+period_ns={arguments.period}"]
     started = time.time()
     problems = []
     with open(log, "w") as output:
@@ -159,6 +159,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run every listed testbench run at one clock period.")
     parser.add_argument("--period", required=True, help="clk period in ns")
     parser.add_argument("--hclk", default="2.5", help="hclk period in ns")
+    parser.add_argument("--plusargs", default="", help="more testbench plusargs, as +hclk_phase_ps=270")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--top-netlist", type=Path, help="default: BUILD/shr_top/9_final.v")
     parser.add_argument("--lane-netlist", type=Path, help="default: BUILD/shr_lane/9_final.v")
@@ -211,11 +212,16 @@ def run(arguments):
         for path in (top_netlist, lane_netlist):
             if not path.is_file():
                 raise Failure(f"netlist {path} is missing")
-    folder = build_folder / "period" / f"clk{arguments.period}_hclk{arguments.hclk}"
+    label = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
+    folder = build_folder / "period" / ("_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", label])))
     tests = listed_runs()
     print(f"period: clk {arguments.period} ns, hclk {arguments.hclk} ns, runs {' '.join(tests)}")
 
-    header = {"period_ns": arguments.period, "hclk_ns": arguments.hclk, "models": models}
+    for word in arguments.plusargs.split():
+        if not word.startswith("+") or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
+            raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
+    header = {"period_ns": arguments.period, "hclk_ns": arguments.hclk, "plusargs": arguments.plusargs,
+              "models": models}
     jobs = []
     if "rtl" in models:
         model = build("rtl", rtl_files(), folder / "rtl", arguments.build_timeout)
