@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--period", required=True, help="clk period in ns")
     parser.add_argument("--hclk", default="2.5", help="hclk period in ns")
     parser.add_argument("--plusargs", default="", help="more testbench plusargs, as +hclk_phase_ps=270")
+    parser.add_argument("--label", default="", help="word that sets this set of runs apart in its folder name")
     parser.add_argument("--build", type=Path, default=ROOT / "build")
     parser.add_argument("--top-netlist", type=Path, help="default: BUILD/shr_top/9_final.v")
     parser.add_argument("--lane-netlist", type=Path, help="default: BUILD/shr_lane/9_final.v")
@@ -213,7 +214,10 @@ def run(arguments):
             if not path.is_file():
                 raise Failure(f"netlist {path} is missing")
     label = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
-    folder = build_folder / "period" / ("_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", label])))
+    if not re.fullmatch(r"[\w.-]*", arguments.label):
+        raise Failure(f"--label {arguments.label}: give letters, digits, dots and dashes")
+    folder = build_folder / "period" / "_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", label,
+                                                               arguments.label]))
     tests = listed_runs()
     print(f"period: clk {arguments.period} ns, hclk {arguments.hclk} ns, runs {' '.join(tests)}")
 
