@@ -93,6 +93,12 @@ the clock, both crossing bounds and the ``rst_n`` bound::
   <     -from [get_ports {rst_n}] 1000.0000
   >     -from [get_ports {rst_n}] 909.0000
 
+Synthesis reads the new constraints as it read the old. On a fresh clone
+of ``252530e`` into an empty build folder, ``make synth-lane`` and ``make
+synth-top TOP_BLOCK_VIEW=`` (the 1.4 partition's SS view) wrote netlists
+byte for byte equal to the ``synth.v`` of both levels in the 1.4 release
+build. The layout stages after synthesis were not rerun here.
+
 Summary at 909 ps
 -----------------
 
