@@ -95,7 +95,7 @@ the clock, both crossing bounds and the ``rst_n`` bound::
 
 Synthesis reads the new constraints as it read the old. On a fresh clone
 of ``252530e`` into an empty build folder, ``make synth-lane`` and ``make
-synth-top TOP_BLOCK_VIEW=`` (the 1.4 partition's SS view) wrote netlists
+synth-top``, with ``TOP_BLOCK_VIEW`` set to the 1.4 partition's SS view, wrote netlists
 byte for byte equal to the ``synth.v`` of both levels in the 1.4 release
 build. The layout stages after synthesis were not rerun here.
 
