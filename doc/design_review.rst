@@ -309,3 +309,47 @@ These came from building the design and changed the plan.
        in place of 10. Sign-off reads the constraints unchanged.
      - ``make flat-timing``, sign-off's ``slack``,
        ``runs/hold_trace.rst``
+   * - L13
+     - The testbench walked the register map from one state only (ingest
+       off, no traffic) and wrote COMMAND with code 0 alone, so a block
+       that answered differently during ``rst_n``, under traffic, behind a
+       command or with its error bits and counters set would have passed.
+     - moderate
+     - A new run walks the map after ``hresetn`` with ``rst_n`` held, in
+       the clear after ``rst_n``, after both resets, behind a command in
+       flight, under traffic and with errors and skips counted, then
+       cleared. Every code from 0 to 7 and every size is written in each
+       state, and the bench's model gives every answer. The counters at
+       0xFFFF take longer than sign-off's runs may, so a run of our own
+       walks them. Seventeen mutants of the register block and its bridges
+       were each caught once, and no fault was found in the RTL.
+     - ``test=registers_live``, ``test=registers``, ``make
+       bench-saturate``, ``make bench-patch``, ``runs/register_walk.rst``
+   * - L14
+     - The testbench ran ``hclk`` at 2.5 core periods, so at a 909 ps core
+       clock it would have run the bus at 2.27 ns, faster than its 400 MHz
+       limit, and no run could apply both periods of a faster grade.
+     - minor
+     - ``hclk`` takes its own period (``+hclk_ns``, 2.5 ns unless set), and
+       the core clock's halves are whole picoseconds. Every run passes at
+       1.0 ns with the figures of 1.4 and at 0.909 ns on the RTL and on the
+       routed netlists of both levels. At 0.909 ns the clocks meet at every
+       phase in 1 ps steps within 2.3 us.
+     - sign-off's ``bench`` and ``gatesim``, ``make bench-period``,
+       ``runs/bench_clocks.rst``
+   * - L15
+     - Flat setup at SS on three of the top's ports fell from 1.3 to 1.4
+       (``ing_tvalid`` +114.1 to +44.7 ps, ``egr_tready`` +68.7 to
+       +56.1 ps, ``egr_tdata`` +157.4 to +109.8 ps) without a traced
+       cause. These are the first paths that a faster grade meets.
+     - minor
+     - Traced stage by stage against 1.3. On both inputs the top's hold
+       repair put five buffers on the worst path where 1.3 had one or two,
+       more than its 16 ps input margin explains. On ``egr_tdata`` a sized-up
+       flop on a one-level gated branch launches 20 ps later, and flat
+       timing now takes the output's reference in a partition. Threshold
+       recovery changed no cell on these paths. The 1.4 layouts meet every
+       budget and stay as they are, and the speed grade record gives the
+       fixes for a faster grade.
+     - ``make path-trace``, ``make flat-timing``,
+       ``runs/port_setup_trace.rst``, ``runs/speed_grade_1g1.rst``

@@ -1,5 +1,5 @@
 Setup at three top ports, release 1.4 against release 1.3
-========================================================
+=========================================================
 
 In flat timing at SS, release 1.4 lost setup on three ports of ``shr_top``
 against release 1.3: ``ing_tvalid`` fell from +114.1 to +44.7 ps,

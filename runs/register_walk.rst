@@ -47,14 +47,14 @@ clear after ``rst_n``  codes 0 to 7 with ingest enable staged (all     23       
                        ERROR), STATUS polled until ``core_ready``
 both resets            listed, sizes, codes 0 to 7, STATUS after       452        1,640 to 3,490
                        each
-behind a command       79 pairs of a command and a transfer that      158        3,490 to 5,137
+behind a command       79 pairs of a command and a transfer that       158        3,490 to 5,137
                        waits behind it
 under traffic          codes 0 to 3 and 5 to 7, ingest off and on,     2,355      5,137 to 17,050
                        full walk
 errors and skips       listed, sizes, codes 0 to 7, then clear         364        17,050 to 19,322
 counted                status
 after clear status     listed                                          273        19,322 to 20,057
-counters full          as errors and skips counted, then after the    637        68,392 to 70,612
+counters full          as errors and skips counted, then after the     637        68,392 to 70,612
                        clear (``make bench-saturate``)
 registers written      full walk (``+test=registers``)                 2,307      595 to 11,452
 =====================  ==============================================  =========  ==================
@@ -215,6 +215,11 @@ Every run of the testbench, ``registers_saturate`` included, also passed at
 both periods in the project's simulator. The wall times of the same run vary
 by about 40% with the machine's load, as the two columns of
 ``registers_live`` show. The registers run keeps its 14,238 cycles.
+
+With the testbench's faster AHB waits merged (commit ``252530e``), the
+same check on an otherwise quiet machine took 32.6 s for the nine runs, of
+which ``registers_live`` took 3.4 s and ``registers`` 1.8 s, with no note
+on the total (folder ``/var/cache/shr_bench/top_merged``).
 
 Findings
 --------
