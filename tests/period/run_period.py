@@ -224,8 +224,9 @@ def run(arguments):
     for word in arguments.plusargs.split():
         if not word.startswith("+") or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
             raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
-    header = {"period_ns": arguments.period, "hclk_ns": arguments.hclk, "plusargs": arguments.plusargs,
-              "models": models}
+    commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
+    header = {"commit": commit.stdout.strip(), "period_ns": arguments.period, "hclk_ns": arguments.hclk,
+              "plusargs": arguments.plusargs, "models": models}
     jobs = []
     if "rtl" in models:
         model = build("rtl", rtl_files(), folder / "rtl", arguments.build_timeout)
@@ -236,8 +237,6 @@ def run(arguments):
         print(f"period: netlists {top_netlist} and {lane_netlist}, the partition's for all eight partitions")
         model = build("netlist", files, folder / "netlist", arguments.build_timeout)
         jobs += [("netlist", model, test, seed, folder / "netlist") for seed in seeds for test in tests]
-    header["commit"] = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True,
-                                      text=True).stdout.strip()
 
     # The longest runs go first, so that the side-by-side runs end close together.
     order = {test: index for index, test in enumerate(["parse", "reset", "workload", "backpressure"])}
