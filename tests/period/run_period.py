@@ -213,17 +213,17 @@ def run(arguments):
         for path in (top_netlist, lane_netlist):
             if not path.is_file():
                 raise Failure(f"netlist {path} is missing")
-    label = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
+    for word in arguments.plusargs.split():
+        if not re.fullmatch(r"\+[\w.=-]+", word) or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
+            raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
     if not re.fullmatch(r"[\w.-]*", arguments.label):
         raise Failure(f"--label {arguments.label}: give letters, digits, dots and dashes")
-    folder = build_folder / "period" / "_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", label,
-                                                               arguments.label]))
+    extra = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
+    name = "_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", extra, arguments.label]))
+    folder = build_folder / "period" / name
     tests = listed_runs()
     print(f"period: clk {arguments.period} ns, hclk {arguments.hclk} ns, runs {' '.join(tests)}")
 
-    for word in arguments.plusargs.split():
-        if not word.startswith("+") or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
-            raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
     header = {"commit": commit.stdout.strip(), "period_ns": arguments.period, "hclk_ns": arguments.hclk,
               "plusargs": arguments.plusargs, "models": models}
