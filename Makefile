@@ -754,12 +754,13 @@ BENCH_JOBS ?= 4
 BENCH_MODELS ?= rtl,netlist
 BENCH_PLUSARGS ?=
 BENCH_LABEL ?=
+BENCH_TIMEOUT ?= 3600
 BENCH_TOP_NETLIST ?= $(TOP)/9_final.v
 BENCH_LANE_NETLIST ?= $(LANE)/9_final.v
 
 bench-period:
 	python3 tests/period/run_period.py --period $(BENCH_PERIOD) --hclk $(BENCH_HCLK) --seeds $(BENCH_SEEDS) \
-	  --jobs $(BENCH_JOBS) --models $(BENCH_MODELS) --plusargs "$(BENCH_PLUSARGS)" --label "$(BENCH_LABEL)" \
+	  --jobs $(BENCH_JOBS) --models $(BENCH_MODELS) --plusargs "$(BENCH_PLUSARGS)" --label "$(BENCH_LABEL)" --timeout $(BENCH_TIMEOUT) \
 	  --build $(BUILD) --top-netlist $(BENCH_TOP_NETLIST) --lane-netlist $(BENCH_LANE_NETLIST)
 
 .PHONY: bench-period
