@@ -213,19 +213,20 @@ def run(arguments):
         for path in (top_netlist, lane_netlist):
             if not path.is_file():
                 raise Failure(f"netlist {path} is missing")
-    label = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
+    for word in arguments.plusargs.split():
+        if not re.fullmatch(r"\+[\w.=-]+", word) or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
+            raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
     if not re.fullmatch(r"[\w.-]*", arguments.label):
         raise Failure(f"--label {arguments.label}: give letters, digits, dots and dashes")
-    folder = build_folder / "period" / "_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", label,
-                                                               arguments.label]))
+    extra = "".join(word.strip("+").replace("=", "") for word in arguments.plusargs.split())
+    name = "_".join(filter(None, [f"clk{arguments.period}", f"hclk{arguments.hclk}", extra, arguments.label]))
+    folder = build_folder / "period" / name
     tests = listed_runs()
     print(f"period: clk {arguments.period} ns, hclk {arguments.hclk} ns, runs {' '.join(tests)}")
 
-    for word in arguments.plusargs.split():
-        if not word.startswith("+") or word.startswith(("+test=", "+period_ns=", "+hclk_ns=")):
-            raise Failure(f"--plusargs: {word} is not a further testbench plusarg")
-    header = {"period_ns": arguments.period, "hclk_ns": arguments.hclk, "plusargs": arguments.plusargs,
-              "models": models}
+    commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
+    header = {"commit": commit.stdout.strip(), "period_ns": arguments.period, "hclk_ns": arguments.hclk,
+              "plusargs": arguments.plusargs, "models": models}
     jobs = []
     if "rtl" in models:
         model = build("rtl", rtl_files(), folder / "rtl", arguments.build_timeout)
@@ -236,8 +237,6 @@ def run(arguments):
         print(f"period: netlists {top_netlist} and {lane_netlist}, the partition's for all eight partitions")
         model = build("netlist", files, folder / "netlist", arguments.build_timeout)
         jobs += [("netlist", model, test, seed, folder / "netlist") for seed in seeds for test in tests]
-    header["commit"] = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True,
-                                      text=True).stdout.strip()
 
     # The longest runs go first, so that the side-by-side runs end close together.
     order = {test: index for index, test in enumerate(["parse", "reset", "workload", "backpressure"])}
