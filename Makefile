@@ -247,7 +247,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
+	ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
 	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
@@ -735,7 +735,8 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
 	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top check-pins-lane check-pins-top latency \
-	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top)
+	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top) \
+	bench-period bench-saturate period-check
 
 build-lane: gds-lane abstract-lane
 build-top: gds-top abstract-top $(if $(ECO),eco-source-top eco-synth-top eco-top eco-gds-top eco-views-top)
@@ -769,7 +770,8 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
-CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top
+CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck \
+	ci-layout ci-floorplan ci-early-lane ci-early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -791,6 +793,12 @@ ci-bench-lane:
 
 ci-bench-top:
 	signoff run signoff/shr_top.toml --only lock,design,bench
+
+# Every run of the testbench on the RTL at the faster grade's core period.
+ci-bench-period:
+	$(MAKE) --no-print-directory bench-period BENCH_MODELS=rtl
+
+ci-bench-saturate: bench-saturate
 
 # Coverage of the whole RTL by every run of the testbench.
 ci-coverage:
