@@ -1,3 +1,6 @@
+set check_name check_layout
+source [file join [file dirname [info script]] report.tcl]
+
 set design $::env(DESIGN)
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/9_final.def"}]
@@ -13,34 +16,6 @@ set max_slvt_share [dict get {shr_lane 0.12 shr_top 0.35} $design]
 set x_step 0.432
 set y_step 0.27
 
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc pass {text} {
-  result "PASS: $text"
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "check_layout: $failures failed"
-  } else {
-    result "check_layout: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 proc within {label value low high unit} {
   set text [format "%s %.3f %s, planned %.3f to %.3f" $label $value $unit $low $high]
   if {$value < $low - 1e-6 || $value > $high + 1e-6} {
@@ -225,7 +200,6 @@ if {[llength $hard_blocks]} {
   set south_gap [um [expr {[[partition 1 0] yMin] - [$die yMin]}]]
   within "north margin less south margin" [expr {$north_gap - $south_gap}] [expr {-$y_step}] $y_step um
 }
-
 
 # PORTS
 # Every output port is driven by a buffer of its own, whose output net holds

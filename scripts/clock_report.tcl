@@ -1,9 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name clock_report
+source [file join [file dirname [info script]] report.tcl]
 
 set design $::env(DESIGN)
 set corner [setting CORNER SS]
@@ -14,35 +10,6 @@ set report [setting CLOCK_REPORT build/checks/clock_${design}_$corner.txt]
 set block_report [setting CLOCK_BLOCK_REPORT build/checks/clock_shr_lane_$corner.txt]
 # Port registers may stand this far from the mean arrival of their clock.
 set port_window [setting CLOCK_PORT_WINDOW 30]
-
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc pass {text} {
-  result "PASS: $text"
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "clock_report: $failures failed"
-  } else {
-    result "clock_report: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 
 # LAYOUT
 if {$corner ni {SS FF}} {

@@ -1,9 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name domain_power
+source [file join [file dirname [info script]] report.tcl]
 
 set def [setting DOMAIN_DEF ""]
 set block_lef [setting DOMAIN_BLOCK_LEF ""]
@@ -13,32 +9,6 @@ set power [setting DOMAIN_POWER ""]   ;# a sign-off run's power/instances.tsv
 set report [setting DOMAIN_REPORT build/domain_power.txt]
 set clock_name [setting DOMAIN_CLOCK hclk]
 set kit_macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
-
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "domain_power: $failures failed"
-  } else {
-    result "domain_power: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 
 # INPUTS
 foreach {role file} [list layout $def "partition LEF" $block_lef "partition view" $block_lib \

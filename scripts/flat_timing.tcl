@@ -1,9 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name flat_timing
+source [file join [file dirname [info script]] report.tcl]
 
 set corner [setting FLAT_CORNER SS]
 set mode [setting FLAT_MODE func]
@@ -15,32 +11,6 @@ set sdc [setting TOP_SDC constraints/shr_top_$mode.sdc]
 set report [setting FLAT_REPORT build/flat/flat_${mode}_$corner.txt]
 set partitions 8
 set path_count [setting FLAT_PATHS 5]
-
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "flat_timing: $failures failed"
-  } else {
-    result "flat_timing: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 
 # INPUTS
 if {$corner ni {SS FF}} {

@@ -1,9 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name hold_trace
+source [file join [file dirname [info script]] report.tcl]
 
 set level [setting TRACE_LEVEL top]
 set corner [setting TRACE_CORNER FF]
@@ -17,32 +13,6 @@ set throughs [setting TRACE_THROUGH {}]
 set pairs [setting TRACE_PATHS {}]   ;# {start end} pairs, one path each
 set bound [setting TRACE_BELOW ""]   ;# ps, counts the ends under it
 set partitions 8
-
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "hold_trace: $failures failed"
-  } else {
-    result "hold_trace: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 
 # INPUTS
 # lane and top read a routed DEF with its SPEF, the top with the partition's

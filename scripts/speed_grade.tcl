@@ -1,9 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set check_name speed_grade
+source [file join [file dirname [info script]] report.tcl]
 
 set level [setting SPEED_LEVEL lane]
 set period [setting CORE_PERIOD ""]   ;# ps, unset leaves the constraints' own
@@ -16,32 +12,6 @@ set budgets [setting SPEED_BUDGETS ""]   ;# group, port patterns, top's share in
 set corner SS
 set partitions 8
 set kit_macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
-
-set lines {}
-set failures 0
-proc result {text} {
-  global lines
-  puts $text
-  lappend lines $text
-}
-proc fail {text} {
-  global failures
-  result "FAIL: $text"
-  incr failures
-}
-proc finish {} {
-  global lines failures report
-  if {$failures} {
-    result "speed_grade: $failures failed"
-  } else {
-    result "speed_grade: all passed"
-  }
-  file mkdir [file dirname $report]
-  set out [open $report w]
-  puts $out [join $lines \n]
-  close $out
-  exit [expr {$failures ? 1 : 0}]
-}
 
 # INPUTS
 # lane and top read a routed DEF with its SPEF, the top with the partition's
