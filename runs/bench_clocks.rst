@@ -114,6 +114,11 @@ on ``7f7d9d6`` gave 99.6% of lines and 99.1% of branches, and its
 control logic, in 783 s. Two mutants were caught first by another run than
 in 1.4 (18 by ``workload``, 97 by ``schema``).
 
+With the register walks merged, the testbench has nine runs. At commit
+``252530e`` one sign-off bench check on an otherwise quiet machine took
+32.6 s for all nine, ``registers_live`` 3.4 s of it, with no note on the
+total (folder ``/var/cache/shr_bench/top_merged``).
+
 Runs at 0.909 ns
 ----------------
 
