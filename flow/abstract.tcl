@@ -42,21 +42,22 @@ if {$routed} {
 # CLOCK LATENCY
 # The timing view gives the clock's insertion delay only as the earliest and
 # latest register, memories included. The top balances its tree against the
-# mean late arrival at the partition's flops, so that figure is written
-# beside the view.
+# mean arrival at the partition's flops, midway between early and late as
+# the top's own arrivals and the port budgets count it, so that figure is
+# written beside the view.
 if {$routed} {
   set block [ord::get_db_block]
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set file [open $views/${design}_$corner.latency w]
   puts $file [format %.1f $mean]
   close $file
-  puts [format "clock latency: mean late arrival %.1f ps at %d flops" $mean [llength $arrivals]]
+  puts [format "clock latency: mean midway arrival %.1f ps at %d flops" $mean [llength $arrivals]]
 }
 
 # LAYOUT VIEW

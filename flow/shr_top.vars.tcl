@@ -164,10 +164,11 @@ set place_density 0.45
 # share their port buffer's net with the hold buffers of the flops.
 set setup_margin 40
 
-# Flat timing measures the top's inputs from a partition register that
-# comes up to 10 ps ahead of the top's mean, and detailed routing took 2 ps
-# more, so repair times their hold from 16 ps earlier.
-set input_hold_margin 16
+# Flat timing measures the top's inputs from a partition register that can
+# come ahead of the top's mean. With the partitions balanced at their midway
+# arrival that is about 4 ps at FF, and detailed routing took 2 ps more in
+# release 1.4, so repair times their hold from 10 ps earlier.
+set input_hold_margin 10
 
 # ROUTING
 # Decap goes first within 2 um of the clock tree, the pipelines named here
