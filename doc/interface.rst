@@ -56,8 +56,10 @@ Minimum reset lengths:
   acknowledged it. A command issued after ``hresetn`` waits for that.
 
 No port accepts a transfer while the logic behind it is in reset.
-``ing_tready`` is low while ``rst_n`` is low, during the clear, and until
-software has applied ingest enable. ``egr_tvalid`` is low during reset.
+``ing_tready`` can still take beats until the reset reaches the west bay's
+ready register, up to five ``clk`` cycles after ``rst_n`` falls at the pin,
+and those beats are lost. It is then low during reset, during the clear, and
+until software has applied ingest enable. ``egr_tvalid`` is low during reset.
 ``ahb_hreadyout`` is high from the first ``hclk`` edge of ``hresetn``, as
 AHB-Lite expects, and no transfer can start then. A COMMAND write during
 ``rst_n`` or the clear ends with ERROR and has no effect. When ``rst_n``
@@ -171,7 +173,8 @@ Port                    Dir   Width      Edge    Function
 ``sch_bank``            in    3          spine   bank number of the instance, tied at the top
 ``sch_ack``             out   1          spine   one pulse when the command has taken effect
 ``sts_ready``           out   1          spine   clear finished
-``sts_idle``            out   1          spine   no beat or token held in the partition
+``sts_idle``            out   1          spine   no beat, key, token, closed page or
+                                                 page word held in the partition
 ``sts_malformed``       out   1          spine   pulse per malformed document
 ``sts_deep``            out   1          spine   pulse per document nested too deep
 ``sts_skip``            out   1          spine   pulse per skipped key or element
@@ -210,7 +213,10 @@ chunk      8C     bytes of the chunk, byte 0 in [7:0], unused bytes zero
   the leaf's own. So a reader tells a null from an empty string by the
   definition level alone.
 - An aborted value gives one token with len 15 and last set, after any
-  chunks of that value already sent. A reader discards the whole value.
+  chunks of that value already sent. A reader discards the whole value. A
+  chunk of C bytes goes out only when the parse reaches a further byte of
+  its value or the byte that ends it, so a full chunk still held at the
+  abort is dropped.
 
 Values are the raw bytes. A string value is the bytes between its quotes,
 with escape sequences left as they are. Any other value (number, ``true``,
@@ -335,13 +341,17 @@ On an error, and on ``tlast`` while a record is open, the lane does this in
 order:
 
 1. If a value is open, it sends an aborted token for that value, with the
-   value's levels. Bytes not yet sent in a chunk are dropped. The aborted
-   token counts as the leaf's entry, so that leaf gets no null.
+   value's levels. A value is open from its first byte (for a string, its
+   opening quote). After a key and its colon alone no value is open, and the
+   key's leaves get their nulls when the enclosing object closes, as for a
+   missing key. Bytes not yet sent in a chunk are dropped. The aborted token
+   counts as the leaf's entry, so that leaf gets no null.
 2. It closes every open object and array from the innermost out, with their
    null tokens, as if the matching closing brackets had arrived.
 3. It pulses ``sts_malformed`` (or ``sts_deep``) once. An early ``tlast``
    pulses ``sts_malformed`` too. A container that opens too deep pulses
-   ``sts_deep`` and not ``sts_skip``.
+   ``sts_deep`` and not ``sts_skip``. It is no element of its array, so an
+   array that had no other element closes with the empty-array nulls.
 4. It discards the rest of the document up to ``tlast``, and a further
    error there gives no second pulse.
 
@@ -356,9 +366,11 @@ Crossbar order
 
 Tokens from one lane to one bank arrive at the bank in the order the lane
 sent them. Tokens from different lanes to one bank are interleaved by a
-round-robin allocator, and that order is free: a reader separates them by
-the source lane in the level entry. Per bank, one token a cycle is granted,
-only while the bank has a credit.
+round-robin allocator whose rotation is exact (Requests that meet, eight
+lanes to one bank). The cycle in which a token reaches the allocator is not
+seen at the ports, so a reader separates the lanes by the source lane in the
+level entry. Per bank, one token a cycle is granted, only while the bank has
+a credit.
 
 Pages
 -----
@@ -380,7 +392,8 @@ Word   Contents
        [12] closed by flush, [31:16] page sequence, other bits zero
 1      level entries of slots 0 to 3, slot k in bits [16k+15:16k]
 2      level entries of slots 4 to 7, slot k in bits [16(k-4)+15:16(k-4)]
-3+k    value of slot k, for k below the slot count, byte 0 in [7:0]
+3+k    value of slot k, for k below the slot count, byte 0 in [7:0], and
+       zero from byte C on when C is below 8
 =====  ================================================================
 
 Level entries of unused slots are zero. ``egr_tlast`` is set on word
@@ -420,8 +433,12 @@ Offset  Name          Type  Fields
 0x03C   SKIPPED7      RO    lane 7
 ======  ============  ====  =====================================================
 
-All RW registers reset to zero. Reads of COMMAND give zero. A skipped
-counter stops at 0xFFFF until it is cleared.
+All RW registers reset to zero. Bits outside the fields of CONFIG,
+ENTRY_ADDR and ENTRY_HI, and the unused bits of STATUS and the SKIPPED
+registers, read zero, and writes to them are dropped. COMMAND takes its code
+from bits [2:0] and ignores bits [31:3], so a write of 0x101 is a write
+entry. Reads of COMMAND give zero. A skipped counter stops at 0xFFFF until
+it is cleared.
 
 Commands
 ~~~~~~~~
@@ -452,7 +469,9 @@ STATUS.idle is set when no accepted beat, key or token is held between the
 ingest ports and the bank pages, and no closed page or page word waits to
 leave: every skid buffer, lane pipeline, crossbar FIFO, bank FIFO, drain
 queue and east-bay FIFO is empty. Pages that are still filling do not
-count. Idle is set once all of these have been empty for four ``clk``
+count, nor does the unfinished record, key or value of a document that
+clearing ingest enable cut off, because it waits for the document's next
+beat. Idle is set once all of these have been empty for four ``clk``
 cycles in a row. Software waits for idle before the final flush of a
 stream, so that the flush closes every page of every record. After a flush
 has ended, idle reads 0 until the pages it closed have left the east edge.
@@ -519,8 +538,8 @@ accept every order.
        wraps around to lane 0. After ``rst_n`` it starts at lane 0. Only the
        oldest token of each lane's crossbar FIFO competes, so a token that
        waits for a bank without credit holds the lane's later tokens for
-       other banks. Order per lane is kept, and the order between lanes is
-       free.
+       other banks. Order per lane is kept, and the rotation between lanes
+       is exact.
    * - drain read and token write, one value macro
      - The drain wins and the append waits one cycle. The drain alternates
        between the two value macros, so an append never waits longer, and
