@@ -235,15 +235,20 @@ unlisted offset with OKAY and read zero. Every command write holds
 3. Send documents. STATUS (0x018) and SKIPPED0 to SKIPPED7 (0x020 to 0x03C)
    can be read at any time and lag the core by up to 30 ``clk`` cycles.
 4. To end a stream, send its last document with ``tlast`` and keep the
-   egress ports taking words. Read STATUS until ``idle`` (bit 1) is 1, then
-   write 2 to COMMAND (flush). Read STATUS until ``idle`` is 1 again, which
-   shows that the flushed pages have left the east edge.
+   egress ports taking words. After the last beat is taken, wait four
+   ``hclk`` cycles, then read STATUS until ``idle`` (bit 1) is 1. The core's
+   idle falls a ``clk`` cycle after a beat enters the west bay and reaches
+   STATUS up to three ``hclk`` cycles later, so an earlier read can still
+   show 1. Then write 2 to COMMAND (flush). Read STATUS until ``idle`` is 1
+   again, which shows that the flushed pages have left the east edge.
 5. Write 4 to COMMAND to clear the malformed and too-deep bits and the
    skipped counters, where wanted.
 
-A flush is allowed at any time, but before ``idle`` it can close pages in
-the middle of records. The schema, ``hash_sel`` and ``last_leaf`` are
-changed only while ingest is off and ``idle`` reads 1 (Pilinite-SHR
+``idle`` and the flush cover all eight lanes, so the streams end together.
+While any lane still sends, the last pages of another stream cannot be
+confirmed. A flush is allowed at any time, but before ``idle`` it can close
+pages in the middle of records. The schema, ``hash_sel`` and ``last_leaf``
+are changed only while ingest is off and ``idle`` reads 1 (Pilinite-SHR
 interface, section Requests that meet).
 
 Scan
@@ -263,11 +268,14 @@ Chains         Clock   Registers                 Flip-flops
 =============  ======  ========================  ==============
 
 ``scan_en`` is the shift enable and also the test enable of every clock
-gate. ``scan_mode`` puts the core reset on the ``rst_n`` pin. In the shift
-mode both are 1, and its constraints run ``clk`` and ``hclk`` at 10 ns with
-the same port budgets as the functional mode, 500 ps each way for the scan
-ports. Chain 74 shifts on ``hclk``. The scan flip-flop has only an inverted
-output, so a chain of odd length gives its input back inverted.
+gate except those of the memories. Each partition gates the ports of its
+five memories with seven clock gates whose test enable is tied low, so in
+test mode a memory's clock follows its functional enable. ``scan_mode``
+puts the core reset on the ``rst_n`` pin. In the shift mode both are 1, and
+its constraints run ``clk`` and ``hclk`` at 10 ns with the same port budgets
+as the functional mode, 500 ps each way for the scan ports. Chain 74 shifts
+on ``hclk``. The scan flip-flop has only an inverted output, so a chain of
+odd length gives its input back inverted.
 
 ``make scan-lane scan-top`` shifted a pattern through every chain of the
 routed netlists, and all 75 pass (Own checks of the routed levels, section
