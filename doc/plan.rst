@@ -249,7 +249,10 @@ per 8 tokens, which is 0.77 words a cycle on a port that carries one.
 One bank that receives tokens for one column only sustains 8/11 = 0.73
 tokens a cycle, since a page of 8 tokens needs 11 egress words. It takes one
 token a cycle for as long as the two pages and the FIFOs absorb the
-difference, about 30 tokens. A token needs more than one 64-bit word of
+difference, which from an empty column is 27 tokens at the lane's token
+register (the 16 slots of the two pages, one token held in the append stage,
+six in flight against the bank's crossbar credits and four in the lane's
+crossbar input FIFO). A token needs more than one 64-bit word of
 egress, so no fix within the given macros and egress width exists.
 
 Clocks and crossings
