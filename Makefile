@@ -841,6 +841,17 @@ LANE_PATCH ?=
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--fault $(LANE_FAULT)) $(if $(LANE_PATCH),--patch $(LANE_PATCH))
 
+# LANE RATE SHAPES
+# make lane-shapes times shapes of at most one token a beat in the lane's unit
+# harness against one beat a cycle. LANE_SHAPES_FAULT=missing or unparsed
+# spoils the first shape's harness output to see the run fail.
+LANE_SHAPES_FAULT ?=
+
+lane-shapes:
+	python3 tests/throughput/run_shapes.py --build $(BUILD)/throughput/lane $(if $(LANE_SHAPES_FAULT),--fault $(LANE_SHAPES_FAULT))
+
+.PHONY: lane-shapes
+
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
 # to see chains fail. A missing netlist fails the check, and starts no layout.
