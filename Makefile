@@ -852,6 +852,20 @@ lane-shapes:
 
 .PHONY: lane-shapes
 
+# PLACED WORKLOAD
+# make placed-workload runs the workload on 160-leaf schemas placed first free
+# from each home, one seed a folder, and the locked workload case beside them.
+# PLACED_FAULT=header spoils seed 1's beat header to see the run fail.
+PLACED_SEEDS ?= 16
+PLACED_JOBS ?= 4
+PLACED_FAULT ?=
+
+placed-workload:
+	python3 tests/throughput/run_placed.py --build $(BUILD)/throughput/placed --seeds $(PLACED_SEEDS) --jobs $(PLACED_JOBS) \
+	  $(if $(PLACED_FAULT),--fault $(PLACED_FAULT))
+
+.PHONY: placed-workload
+
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
 # to see chains fail. A missing netlist fails the check, and starts no layout.
