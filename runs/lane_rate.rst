@@ -85,3 +85,129 @@ The unit harness (52 cases) and the four-state reset check pass, and every
 run of the top-level testbench passes. None of the harness's cases aims at
 the new step, so it was also compared with the model on 400 documents
 written for it and 600 random cases, outside the repository.
+
+Shapes that still miss
+----------------------
+
+The requirements ask for one beat a cycle while each beat yields at most one
+token. The plan's rate condition is narrower, because a beat must also hold
+one step and need at most one trie read beyond its cache hits. A beat of at
+most one token therefore still takes more than a cycle when it holds two
+steps, when its key misses the cache and is stored past its home, when an
+unknown key misses the cache behind valid entries, and when it carries
+chunks of a skipped value. ``make lane-shapes`` times each shape in the
+lane's unit harness (``tests/throughput/README.rst``). The figures below
+come from commit ``10dae28``, whose RTL is that of release 1.4.
+
+===============  =====================================================  ======
+Shape            Each beat                                              Beats
+                                                                        a cycle
+===============  =====================================================  ======
+``nested_warm``  ``{"a":{"b7":12}}`` and a space, both keys cached      0.500
+``flat_warm``    one key and a 7-byte string, 8 keys cached             1.000
+``miss_d0``      one key and a 7-byte string, 16 keys missing the       1.000
+                 cache, each at its home
+``miss_d1``      the same, each key one place past its home             0.500
+``miss_d2``      two places past its home                               0.333
+``miss_d3``      three places past its home                             0.250
+``unknown_d0``   one unknown key and a 7-byte string, 16 keys missing   1.000
+                 the cache, nothing at the home
+``unknown_d1``   the same behind one entry                              0.500
+``unknown_d2``   behind two entries                                     0.333
+``unknown_d3``   behind three entries                                   0.250
+``skip_string``  records of 11 beats, a known key and then an unknown   0.524
+                 key whose 150-byte string is skipped
+===============  =====================================================  ======
+
+Each figure is the difference of 256 beats (264 for the skipped string)
+between two bursts over the difference in cycles to their last tokens, and
+the same ratio to their last beats agreed in every shape. The tokens and
+skip events of every run equalled the model's. The last lines of the run
+were::
+
+  unknown_d3   one unknown key and value a beat, 16 keys, behind 3 entries                 256   1024    0.250    0.250    1.000  MISS
+  skip_string  a known key, then an unknown key with a 150-byte string                     264    504    0.524    0.524    1.000  MISS
+  lane-shapes: 11 shapes measured, 8 below one beat a cycle (listed misses)
+
+The nested record holds two steps, the record brace with its key and open
+brace, then the inner key and its value with both closes, so it takes two
+cycles as the plan states. A key d places past its home and an unknown key
+behind d entries each take d + 1 trie reads, one cycle each, so the lane
+moves at 1/(d + 1) beats a cycle. The skipped string yields no token but
+still passes the field stage one chunk a cycle, so each record of 11 beats
+takes 21 cycles. The three controls (cached keys, and misses with nothing
+ahead of the key) move at one beat a cycle.
+
+The run was seen to fail on bad harness output. With
+``LANE_SHAPES_FAULT=missing`` it printed ``FAIL nested_warm: the harness
+left no output``, with ``LANE_SHAPES_FAULT=unparsed`` it printed ``FAIL
+nested_warm: unparsed line 'burst of nothing'``, and both ended with
+``lane-shapes: FAIL, 1 of 11 shapes not measured`` and exit code 1.
+
+Cluster throughput on placed schemas
+------------------------------------
+
+The workload case's 64 keys are drawn so that each sits at its home address,
+so none of its lookups pays a probe. ``make placed-workload`` runs the same
+testbench run, ``+test=workload``, on schemas of 160 top-level leaves with
+three-character keys, each placed at the first free address from its home
+under hash byte 0. The records give one key and a 7-byte string a beat over
+all 160 columns, on all eight lanes. Every run below passed the testbench's
+token checks and ended with ``BENCH PASS``, at commit ``10dae28``.
+
+======  =====  ===========  =====  =========  ==========
+Seed    Draws  Keys at      Worst  Reads a    Tokens per
+               home                key        1,000 cycles
+======  =====  ===========  =====  =========  ==========
+1       6      119 of 160   6      1.506      4,567
+2       12     113 of 160   7      1.550      4,524
+3       1      115 of 160   5      1.562      4,525
+4       1      106 of 160   7      1.762      4,257
+5       7      108 of 160   7      1.750      4,281
+6       1      106 of 160   7      1.681      4,388
+7       19     113 of 160   6      1.606      4,452
+8       7      118 of 160   7      1.512      4,524
+9       21     117 of 160   5      1.544      4,512
+10      13     109 of 160   6      1.506      4,585
+11      3      116 of 160   5      1.456      4,591
+12      1      111 of 160   6      1.556      4,491
+13      9      117 of 160   6      1.525      4,529
+14      1      109 of 160   5      1.637      4,430
+15      4      112 of 160   4      1.438      4,650
+16      4      113 of 160   7      1.494      4,589
+======  =====  ===========  =====  =========  ==========
+
+Over the sixteen seeds the cluster gave 4,257 to 4,650 tokens per 1,000
+cycles, 4,493 on average, and six seeds fall under the required 4,500. The
+locked workload case gave 4,778 in the same run. Every key misses the
+eight-entry cache, because each record writes all 160 keys, so each key
+costs its displacement in extra cycles. The seeds with the most reads a key
+give the lowest figures. The requirement of 4.5 tokens a cycle is therefore
+met only on a schema whose keys sit at home.
+
+``Draws`` counts the draws of 160 keys that the seed took before every key
+landed within eight places of its home. The redrawn schemas were refused
+for a probe of eight or more, so the measured set leans to short probes.
+
+With ``PLACED_FAULT=header`` seed 1's case lost its beat header, and the run
+printed ``FAIL ... BENCH FAIL workload: no beat data for case workload`` for
+that seed, then ``placed-workload: FAIL, 1 of 17 runs gave no figure`` with
+exit code 1.
+
+The row ``lane_rate_10dae28`` of ``runs/runs.csv`` stands for both runs. Its
+columns hold timing and layout figures only, so the figures are given here.
+
+Not measured
+~~~~~~~~~~~~
+
+- The skipped string at ``CHUNK_BYTES`` 4. The harness fixes
+  ``CHUNK_BYTES`` at 8 as a local parameter, as the partition is built, so a
+  run at 4 needs another harness parameter and times a partition that is not
+  the one built.
+- The other costs of the rate condition at the lane (nulls, a second close
+  in a step, ``tlast`` beats that leave a record open) and the placed
+  workload's records with keys left out, whose nulls cost a cycle each.
+- Hash bytes 1 and 2, and the model's own placement (``model/trie.py``),
+  which picks the hash byte and orders each cluster to shorten probes.
+- Schemas with objects or arrays, and the placed workload on the routed
+  netlists.
