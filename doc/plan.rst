@@ -231,8 +231,21 @@ east bay            R1 word, R2 output register (FIFO          4      4
 Throughput
 ----------
 
-A lane takes one beat a cycle while each beat yields at most one token, and
-a bank accepts one token a cycle at its append stage.
+A bank accepts one token a cycle at its append stage. A lane takes one beat
+a cycle under the exact rate condition above, which is narrower than the
+requirements' rule of one beat a cycle while each beat yields at most one
+token. Beats of at most one token take more than a cycle in these shapes,
+measured at one lane with ``make lane-shapes`` at commit ``10dae28``
+(``runs/lane_rate.rst``):
+
+- A nested record such as ``{"a":{"b7":12}}`` in one beat holds two steps
+  and moves at 0.500 beats a cycle with both keys cached.
+- A key that misses the cache d places past its home, or an unknown key that
+  misses it behind d entries, needs d + 1 trie reads, so the lane moves at
+  1/(d + 1) beats a cycle: 0.500, 0.333 and 0.250 for d of 1 to 3.
+- The chunks of a skipped value pass one a cycle although they yield no
+  token. Records of a known key and a skipped 150-byte string move at 0.524
+  beats a cycle with ``CHUNK_BYTES`` at 8.
 
 With uniform destinations an input-queued 8x8 crossbar that serves only the
 FIFO heads saturates at 0.618 tokens per input and cycle, because of
@@ -242,6 +255,14 @@ Communications, 1987, the table for finite N). Eight inputs then give 4.95
 tokens a cycle against the required 4.5. If the workload measures below 4.7,
 allocation looks at the first two entries of each input FIFO, keeping order
 per lane and bank.
+
+The workload case gives 4,778 tokens per 1,000 cycles, but its 64 keys each
+sit at their home address, so it pays no probe. On schemas of 160 top-level
+keys placed at the first free address from their homes, each record's keys
+miss the cache and pay their probes, and ``make placed-workload`` gave 4,257
+to 4,650 over sixteen seeds, six of them under 4,500. So the cluster is
+shown to meet 4.5 tokens a cycle on a schema whose keys sit at home, but not
+on every schema that software can place.
 
 At 4.5 tokens a cycle a bank takes 0.5625 tokens a cycle and drains 11 words
 per 8 tokens, which is 0.77 words a cycle on a port that carries one.
