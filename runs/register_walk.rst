@@ -131,7 +131,8 @@ Mutants
 -------
 
 Each new check was seen to fail on a mutant of the register block, the
-command bridge or the status bridge. The mutants are patches under
+command bridge or the status bridge, and the ingest port check on one of the
+west bay. The mutants are patches under
 ``tests/registers/``, and ``make bench-patch BENCH_PATCH=tests/registers/NAME.patch
 BENCH_TEST=registers_live`` (``registers_saturate`` for ``skipped_wraps``)
 applies one to a copy of ``rtl/`` and runs the testbench on it in the
@@ -173,12 +174,20 @@ clear_keeps_deep             status_bridge  errors and skips counted, then clear
                                             (STATUS) gave 00490007, expected 00000007
 skipped_wraps                status_bridge  counters full: read of 020 (SKIPPED0) gave 00000709, expected
                                             0000ffff
+ready_held_after_disable     west_bay       ing_tready[0] is high before ingest enable was applied
 ===========================  =============  ==============================================================
 
 ``code_five_writes_entry`` was meant for the empty entry staged under
 traffic, but the command it starts is already caught behind a command,
 where the clear status after it ends with the alias's acknowledge. The
 staged entry under traffic was therefore not seen to fail on its own.
+
+``ready_held_after_disable`` keeps ``ing_tready`` up while the sender holds
+``tvalid`` after apply config has cleared ingest enable. The walk no longer
+judges that itself (see below), and the testbench's ingest port check caught
+it under traffic, at cycle 6,073 of ``registers_live``. A first version that
+kept the ready up only while it stayed high passed, because the skid buffer
+fills under traffic and lowers the ready before the command ends.
 
 Run times
 ---------
@@ -244,3 +253,9 @@ What is not covered
   unlisted write in its address phase and in each cycle of its ERROR.
 - The saturated counters are walked only by ``make bench-saturate``, outside
   sign-off.
+- The walk does not judge ingest after apply config clears ingest enable.
+  It counted the beats taken at the ingest ports from that command's end
+  until STATUS had settled, and failed on any (``abe74a8``), but the count
+  was removed when the walk's judging moved into one process (``4a0dd3b``).
+  Only the testbench's ingest port check, which fails on ``ing_tready`` high
+  once the command has ended, now sees such beats.
