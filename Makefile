@@ -854,7 +854,7 @@ lane-shapes:
 
 # PLACED WORKLOAD
 # make placed-workload runs the workload on 160-leaf schemas placed first free
-# from each home, one seed a folder, and the locked workload case beside them.
+# from each home, one seed a folder, and the workload case of tests/cases/ beside them.
 # PLACED_FAULT=header spoils seed 1's beat header to see the run fail.
 PLACED_SEEDS ?= 16
 PLACED_JOBS ?= 4

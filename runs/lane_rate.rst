@@ -179,12 +179,12 @@ Seed    Draws  Keys at      Worst  Reads a    Tokens per
 
 Over the sixteen seeds the cluster gave 4,257 to 4,650 tokens per 1,000
 cycles, 4,493 on average, and six seeds fall under the required 4,500. The
-locked workload case gave 4,778 in the same run. Every key misses the
-eight-entry cache, because each record writes all 160 keys, so each key
-costs its displacement in extra cycles. The seeds with the most reads a key
-give the lowest figures. The requirement of 4.5 tokens a cycle is therefore
-shown for a schema whose keys sit at home, and it fails on six of sixteen
-schemas that software can place.
+workload case of ``tests/cases/`` gave 4,778 in the same run. Every key
+misses the eight-entry cache, because each record writes all 160 keys, so
+each key costs its displacement in extra cycles. The seeds with the most
+reads a key give the lowest figures. The requirement of 4.5 tokens a cycle
+is therefore shown for a schema whose keys sit at home, and it fails on six
+of sixteen schemas that software can place.
 
 ``Draws`` counts the draws of 160 keys that the seed took before every key
 landed within eight places of its home. The redrawn schemas were refused

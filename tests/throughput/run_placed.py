@@ -84,8 +84,8 @@ def run(arguments):
         beats.write_text("".join(lines))
 
     # BUILD AND RUNS
-    # The locked case runs from the repository root and reads tests/cases as
-    # every other run does; each seed runs from its own folder.
+    # The testbench reads tests/cases/ from its working folder, so each seed
+    # runs from its own folder and the repository's own case from the root.
     model = build("rtl", rtl_files(), folder / "model", arguments.build_timeout)
     (folder / "home").mkdir(exist_ok=True)
 
