@@ -9,6 +9,9 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+# No byte code is written beside the imported case generator and harnesses,
+# whose folders are kept as they are committed.
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests" / "unit" / "lane"))
 
