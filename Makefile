@@ -841,6 +841,31 @@ LANE_PATCH ?=
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--fault $(LANE_FAULT)) $(if $(LANE_PATCH),--patch $(LANE_PATCH))
 
+# LANE RATE SHAPES
+# make lane-shapes times shapes of at most one token a beat in the lane's unit
+# harness against one beat a cycle. LANE_SHAPES_FAULT=missing or unparsed
+# spoils the first shape's harness output to see the run fail.
+LANE_SHAPES_FAULT ?=
+
+lane-shapes:
+	python3 tests/throughput/run_shapes.py --build $(BUILD)/throughput/lane $(if $(LANE_SHAPES_FAULT),--fault $(LANE_SHAPES_FAULT))
+
+.PHONY: lane-shapes
+
+# PLACED WORKLOAD
+# make placed-workload runs the workload on 160-leaf schemas placed first free
+# from each home, one seed a folder, and the workload case of tests/cases/ beside them.
+# PLACED_FAULT=header spoils seed 1's beat header to see the run fail.
+PLACED_SEEDS ?= 16
+PLACED_JOBS ?= 4
+PLACED_FAULT ?=
+
+placed-workload:
+	python3 tests/throughput/run_placed.py --build $(BUILD)/throughput/placed --seeds $(PLACED_SEEDS) --jobs $(PLACED_JOBS) \
+	  $(if $(PLACED_FAULT),--fault $(PLACED_FAULT))
+
+.PHONY: placed-workload
+
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
 # to see chains fail. A missing netlist fails the check, and starts no layout.
