@@ -159,6 +159,48 @@ set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK ARRIVALS
+# The top balances each partition's clock pin from the partition's own
+# figure, so the flat arrivals show where the partitions' flops really land
+# against the top's. Memories and clock gates are left out, and each
+# arrival is midway between early and late, as the port budgets count it.
+# Functional mode only, where clk is the core clock.
+if {$mode eq "func"} {
+  set clock_window [setting FLAT_CLOCK_WINDOW 30]
+  set flop_arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} continue
+    set owner [expr {[regexp {^(u_lane_\d+)/} [$inst getName] -> copy] ? $copy : "top"}]
+    dict lappend flop_arrivals $owner [expr {($late + $early) / 2.0}]
+  }
+  if {![dict exists $flop_arrivals top]} {
+    fail "clk: no top register has an arrival"
+  } else {
+    set top_flops [dict get $flop_arrivals top]
+    set top_mean [expr {[tcl::mathop::+ {*}$top_flops] / [llength $top_flops]}]
+    result [format "clk: %d top registers, mean arrival %.1f ps" [llength $top_flops] $top_mean]
+    foreach copy $copies {
+      if {![dict exists $flop_arrivals $copy]} {
+        fail "clk: no register of $copy has an arrival"
+        continue
+      }
+      set flops [dict get $flop_arrivals $copy]
+      set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+      set text [format "clk: %d registers of %s, mean arrival %.1f ps, %+.1f ps against the top's (bound %.1f)" \
+        [llength $flops] $copy $mean [expr {$mean - $top_mean}] $clock_window]
+      if {abs($mean - $top_mean) > $clock_window} {
+        fail $text
+      } else {
+        result $text
+      }
+    }
+  }
+}
+
 # SLACK
 proc slack_line {label side} {
   global total_failing
