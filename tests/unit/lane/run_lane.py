@@ -14,6 +14,7 @@ import shutil
 import subprocess
 import sys
 from pathlib import Path
+from typing import NamedTuple, Optional
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
@@ -111,9 +112,8 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     beats = parse_stream(stream_path.read_text())
     work = BUILD / "runs" / name
     work.mkdir(parents=True, exist_ok=True)
-    records = RATE_BURSTS.get(name, [])
-    starts = burst_starts(stream_path, len(records)) if records else ()
-    (work / "stimulus.txt").write_text(stimulus(schema, beats, starts))
+    timed = TIMED.get(name, [])
+    (work / "stimulus.txt").write_text(stimulus(schema, beats, {burst.start for burst in timed}))
     expected = model_output(schema_path, stream_path)
     if fault == "expected" and name.startswith("two_key"):
         expected = corrupt(expected)
@@ -146,25 +146,26 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
         note += ", %d two-key steps" % nested
         if nested == 0:
             return False, note + " (the case never takes the two-key step)", nested
-    if records:
-        return check_bursts(note, records, bursts, fault)
+    if timed:
+        return check_bursts(note, timed, bursts, fault)
     return True, note, nested
 
 
-def check_bursts(note, records, bursts, fault):
-    """Each burst must take the two-key step once a record and meet both cycle bounds."""
+def check_bursts(note, timed, bursts, fault):
+    """Each burst must meet both cycle bounds, and take the two-key step as often as it should."""
     slack = -1 if fault == "tight" else 0
-    if len(bursts) != len(records):
-        return False, note + ", %d bursts timed of %d" % (len(bursts), len(records)), None
+    if len(bursts) != len(timed):
+        return False, note + ", %d bursts timed of %d" % (len(bursts), len(timed)), None
     misses = []
-    for number, ((beats, accepted, cycles, nested), count) in enumerate(zip(bursts, records), 1):
-        if nested != count:
-            misses.append("burst %d took %d two-key steps for %d records" % (number, nested, count))
-        if accepted > beats - 1 + slack:
-            misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, beats - 1 + slack))
-        if cycles > beats + RATE_ALLOWANCE + slack:
+    for number, ((beats, accepted, cycles, nested), burst) in enumerate(zip(bursts, timed), 1):
+        plan = beats if burst.cycles is None else burst.cycles
+        if burst.nested is not None and nested != burst.nested:
+            misses.append("burst %d took %d two-key steps for %d records" % (number, nested, burst.nested))
+        if accepted > plan - 1 + slack:
+            misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, plan - 1 + slack))
+        if cycles > plan + RATE_ALLOWANCE + slack:
             misses.append("burst %d took %d cycles to its last token (bound %d)"
-                          % (number, cycles, beats + RATE_ALLOWANCE + slack))
+                          % (number, cycles, plan + RATE_ALLOWANCE + slack))
     for beats, accepted, cycles, nested in bursts:
         note += ", burst of %d beats: last beat after %d cycles, last token after %d" % (beats, accepted, cycles)
     if misses:
@@ -341,7 +342,13 @@ def nested_cases(count, seed, flat=False):
 # emits no null. The burst is a document sent to an idle lane after a
 # warm-up document that reads every key into the lookup cache.
 RATE_ALLOWANCE = 6                      # register stages from the ingest port to the token port, less one
-RATE_BURSTS = {}                        # records in each burst, by case name
+TIMED = {}                              # timed bursts, by case name
+
+
+class Burst(NamedTuple):
+    start: int                          # index of its first beat in the stream
+    nested: Optional[int]               # two-key steps it must take, or None
+    cycles: Optional[int]               # cycles the rate condition gives it, or None for one a beat
 
 
 def rate_value(rng, room, number):
@@ -394,20 +401,68 @@ def rate_cases(seed, fault=None):
             burst += rate_record(rng, order, [number(record, index) for index in range(width)])
         stream_path = folder / (name + ".stream.json")
         stream_path.write_text(json.dumps({"documents": [burst] if fault == "cold" else [warm, burst]}))
-        RATE_BURSTS[name] = [count]
+        start = len(document_beats(warm.encode("latin-1"))) if fault != "cold" else 0
+        TIMED[name] = [Burst(start, count, None)]
         cases.append((name, schema_path, stream_path))
     return cases
 
 
-def burst_starts(stream_path, count):
-    """Index of the first beat of each of the last count documents."""
-    documents = json.loads(stream_path.read_text())["documents"]
-    starts = []
-    index = 0
-    for document in documents:
-        starts.append(index)
-        index += len(document_beats(document.encode("latin-1")))
-    return set(starts[-count:])
+# COST CASES
+# Bursts whose beats take more than a cycle each by the rate condition. Each
+# case is written as a stream of 16-byte beats with tlast set where it says,
+# after a warm-up that reads every key into the lookup cache, and its bound
+# adds up the cycles that the rate condition gives the burst.
+def plan_cycles(beats, steps=0, nulls=0, closes=0, tlasts=0):
+    """Cycles for a burst: one a beat, and one for each further step, null,
+    second close with a clear leaf and tlast that leaves a record open."""
+    return beats + steps + nulls + closes + tlasts
+
+
+def pad(text):
+    return text.ljust(16)
+
+
+def write_beats(path, beats):
+    rows = []
+    for text, last in beats:
+        data = text.encode("latin-1")
+        if len(data) != 16:
+            raise RuntimeError("cost case: beat %r is not 16 bytes" % text)
+        rows.append(["%032x" % int.from_bytes(data, "little"), "ffff", int(last)])
+    path.write_text(json.dumps({"beats": rows}))
+
+
+def cost_case(name, schema, warm, burst, cycles):
+    folder = BUILD / "cost"
+    folder.mkdir(parents=True, exist_ok=True)
+    schema_path = folder / (name + ".schema.json")
+    schema_path.write_text(json.dumps(schema))
+    stream_path = folder / (name + ".stream.json")
+    write_beats(stream_path, warm + burst)
+    TIMED[name] = [Burst(len(warm), None, cycles)]
+    return name, schema_path, stream_path
+
+
+def cost_cases():
+    cases = []
+    record = pad('{"k":1}')
+    warm = [(record, True)]
+
+    # Nulls at a close
+    for nulls in (1, 3, 10):
+        schema = {"k": "leaf"}
+        schema.update(("m%d" % index, "leaf") for index in range(nulls))
+        cases.append(cost_case("cost_nulls_%d" % nulls, schema, warm, [(record, False)] * 24,
+                               plan_cycles(beats=24, nulls=24 * nulls)))
+    pair = {"k": "leaf", "m": "leaf"}
+    cases.append(cost_case("cost_close_alone", pair, warm, [(pad('{"k":1'), False), (pad("}"), False)] * 12,
+                           plan_cycles(beats=24, nulls=12)))
+    cases.append(cost_case("cost_empty", pair, warm, [(pad("{}"), False)] * 16,
+                           plan_cycles(beats=16, steps=16, nulls=32)))
+    twice = pad('{"r":{"k":1}}')
+    cases.append(cost_case("cost_close_twice", {"r": {"k": "leaf"}, "m": "leaf"}, [(twice, True)],
+                           [(twice, False)] * 16, plan_cycles(beats=16, steps=16, closes=16, nulls=16)))
+    return cases
 
 
 def patched_rtl(patch):
@@ -463,6 +518,7 @@ def main():
     if not arguments.case:
         cases += nested_cases(arguments.nested, arguments.seed, flat=arguments.fault == "flat")
         cases += rate_cases(arguments.seed, arguments.fault)
+        cases += cost_cases()
     if arguments.only:
         cases = [case for case in cases if arguments.only in case[0]]
     if not cases:
