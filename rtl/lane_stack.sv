@@ -376,8 +376,7 @@ module lane_stack #(
   end
 
   // EVENT STEP
-  // Every event but a close with nulls takes one cycle. Such a close takes
-  // one more cycle than it has nulls.
+  // Every event takes one cycle, and a close one more for each of its nulls.
   logic         commit;                 // head event is carried out
   logic         need_token;
   logic         push_frame;
@@ -402,10 +401,12 @@ module lane_stack #(
   logic         again_clean;            // nor the frame below it
   logic         pop_twice;
   logic         set_pending;
+  logic         last_null;              // no further null in the closing frame
 
   assign begin_close = (state == STACK_RUN && (close_pending || (event_valid && event_type == EVENT_CLOSE)))
                      || (state == STACK_UNWIND && level != 4'd0);
   assign no_nulls = top.skipped || (top.array ? top.counted : !top_has_clear);
+  assign last_null = close_all ? (close_from == {1'b0, close_last}) : !top_two_clear;
   assign event_ready = event_valid && (!event_keyed || result_valid) && (!event_nest || result_two);
 
   always_comb begin
@@ -442,7 +443,7 @@ module lane_stack #(
       need_token = null_found;
       set_leaf = null_found && token_ready;
       set_index = null_leaf;
-      pop_frame = !null_found;
+      pop_frame = !null_found || (last_null && token_ready);
     end else if (state == STACK_UNWIND) begin
       finish_unwind = (level == 4'd0);
       pop_frame = begin_close && no_nulls;
@@ -553,9 +554,8 @@ module lane_stack #(
   end
 
   // CLOSES AFTER A VALUE
-  // A frame that the value has just filled closes at once. Where that takes
-  // more than the registered scan, the close goes through STACK_CLOSE, which
-  // then finds no null and pops a cycle later.
+  // A frame that the value has just filled closes at once, and any other
+  // goes through STACK_CLOSE for its nulls.
   logic value_sets_leaf;
 
   assign value_sets_leaf = (event_start || event_chain) && !place_ignore && !place_skip;
