@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 
 // Lane partition driven from a stimulus file, with its tokens written out.
-module lane_tb;
+module lane_tb #(
+  parameter int CHUNK_BYTES = 8
+);
 
-  localparam int CHUNK_BYTES = 8;
   localparam int CHUNK_BITS = 8 * CHUNK_BYTES;
   localparam int TIMEOUT = 200000;
 
@@ -127,7 +128,7 @@ module lane_tb;
     end
     if (xout_valid) begin
       held = held + 1;
-      $fdisplay(output_file, "%02x %x %x %x %x %016x", {xout_column, xout_bank}, xout_rep, xout_def,
+      $fdisplay(output_file, "%02x %x %x %x %x %x", {xout_column, xout_bank}, xout_rep, xout_def,
                 xout_len, xout_last, xout_chunk);
     end
     if (sts_skip)

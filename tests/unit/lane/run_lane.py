@@ -34,12 +34,14 @@ MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "macros")
     + ["tb/cells/ICGx1_ASAP7_75t_R.v"]
 HARNESS = "tests/unit/lane/lane_tb.sv"
 CHUNK_BYTES = 8
+CHUNK_WIDTHS = {}                       # cases built at another chunk width, by name
 RTL_FOLDER = ROOT / "rtl"
 
 
-def build(simulator):
+def build(simulator, chunk_bytes):
     BUILD.mkdir(parents=True, exist_ok=True)
     files = [str(RTL_FOLDER / Path(name).name) for name in RTL] + MODELS + [HARNESS]
+    width = [] if chunk_bytes == CHUNK_BYTES else ["-GCHUNK_BYTES=%d" % chunk_bytes]
     if simulator == "four-state":
         # The four-state simulator's command line is kept with the other tool settings.
         command = os.environ.get("FOUR_STATE_SIM")
@@ -47,11 +49,11 @@ def build(simulator):
             raise SystemExit("lane: FOUR_STATE_SIM is not set; run this through make unit-lane")
         listing = BUILD / "files.f"
         listing.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
-        return shlex.split(command) + ["-f", str(listing), "--top", "lane_tb", "--seed", "1"]
-    folder = BUILD / "obj"
+        return shlex.split(command) + width + ["-f", str(listing), "--top", "lane_tb", "--seed", "1"]
+    folder = BUILD / ("obj" if not width else "obj_%d" % chunk_bytes)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "lane_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
-               "--Mdir", str(folder), "-o", "lane_tb"] + [str(ROOT / name) for name in files]
+               "--Mdir", str(folder), "-o", "lane_tb"] + width + [str(ROOT / name) for name in files]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
@@ -72,9 +74,9 @@ def stimulus(schema, beats, bursts=()):
     return "\n".join(lines) + "\n"
 
 
-def model_output(schema_path, stream_path):
+def model_output(schema_path, stream_path, chunk_bytes):
     result = subprocess.run([sys.executable, str(ROOT / "model" / "shr_model.py"), "tokens",
-                             str(schema_path), str(stream_path), "--chunk-bytes", str(CHUNK_BYTES)],
+                             str(schema_path), str(stream_path), "--chunk-bytes", str(chunk_bytes)],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError("model: " + result.stderr.strip())
@@ -114,7 +116,7 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     work.mkdir(parents=True, exist_ok=True)
     timed = TIMED.get(name, [])
     (work / "stimulus.txt").write_text(stimulus(schema, beats, {burst.start for burst in timed}))
-    expected = model_output(schema_path, stream_path)
+    expected = model_output(schema_path, stream_path, CHUNK_WIDTHS.get(name, CHUNK_BYTES))
     if fault == "expected" and name.startswith("two_key"):
         expected = corrupt(expected)
     command = runner + ["+stimulus=%s" % (work / "stimulus.txt"), "+output=%s" % (work / "output.txt")]
@@ -432,7 +434,7 @@ def write_beats(path, beats):
     path.write_text(json.dumps({"beats": rows}))
 
 
-def cost_case(name, schema, warm, burst, cycles):
+def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES):
     folder = BUILD / "cost"
     folder.mkdir(parents=True, exist_ok=True)
     schema_path = folder / (name + ".schema.json")
@@ -440,6 +442,8 @@ def cost_case(name, schema, warm, burst, cycles):
     stream_path = folder / (name + ".stream.json")
     write_beats(stream_path, warm + burst)
     TIMED[name] = [Burst(len(warm), None, cycles)]
+    if chunk_bytes != CHUNK_BYTES:
+        CHUNK_WIDTHS[name] = chunk_bytes
     return name, schema_path, stream_path
 
 
@@ -462,6 +466,34 @@ def cost_cases():
     twice = pad('{"r":{"k":1}}')
     cases.append(cost_case("cost_close_twice", {"r": {"k": "leaf"}, "m": "leaf"}, [(twice, True)],
                            [(twice, False)] * 16, plan_cycles(beats=16, steps=16, closes=16, nulls=16)))
+
+    # Values of several chunks in one beat
+    # Each value beat holds a key and a string that ends in it, and takes a
+    # step for each chunk of the string. The 24 keys cycle through the eight
+    # cache entries, so every key is read from the trie, once.
+    letters = "abcdefghijklmnopqrstuvwx"
+    schema = {letter: "leaf" for letter in letters}
+    for chunk_bytes, lengths in ((8, [9]), (4, [5, 6, 7, 8, 9])):
+        record = [(pad("{"), False)]
+        steps = 0
+        for index, letter in enumerate(letters):
+            length = lengths[index % len(lengths)]
+            end = "}" if letter == letters[-1] else ","
+            record.append((pad('"%s":"%s"%s' % (letter, letter * length, end)), False))
+            steps += (length + chunk_bytes - 1) // chunk_bytes - 1
+        warm = record[:-1] + [(record[-1][0], True)]
+        name = "cost_chunks" if chunk_bytes == 8 else "cost_chunks_%d" % chunk_bytes
+        cases.append(cost_case(name, schema, warm, record * 2, plan_cycles(beats=50, steps=2 * steps), chunk_bytes))
+
+    # A value that goes on from the last beat with a part-filled chunk and
+    # runs over several chunks in the next, where it ends.
+    for chunk_bytes, first, rest in ((8, '{   "a":"abcdefg', 'hijklmnopq"}'), (4, '{       "a":"abc', 'defghijklm"}')):
+        record = [(pad(first), False), (pad(rest), False)]
+        length = len(first) - first.index(':"') - 2 + len(rest) - 2
+        steps = (length + chunk_bytes - 1) // chunk_bytes - 1
+        name = "cost_fill" if chunk_bytes == 8 else "cost_fill_%d" % chunk_bytes
+        cases.append(cost_case(name, {"a": "leaf"}, [record[0], (record[1][0], True)], record * 12,
+                               plan_cycles(beats=24, steps=12 * steps), chunk_bytes))
     return cases
 
 
@@ -524,10 +556,13 @@ def main():
     if not cases:
         raise SystemExit("lane: no case to run")
 
-    runner = build(arguments.simulator)
+    runners = {}
+    for width in sorted({CHUNK_WIDTHS.get(name, CHUNK_BYTES) for name, _, _ in cases}):
+        runners[width] = build(arguments.simulator, width)
     passed = failed = 0
     nested_total = 0
     for name, schema_path, stream_path in cases:
+        runner = runners[CHUNK_WIDTHS.get(name, CHUNK_BYTES)]
         try:
             ok, note, nested = run_case(runner, name, schema_path, stream_path, arguments.plusarg, arguments.fault)
         except (RuntimeError, ValueError, StreamError, SchemaError) as error:
