@@ -165,9 +165,11 @@ def check_bursts(note, timed, bursts, fault):
             misses.append("burst %d took %d two-key steps for %d records" % (number, nested, burst.nested))
         if accepted > plan - 1 + slack:
             misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, plan - 1 + slack))
-        if cycles > plan + RATE_ALLOWANCE + slack:
+        # The trie's read register lies between the key and result queues.
+        allowance = RATE_ALLOWANCE + int(burst.read)
+        if cycles > plan + allowance + slack:
             misses.append("burst %d took %d cycles to its last token (bound %d)"
-                          % (number, cycles, plan + RATE_ALLOWANCE + slack))
+                          % (number, cycles, plan + allowance + slack))
     for beats, accepted, cycles, nested in bursts:
         note += ", burst of %d beats: last beat after %d cycles, last token after %d" % (beats, accepted, cycles)
     if misses:
@@ -351,6 +353,7 @@ class Burst(NamedTuple):
     start: int                          # index of its first beat in the stream
     nested: Optional[int]               # two-key steps it must take, or None
     cycles: Optional[int]               # cycles the rate condition gives it, or None for one a beat
+    read: bool = False                  # its last key is read from the trie
 
 
 def rate_value(rng, room, number):
@@ -434,14 +437,14 @@ def write_beats(path, beats):
     path.write_text(json.dumps({"beats": rows}))
 
 
-def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES):
+def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES, read=False):
     folder = BUILD / "cost"
     folder.mkdir(parents=True, exist_ok=True)
     schema_path = folder / (name + ".schema.json")
     schema_path.write_text(json.dumps(schema))
     stream_path = folder / (name + ".stream.json")
     write_beats(stream_path, warm + burst)
-    TIMED[name] = [Burst(len(warm), None, cycles)]
+    TIMED[name] = [Burst(len(warm), None, cycles, read)]
     if chunk_bytes != CHUNK_BYTES:
         CHUNK_WIDTHS[name] = chunk_bytes
     return name, schema_path, stream_path
@@ -483,7 +486,8 @@ def cost_cases():
             steps += (length + chunk_bytes - 1) // chunk_bytes - 1
         warm = record[:-1] + [(record[-1][0], True)]
         name = "cost_chunks" if chunk_bytes == 8 else "cost_chunks_%d" % chunk_bytes
-        cases.append(cost_case(name, schema, warm, record * 2, plan_cycles(beats=50, steps=2 * steps), chunk_bytes))
+        cases.append(cost_case(name, schema, warm, record * 2, plan_cycles(beats=50, steps=2 * steps), chunk_bytes,
+                               read=True))
 
     # A value that goes on from the last beat with a part-filled chunk and
     # runs over several chunks in the next, where it ends.
