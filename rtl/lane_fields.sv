@@ -511,8 +511,9 @@ module lane_fields #(
   assign nest_key_level = follow_depth + 4'd1;
 
   // VALUE BYTES
-  // A full chunk is held until the next byte of its value shows whether it
-  // is the last one.
+  // A chunk that fills up while its value goes on in the beat is sent at
+  // once, with last clear. One that fills up at the end of the beat is held
+  // until the next byte of its value shows whether it is the last one.
   logic [3:0]            base_count;
   logic                  chunk_full;
   logic [4:0]            room_bytes;
@@ -743,8 +744,13 @@ module lane_fields #(
           record_closes = fuse_close && (close_depth == 4'd1 || (fuse_again && close_depth == 4'd2));
           next_ahead = fuse_again ? above(again_onehot) : (fuse_close ? above(close_onehot) : fill_resume);
         end
+      end else if (!fill_fits) begin
+        emit = 1'b1;
+        emit_word = pack(EVENT_VALUE, 1'b0, 1'b0, 1'b1, 1'b0, 4'(CHUNK_BYTES), fill_chunk);
+        next_ahead = from_position(fill_copy);
+        next_chunk_count = 4'd0;
       end else begin
-        next_ahead = fill_fits ? 16'd0 : from_position(fill_copy);
+        next_ahead = 16'd0;
         next_chunk_count = fill_filled_count;
         content_done = first_segment.bytes == '0;
       end
@@ -771,8 +777,13 @@ module lane_fields #(
         next_mode = MODE_NONE;
         next_ahead = fuse_again ? above(again_onehot) : (fuse_close ? above(close_onehot) : value_resume);
         next_chunk_count = 4'd0;
+      end else if (!value_fits) begin
+        emit = 1'b1;
+        emit_word = pack(EVENT_VALUE, 1'b0, value_starting, 1'b1, 1'b0, 4'(CHUNK_BYTES), filled);
+        next_ahead = from_position(value_segment.start + copy_bytes);
+        next_chunk_count = 4'd0;
       end else begin
-        next_ahead = value_fits ? 16'd0 : from_position(value_segment.start + copy_bytes);
+        next_ahead = 16'd0;
         next_chunk_count = filled_count;
         content_done = !value_starting && value_segment.bytes == '0;
       end
