@@ -498,6 +498,14 @@ def cost_cases():
         name = "cost_fill" if chunk_bytes == 8 else "cost_fill_%d" % chunk_bytes
         cases.append(cost_case(name, {"a": "leaf"}, [record[0], (record[1][0], True)], record * 12,
                                plan_cycles(beats=24, steps=12 * steps), chunk_bytes))
+
+    # Whole records in tlast beats
+    # Documents of 1, 2 and 4 beats, each beat a whole record. A tlast beat
+    # that leaves nothing open costs no cycle.
+    whole = pad('{"k":1}')
+    for size in (1, 2, 4):
+        burst = [(whole, (index + 1) % size == 0) for index in range(24)]
+        cases.append(cost_case("cost_tlast_%d" % size, {"k": "leaf"}, [(whole, True)], burst, plan_cycles(beats=24)))
     return cases
 
 
