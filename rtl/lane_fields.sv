@@ -876,7 +876,7 @@ module lane_fields #(
                          & in_live & ~depth_zero & (in_colon | in_comma);
   assign end_fail = in_last && content_done && !emit && !discard && (record_open || mode != MODE_NONE);
   assign progress = in_valid && (!(emit || end_fail) || event_room) && (!key_push || key_room);
-  assign open_after = (record_open && !record_closes) || record_opens || next_mode != MODE_NONE;
+  assign open_after = ((record_open || record_opens) && !record_closes) || next_mode != MODE_NONE;
   assign finish = progress && (content_done || (nothing_after && !fail && (!in_last || !open_after)));
   assign take = finish;
 
