@@ -165,8 +165,7 @@ def check_bursts(note, timed, bursts, fault):
             misses.append("burst %d took %d two-key steps for %d records" % (number, nested, burst.nested))
         if accepted > plan - 1 + slack:
             misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, plan - 1 + slack))
-        # The trie's read register lies between the key and result queues.
-        allowance = RATE_ALLOWANCE + int(burst.read)
+        allowance = RATE_ALLOWANCE + burst.latency
         if cycles > plan + allowance + slack:
             misses.append("burst %d took %d cycles to its last token (bound %d)"
                           % (number, cycles, plan + allowance + slack))
@@ -353,7 +352,7 @@ class Burst(NamedTuple):
     start: int                          # index of its first beat in the stream
     nested: Optional[int]               # two-key steps it must take, or None
     cycles: Optional[int]               # cycles the rate condition gives it, or None for one a beat
-    read: bool = False                  # its last key is read from the trie
+    latency: int = 0                    # registers its last output passes beyond a token's
 
 
 def rate_value(rng, room, number):
@@ -437,14 +436,14 @@ def write_beats(path, beats):
     path.write_text(json.dumps({"beats": rows}))
 
 
-def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES, read=False):
+def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES, latency=0):
     folder = BUILD / "cost"
     folder.mkdir(parents=True, exist_ok=True)
     schema_path = folder / (name + ".schema.json")
     schema_path.write_text(json.dumps(schema))
     stream_path = folder / (name + ".stream.json")
     write_beats(stream_path, warm + burst)
-    TIMED[name] = [Burst(len(warm), None, cycles, read)]
+    TIMED[name] = [Burst(len(warm), None, cycles, latency)]
     if chunk_bytes != CHUNK_BYTES:
         CHUNK_WIDTHS[name] = chunk_bytes
     return name, schema_path, stream_path
@@ -473,7 +472,9 @@ def cost_cases():
     # Values of several chunks in one beat
     # Each value beat holds a key and a string that ends in it, and takes a
     # step for each chunk of the string. The 24 keys cycle through the eight
-    # cache entries, so every key is read from the trie, once.
+    # cache entries, so every key is read from the trie, once. That costs no
+    # cycle of rate, but the trie's read register lies between the key and
+    # result queues.
     letters = "abcdefghijklmnopqrstuvwx"
     schema = {letter: "leaf" for letter in letters}
     for chunk_bytes, lengths in ((8, [9]), (4, [5, 6, 7, 8, 9])):
@@ -487,7 +488,7 @@ def cost_cases():
         warm = record[:-1] + [(record[-1][0], True)]
         name = "cost_chunks" if chunk_bytes == 8 else "cost_chunks_%d" % chunk_bytes
         cases.append(cost_case(name, schema, warm, record * 2, plan_cycles(beats=50, steps=2 * steps), chunk_bytes,
-                               read=True))
+                               latency=1))
 
     # A value that goes on from the last beat with a part-filled chunk and
     # runs over several chunks in the next, where it ends.
@@ -506,6 +507,31 @@ def cost_cases():
     for size in (1, 2, 4):
         burst = [(whole, (index + 1) % size == 0) for index in range(24)]
         cases.append(cost_case("cost_tlast_%d" % size, {"k": "leaf"}, [(whole, True)], burst, plan_cycles(beats=24)))
+
+    # Records left open by tlast
+    # Documents of two beats whose tlast leaves the record open, with the
+    # open frames and the leaves still clear as each case says. The tlast
+    # costs a cycle and each null of the unwind one more. A burst ends with
+    # the malformed pulse, which passes the stack's status register and the
+    # partition's where a token passes the token register alone.
+    early = {
+        # all leaves written, the root open
+        "cost_early": ({"a": "leaf", "b": "leaf", "c": "leaf"}, '{"a":1,"b":2,', '"c":3', 1, 0),
+        # three open frames, no null
+        "cost_early_nested": ({"r": {"s": {"a": "leaf"}}}, '{"r":{"s":{"a":1', "", 2, 0),
+        # a null in the inner frame and one in the root
+        "cost_early_nulls": ({"r": {"a": "leaf", "b": "leaf", "e": "leaf"}, "d": "leaf"},
+                             '{"r":{"a":1,', '"b":2', 1, 2),
+        # nulls in the inner frame and the root, none in the frame between
+        "cost_early_gap": ({"r": {"a": "leaf", "s": {"b": "leaf", "c": "leaf"}}, "d": "leaf"},
+                           '{"r":{"a":1,', '"s":{"b":2', 2, 2),
+        # two skipped frames over a root with two clear leaves
+        "cost_early_skip": ({"a": "leaf", "b": "leaf"}, '{"zz":{"y":{', '"q":1', 2, 2),
+    }
+    for name, (schema, first, second, steps, nulls) in early.items():
+        document = [(pad(first), False), (pad(second), True)]
+        cases.append(cost_case(name, schema, document, document * 12,
+                               plan_cycles(beats=24, steps=12 * steps, nulls=12 * nulls, tlasts=12), latency=1))
     return cases
 
 
