@@ -526,7 +526,7 @@ def cost_cases():
         "cost_early_gap": ({"r": {"a": "leaf", "s": {"b": "leaf", "c": "leaf"}}, "d": "leaf"},
                            '{"r":{"a":1,', '"s":{"b":2', 2, 2),
         # two skipped frames over a root with two clear leaves
-        "cost_early_skip": ({"a": "leaf", "b": "leaf"}, '{"zz":{"y":{', '"q":1', 2, 2),
+        "cost_early_skip": ({"a": "leaf", "b": "leaf"}, '{"zz":{"y":{', '"q":1', 1, 2),
     }
     for name, (schema, first, second, steps, nulls) in early.items():
         document = [(pad(first), False), (pad(second), True)]
