@@ -120,15 +120,16 @@ module lane_stack #(
     logic [3:0] maxdef;
     logic       counted;                // array had an element
     logic       accepted;               // array took an element
+    logic [3:0] unwind_to;              // deepest frame below with a null after this one
   } frame_t;
 
   frame_t     frame [16];               // frame[0] is never pushed, always '0
   logic [3:0] level;
   frame_t     top;                      // copy of frame[level], '0 at level 0
-  frame_t     below;                    // frame[level - 1], the top after a pop
+  frame_t     below;                    // the top after a pop
+  logic [3:0] pop_level;
+  logic       unwinding;                // a pop goes on to the next frame with a null
   logic       close_pending;            // a second close still to be done
-
-  assign below = (level <= 4'd1) ? '0 : frame[level - 4'd1];
 
   // KEY TARGET AND OPEN VALUE
   logic       target_valid;
@@ -165,15 +166,16 @@ module lane_stack #(
   // NULL SCAN
   // A closing object gives a null to each clear leaf of its range, lowest
   // first. An empty array gives one to every leaf of its range.
-  typedef enum logic [1:0] {
+  typedef enum logic {
     STACK_RUN,
-    STACK_CLOSE,                        // nulls of the top frame still due
-    STACK_UNWIND                        // error: close every frame
+    STACK_CLOSE                         // nulls of the top frame still due
   } stack_state_t;
 
   stack_state_t state;
   logic         return_unwind;          // close was part of an unwind
   logic         fail_deep;
+  logic         event_fail;
+  logic         finish_deep;            // the unwind that ends is for a deep document
   logic         close_all;
   logic [8:0]   close_from;             // lowest leaf not yet scanned
   logic [7:0]   close_last;
@@ -210,6 +212,7 @@ module lane_stack #(
   always_comb begin
     nest_frame = '0;
     nest_frame.skipped = !nest_placed;
+    nest_frame.unwind_to = (nest_placed && result_column == 8'd0 && result_last == last_leaf) ? 4'd0 : 4'd1;
     if (nest_placed) begin
       nest_frame.defn = result_maxdef;
       nest_frame.first = result_column;
@@ -273,6 +276,26 @@ module lane_stack #(
     return two;
   endfunction
 
+  // Highest set bit of 256, from the same groups.
+  function automatic logic [7:0] highest_set(logic [255:0] bits);
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [15:0] group_bits;
+    logic [3:0]  offset;
+    for (int index = 0; index < 16; index++)
+      group_any[index] = |bits[16*index +: 16];
+    group = 4'd0;
+    for (int index = 0; index < 16; index++)
+      if (group_any[index])
+        group = 4'(index);
+    group_bits = bits[16*group +: 16];
+    offset = 4'd0;
+    for (int index = 0; index < 16; index++)
+      if (group_bits[index])
+        offset = 4'(index);
+    return {group, offset};
+  endfunction
+
   // Outside a close, close_from and close_last hold the top frame's range,
   // so one scan serves both the check at a closing bracket and the nulls.
   // Each null sets its own bit, so only an empty array steps close_from.
@@ -280,6 +303,7 @@ module lane_stack #(
   logic         top_two_clear;
   logic [255:0] clear_bits;
   logic [8:0]   scan;
+  logic [7:0]   top_clear_high;         // highest clear leaf of the top frame
   logic         null_found;
   logic [7:0]   null_leaf;
 
@@ -287,6 +311,7 @@ module lane_stack #(
   assign scan = lowest_set(clear_bits);
   assign top_has_clear = scan[8];
   assign top_two_clear = two_set(clear_bits);
+  assign top_clear_high = highest_set(clear_bits);
   assign null_found = close_all ? (close_from <= {1'b0, close_last}) : scan[8];
   assign null_leaf = close_all ? close_from[7:0] : scan[7:0];
 
@@ -376,7 +401,8 @@ module lane_stack #(
   end
 
   // EVENT STEP
-  // Every event takes one cycle, and a close one more for each of its nulls.
+  // Every event takes one cycle, and a close or failure one more for each of
+  // its nulls.
   logic         commit;                 // head event is carried out
   logic         need_token;
   logic         push_frame;
@@ -391,11 +417,11 @@ module lane_stack #(
   logic         take_result;
   logic         start_value;
   logic         pulse_skip;
-  logic         begin_close;
   logic         enter_close;
-  logic         enter_unwind;
+  logic         next_close;             // the unwind goes on at a frame with nulls
   logic         finish_unwind;
   logic         no_nulls;
+  logic         top_nulls;              // an open top frame with a null to give
   logic         event_ready;            // head event has what it needs
   logic         value_closes_clean;     // the frame closed after a value has no clear leaf
   logic         again_clean;            // nor the frame below it
@@ -403,11 +429,38 @@ module lane_stack #(
   logic         set_pending;
   logic         last_null;              // no further null in the closing frame
 
-  assign begin_close = (state == STACK_RUN && (close_pending || (event_valid && event_type == EVENT_CLOSE)))
-                     || (state == STACK_UNWIND && level != 4'd0);
   assign no_nulls = top.skipped || (top.array ? top.counted : !top_has_clear);
+  assign top_nulls = level != 4'd0 && !no_nulls;
   assign last_null = close_all ? (close_from == {1'b0, close_last}) : !top_two_clear;
   assign event_ready = event_valid && (!event_keyed || result_valid) && (!event_nest || result_two);
+  assign event_fail = event_type >= EVENT_FAIL;
+
+  // UNWIND
+  // A failed document closes every open frame. Each frame holds the level of
+  // the deepest frame below it that still has a null once it is gone, and a
+  // pop in the unwind goes straight there, or to level 0 to end it. The
+  // leaves of a frame outside an open object's range cannot change while
+  // that object is open, so the level is set when a frame is pushed. An
+  // array may leave clear leaves of its range to the frame below, so that
+  // frame counts as having a null if any of its leaves is clear.
+  logic outer_clear;                    // the base keeps a clear leaf after the new frame
+
+  always_comb begin
+    if (base.skipped || base.array)
+      outer_clear = 1'b0;
+    else if (record_step)
+      outer_clear = place_ignore || place_skip || event_flag || place_column != 8'd0 || place_last != last_leaf;
+    else
+      outer_clear = top_has_clear && (place_ignore || place_skip || event_flag || scan[7:0] < place_column
+                                      || top_clear_high > place_last);
+  end
+
+  assign unwinding = (state == STACK_CLOSE) ? return_unwind : (!close_pending && event_fail);
+  assign pop_level = unwinding ? top.unwind_to : ((level == 4'd0) ? 4'd0 : level - 4'd1);
+  assign below = (pop_level == 4'd0) ? '0 : frame[pop_level];
+  assign next_close = unwinding && pop_frame && pop_level != 4'd0;
+  assign finish_unwind = unwinding && pop_frame && pop_level == 4'd0;
+  assign finish_deep = (state == STACK_RUN) ? event_flag : fail_deep;
 
   always_comb begin
     commit = 1'b0;
@@ -433,8 +486,6 @@ module lane_stack #(
     start_value = 1'b0;
     pulse_skip = 1'b0;
     enter_close = 1'b0;
-    enter_unwind = 1'b0;
-    finish_unwind = 1'b0;
 
     if (state == STACK_CLOSE) begin
       token_leaf = null_leaf;
@@ -444,10 +495,6 @@ module lane_stack #(
       set_leaf = null_found && token_ready;
       set_index = null_leaf;
       pop_frame = !null_found || (last_null && token_ready);
-    end else if (state == STACK_UNWIND) begin
-      finish_unwind = (level == 4'd0);
-      pop_frame = begin_close && no_nulls;
-      enter_close = begin_close && !no_nulls;
     end else if (close_pending) begin
       pop_frame = no_nulls;
       enter_close = !no_nulls;
@@ -488,6 +535,8 @@ module lane_stack #(
             new_top.counted = 1'b1;
             new_top.accepted = 1'b1;
           end
+          if (base_level != 4'd0)
+            new_frame.unwind_to = outer_clear ? base_level : base.unwind_to;
         end
 
         EVENT_CLOSE: begin
@@ -542,7 +591,8 @@ module lane_stack #(
           need_token = value_active;
           token_len = ABORTED;
           commit = !need_token || token_ready;
-          enter_unwind = 1'b1;
+          pop_frame = commit && !top_nulls;
+          enter_close = commit && top_nulls;
           next_target_valid = 1'b0;
         end
       endcase
@@ -621,8 +671,8 @@ module lane_stack #(
       written <= '0;
     end else begin
       skip <= pulse_skip && commit;
-      malformed <= finish_unwind && !fail_deep;
-      deep <= finish_unwind && fail_deep;
+      malformed <= finish_unwind && !finish_deep;
+      deep <= finish_unwind && finish_deep;
       written <= (written & ~(commit ? clear_mask : '0)) | set_mask;
 
       if (set_pending)
@@ -645,7 +695,7 @@ module lane_stack #(
       else if (pop_twice)
         level <= level - 4'd2;
       else if (pop_frame)
-        level <= (commit && record_step) ? 4'd0 : level - 4'd1;
+        level <= (commit && record_step) ? 4'd0 : pop_level;
       else if (commit && record_step)
         level <= base_level;
 
@@ -664,6 +714,10 @@ module lane_stack #(
         close_all <= base.array;
         close_rep <= base.context_rep;
         close_def <= base.defn;
+      end else if (next_close) begin
+        close_all <= below.array;
+        close_rep <= below.context_rep;
+        close_def <= below.defn;
       end else if (state == STACK_CLOSE && token_valid && close_all) begin
         close_from <= close_from + 9'd1;
       end
@@ -684,25 +738,16 @@ module lane_stack #(
 
       case (state)
         STACK_RUN: begin
-          if (commit && enter_unwind) begin
-            state <= STACK_UNWIND;
-            fail_deep <= event_flag;
-          end else if (enter_close) begin
+          if (enter_close || next_close) begin
             state <= STACK_CLOSE;
-            return_unwind <= 1'b0;
+            return_unwind <= unwinding;
           end
-        end
-        STACK_CLOSE: begin
-          if (pop_frame)
-            state <= return_unwind ? STACK_UNWIND : STACK_RUN;
+          if (commit && event_fail)
+            fail_deep <= event_flag;
         end
         default: begin
-          if (finish_unwind) begin
+          if (pop_frame && !next_close)
             state <= STACK_RUN;
-          end else if (enter_close) begin
-            state <= STACK_CLOSE;
-            return_unwind <= 1'b1;
-          end
         end
       endcase
     end
