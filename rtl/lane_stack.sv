@@ -695,7 +695,7 @@ module lane_stack #(
       else if (pop_twice)
         level <= level - 4'd2;
       else if (pop_frame)
-        level <= (commit && record_step) ? 4'd0 : pop_level;
+        level <= pop_level;
       else if (commit && record_step)
         level <= base_level;
 
