@@ -14,6 +14,7 @@ import shutil
 import subprocess
 import sys
 from pathlib import Path
+from typing import NamedTuple, Optional
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
@@ -33,12 +34,14 @@ MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "macros")
     + ["tb/cells/ICGx1_ASAP7_75t_R.v"]
 HARNESS = "tests/unit/lane/lane_tb.sv"
 CHUNK_BYTES = 8
+CHUNK_WIDTHS = {}                       # cases built at another chunk width, by name
 RTL_FOLDER = ROOT / "rtl"
 
 
-def build(simulator):
+def build(simulator, chunk_bytes):
     BUILD.mkdir(parents=True, exist_ok=True)
     files = [str(RTL_FOLDER / Path(name).name) for name in RTL] + MODELS + [HARNESS]
+    width = [] if chunk_bytes == CHUNK_BYTES else ["-GCHUNK_BYTES=%d" % chunk_bytes]
     if simulator == "four-state":
         # The four-state simulator's command line is kept with the other tool settings.
         command = os.environ.get("FOUR_STATE_SIM")
@@ -46,11 +49,11 @@ def build(simulator):
             raise SystemExit("lane: FOUR_STATE_SIM is not set; run this through make unit-lane")
         listing = BUILD / "files.f"
         listing.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
-        return shlex.split(command) + ["-f", str(listing), "--top", "lane_tb", "--seed", "1"]
-    folder = BUILD / "obj"
+        return shlex.split(command) + width + ["-f", str(listing), "--top", "lane_tb", "--seed", "1"]
+    folder = BUILD / ("obj" if not width else "obj_%d" % chunk_bytes)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "lane_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
-               "--Mdir", str(folder), "-o", "lane_tb"] + [str(ROOT / name) for name in files]
+               "--Mdir", str(folder), "-o", "lane_tb"] + width + [str(ROOT / name) for name in files]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stderr.write(result.stdout + result.stderr)
@@ -71,9 +74,9 @@ def stimulus(schema, beats, bursts=()):
     return "\n".join(lines) + "\n"
 
 
-def model_output(schema_path, stream_path):
+def model_output(schema_path, stream_path, chunk_bytes):
     result = subprocess.run([sys.executable, str(ROOT / "model" / "shr_model.py"), "tokens",
-                             str(schema_path), str(stream_path), "--chunk-bytes", str(CHUNK_BYTES)],
+                             str(schema_path), str(stream_path), "--chunk-bytes", str(chunk_bytes)],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError("model: " + result.stderr.strip())
@@ -111,10 +114,9 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     beats = parse_stream(stream_path.read_text())
     work = BUILD / "runs" / name
     work.mkdir(parents=True, exist_ok=True)
-    records = RATE_BURSTS.get(name, [])
-    starts = burst_starts(stream_path, len(records)) if records else ()
-    (work / "stimulus.txt").write_text(stimulus(schema, beats, starts))
-    expected = model_output(schema_path, stream_path)
+    timed = TIMED.get(name, [])
+    (work / "stimulus.txt").write_text(stimulus(schema, beats, {burst.start for burst in timed}))
+    expected = model_output(schema_path, stream_path, CHUNK_WIDTHS.get(name, CHUNK_BYTES))
     if fault == "expected" and name.startswith("two_key"):
         expected = corrupt(expected)
     command = runner + ["+stimulus=%s" % (work / "stimulus.txt"), "+output=%s" % (work / "output.txt")]
@@ -146,25 +148,27 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
         note += ", %d two-key steps" % nested
         if nested == 0:
             return False, note + " (the case never takes the two-key step)", nested
-    if records:
-        return check_bursts(note, records, bursts, fault)
+    if timed:
+        return check_bursts(note, timed, bursts, fault)
     return True, note, nested
 
 
-def check_bursts(note, records, bursts, fault):
-    """Each burst must take the two-key step once a record and meet both cycle bounds."""
+def check_bursts(note, timed, bursts, fault):
+    """Each burst must meet both cycle bounds, and take the two-key step as often as it should."""
     slack = -1 if fault == "tight" else 0
-    if len(bursts) != len(records):
-        return False, note + ", %d bursts timed of %d" % (len(bursts), len(records)), None
+    if len(bursts) != len(timed):
+        return False, note + ", %d bursts timed of %d" % (len(bursts), len(timed)), None
     misses = []
-    for number, ((beats, accepted, cycles, nested), count) in enumerate(zip(bursts, records), 1):
-        if nested != count:
-            misses.append("burst %d took %d two-key steps for %d records" % (number, nested, count))
-        if accepted > beats - 1 + slack:
-            misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, beats - 1 + slack))
-        if cycles > beats + RATE_ALLOWANCE + slack:
+    for number, ((beats, accepted, cycles, nested), burst) in enumerate(zip(bursts, timed), 1):
+        plan = beats if burst.cycles is None else burst.cycles
+        if burst.nested is not None and nested != burst.nested:
+            misses.append("burst %d took %d two-key steps for %d records" % (number, nested, burst.nested))
+        if accepted > plan - 1 + slack:
+            misses.append("burst %d took %d cycles to its last beat (bound %d)" % (number, accepted, plan - 1 + slack))
+        allowance = RATE_ALLOWANCE + burst.latency
+        if cycles > plan + allowance + slack:
             misses.append("burst %d took %d cycles to its last token (bound %d)"
-                          % (number, cycles, beats + RATE_ALLOWANCE + slack))
+                          % (number, cycles, plan + allowance + slack))
     for beats, accepted, cycles, nested in bursts:
         note += ", burst of %d beats: last beat after %d cycles, last token after %d" % (beats, accepted, cycles)
     if misses:
@@ -341,7 +345,14 @@ def nested_cases(count, seed, flat=False):
 # emits no null. The burst is a document sent to an idle lane after a
 # warm-up document that reads every key into the lookup cache.
 RATE_ALLOWANCE = 6                      # register stages from the ingest port to the token port, less one
-RATE_BURSTS = {}                        # records in each burst, by case name
+TIMED = {}                              # timed bursts, by case name
+
+
+class Burst(NamedTuple):
+    start: int                          # index of its first beat in the stream
+    nested: Optional[int]               # two-key steps it must take, or None
+    cycles: Optional[int]               # cycles the rate condition gives it, or None for one a beat
+    latency: int = 0                    # registers its last output passes beyond a token's
 
 
 def rate_value(rng, room, number):
@@ -394,20 +405,134 @@ def rate_cases(seed, fault=None):
             burst += rate_record(rng, order, [number(record, index) for index in range(width)])
         stream_path = folder / (name + ".stream.json")
         stream_path.write_text(json.dumps({"documents": [burst] if fault == "cold" else [warm, burst]}))
-        RATE_BURSTS[name] = [count]
+        start = len(document_beats(warm.encode("latin-1"))) if fault != "cold" else 0
+        TIMED[name] = [Burst(start, count, None)]
         cases.append((name, schema_path, stream_path))
     return cases
 
 
-def burst_starts(stream_path, count):
-    """Index of the first beat of each of the last count documents."""
-    documents = json.loads(stream_path.read_text())["documents"]
-    starts = []
-    index = 0
-    for document in documents:
-        starts.append(index)
-        index += len(document_beats(document.encode("latin-1")))
-    return set(starts[-count:])
+# COST CASES
+# Bursts whose beats take more than a cycle each by the rate condition. Each
+# case is written as a stream of 16-byte beats with tlast set where it says,
+# after a warm-up that reads every key into the lookup cache, and its bound
+# adds up the cycles that the rate condition gives the burst.
+def plan_cycles(beats, steps=0, nulls=0, closes=0, tlasts=0):
+    """Cycles for a burst: one a beat, and one for each further step, null,
+    second close with a clear leaf and tlast that leaves a record open."""
+    return beats + steps + nulls + closes + tlasts
+
+
+def pad(text):
+    return text.ljust(16)
+
+
+def write_beats(path, beats):
+    rows = []
+    for text, last in beats:
+        data = text.encode("latin-1")
+        if len(data) != 16:
+            raise RuntimeError("cost case: beat %r is not 16 bytes" % text)
+        rows.append(["%032x" % int.from_bytes(data, "little"), "ffff", int(last)])
+    path.write_text(json.dumps({"beats": rows}))
+
+
+def cost_case(name, schema, warm, burst, cycles, chunk_bytes=CHUNK_BYTES, latency=0):
+    folder = BUILD / "cost"
+    folder.mkdir(parents=True, exist_ok=True)
+    schema_path = folder / (name + ".schema.json")
+    schema_path.write_text(json.dumps(schema))
+    stream_path = folder / (name + ".stream.json")
+    write_beats(stream_path, warm + burst)
+    TIMED[name] = [Burst(len(warm), None, cycles, latency)]
+    if chunk_bytes != CHUNK_BYTES:
+        CHUNK_WIDTHS[name] = chunk_bytes
+    return name, schema_path, stream_path
+
+
+def cost_cases():
+    cases = []
+    record = pad('{"k":1}')
+    warm = [(record, True)]
+
+    # Nulls at a close
+    for nulls in (1, 3, 10):
+        schema = {"k": "leaf"}
+        schema.update(("m%d" % index, "leaf") for index in range(nulls))
+        cases.append(cost_case("cost_nulls_%d" % nulls, schema, warm, [(record, False)] * 24,
+                               plan_cycles(beats=24, nulls=24 * nulls)))
+    pair = {"k": "leaf", "m": "leaf"}
+    cases.append(cost_case("cost_close_alone", pair, warm, [(pad('{"k":1'), False), (pad("}"), False)] * 12,
+                           plan_cycles(beats=24, nulls=12)))
+    cases.append(cost_case("cost_empty", pair, warm, [(pad("{}"), False)] * 16,
+                           plan_cycles(beats=16, steps=16, nulls=32)))
+    twice = pad('{"r":{"k":1}}')
+    cases.append(cost_case("cost_close_twice", {"r": {"k": "leaf"}, "m": "leaf"}, [(twice, True)],
+                           [(twice, False)] * 16, plan_cycles(beats=16, steps=16, closes=16, nulls=16)))
+
+    # Values of several chunks in one beat
+    # Each value beat holds a key and a string that ends in it, and takes a
+    # step for each chunk of the string. The 24 keys cycle through the eight
+    # cache entries, so every key is read from the trie, once. That costs no
+    # cycle of rate, but the trie's read register lies between the key and
+    # result queues.
+    letters = "abcdefghijklmnopqrstuvwx"
+    schema = {letter: "leaf" for letter in letters}
+    for chunk_bytes, lengths in ((8, [9]), (4, [5, 6, 7, 8, 9])):
+        record = [(pad("{"), False)]
+        steps = 0
+        for index, letter in enumerate(letters):
+            length = lengths[index % len(lengths)]
+            end = "}" if letter == letters[-1] else ","
+            record.append((pad('"%s":"%s"%s' % (letter, letter * length, end)), False))
+            steps += (length + chunk_bytes - 1) // chunk_bytes - 1
+        warm = record[:-1] + [(record[-1][0], True)]
+        name = "cost_chunks" if chunk_bytes == 8 else "cost_chunks_%d" % chunk_bytes
+        cases.append(cost_case(name, schema, warm, record * 2, plan_cycles(beats=50, steps=2 * steps), chunk_bytes,
+                               latency=1))
+
+    # A value that goes on from the last beat with a part-filled chunk and
+    # runs over several chunks in the next, where it ends.
+    for chunk_bytes, first, rest in ((8, '{   "a":"abcdefg', 'hijklmnopq"}'), (4, '{       "a":"abc', 'defghijklm"}')):
+        record = [(pad(first), False), (pad(rest), False)]
+        length = len(first) - first.index(':"') - 2 + len(rest) - 2
+        steps = (length + chunk_bytes - 1) // chunk_bytes - 1
+        name = "cost_fill" if chunk_bytes == 8 else "cost_fill_%d" % chunk_bytes
+        cases.append(cost_case(name, {"a": "leaf"}, [record[0], (record[1][0], True)], record * 12,
+                               plan_cycles(beats=24, steps=12 * steps), chunk_bytes))
+
+    # Whole records in tlast beats
+    # Documents of 1, 2 and 4 beats, each beat a whole record. A tlast beat
+    # that leaves nothing open costs no cycle.
+    whole = pad('{"k":1}')
+    for size in (1, 2, 4):
+        burst = [(whole, (index + 1) % size == 0) for index in range(24)]
+        cases.append(cost_case("cost_tlast_%d" % size, {"k": "leaf"}, [(whole, True)], burst, plan_cycles(beats=24)))
+
+    # Records left open by tlast
+    # Documents of two beats whose tlast leaves the record open, with the
+    # open frames and the leaves still clear as each case says. The tlast
+    # costs a cycle and each null of the unwind one more. A burst ends with
+    # the malformed pulse, which passes the stack's status register and the
+    # partition's where a token passes the token register alone.
+    early = {
+        # all leaves written, the root open
+        "cost_early": ({"a": "leaf", "b": "leaf", "c": "leaf"}, '{"a":1,"b":2,', '"c":3', 1, 0),
+        # three open frames, no null
+        "cost_early_nested": ({"r": {"s": {"a": "leaf"}}}, '{"r":{"s":{"a":1', "", 2, 0),
+        # a null in the inner frame and one in the root
+        "cost_early_nulls": ({"r": {"a": "leaf", "b": "leaf", "e": "leaf"}, "d": "leaf"},
+                             '{"r":{"a":1,', '"b":2', 1, 2),
+        # nulls in the inner frame and the root, none in the frame between
+        "cost_early_gap": ({"r": {"a": "leaf", "s": {"b": "leaf", "c": "leaf"}}, "d": "leaf"},
+                           '{"r":{"a":1,', '"s":{"b":2', 2, 2),
+        # two skipped frames over a root with two clear leaves
+        "cost_early_skip": ({"a": "leaf", "b": "leaf"}, '{"zz":{"y":{', '"q":1', 1, 2),
+    }
+    for name, (schema, first, second, steps, nulls) in early.items():
+        document = [(pad(first), False), (pad(second), True)]
+        cases.append(cost_case(name, schema, document, document * 12,
+                               plan_cycles(beats=24, steps=12 * steps, nulls=12 * nulls, tlasts=12), latency=1))
+    return cases
 
 
 def patched_rtl(patch):
@@ -463,15 +588,19 @@ def main():
     if not arguments.case:
         cases += nested_cases(arguments.nested, arguments.seed, flat=arguments.fault == "flat")
         cases += rate_cases(arguments.seed, arguments.fault)
+        cases += cost_cases()
     if arguments.only:
         cases = [case for case in cases if arguments.only in case[0]]
     if not cases:
         raise SystemExit("lane: no case to run")
 
-    runner = build(arguments.simulator)
+    runners = {}
+    for width in sorted({CHUNK_WIDTHS.get(name, CHUNK_BYTES) for name, _, _ in cases}):
+        runners[width] = build(arguments.simulator, width)
     passed = failed = 0
     nested_total = 0
     for name, schema_path, stream_path in cases:
+        runner = runners[CHUNK_WIDTHS.get(name, CHUNK_BYTES)]
         try:
             ok, note, nested = run_case(runner, name, schema_path, stream_path, arguments.plusarg, arguments.fault)
         except (RuntimeError, ValueError, StreamError, SchemaError) as error:
