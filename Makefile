@@ -247,7 +247,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
+	ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane unit-bridge \
 	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
@@ -840,6 +840,16 @@ LANE_PATCH ?=
 
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--fault $(LANE_FAULT)) $(if $(LANE_PATCH),--patch $(LANE_PATCH))
+
+# make unit-bridge BRIDGE_SIM=four-state. BRIDGE_FAULT=no_resets or
+# no_captures makes every run fail, and BRIDGE_PATCH=FILE runs the harnesses
+# on a patched copy of rtl/ in the build folder.
+BRIDGE_SIM ?= verilator
+BRIDGE_FAULT ?=
+BRIDGE_PATCH ?=
+
+unit-bridge:
+	python3 tests/unit/bridge/run_bridge.py --simulator $(BRIDGE_SIM) --build $(BUILD)/unit/bridge $(if $(BRIDGE_FAULT),--fault $(BRIDGE_FAULT)) $(if $(BRIDGE_PATCH),--patch $(BRIDGE_PATCH))
 
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
