@@ -118,13 +118,19 @@ module status_bridge (
     .q   (core_acknowledge)
   );
 
+  // rst_n holds an open snapshot, because the hclk side may be capturing
+  // it, and clears it once it is acknowledged, so that the reset never
+  // changes the data or the request's phase under a capture. An unknown
+  // acknowledge after power-up takes the clearing branch.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (snapshot_request != core_acknowledge) begin
+      // open, held for the hclk side
+    end else if (!rst_n) begin
       snapshot_request <= 1'b0;
       snapshot_malformed <= 8'd0;
       snapshot_deep <= 8'd0;
       snapshot_skipped <= 128'd0;
-    end else if (snapshot_request == core_acknowledge) begin
+    end else begin
       snapshot_request <= ~snapshot_request;
       snapshot_malformed <= malformed;
       snapshot_deep <= deep;
@@ -134,6 +140,10 @@ module status_bridge (
   end
 
   // SNAPSHOT, HCLK SIDE
+  // The acknowledge follows the synchronized request in every cycle, and
+  // has no reset, so that hresetn leaves the handshake's phase alone. A
+  // request that arrives during hresetn is acknowledged without a capture,
+  // and the next snapshot follows it.
   logic fabric_request;
 
   sync_cell u_request_sync (
@@ -142,14 +152,15 @@ module status_bridge (
     .q   (fabric_request)
   );
 
+  always_ff @(posedge hclk)
+    snapshot_acknowledge <= fabric_request;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      snapshot_acknowledge <= 1'b0;
       fabric_malformed <= 8'd0;
       fabric_deep <= 8'd0;
       fabric_skipped <= 128'd0;
     end else if (fabric_request != snapshot_acknowledge) begin
-      snapshot_acknowledge <= fabric_request;
       fabric_malformed <= snapshot_malformed;
       fabric_deep <= snapshot_deep;
       fabric_skipped <= snapshot_skipped;
