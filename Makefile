@@ -841,9 +841,9 @@ LANE_PATCH ?=
 unit-lane:
 	python3 tests/unit/lane/run_lane.py --simulator $(LANE_SIM) --build $(BUILD)/unit/lane $(if $(LANE_FAULT),--fault $(LANE_FAULT)) $(if $(LANE_PATCH),--patch $(LANE_PATCH))
 
-# make unit-bridge BRIDGE_SIM=four-state. BRIDGE_FAULT=no_resets or
-# no_captures makes every run fail, and BRIDGE_PATCH=FILE runs the harnesses
-# on a patched copy of rtl/ in the build folder.
+# make unit-bridge BRIDGE_SIM=four-state. BRIDGE_FAULT=no_resets,
+# no_captures or tight makes every run fail, and BRIDGE_PATCH=FILE runs the
+# harnesses on a patched copy of rtl/ in the build folder.
 BRIDGE_SIM ?= verilator
 BRIDGE_FAULT ?=
 BRIDGE_PATCH ?=

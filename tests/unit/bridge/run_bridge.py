@@ -24,6 +24,7 @@ CLOCKS = [(1.0246, 2.5), (1.0, 2.4417), (0.98, 2.5), (0.909, 2.5)]
 HCLK_PHASE = 0.37
 RESETS = ["fabric", "core"]
 TIMEOUT = 900
+TIGHT_LAG = 4                           # clk cycles, under one round of the snapshot handshake
 
 # Counts that fail a run, and counts that must not be zero.
 FAILURES = {
@@ -124,9 +125,10 @@ def main():
     parser.add_argument("--build", type=Path, help="folder for the harnesses and their runs (build/unit/bridge)")
     parser.add_argument("--pulses", type=int, default=4000, help="reset pulses in each run")
     parser.add_argument("--only", help="run the runs whose name contains this")
-    parser.add_argument("--fault", choices=["no_resets", "no_captures"],
-                        help="see the runs fail: give no reset pulse, or capture nothing (hresetn held low in the "
-                             "status runs, no command issued in the command runs; rst_n runs only)")
+    parser.add_argument("--fault", choices=["no_resets", "no_captures", "tight"],
+                        help="see the runs fail: give no reset pulse, capture nothing (hresetn held low in the "
+                             "status runs, no command issued in the command runs; rst_n runs only), or allow a "
+                             "snapshot lag of %d clk cycles (status runs only)" % TIGHT_LAG)
     parser.add_argument("--patch", type=Path,
                         help="run on a copy of rtl/ with this patch applied, built in a folder of its own")
     arguments = parser.parse_args()
@@ -142,6 +144,8 @@ def main():
         for reset in RESETS:
             if arguments.fault == "no_captures" and reset != "core":
                 continue
+            if arguments.fault == "tight" and harness != "status":
+                continue
             for clk_ns, hclk_ns in CLOCKS:
                 name = "%s_%s_%s_%s" % (harness, reset, clk_ns, hclk_ns)
                 plusargs = ["+reset=" + reset, "+clk_ns=%g" % clk_ns, "+hclk_ns=%g" % hclk_ns,
@@ -150,6 +154,8 @@ def main():
                     plusargs[-1] = "+pulses=0"
                 elif arguments.fault == "no_captures":
                     plusargs.append("+fabric_held" if harness == "status" else "+silent")
+                elif arguments.fault == "tight":
+                    plusargs.append("+lag_cycles=%d" % TIGHT_LAG)
                 runs.append((harness, name, plusargs))
     if arguments.only:
         runs = [entry for entry in runs if arguments.only in entry[1]]

@@ -11,8 +11,8 @@ module status_tb;
   int    pulses = 4000;
   int    seed = 1;
   bit    fabric_held = 1'b0;               // hresetn low throughout, so nothing is captured
+  int    lag_cycles = 30;                  // snapshot lag allowed, in clk cycles
 
-  localparam int LAG_CYCLES = 30;          // snapshot lag allowed, in clk cycles
   localparam int HISTORY = 256;            // clk cycles of core counts kept
 
   logic clk = 1'b0;
@@ -207,7 +207,7 @@ module status_tb;
       end
       // Captures go on outside the resets.
       if (hresetn && rst_n) begin
-        assert ($realtime - waiting_since <= LAG_CYCLES * clk_period) else begin
+        assert ($realtime - waiting_since <= lag_cycles * clk_period) else begin
           stalls++;
           waiting_since = $realtime;
         end
@@ -293,6 +293,7 @@ module status_tb;
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("pulses=%d", pulses));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lag_cycles=%d", lag_cycles));
     fabric_held = $test$plusargs("fabric_held");
     if (reset_kind != "fabric" && reset_kind != "core")
       $fatal(1, "+reset=%s is neither fabric nor core", reset_kind);
