@@ -268,7 +268,11 @@ Clocks and crossings
   settle before the synchronized request can select them.
 - ``core_ready``, ``idle`` and ``ingest_enabled`` cross to ``hclk`` through a
   ``sync_cell`` each. The status snapshot (sticky bits and skipped counters)
-  crosses by a second request and acknowledge handshake.
+  crosses by a second request and acknowledge handshake, of two phases.
+  Neither reset alone may move its phase under a capture, so its
+  acknowledge follows the synchronized request in every ``hclk`` cycle and
+  has no reset, and ``rst_n`` clears the snapshot only once the hclk side
+  has acknowledged it.
 
 Resets
 ------
