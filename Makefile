@@ -247,7 +247,7 @@ sim: $(BUILD)/sim/files.f
 # TARGETS
 .PHONY: synth-lane synth-top synth-trial synth-unit floorplan-lane place-lane abstract-lane abstract-lane-placed \
 	floorplan-top place-top equiv-lane equiv-lane-synth sim ci clean \
-	ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane \
+	ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck ci-layout ci-floorplan ci-early-lane ci-early-top xcheck unit-lane unit-bridge \
 	cts-lane route-lane gds-lane cts-top route-top gds-top scan-lane scan-top
 
 synth-lane: $(LANE)/synth.v
@@ -865,6 +865,17 @@ placed-workload:
 	  $(if $(PLACED_FAULT),--fault $(PLACED_FAULT))
 
 .PHONY: placed-workload
+
+# BRIDGE UNIT HARNESSES
+# make unit-bridge BRIDGE_SIM=four-state. BRIDGE_FAULT=no_resets,
+# no_captures or tight makes every run fail, and BRIDGE_PATCH=FILE runs the
+# harnesses on a patched copy of rtl/ in the build folder.
+BRIDGE_SIM ?= verilator
+BRIDGE_FAULT ?=
+BRIDGE_PATCH ?=
+
+unit-bridge:
+	python3 tests/unit/bridge/run_bridge.py --simulator $(BRIDGE_SIM) --build $(BUILD)/unit/bridge $(if $(BRIDGE_FAULT),--fault $(BRIDGE_FAULT)) $(if $(BRIDGE_PATCH),--patch $(BRIDGE_PATCH))
 
 # SCAN SHIFT
 # make scan-lane, make scan-top, and SCAN_FAULT=cut:3 or SCAN_FAULT=swap:64,70
