@@ -91,3 +91,4 @@ speed909_0d03a14_shr_top,speed grade 909 ps,-0.0561,-25.024,0.0296,,,
 speed909_0d03a14_flat,speed grade 909 ps,-0.0604,-1011.647,0.0281,,,
 signoff_5ae112f_shr_lane,sign-off release bars,0.0385,0.000,0.0107,,0,5832
 signoff_5ae112f_shr_top,sign-off release bars,0.0410,0.000,0.0093,,0,7418
+synth_a1948d7_shr_top,synthesis,0.001,,,,,4148
