@@ -736,7 +736,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_STEPS := build-lane build-top signoff-shr_lane signoff-shr_top scan-lane scan-top xcheck \
 	flat-timing clock-report-lane clock-report-top check-layout-lane check-layout-top check-pins-lane check-pins-top latency \
 	check-layout-top-eco eco-base-top eco-base-faults-top $(if $(ECO),eco-windows-top) \
-	bench-period bench-saturate period-check
+	bench-period bench-saturate period-check unit-lane unit-bridge lane-shapes placed-workload
 
 build-lane: gds-lane abstract-lane
 build-top: gds-top abstract-top $(if $(ECO),eco-source-top eco-synth-top eco-top eco-gds-top eco-views-top)
@@ -771,7 +771,7 @@ signoff:
 # Each step runs even when an earlier one failed, and the last line counts
 # them. Sign-off verdicts of OPEN (misses listed in signoff/pending) pass.
 CI_STEPS := ci-model ci-bench-lane ci-bench-top ci-bench-period ci-bench-saturate ci-coverage ci-mutants ci-xcheck \
-	ci-layout ci-floorplan ci-early-lane ci-early-top
+	ci-layout ci-floorplan ci-early-lane ci-early-top unit-lane unit-bridge
 
 ci:
 	@passed=0; failed=0; \
