@@ -353,3 +353,54 @@ These came from building the design and changed the plan.
        fixes for a faster grade.
      - ``make path-trace``, ``make flat-timing``,
        ``runs/port_setup_trace.rst``, ``runs/speed_grade_1g1.rst``
+   * - L16
+     - Four lane costs exceeded the plan's rate condition. A close that
+       emitted nulls took a cycle more than its nulls, a value of two
+       chunks in one beat took three cycles, a ``tlast`` beat that held a
+       whole record took two, and an early ``tlast`` took a cycle for the
+       failure, one for each open frame and one to pulse ``malformed``.
+     - moderate
+     - The stack pops a frame with its last null and unwinds a failed
+       document in one cycle and one more for each null. The field stage
+       sends a full chunk at once when its value goes on in the same beat,
+       and lets a ``tlast`` beat go at once when its step opens and closes
+       the record. Eighteen cost cases time each shape at the cycles the
+       condition gives it, with no slack, and each failed before its mend.
+     - ``make unit-lane`` (``cost_*``), ``tests/unit/lane/README.rst``
+   * - L17
+     - ``hresetn`` or ``rst_n`` alone reset one side of the status
+       snapshot's two-phase handshake, so with drifting clocks the ``hclk``
+       side captured the 144 snapshot flops within a ``clk`` period of a
+       change, against the crossing's one-period bound.
+     - serious
+     - The acknowledge follows the synchronized request in every ``hclk``
+       cycle and has no reset, and ``rst_n`` clears the snapshot only once
+       it is acknowledged. The command bridge's four-phase handshake showed
+       no such capture and is unchanged.
+     - ``make unit-bridge``, ``runs/status_bridge_reset.rst``
+   * - L18
+     - The top balanced its partition clock pins against the partition's
+       mean late arrival, while its own flops counted midway between early
+       and late, which put the partitions' flops about 9 ps ahead of the
+       top's at SS and spent that on every crossbar wire.
+     - minor
+     - The partition writes its midway mean beside its views, the top
+       balances against it, and the top's input hold margin fell from 16 to
+       10 ps. Flat timing now reports each copy's mean register arrival
+       against the top's.
+     - ``make flat-timing``, ``make clock-report-top``,
+       ``runs/release_1_5.rst``
+   * - L19
+     - The plan's rate condition is narrower than the requirements' one
+       beat a cycle for every beat of at most one token. Warm nested
+       records of two steps, keys past their home address, unknown keys
+       behind other entries and skipped long strings take more than a
+       cycle a beat, and the cluster figure was measured only on a schema
+       whose keys all sit at home.
+     - serious
+     - Not mended. The shapes and their rates are measured, the cluster
+       figure is measured on schemas placed as software places them, and
+       both are listed as misses against the requirements in the plan and
+       the README.
+     - ``make lane-shapes``, ``make placed-workload``,
+       ``runs/lane_rate.rst``
