@@ -832,8 +832,9 @@ clean:
 
 # UNIT HARNESSES
 # make unit-lane LANE_SIM=four-state. LANE_FAULT=expected or flat makes the
-# two-key cases fail, and cold, null or tight the rate cases. LANE_PATCH=FILE
-# runs the cases on a patched copy of rtl/ in the build folder.
+# two-key cases fail, cold, null or tight the rate cases, and unchecked every
+# case. LANE_PATCH=FILE runs the cases on a patched copy of rtl/ in the build
+# folder.
 LANE_SIM ?= verilator
 LANE_FAULT ?=
 LANE_PATCH ?=

@@ -200,6 +200,12 @@ module lane_tb #(
     end
   endtask
 
+  task automatic end_window();
+    if (window_beat >= 0)
+      $fdisplay(output_file, "idle %0d %0d %0d %0d", window_beat, window_beat + IDLE_LAG, window_last, idle_high);
+    window_beat = -1;
+  endtask
+
   task automatic end_burst();
     if (burst_open)
       $fdisplay(output_file, "burst %0d %0d %0d %0d", burst_beats, burst_last - burst_first,
@@ -260,6 +266,7 @@ module lane_tb #(
       end else if (word == "burst") begin
         wait_idle(8);
         #0.1;
+        end_window();
         end_burst();
         burst_open = 1'b1;
         burst_first = -1;
@@ -279,6 +286,7 @@ module lane_tb #(
     end
 
     wait_idle(40);
+    end_window();
     end_burst();
     $fdisplay(output_file, "cycles %0d beats %0d", last_token_cycle - first_beat, beats);
     $fdisplay(output_file, "nested %0d", nested_steps);
@@ -322,6 +330,31 @@ module lane_tb #(
   always @(posedge clk) begin
     if (xout_valid || sts_skip || sts_malformed || sts_deep)
       last_token_cycle <= cycle;
+  end
+
+  // IDLE CHECK
+  // sts_idle is registered from the L0 FIFO's count, so a beat taken in
+  // cycle c first holds it low in c + 2, and the window opens there. A status
+  // pulse is registered beside sts_idle and is not held in the partition
+  // once it reaches that register, so the window closes at the last token or
+  // one cycle before the last status pulse. An X on sts_idle counts as high.
+  localparam int IDLE_LAG = 2;
+
+  longint window_beat = -1;             // cycle of the last beat taken
+  longint window_last = -1;
+  longint idle_high = -1;               // first cycle in the window with sts_idle not low
+
+  always @(posedge clk) begin
+    if (ing_tvalid) begin
+      window_beat = cycle;
+      idle_high = -1;
+    end else if (window_beat >= 0 && cycle >= window_beat + IDLE_LAG && idle_high < 0 && sts_idle !== 1'b0) begin
+      idle_high = cycle;
+    end
+    if (xout_valid)
+      window_last = cycle;
+    else if (sts_skip || sts_malformed || sts_deep)
+      window_last = cycle - 1;
   end
 
 endmodule

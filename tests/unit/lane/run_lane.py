@@ -89,6 +89,7 @@ def split(lines):
     figures = None
     nested = None
     bursts = []
+    windows = []
     for line in lines:
         line = line.strip()
         if not line:
@@ -102,11 +103,13 @@ def split(lines):
             nested = int(words[1])
         elif words[0] == "burst" and len(words) == 5:
             bursts.append(tuple(int(word) for word in words[1:]))
+        elif words[0] == "idle" and len(words) == 5:
+            windows.append(tuple(int(word) for word in words[1:]))
         elif len(words) == 6:
             tokens.append(" ".join(words))
         else:
             raise ValueError("unparsed line %r" % line)
-    return tokens, events, figures, nested, bursts
+    return tokens, events, figures, nested, bursts, windows
 
 
 def run_case(runner, name, schema_path, stream_path, options, fault=None):
@@ -129,8 +132,8 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     if result.returncode != 0 or not (work / "output.txt").exists():
         return False, "simulation failed, see %s" % (work / "sim.log"), None
     try:
-        got_tokens, got_events, figures, nested, bursts = split((work / "output.txt").read_text().split("\n"))
-        want_tokens, want_events, _, _, _ = split(expected)
+        got_tokens, got_events, figures, nested, bursts, windows = split((work / "output.txt").read_text().split("\n"))
+        want_tokens, want_events, _, _, _, _ = split(expected)
     except ValueError as error:
         return False, str(error), None
     if figures is None or nested is None:
@@ -144,6 +147,12 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     if got_events != want_events:
         return False, "events %s, model %s" % (got_events, want_events), nested
     note = "%d tokens, %d beats in %d cycles" % (len(want_tokens), figures[1], figures[0])
+    if fault == "unchecked":
+        windows = []
+    checked, idle_miss = check_idle(windows)
+    note += ", %d idle cycles checked" % checked
+    if idle_miss:
+        return False, note + " (" + idle_miss + ")", nested
     if name.startswith("two_key"):
         note += ", %d two-key steps" % nested
         if nested == 0:
@@ -151,6 +160,19 @@ def run_case(runner, name, schema_path, stream_path, options, fault=None):
     if timed:
         return check_bursts(note, timed, bursts, fault)
     return True, note, nested
+
+
+def check_idle(windows):
+    """sts_idle must stay low from the last beat of each stream and burst to its last output."""
+    checked = 0
+    for beat, first, last, high in windows:
+        checked += max(0, last - first + 1)
+        if first <= high <= last:
+            return checked, ("sts_idle high in cycle %d, in the window from cycle %d to %d after the last beat "
+                             "in cycle %d" % (high, first, last, beat))
+    if checked == 0:
+        return checked, "no cycle checked for sts_idle"
+    return checked, None
 
 
 def check_bursts(note, timed, bursts, fault):
@@ -557,10 +579,10 @@ def main():
     parser.add_argument("--build", type=Path, help="folder for the harness and its runs (build/lane)")
     parser.add_argument("--nested", type=int, default=10, help="two-key step cases to add, each of %d documents"
                         % NESTED_DOCUMENTS)
-    parser.add_argument("--fault", choices=["expected", "flat", "cold", "null", "tight"],
+    parser.add_argument("--fault", choices=["expected", "flat", "cold", "null", "tight", "unchecked"],
                         help="see the checks fail: corrupt the model's stream or open no record in the two-key step "
-                             "(two_key cases), or leave out the warm-up, add a leaf that no record writes or "
-                             "tighten both bounds by a cycle (rate cases)")
+                             "(two_key cases), leave out the warm-up, add a leaf that no record writes or "
+                             "tighten both bounds by a cycle (rate cases), or drop the idle windows (every case)")
     parser.add_argument("--patch", type=Path,
                         help="run on a copy of rtl/ with this patch applied, built in a folder of its own")
     arguments = parser.parse_args()
@@ -570,8 +592,10 @@ def main():
     if arguments.patch:
         BUILD = BUILD / "patched"
         RTL_FOLDER = patched_rtl(arguments.patch.resolve())
-    if arguments.fault and not arguments.only:
-        arguments.only = "two_key" if arguments.fault in ("expected", "flat") else "rate"
+    if arguments.fault in ("expected", "flat") and not arguments.only:
+        arguments.only = "two_key"
+    elif arguments.fault in ("cold", "null", "tight") and not arguments.only:
+        arguments.only = "rate"
 
     cases = []
     if arguments.case:
