@@ -231,8 +231,8 @@ def measure(runner, shape, folder, fault):
     if not output.exists():
         raise Failure("%s: the harness left no output %s" % (shape.name, output))
     try:
-        tokens, events, figures, nested, bursts = run_lane.split(output.read_text().split("\n"))
-        want_tokens, want_events, _, _, _ = run_lane.split(expected)
+        tokens, events, figures, nested, bursts, _ = run_lane.split(output.read_text().split("\n"))
+        want_tokens, want_events, _, _, _, _ = run_lane.split(expected)
     except ValueError as error:
         raise Failure("%s: %s" % (shape.name, error))
     if figures is None or nested is None:
@@ -275,7 +275,7 @@ def main():
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
     print("lane-shapes: commit %s, CHUNK_BYTES %d, hash byte %d" % (commit.stdout.strip(), run_lane.CHUNK_BYTES, HASH_SEL))
-    runner = run_lane.build("verilator")
+    runner = run_lane.build("verilator", run_lane.CHUNK_BYTES)
     results = []
     problems = []
     for number, shape in enumerate(shapes):
