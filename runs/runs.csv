@@ -93,3 +93,5 @@ signoff_5ae112f_shr_lane,sign-off release bars,0.0385,0.000,0.0107,,0,5832
 signoff_5ae112f_shr_top,sign-off release bars,0.0410,0.000,0.0093,,0,7418
 lane_rate_10dae28,throughput,,,,,,
 synth_a1948d7_shr_top,synthesis,0.001,,,,,4148
+signoff_61347f4_shr_lane,sign-off,0.0385,0.000,0.0097,,0,5867
+signoff_61347f4_shr_top,sign-off,0.0378,0.000,0.0102,,0,7308
