@@ -148,20 +148,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   470.1, 477.7, 489.6 ps  272.3, 279.4, 293.9 ps
-``clk``, skew over the top's registers     19.4 ps                 21.7 ps
-``clk``, partition registers (means)       470.9 to 478.2 ps       283.6 to 286.6 ps
-``hclk``, registers, min, mean, max        150.5, 152.5, 153.9 ps  86.3, 89.0, 90.9 ps
+``clk``, top's registers, min, mean, max   455.4, 461.8, 473.5 ps  267.3, 271.4, 279.6 ps
+``clk``, skew over the top's registers     18.1 ps                 12.2 ps
+``clk``, partition registers (means)       463.7 to 474.9 ps       276.1 to 284.8 ps
+``hclk``, registers, min, mean, max        143.0, 145.5, 147.0 ps  82.3, 85.2, 86.8 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-477.7 ps at SS or 279.4 ps at FF, and of an ``hclk`` port plus 152.5 ps or
-89.0 ps. The port registers lie close to that mean: 2,955 ``clk`` port
-registers within 10.8 ps at SS and 14.6 ps at FF, and 320 ``hclk`` port
-registers within 2.0 ps and 2.7 ps.
+461.8 ps at SS or 271.4 ps at FF, and of an ``hclk`` port plus 145.5 ps or
+85.2 ps. The port registers lie close to that mean: 2,958 ``clk`` port
+registers within 11.7 ps at SS and 8.1 ps at FF, and 319 ``hclk`` port
+registers within 2.5 ps and 3.0 ps.
 
 The registers at the ports are these:
 
@@ -175,9 +175,16 @@ The registers at the ports are these:
   register flops. ``ahb_hreadyout`` and ``ahb_hresp`` are decoded from the
   state register, and ``ahb_hrdata`` comes through the read mux.
 
-The partitions' registers lie within 9.0 ps of the top's mean at SS and
-3.6 ps at FF, and within 14.4 ps of the top's port registers that face
-them, against 30 ps in the budgets.
+The partition row comes from flat timing, which reads both netlists and
+both sets of parasitics. The partitions' registers come 1.9 to 13.1 ps after
+the top's mean at SS and 4.7 to 13.3 ps after it at FF, against 30 ps in
+the budgets. The top balances each partition pin with the partition's
+midway mean arrival, which is written from a clock port without a driver,
+so it reads about 5 ps below the partition's insertion behind a real
+buffer. The clock report adds the partition's own insertion to the pin's
+arrival, and that insertion is measured behind the constraints' BUFx4
+driver, so it puts the partitions 10.5 to 24.7 ps after the top's mean
+at SS, and the top's port registers that face them within 29.7 ps.
 
 Resets and bring-up
 -------------------
@@ -311,41 +318,40 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-The flat timing of the 1.4 layouts lists the worst path through every
-port of the top (``make flat-timing``, Own checks of the routed levels,
-section Flat timing). Each budget holds at both corners.
+The flat timing of the layouts of commit ``fc96213`` lists the worst path
+through every port of the top (``make flat-timing``, Own checks of the
+routed levels, section Flat timing). Each budget holds at both corners.
 
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +44.7 ps       +296.7 ps      +116.7 ps    +49.9 ps
-``ing_tdata``             +119.8 ps      +308.3 ps      +83.3 ps     +35.2 ps
-``ing_tkeep``             +116.0 ps      +309.2 ps      +94.5 ps     +41.4 ps
-``ing_tlast``             +174.0 ps      +349.6 ps      +103.0 ps    +42.5 ps
-``ing_tready``            +180.8 ps      +369.5 ps      +136.0 ps    +52.7 ps
-``egr_tvalid``            +153.2 ps      +320.1 ps      +122.4 ps    +46.7 ps
-``egr_tdata``             +109.8 ps      +301.1 ps      +89.8 ps     +29.2 ps
-``egr_tlast``             +192.8 ps      +344.1 ps      +105.3 ps    +38.3 ps
-``egr_tready``            +56.1 ps       +241.7 ps      +89.0 ps     +39.9 ps
-``ahb_*`` inputs          +529.8 ps      +905.8 ps      +95.9 ps     +47.3 ps
-``ahb_hrdata``            +406.7 ps      +849.9 ps      +207.1 ps    +104.0 ps
-``ahb_hreadyout``         +980.7 ps      +1,126.2 ps    +222.1 ps    +109.3 ps
-``ahb_hresp``             +906.6 ps      +1,095.2 ps    +249.8 ps    +121.2 ps
-``hresetn``               +450.3 ps      +869.5 ps      +127.4 ps    +63.9 ps
-``scan_in``               +60.5 ps       +249.0 ps      +63.8 ps     +34.1 ps
-``scan_out``              +32.2 ps       +221.7 ps      +93.8 ps     +32.2 ps
-``rst_n``                 +365.2 ps      +694.0 ps      none         none
+``ing_tvalid``            +75.5 ps       +302.6 ps      +82.0 ps     +28.4 ps
+``ing_tdata``             +155.1 ps      +349.7 ps      +63.6 ps     +22.6 ps
+``ing_tkeep``             +169.6 ps      +352.3 ps      +74.0 ps     +29.2 ps
+``ing_tlast``             +209.0 ps      +377.6 ps      +84.7 ps     +30.1 ps
+``ing_tready``            +194.3 ps      +382.2 ps      +95.1 ps     +34.5 ps
+``egr_tvalid``            +164.9 ps      +321.2 ps      +112.2 ps    +49.8 ps
+``egr_tdata``             +129.7 ps      +312.7 ps      +105.8 ps    +43.1 ps
+``egr_tlast``             +169.1 ps      +326.9 ps      +89.6 ps     +41.8 ps
+``egr_tready``            +72.1 ps       +268.9 ps      +56.7 ps     +25.3 ps
+``ahb_*`` inputs          +608.4 ps      +946.1 ps      +72.8 ps     +33.5 ps
+``ahb_hrdata``            +452.3 ps      +878.3 ps      +219.1 ps    +101.7 ps
+``ahb_hreadyout``         +980.9 ps      +1,125.6 ps    +222.4 ps    +107.3 ps
+``ahb_hresp``             +872.3 ps      +1,075.5 ps    +248.6 ps    +119.0 ps
+``hresetn``               +668.6 ps      +959.4 ps      +84.2 ps     +40.0 ps
+``scan_in``               +46.9 ps       +252.3 ps      +64.5 ps     +29.1 ps
+``scan_out``              +12.2 ps       +216.8 ps      +61.8 ps     +21.1 ps
+``rst_n``                 +398.9 ps      +702.9 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The least setup of the
-top's own logic is on ``ing_tvalid`` (+44.7 ps at SS), from the port to
-the west bay's ``ing_tready[4]`` register, against +114.1 ps in 1.3. Five
-hold buffers of the top's repair stand on that path, where 1.3 had two
-(``runs/port_setup_trace.rst``). The worst path of the whole
-block, +30.6 ps at SS, lies inside partition ``u_lane_1``, and the least
-hold, +10.2 ps at FF, is a scan path inside the crossbar's input FIFO.
+top's own logic is on ``egr_tready`` (+72.1 ps at SS). The worst path of
+the whole block, +12.2 ps at SS, runs from the last flop of a partition's
+scan chain in ``u_lane_3`` to ``scan_out[24]`` under the functional
+mode's 500 ps output budget, and the least hold, +10.5 ps at FF, is a
+scan path inside a partition's stack.
 
 Spare cells and decap
 ---------------------
@@ -389,8 +395,8 @@ SDC        the constraints of both modes, func and      a capture mode
            shift, with their port budgets
 =========  ===========================================  ===============================================
 
-The partition's Liberty gives its ``clk`` a minimum period of 966.9 ps at
-SS, 773.8 ps at TT and 679.8 ps at FF. Every output is driven by a buffer
+The partition's Liberty gives its ``clk`` a minimum period of 965.6 ps at
+SS, 772.6 ps at TT and 682.5 ps at FF. Every output is driven by a buffer
 of its own, so no register path sees an output's load, and each figure is
 the period less the slack of the partition's worst register path (runs,
 "Port isolation"). At TT and FF that path is a memory's own, so those two
@@ -401,14 +407,15 @@ latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,
 derated by 10% for it, so every slack figure inside a partition that runs
 through a memory is an estimate. The mean flop arrival written beside the
-routed partition's views is 192.8 ps at SS, 144.8 ps at TT and 119.0 ps at
-FF, and the top's clock tree was balanced against it.
+routed partition's views, midway between early and late, is 175.1 ps at
+SS, 131.6 ps at TT and 107.8 ps at FF, and the top's clock tree was
+balanced against the SS figure.
 
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period is 960.0 ps at SS, 693.1 ps at TT and
-541.9 ps at FF, and its ``hclk`` minimum period 870.8 ps at SS. As in the
+shr_top"). Its ``clk`` minimum period is 959.9 ps at SS, 703.6 ps at TT and
+562.1 ps at FF, and its ``hclk`` minimum period 814.1 ps at SS. As in the
 partition, every output has a buffer of its own, so these are the top's
 register paths at any load up to the outputs' ``max_capacitance`` of
 184.32 fF. The attribute counts no port path and no path between the
