@@ -158,8 +158,8 @@ port paths have ample room.
 Results in flat timing
 ----------------------
 
-The figures below come from ``make flat-timing`` on the layouts of release
-1.3, in which every port of both levels has a buffer of its own. It
+The figures below come from ``make flat-timing`` on the layouts of commit
+``fc96213`` (release 1.5), in which every port of both levels has a buffer of its own. It
 times both levels as one design with the top's constraints, and lists for
 every partition port the worst setup and hold path through that port's pins
 on all eight copies. The functional mode is shown at the corner that binds
@@ -169,64 +169,65 @@ the worst path crosses.
 ===================  =====  ==============  ==========  =============  ==========
 Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
 ===================  =====  ==============  ==========  =============  ==========
-``ing_tvalid``       in     +145.0 ps       u_lane_7    +123.0 ps      u_lane_0
-``ing_tdata``        in     +169.3 ps       u_lane_3    +46.8 ps       u_lane_4
-``ing_tkeep``        in     +178.5 ps       u_lane_3    +51.0 ps       u_lane_0
-``ing_tlast``        in     +188.0 ps       u_lane_3    +48.2 ps       u_lane_0
-``ing_credit``       out    +207.3 ps       u_lane_3    +50.1 ps       u_lane_0
-``egr_tvalid``       out    +159.8 ps       u_lane_4    +81.9 ps       u_lane_7
-``egr_tdata``        out    +151.9 ps       u_lane_1    +29.7 ps       u_lane_3
-``egr_tlast``        out    +159.7 ps       u_lane_0    +36.5 ps       u_lane_3
-``egr_credit``       in     +224.6 ps       u_lane_4    +62.6 ps       u_lane_7
-``xout_valid``       out    +233.5 ps       u_lane_0    +64.8 ps       u_lane_2
-``xout_bank``        out    +145.1 ps       u_lane_0    +35.5 ps       u_lane_2
-``xout_column``      out    +268.9 ps       u_lane_0    +31.5 ps       u_lane_2
-``xout_rep``         out    +316.6 ps       u_lane_0    +67.7 ps       u_lane_2
-``xout_def``         out    +274.4 ps       u_lane_0    +34.2 ps       u_lane_5
-``xout_len``         out    +320.2 ps       u_lane_0    +30.3 ps       u_lane_5
-``xout_last``        out    +439.1 ps       u_lane_0    +31.9 ps       u_lane_5
-``xout_chunk``       out    +352.4 ps       u_lane_0    +15.8 ps       u_lane_5
-``xout_credit``      in     +384.3 ps       u_lane_0    +76.0 ps       u_lane_6
-``xin_valid``        in     +206.7 ps       u_lane_0    +92.4 ps       u_lane_2
-``xin_lane``         in     +285.8 ps       u_lane_3    +66.3 ps       u_lane_6
-``xin_column``       in     +322.8 ps       u_lane_7    +65.6 ps       u_lane_5
-``xin_rep``          in     +293.7 ps       u_lane_4    +69.2 ps       u_lane_6
-``xin_def``          in     +347.3 ps       u_lane_3    +58.4 ps       u_lane_1
-``xin_len``          in     +288.2 ps       u_lane_4    +60.5 ps       u_lane_2
-``xin_last``         in     +273.4 ps       u_lane_3    +69.6 ps       u_lane_2
-``xin_chunk``        in     +222.3 ps       u_lane_0    +57.7 ps       u_lane_5
-``xin_credit``       out    +435.2 ps       u_lane_0    +31.0 ps       u_lane_6
-``sch_valid``        in     +266.4 ps       u_lane_3    +85.3 ps       u_lane_1
-``sch_op``           in     +227.4 ps       u_lane_3    +94.4 ps       u_lane_1
-``sch_addr``         in     +175.3 ps       u_lane_3    +78.2 ps       u_lane_1
-``sch_data``         in     +169.1 ps       u_lane_3    +73.2 ps       u_lane_5
-``sch_ack``          out    +396.3 ps       u_lane_7    +49.4 ps       u_lane_5
-``sts_ready``        out    +350.6 ps       u_lane_7    +36.5 ps       u_lane_5
-``sts_idle``         out    +388.4 ps       u_lane_0    +38.6 ps       u_lane_2
-``sts_malformed``    out    +344.4 ps       u_lane_3    +45.0 ps       u_lane_5
-``sts_deep``         out    +388.0 ps       u_lane_7    +45.8 ps       u_lane_5
-``sts_skip``         out    +211.2 ps       u_lane_3    +38.4 ps       u_lane_5
-``rst_n``            in     +379.0 ps       u_lane_7    +74.7 ps       u_lane_2
-``scan_in``          in     +100.1 ps       u_lane_3    +37.2 ps       u_lane_4
-``scan_out``         out    +18.8 ps        u_lane_0    +71.0 ps       u_lane_6
+``ing_tvalid``       in     +44.1 ps        u_lane_3    +112.2 ps      u_lane_0
+``ing_tdata``        in     +40.5 ps        u_lane_2    +62.5 ps       u_lane_4
+``ing_tkeep``        in     +41.7 ps        u_lane_5    +65.6 ps       u_lane_0
+``ing_tlast``        in     +43.0 ps        u_lane_5    +66.1 ps       u_lane_4
+``ing_credit``       out    +100.5 ps       u_lane_7    +66.3 ps       u_lane_0
+``egr_tvalid``       out    +46.1 ps        u_lane_0    +104.5 ps      u_lane_7
+``egr_tdata``        out    +46.2 ps        u_lane_4    +56.9 ps       u_lane_3
+``egr_tlast``        out    +62.4 ps        u_lane_0    +68.2 ps       u_lane_3
+``egr_credit``       in     +160.7 ps       u_lane_4    +62.1 ps       u_lane_7
+``xout_valid``       out    +150.8 ps       u_lane_0    +77.1 ps       u_lane_2
+``xout_bank``        out    +90.5 ps        u_lane_4    +69.8 ps       u_lane_2
+``xout_column``      out    +300.5 ps       u_lane_0    +64.4 ps       u_lane_6
+``xout_rep``         out    +303.1 ps       u_lane_0    +68.4 ps       u_lane_2
+``xout_def``         out    +325.3 ps       u_lane_0    +59.0 ps       u_lane_6
+``xout_len``         out    +298.2 ps       u_lane_0    +57.5 ps       u_lane_2
+``xout_last``        out    +360.6 ps       u_lane_0    +63.7 ps       u_lane_2
+``xout_chunk``       out    +294.0 ps       u_lane_0    +53.2 ps       u_lane_2
+``xout_credit``      in     +496.5 ps       u_lane_0    +61.2 ps       u_lane_5
+``xin_valid``        in     +271.2 ps       u_lane_0    +71.2 ps       u_lane_6
+``xin_lane``         in     +308.1 ps       u_lane_3    +65.2 ps       u_lane_2
+``xin_column``       in     +285.6 ps       u_lane_4    +58.1 ps       u_lane_5
+``xin_rep``          in     +303.0 ps       u_lane_7    +60.6 ps       u_lane_5
+``xin_def``          in     +337.6 ps       u_lane_4    +66.1 ps       u_lane_2
+``xin_len``          in     +333.8 ps       u_lane_4    +63.0 ps       u_lane_2
+``xin_last``         in     +404.1 ps       u_lane_4    +62.4 ps       u_lane_5
+``xin_chunk``        in     +286.4 ps       u_lane_4    +62.2 ps       u_lane_2
+``xin_credit``       out    +428.2 ps       u_lane_4    +66.5 ps       u_lane_2
+``sch_valid``        in     +198.0 ps       u_lane_3    +87.8 ps       u_lane_5
+``sch_op``           in     +158.8 ps       u_lane_3    +77.3 ps       u_lane_1
+``sch_addr``         in     +176.2 ps       u_lane_3    +78.3 ps       u_lane_1
+``sch_data``         in     +58.5 ps        u_lane_3    +73.9 ps       u_lane_5
+``sch_ack``          out    +342.5 ps       u_lane_3    +73.6 ps       u_lane_5
+``sts_ready``        out    +351.6 ps       u_lane_3    +64.8 ps       u_lane_1
+``sts_idle``         out    +290.4 ps       u_lane_7    +70.0 ps       u_lane_2
+``sts_malformed``    out    +349.1 ps       u_lane_7    +66.2 ps       u_lane_1
+``sts_deep``         out    +353.4 ps       u_lane_7    +70.7 ps       u_lane_1
+``sts_skip``         out    +289.6 ps       u_lane_7    +61.3 ps       u_lane_5
+``rst_n``            in     +398.9 ps       u_lane_4    +78.1 ps       u_lane_6
+``scan_in``          in     +46.9 ps        u_lane_4    +63.3 ps       u_lane_7
+``scan_out``         out    +12.2 ps        u_lane_3    +86.9 ps       u_lane_6
 ===================  =====  ==============  ==========  =============  ==========
 
 No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
 ``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
-The whole design has +18.8 ps of setup at SS, on the ``scan_out[6]`` path
-of partition ``u_lane_0`` (+60.0 ps inside every partition copy,
-``u_string`` to ``u_depth``), and +2.6 ps of hold at FF, inside the top
-from ``scan_in[64]`` to the first flop of its chain. At the other corners
-the boundary has more room: at FF setup is at least +220.3 ps, and at SS
-hold is at least +68.0 ps. The shift mode gives at least 9,018.8 ps of
-setup at SS across the boundary, and the same hold as the functional mode.
-On the 1.1 layouts (``2a500ea``) the whole design had +17.6 ps of setup and
-+8.4 ps of hold, and on the 1.0 layouts (``f0a0c59``) +18.8 ps and +8.2 ps.
+The whole design has +12.2 ps of setup at SS, on the ``scan_out[24]`` path
+of partition ``u_lane_3`` (+25.5 ps inside the partition copies, in
+``u_lane_5`` from ``u_ingress`` to ``u_classify``), and +10.5 ps of hold at
+FF, on a scan path inside a partition's stack. At the other corners the
+boundary has more room: at FF setup is at least +216.8 ps, and at SS hold is
+at least +116.2 ps. The shift mode gives at least 9,012.2 ps of setup at SS
+across the boundary, and the same hold as the functional mode. On the 1.3
+layouts the whole design had +18.8 ps of setup and +2.6 ps of hold, on the
+1.1 layouts (``2a500ea``) +17.6 ps and +8.4 ps, and on the 1.0 layouts
+(``f0a0c59``) +18.8 ps and +8.2 ps.
 
 The scan ports are the closest, and the worst path of each prints in full.
 The parts below were read on the 1.0 layouts (``f0a0c59``) and not read
-again on later layouts. On the 1.3 layouts ``scan_in[24]`` into u_lane_3
-has +100.1 ps and ``scan_out[6]`` of u_lane_0 +18.8 ps.
+again on later layouts. On the layouts of ``fc96213`` ``scan_in[32]`` into
+u_lane_4 has +46.9 ps and ``scan_out[24]`` of u_lane_3 +12.2 ps.
 We read the arrival at the partition pin against the partition's mean clock
 arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
 of the same layouts, and take 465 ps for all. The part of the other level is
@@ -246,5 +247,5 @@ give its scan ports 500 ps outside the block, and hold repair put four
 buffers on ``scan_in[12]`` between the port and the partition. The chains
 meet only because the partition's side of them is short. The functional
 mode has ``scan_en`` at 0, so these paths carry no data there, but they are
-timed. Every functional port keeps within its budget with at least 128.8 ps
-of setup (``egr_tdata``) and 32.1 ps of hold (``egr_tdata``) to spare.
+timed. Every functional port keeps at least 40.5 ps of setup (``ing_tdata``)
+and 53.2 ps of hold (``xout_chunk``) in flat timing.
