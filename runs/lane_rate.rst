@@ -97,7 +97,9 @@ steps, when its key misses the cache and is stored past its home, when an
 unknown key misses the cache behind valid entries, and when it carries
 chunks of a skipped value. ``make lane-shapes`` times each shape in the
 lane's unit harness (``tests/throughput/README.rst``). The figures below
-come from commit ``10dae28``, whose RTL is that of release 1.4.
+come from commit ``10dae28``, whose RTL is that of release 1.4. On the RTL
+of release 1.5, with the lane cost mends, ``make lane-shapes`` at
+``8c5b9ea`` gave every figure again.
 
 ===============  =====================================================  ======
 Shape            Each beat                                              Beats
@@ -195,16 +197,17 @@ printed ``FAIL ... BENCH FAIL workload: no beat data for case workload`` for
 that seed, then ``placed-workload: FAIL, 1 of 17 runs gave no figure`` with
 exit code 1.
 
-The row ``lane_rate_10dae28`` of ``runs/runs.csv`` stands for both runs. Its
+The ``--record`` run of ``61347f4``, on the RTL of release 1.5, gave every
+seed's figure again. The row ``lane_rate_10dae28`` of ``runs/runs.csv``
+stands for both runs. Its
 columns hold timing and layout figures only, so the figures are given here.
 
 Not measured
 ~~~~~~~~~~~~
 
-- The skipped string at ``CHUNK_BYTES`` 4. The harness fixes
-  ``CHUNK_BYTES`` at 8 as a local parameter, as the partition is built, so a
-  run at 4 needs another harness parameter and times a partition that is not
-  the one built.
+- The skipped string at ``CHUNK_BYTES`` 4. The shape runner builds the
+  harness at 8 only, as the partition is built, so a run at 4 would time a
+  partition that is not the one built.
 - The other costs of the rate condition at the lane (nulls, a second close
   in a step, ``tlast`` beats that leave a record open) and the placed
   workload's records with keys left out, whose nulls cost a cycle each.
