@@ -35,6 +35,38 @@ condition with no slack, and each failed on the RTL before its mend
 with 4,000 pulses of one reset alone at four drifting clock pairs, and the
 status runs failed before the mend.
 
+Release run
+-----------
+
+We cloned ``fc96213`` afresh, with ``build/`` linked to an empty folder, and
+ran from its root on 2026-12-26::
+
+  make signoff SIGNOFF_RECORD= SIGNOFF_CHECKS=--release SIGNOFF_CORES=12 BENCH_JOBS=9
+  make handoff
+
+The first line took 79 minutes on 15 cores (04:20 to 05:39 UTC), with the
+continuous integration run beside it on a second fresh clone of
+``fc96213``, with an empty environment but for ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE``. That passed 14 of 14 steps in 24 minutes. The release run
+ended::
+
+  signoff: shr_lane             SIGNOFF PASS
+  signoff: shr_top              SIGNOFF PASS
+  ...
+  signoff: unit-lane            PASS
+  signoff: unit-bridge          PASS
+  signoff: lane-shapes          PASS
+  signoff: placed-workload      PASS
+  signoff: 25 passed, 0 failed
+
+with ``SIGNOFF PASS shr_lane: 29 passed`` and ``SIGNOFF PASS shr_top: 30
+passed``, and every recorded figure measured again within the bars of
+``record``. The final DEF, netlists, SPEF and the partition's views have
+the same SHA-256 as those of the record build below, so the figures of the
+README, the integration notes and this record stand for the release.
+``eco/shr_top_base.sha256`` now holds the sums of the top's final files
+from this run. ``make handoff`` ran in the release clone after the run.
+
 Record run
 ----------
 
@@ -116,6 +148,9 @@ Not checked
 -----------
 
 - The layouts were not timed at 909 ps.
-- ``make handoff`` and ``make footprint`` were not run on the record build.
+- ``make footprint`` against the 1.4 build was not run, because no 1.4
+  build folder was on the machine. The outlines, pin lists and macro
+  places come from the same committed files as in 1.4, and ``make
+  check-pins-lane check-pins-top`` held the pins to their lists.
 - Survivor 29 is killed by the lane's unit harness, not by the sign-off
   draw, whose testbench is locked.
