@@ -534,6 +534,18 @@ module lane_fields #(
   assign value_fits = value_segment.stop_position <= value_segment.start + room_bytes;
   assign copy_bytes = value_fits ? value_segment.available : room_bytes;
 
+  // A value that fills its chunk and runs past the beat with at most a chunk
+  // of bytes left loads that rest while the full chunk is sent, so that a
+  // piece which sends nothing takes no cycle of its own.
+  logic       value_rest_fits;
+  logic       value_rest_loads;
+  logic [3:0] value_rest_count;
+
+  assign value_rest_fits = {1'b0, value_segment.stop_position}
+                        <= {1'b0, value_segment.start} + {1'b0, room_bytes} + 6'(CHUNK_BYTES);
+  assign value_rest_loads = !chunk_full && !value_segment.terminated && value_rest_fits;
+  assign value_rest_count = 4'(value_segment.stop_position - value_segment.start - room_bytes);
+
   // The value of a nested step starts an empty chunk. Its fit and its next
   // cursor are found apart from the path above, and only the shifter of the
   // chunk data takes its start.
@@ -549,11 +561,16 @@ module lane_fields #(
 
   // Here a chunk is part filled only where the cursor stands on the end of
   // its value, after a step that left the last bytes in the chunk. No byte
-  // is copied then, so the shift takes the segment start alone.
+  // is copied then, so the shift takes the segment start alone. The chunk
+  // after it is the rest of a value that runs past the beat. Its bytes past
+  // the rest's count are never sent.
+  logic [CHUNK_BITS-1:0] value_rest;
+
   always_comb begin
     logic [127:0] window;
     window = in_data >> (8 * shift_start);
     shifted = window[CHUNK_BITS-1:0];
+    value_rest = window[2*CHUNK_BITS-1:CHUNK_BITS];
     for (int index = 0; index < CHUNK_BYTES; index++) begin
       if (4'(index) < fill_from)
         filled[8*index +: 8] = chunk[8*index +: 8];
@@ -576,6 +593,9 @@ module lane_fields #(
   logic [CHUNK_BITS-1:0] fill_chunk;
   logic [3:0]            fill_filled_count;
   logic [15:0]           fill_resume;
+  logic                  fill_rest_loads;
+  logic [3:0]            fill_rest_count;
+  logic [CHUNK_BITS-1:0] fill_rest;
 
   assign fill_full = (chunk_count == 4'(CHUNK_BYTES)) && first_segment.bytes != '0;
   assign fill_count = fill_full ? 4'd0 : chunk_count;
@@ -586,6 +606,9 @@ module lane_fields #(
   assign fill_filled_count = fill_count + fill_copy[3:0];
   assign fill_resume = (mode == MODE_SCALAR) ? (first_segment.stop_onehot | above(first_segment.stop_onehot))
                                              : above(first_segment.stop_onehot);
+  assign fill_rest_loads = !fill_full && !first_segment.terminated
+                         && {1'b0, first_segment.stop_position} <= {1'b0, fill_room} + 6'(CHUNK_BYTES);
+  assign fill_rest_count = 4'(first_segment.stop_position - fill_room);
 
   always_comb begin
     logic [191:0] window;
@@ -598,6 +621,7 @@ module lane_fields #(
       else
         fill_chunk[8*index +: 8] = 8'd0;
     end
+    fill_rest = window[2*CHUNK_BITS-1:CHUNK_BITS];
   end
 
   // DECISION
@@ -623,6 +647,7 @@ module lane_fields #(
   logic [3:0]            next_chunk_count;
   logic                  load_chunk;
   logic                  chunk_from_fill;
+  logic                  chunk_rest;    // the chunk takes the rest of the beat
   logic [2:0]            consumed;      // items and record braces this step takes
   logic                  value_ends;
   logic [15:0]           value_resume;
@@ -682,6 +707,7 @@ module lane_fields #(
     next_chunk_count = chunk_count;
     load_chunk = 1'b0;
     chunk_from_fill = 1'b0;
+    chunk_rest = 1'b0;
     consumed = 3'd1;
     if (discard) begin
       content_done = 1'b1;
@@ -747,8 +773,9 @@ module lane_fields #(
       end else if (!fill_fits) begin
         emit = 1'b1;
         emit_word = pack(EVENT_VALUE, 1'b0, 1'b0, 1'b1, 1'b0, 4'(CHUNK_BYTES), fill_chunk);
-        next_ahead = from_position(fill_copy);
-        next_chunk_count = 4'd0;
+        chunk_rest = fill_rest_loads;
+        next_ahead = fill_rest_loads ? 16'd0 : from_position(fill_copy);
+        next_chunk_count = fill_rest_loads ? fill_rest_count : 4'd0;
       end else begin
         next_ahead = 16'd0;
         next_chunk_count = fill_filled_count;
@@ -780,8 +807,9 @@ module lane_fields #(
       end else if (!value_fits) begin
         emit = 1'b1;
         emit_word = pack(EVENT_VALUE, 1'b0, value_starting, 1'b1, 1'b0, 4'(CHUNK_BYTES), filled);
-        next_ahead = from_position(value_segment.start + copy_bytes);
-        next_chunk_count = 4'd0;
+        chunk_rest = value_rest_loads;
+        next_ahead = value_rest_loads ? 16'd0 : from_position(value_segment.start + copy_bytes);
+        next_chunk_count = value_rest_loads ? value_rest_count : 4'd0;
       end else begin
         next_ahead = 16'd0;
         next_chunk_count = filled_count;
@@ -814,6 +842,7 @@ module lane_fields #(
       emit_word = pack(EVENT_FAIL, fail_deep, 1'b0, 1'b0, 1'b0, 4'd0, '0);
       key_push = 1'b0;
       load_chunk = 1'b0;
+      chunk_rest = 1'b0;
       next_mode = MODE_NONE;
       content_done = 1'b1;
     end
@@ -858,10 +887,13 @@ module lane_fields #(
 
   always_comb begin
     if (use_fill)
-      value_pending = chain ? !value_fits : (!(fill_ends && !fill_full) && (!fill_fits || first_segment.terminated));
+      value_pending = chain ? !value_fits
+                    : (!(fill_ends && !fill_full)
+                       && ((!fill_fits && !fill_rest_loads) || first_segment.terminated));
     else
       value_pending = in_segment && !(segment_mode == MODE_KEY && !fuse_value) && !(record_first && !fuse_value)
-                    && !(value_ends && !chunk_full) && (!value_fits || value_segment.terminated);
+                    && !(value_ends && !chunk_full)
+                    && ((!value_fits && !value_rest_loads) || value_segment.terminated);
   end
   assign nothing_after = nest ? nest_fits : (items_ahead <= {2'b00, consumed} && !value_pending);
 
@@ -947,8 +979,12 @@ module lane_fields #(
     .gclk        (chunk_clock)
   );
 
-  always_ff @(posedge chunk_clock)
-    chunk <= chunk_from_fill ? fill_chunk : filled;
+  always_ff @(posedge chunk_clock) begin
+    if (chunk_rest)
+      chunk <= chunk_from_fill ? fill_rest : value_rest;
+    else
+      chunk <= chunk_from_fill ? fill_chunk : filled;
+  end
 
   // KEY QUEUE
   logic [27:0] key_head;
