@@ -522,6 +522,48 @@ def cost_cases():
         cases.append(cost_case(name, {"a": "leaf"}, [record[0], (record[1][0], True)], record * 12,
                                plan_cycles(beats=24, steps=12 * steps), chunk_bytes))
 
+    # Value pieces that send no token
+    # A value fills its chunk in a key's beat and runs on into the next beat
+    # by less than a chunk. Each beat holds one step and yields one token, so
+    # each must take one cycle: the key's beat sends the full chunk and keeps
+    # the rest, and the next beat sends the last chunk with the close.
+    keys = ["k%d" % index for index in range(8)]
+    record = []
+    for index, key in enumerate(keys):
+        record.append(((',' if index else '{') + '"%s":"vvvvvvvvv' % key, False))
+        record.append((pad('v"}' if index == len(keys) - 1 else 'v"'), False))
+    cases.append(cost_case("cost_piece", {key: "leaf" for key in keys}, record[:-1] + [(record[-1][0], True)],
+                           record * 4, plan_cycles(beats=64)))
+    # The same at CHUNK_BYTES 4, with 5, 6 and 7 value bytes in the key's
+    # beat: records of two beats, one key a schema, so that no close emits a
+    # null.
+    for key in ("kkkkkk", "kkkkk", "kkkk"):
+        record = [('{"%s":"%s' % (key, "v" * (11 - len(key))), False), (pad('v"}'), False)]
+        cases.append(cost_case("cost_piece_4_%d" % (11 - len(key)), {key: "leaf"}, [record[0], (record[1][0], True)],
+                               record * 16, plan_cycles(beats=32), 4))
+
+    # Long strings off and on a chunk edge
+    # Records of 11 beats: a known key with a number, then a key with a
+    # 150-byte string. The string starts at byte 14 of the first beat, or at
+    # byte 0 of the second where the number is 111. The first beat holds two
+    # steps and the string one step a chunk, its last chunk with the close.
+    # Where the second key is unknown its chunks pass one a cycle as well,
+    # and a known key with a number follows the string, so that the record
+    # ends in a token and the idle check has cycles to read. Its beat takes
+    # one more step.
+    string = "".join("abcdefghijklmnopqrstuvwxyz"[index % 26] for index in range(150))
+    for chunk_bytes in (8, 4):
+        chunks = (150 + chunk_bytes - 1) // chunk_bytes
+        for place, number in (("off", "1"), ("edge", "111")):
+            for second, schema, tail in (("string", {"k1": "leaf", "k2": "leaf"}, "}"),
+                                         ("skip", {"k1": "leaf", "k3": "leaf"}, ',"k3":2}')):
+                text = ('{"k1":%s,"k2":"%s"%s' % (number, string, tail)).ljust(176)
+                record = [(text[index:index + 16], False) for index in range(0, 176, 16)]
+                steps = 2 + chunks + (tail != "}") - 11
+                name = "cost_%s_%s" % (second, place) + ("" if chunk_bytes == 8 else "_%d" % chunk_bytes)
+                cases.append(cost_case(name, schema, record[:-1] + [(record[-1][0], True)], record * 4,
+                                       plan_cycles(beats=44, steps=4 * steps), chunk_bytes))
+
     # Whole records in tlast beats
     # Documents of 1, 2 and 4 beats, each beat a whole record. A tlast beat
     # that leaves nothing open costs no cycle.
