@@ -43,6 +43,7 @@ class Shape:
     bursts: list                        # documents, the shorter first
     reads: set                          # trie reads the model gives each key of the bursts
     beats: list = field(default_factory=list)
+    chunk_bytes: int = run_lane.CHUNK_BYTES
 
 
 # KEYS AND PLACEMENT
@@ -135,14 +136,33 @@ def unknown_shape(rng, name, text, distance):
                  {1, distance + 1})
 
 
-def schema_shape(name, text, schema, record, burst_records, reads):
+def schema_shape(name, text, schema, record, burst_records, reads, chunk_bytes=run_lane.CHUNK_BYTES):
     placed = parse_schema(json.dumps(schema))
     if placed.hash_sel != HASH_SEL:
         raise Failure("%s: the model placed the schema with hash byte %d" % (name, placed.hash_sel))
     if len(record) % BEAT_BYTES:
         raise Failure("%s: a record of %d bytes does not end a beat" % (name, len(record)))
     bursts = [(record * records).encode() for records in burst_records]
-    return Shape(name, text, placed.image, placed.last_leaf, record.encode(), bursts, reads)
+    return Shape(name, text, placed.image, placed.last_leaf, record.encode(), bursts, reads,
+                 chunk_bytes=chunk_bytes)
+
+
+def skip_start_shapes(string):
+    """Records of 11 beats, a known key with a number and an unknown key of 1 to 8 bytes with a 150-byte string.
+
+    The unknown key's length moves the string's first byte over every byte
+    of a chunk: it starts at byte 13 plus that length of the record.
+    """
+    shapes = []
+    for chunk_bytes in (8, 4):
+        for length in range(1, 9):
+            start = 13 + length
+            record = ('{"kkk":1,"%s":"%s"}' % ("u" * length, string)).ljust(11 * BEAT_BYTES)
+            name = "skip_%02d_c%d" % (start, chunk_bytes)
+            text = "a known key, then a skipped 150-byte string from byte %d (%d of its beat, %d of a chunk)" % (
+                start, start % BEAT_BYTES, start % chunk_bytes)
+            shapes.append(schema_shape(name, text, {"kkk": "leaf"}, record, [6, 30], {0}, chunk_bytes))
+    return shapes
 
 
 def all_shapes(seed):
@@ -164,13 +184,13 @@ def all_shapes(seed):
     string = "".join(rng.choice(ALPHABET) for _ in range(150))
     shapes.append(schema_shape("skip_string", "a known key, then an unknown key with a 150-byte string",
                                {"kno": "leaf"}, '{"kno":"abcdefg","xyz":"%s"}' % string, [6, 30], {0}))
-    return shapes
+    return shapes + skip_start_shapes(string)
 
 
 # MODEL
 def model_run(shape):
     """Tokens and events of the whole stimulus, with the burst beats checked for their shape."""
-    lane = Lane(shape.image, HASH_SEL, shape.last_leaf, run_lane.CHUNK_BYTES)
+    lane = Lane(shape.image, HASH_SEL, shape.last_leaf, shape.chunk_bytes)
     documents = [shape.warm] + shape.bursts
     for number, document in enumerate(documents):
         for data, keep, last in document_beats(document):
@@ -189,7 +209,7 @@ def model_run(shape):
         raise Failure("%s: the model reports an error event" % shape.name)
     lines = []
     for item in lane.output:
-        lines.append("event %s" % item.name if isinstance(item, Event) else format_token(item, run_lane.CHUNK_BYTES))
+        lines.append("event %s" % item.name if isinstance(item, Event) else format_token(item, shape.chunk_bytes))
     return lines
 
 
@@ -252,7 +272,8 @@ def measure(runner, shape, folder, fault):
     cycles = long_token - short_token
     if beats <= 0 or cycles <= 0 or long_last <= short_last:
         raise Failure("%s: bursts of %d and %d beats give no rate" % (shape.name, short_beats, long_beats))
-    return {"shape": shape.name, "layout": shape.text, "beats": beats, "cycles": cycles,
+    return {"shape": shape.name, "layout": shape.text, "chunk_bytes": shape.chunk_bytes, "beats": beats,
+            "cycles": cycles,
             "rate": beats / cycles, "rate_by_last_beat": beats / (long_last - short_last),
             "bursts": [list(burst) for burst in bursts]}
 
@@ -274,28 +295,30 @@ def main():
         return 1
 
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
-    print("lane-shapes: commit %s, CHUNK_BYTES %d, hash byte %d" % (commit.stdout.strip(), run_lane.CHUNK_BYTES, HASH_SEL))
-    runner = run_lane.build("verilator", run_lane.CHUNK_BYTES)
+    print("lane-shapes: commit %s, hash byte %d" % (commit.stdout.strip(), HASH_SEL))
+    runners = {width: run_lane.build("verilator", width) for width in sorted({shape.chunk_bytes for shape in shapes})}
     results = []
     problems = []
     for number, shape in enumerate(shapes):
         try:
-            results.append(measure(runner, shape, folder / "runs", arguments.fault if number == 0 else None))
+            results.append(measure(runners[shape.chunk_bytes], shape, folder / "runs",
+                                   arguments.fault if number == 0 else None))
         except Failure as failure:
             problems.append(str(failure))
             print("FAIL %s" % failure)
 
-    print("%-12s %-72s %6s %6s %8s %8s %8s  %s" % ("shape", "layout", "beats", "cycles", "by token", "by beat",
-                                                   "required", "result"))
+    print("%-12s %-88s %5s %6s %6s %8s %8s %8s  %s" % ("shape", "layout", "chunk", "beats", "cycles", "by token",
+                                                         "by beat", "required", "result"))
     misses = 0
     for result in results:
         met = result["rate"] >= REQUIRED - 0.0005
         misses += not met
-        print("%-12s %-72s %6d %6d %8.3f %8.3f %8.3f  %s" % (result["shape"], result["layout"], result["beats"],
-                                                              result["cycles"], result["rate"],
-                                                              result["rate_by_last_beat"], REQUIRED,
-                                                              "met" if met else "MISS"))
-    summary = {"commit": commit.stdout.strip(), "chunk_bytes": run_lane.CHUNK_BYTES, "hash_sel": HASH_SEL,
+        print("%-12s %-88s %5d %6d %6d %8.3f %8.3f %8.3f  %s" % (result["shape"], result["layout"],
+                                                                  result["chunk_bytes"], result["beats"],
+                                                                  result["cycles"], result["rate"],
+                                                                  result["rate_by_last_beat"], REQUIRED,
+                                                                  "met" if met else "MISS"))
+    summary = {"commit": commit.stdout.strip(), "hash_sel": HASH_SEL,
                "shapes": results, "problems": problems}
     (folder / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     if problems:
