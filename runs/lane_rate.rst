@@ -99,7 +99,8 @@ chunks of a skipped value. ``make lane-shapes`` times each shape in the
 lane's unit harness (``tests/throughput/README.rst``). The figures below
 come from commit ``10dae28``, whose RTL is that of release 1.4. On the RTL
 of release 1.5, with the lane cost mends, ``make lane-shapes`` at
-``8c5b9ea`` gave every figure again.
+``8c5b9ea`` gave every figure again, and so did the run at ``dab66a4``,
+with the chunk rest mend below.
 
 ===============  =====================================================  ======
 Shape            Each beat                                              Beats
@@ -145,6 +146,69 @@ The run was seen to fail on bad harness output. With
 left no output``, with ``LANE_SHAPES_FAULT=unparsed`` it printed ``FAIL
 nested_warm: unparsed line 'burst of nothing'``, and both ended with
 ``lane-shapes: FAIL, 1 of 11 shapes not measured`` and exit code 1.
+
+Value pieces
+------------
+
+The field stage took one piece of a value's bytes in the beat a cycle. When
+a chunk filled and its value went on in the beat, the step sent the full
+chunk and left the cursor on the rest. Where that rest ran past the beat,
+the next cycle loaded it into the chunk register and sent nothing. A beat
+whose end fell inside a chunk of a value so cost one cycle more than its
+steps, although the plan's rate condition makes a piece of a chunk still
+filling at the beat's end no step. Flat records of a key and a 9-byte
+string over two beats, one token a beat, moved at 0.666 beats a cycle at
+``CHUNK_BYTES`` 8, and a beat full of a skipped string took three cycles
+where its chunks give two.
+
+Commit ``93080dd`` loads that rest into the chunk register in the cycle
+that sends the full chunk, both where the value goes on from the beat start
+and where it starts after a key, when the rest runs past the beat and holds
+at most a chunk. The rest is the upper half of the window that each path's
+shifter already forms.
+
+Twelve cases of the lane's unit harness time such beats against the rate
+condition with no slack (``tests/unit/lane/README.rst``). On the RTL of
+``8f6175d`` each failed; at ``93080dd`` each meets its last-token bound
+exactly, in both simulators. Those whose string is known, in cycles to the
+last token:
+
+=========================  =====  ======  =====
+Case                       Bound  Before  After
+=========================  =====  ======  =====
+``cost_piece``             70     101     70
+``cost_piece_4_5`` to _7   38     53      38
+``cost_string_off``        90     125     90
+``cost_string_edge``       90     93      90
+``cost_string_off_4``      166    201     166
+``cost_string_edge_4``     166    169     166
+=========================  =====  ======  =====
+
+The skipped strings were timed with ``make lane-shapes`` in records
+``{"kkk":1,"U":"..."}`` of 11 beats, whose unknown key of 1 to 8 bytes
+starts the 150-byte string at bytes 14 to 21, so at every byte of a chunk.
+Before is the shapes run of ``dab66a4`` on the RTL of ``8f6175d`` and
+After the run at ``dab66a4``:
+
+=====================================  ============  ======  =====
+Start of the string                    CHUNK_BYTES   Before  After
+=====================================  ============  ======  =====
+byte 0 of a beat                       8             0.500   0.524
+any other byte                         8             0.367   0.524
+byte 0 of a beat, or byte 4            4             0.268   0.275
+any other byte                         4             0.224   0.275
+=====================================  ============  ======  =====
+
+Each figure is beats a cycle, 264 beats over the difference in cycles to
+the last token of two bursts, as above. A record then takes 21 cycles at
+``CHUNK_BYTES`` 8 and 40 at 4: two steps in its first beat and one for
+each chunk of the string, which is the plan's rule that a skipped value's
+chunks pass one a cycle. The last lines of the run at ``dab66a4`` were::
+
+  skip_21_c8   a known key, then a skipped 150-byte string from byte 21 (5 of its beat, 5 of a chunk)       8    264    504    0.524    0.524    1.000  MISS
+  skip_14_c4   a known key, then a skipped 150-byte string from byte 14 (14 of its beat, 2 of a chunk)      4    264    960    0.275    0.275    1.000  MISS
+  skip_21_c4   a known key, then a skipped 150-byte string from byte 21 (5 of its beat, 1 of a chunk)       4    264    960    0.275    0.275    1.000  MISS
+  lane-shapes: 27 shapes measured, 24 below one beat a cycle (listed misses)
 
 Cluster throughput on placed schemas
 ------------------------------------
@@ -205,9 +269,6 @@ columns hold timing and layout figures only, so the figures are given here.
 Not measured
 ~~~~~~~~~~~~
 
-- The skipped string at ``CHUNK_BYTES`` 4. The shape runner builds the
-  harness at 8 only, as the partition is built, so a run at 4 would time a
-  partition that is not the one built.
 - The other costs of the rate condition at the lane (nulls, a second close
   in a step, ``tlast`` beats that leave a record open) and the placed
   workload's records with keys left out, whose nulls cost a cycle each.
