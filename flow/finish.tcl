@@ -128,15 +128,35 @@ proc recover_flavor {block from to margin} {
   return $changed
 }
 
+# Case analysis on a test input holds its nets constant, so the timer gives
+# them no slew. Sign-off checks slew and capacitance on every net, so the
+# electrical checks here lift it from the level's test inputs.
+proc electrical_violators {corner} {
+  set held [expr {[info exists ::held_test_inputs] ? $::held_test_inputs : {}}]
+  set free [expr {[info exists ::free_test_inputs] ? $::free_test_inputs : {}}]
+  set inputs [concat [dict keys $held] $free]
+  set values {}
+  foreach port $inputs {
+    set pin [get_ports $port]
+    lappend values [expr {[dict exists $held $port] ? [dict get $held $port] : 0}]
+    unset_case_analysis $pin
+  }
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+  }
+  foreach port $inputs value $values {
+    set_case_analysis $value [get_ports $port]
+  }
+  return $text
+}
+
 # A slower flavour can take a weak driver past its slew or capacitance
 # limit, so the driver of each pin over a limit goes back, until none is.
 proc restore_limits {changed} {
   for {set round 0} {$round < 5} {incr round} {
     set restored 0
     foreach corner $::timing_corners {
-      with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators -corner $corner
-      }
+      set text [electrical_violators $corner]
       foreach line [split $text \n] {
         if {![regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
         if {![dict exists $changed $name]} {
@@ -213,6 +233,8 @@ report_checks -path_delay min -corner FF -group_path_count 10 -fields {fanout ca
   -digits 1 > $reports/final_hold.rpt
 set electrical $reports/final_electrical.rpt
 file delete $electrical
+set stream [open $electrical w]
 foreach corner $timing_corners {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner >> $electrical
+  puts -nonewline $stream [electrical_violators $corner]
 }
+close $stream

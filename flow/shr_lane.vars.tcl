@@ -62,6 +62,11 @@ set supply_pin_layer M5
 set scan_chains {{clk 0 8}}   ;# clock, first chain, chains
 set max_chain_length 1000
 set sync_first_stage {*stage1*}
+# The scan enable stays held in timing, and is lifted for design repair
+# alone, so that slew and capacitance are repaired on its tree as sign-off
+# checks them. Held throughout, the tree kept an INVx1 that area recovery
+# had sized down, which drove eight inverters at 341 ps of slew.
+set held_test_inputs {scan_en 0}
 
 # SPARES
 # Seven islands leave every row site within 27 um of one, in the rows below
