@@ -404,3 +404,18 @@ These came from building the design and changed the plan.
        the README.
      - ``make lane-shapes``, ``make placed-workload``,
        ``runs/lane_rate.rst``
+   * - L20
+     - A value piece that sent no token took a cycle of its own. When a
+       chunk filled and its value ran past the beat by at most a chunk, the
+       rest was loaded in the next cycle, so keyed values of nine bytes over
+       two beats moved at 0.666 beats a cycle at ``CHUNK_BYTES`` 8, and a
+       skipped string that did not start on a chunk edge took three cycles
+       a beat where its chunks give two.
+     - moderate
+     - The field stage loads that rest into the chunk register in the cycle
+       that sends the full chunk. Twelve cost cases time such beats at the
+       rate condition with no slack, and each failed before the mend.
+       Skipped strings now take one cycle a chunk wherever they start, at
+       both widths.
+     - ``make unit-lane`` (``cost_piece*``, ``cost_string_*``,
+       ``cost_skip_*``), ``make lane-shapes``, ``runs/lane_rate.rst``

@@ -245,7 +245,9 @@ measured at one lane with ``make lane-shapes`` at commit ``10dae28``
   1/(d + 1) beats a cycle: 0.500, 0.333 and 0.250 for d of 1 to 3.
 - The chunks of a skipped value pass one a cycle although they yield no
   token. Records of a known key and a skipped 150-byte string move at 0.524
-  beats a cycle with ``CHUNK_BYTES`` at 8.
+  beats a cycle with ``CHUNK_BYTES`` at 8 and at 0.275 with ``CHUNK_BYTES``
+  at 4, wherever in a chunk the string starts (``make lane-shapes`` at
+  commit ``dab66a4``).
 
 With uniform destinations an input-queued 8x8 crossbar that serves only the
 FIFO heads saturates at 0.618 tokens per input and cycle, because of
