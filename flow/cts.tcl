@@ -62,6 +62,38 @@ set spacing [expr {[info exists clock_buffer_distance] ? [list -distance_between
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -max_skew 30 -max_slew 60 {*}$spacing
 
+# LEAF REACH
+# The builder can leave a leaf buffer far from the pins it drives, and the
+# long leaf wire then takes their slew past sign-off's limit. Where the
+# level gives clock_leaf_reach, a leaf buffer farther than that from the
+# middle of its load pins moves to that middle, and the legalization after
+# repair makes it legal. The wire it leaves is driven for one load.
+if {[info exists clock_leaf_reach]} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set middle_x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set middle_y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($middle_x - $x) + abs($middle_y - $y)) / $dbu}]
+    if {$distance > $clock_leaf_reach} {
+      $inst setLocation $middle_x $middle_y
+      puts [format "clock tree: %s moved %.1f um to the middle of its %d loads" \
+        [$inst getName] $distance [llength $xs]]
+    }
+  }
+}
+
 # Each macro clock pin is driven from the nearest net that feeds leaf
 # buffers of the ungated tree, through a buffer of its own, so that the
 # macros are clocked from the register tree one stage after its leaf nets.

@@ -152,6 +152,10 @@ set signal_rc_layers {M6 M7}
 # routing left a quarter of the flops 130 ps late, behind long detoured nets.
 set clock_layers M6-M7
 set clock_buffer_distance 60
+# A leaf buffer that the builder left 91 um from the eight flops it drives
+# took their slew to 61.2 ps at TT in sign-off, over the 60 ps limit, so a
+# leaf farther than 30 um from the middle of its loads moves there.
+set clock_leaf_reach 30
 set max_row_density 0.80
 set placement_slack_target -50
 # The spine carries the crossbar's wires beside its cells, so the cells are
