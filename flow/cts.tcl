@@ -63,11 +63,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -max_skew 30 -max_slew 60 {*}$spacing
 
 # LEAF REACH
-# The builder can leave a leaf buffer far from the pins it drives, and the
-# long leaf wire then takes their slew past sign-off's limit. Where the
+# The builder can leave a leaf buffer far from the registers it drives, and
+# the long leaf wire then takes their slew past sign-off's limit. Where the
 # level gives clock_leaf_reach, a leaf buffer farther than that from the
-# middle of its load pins moves to that middle, and the legalization after
-# repair makes it legal. The wire it leaves is driven for one load.
+# middle of its loads moves to that middle, and the legalization after
+# repair makes it legal. The wire it leaves is driven for one load. A leaf
+# that drives a partition's clock pin stays, because that pin's arrival is
+# set below.
 if {[info exists clock_leaf_reach]} {
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -75,13 +77,17 @@ if {[info exists clock_leaf_reach]} {
     if {$net eq "NULL"} continue
     set xs {}
     set ys {}
+    set partition 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition 1
+      }
       lassign [[$iterm getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
     }
-    if {![llength $xs]} continue
+    if {![llength $xs] || $partition} continue
     set middle_x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
     set middle_y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
     lassign [$inst getLocation] x y
