@@ -95,3 +95,7 @@ lane_rate_10dae28,throughput,,,,,,
 synth_a1948d7_shr_top,synthesis,0.001,,,,,4148
 signoff_61347f4_shr_lane,sign-off,0.0385,0.000,0.0097,,0,5867
 signoff_61347f4_shr_top,sign-off,0.0378,0.000,0.0102,,0,7308
+lane_rate_dab66a4,throughput,,,,,,
+groute_c08179f_shr_top,global route,-0.0506,,0.0112,,,
+signoff_ac743d8_shr_lane,sign-off,0.0366,0.000,0.0097,,0,6007
+signoff_ac743d8_shr_top,sign-off,0.0206,0.000,0.0097,,0,7318
