@@ -159,7 +159,8 @@ Results in flat timing
 ----------------------
 
 The figures below come from ``make flat-timing`` on the layouts of commit
-``fc96213`` (release 1.5), in which every port of both levels has a buffer of its own. It
+``ac743d8`` (release 1.6), in which every port of both levels has a buffer
+of its own. It
 times both levels as one design with the top's constraints, and lists for
 every partition port the worst setup and hold path through that port's pins
 on all eight copies. The functional mode is shown at the corner that binds
@@ -169,65 +170,68 @@ the worst path crosses.
 ===================  =====  ==============  ==========  =============  ==========
 Port                 Dir    Setup at SS     Copy        Hold at FF     Copy
 ===================  =====  ==============  ==========  =============  ==========
-``ing_tvalid``       in     +44.1 ps        u_lane_3    +112.2 ps      u_lane_0
-``ing_tdata``        in     +40.5 ps        u_lane_2    +62.5 ps       u_lane_4
-``ing_tkeep``        in     +41.7 ps        u_lane_5    +65.6 ps       u_lane_0
-``ing_tlast``        in     +43.0 ps        u_lane_5    +66.1 ps       u_lane_4
-``ing_credit``       out    +100.5 ps       u_lane_7    +66.3 ps       u_lane_0
-``egr_tvalid``       out    +46.1 ps        u_lane_0    +104.5 ps      u_lane_7
-``egr_tdata``        out    +46.2 ps        u_lane_4    +56.9 ps       u_lane_3
-``egr_tlast``        out    +62.4 ps        u_lane_0    +68.2 ps       u_lane_3
-``egr_credit``       in     +160.7 ps       u_lane_4    +62.1 ps       u_lane_7
-``xout_valid``       out    +150.8 ps       u_lane_0    +77.1 ps       u_lane_2
-``xout_bank``        out    +90.5 ps        u_lane_4    +69.8 ps       u_lane_2
-``xout_column``      out    +300.5 ps       u_lane_0    +64.4 ps       u_lane_6
-``xout_rep``         out    +303.1 ps       u_lane_0    +68.4 ps       u_lane_2
-``xout_def``         out    +325.3 ps       u_lane_0    +59.0 ps       u_lane_6
-``xout_len``         out    +298.2 ps       u_lane_0    +57.5 ps       u_lane_2
-``xout_last``        out    +360.6 ps       u_lane_0    +63.7 ps       u_lane_2
-``xout_chunk``       out    +294.0 ps       u_lane_0    +53.2 ps       u_lane_2
-``xout_credit``      in     +496.5 ps       u_lane_0    +61.2 ps       u_lane_5
-``xin_valid``        in     +271.2 ps       u_lane_0    +71.2 ps       u_lane_6
-``xin_lane``         in     +308.1 ps       u_lane_3    +65.2 ps       u_lane_2
-``xin_column``       in     +285.6 ps       u_lane_4    +58.1 ps       u_lane_5
-``xin_rep``          in     +303.0 ps       u_lane_7    +60.6 ps       u_lane_5
-``xin_def``          in     +337.6 ps       u_lane_4    +66.1 ps       u_lane_2
-``xin_len``          in     +333.8 ps       u_lane_4    +63.0 ps       u_lane_2
-``xin_last``         in     +404.1 ps       u_lane_4    +62.4 ps       u_lane_5
-``xin_chunk``        in     +286.4 ps       u_lane_4    +62.2 ps       u_lane_2
-``xin_credit``       out    +428.2 ps       u_lane_4    +66.5 ps       u_lane_2
-``sch_valid``        in     +198.0 ps       u_lane_3    +87.8 ps       u_lane_5
-``sch_op``           in     +158.8 ps       u_lane_3    +77.3 ps       u_lane_1
-``sch_addr``         in     +176.2 ps       u_lane_3    +78.3 ps       u_lane_1
-``sch_data``         in     +58.5 ps        u_lane_3    +73.9 ps       u_lane_5
-``sch_ack``          out    +342.5 ps       u_lane_3    +73.6 ps       u_lane_5
-``sts_ready``        out    +351.6 ps       u_lane_3    +64.8 ps       u_lane_1
-``sts_idle``         out    +290.4 ps       u_lane_7    +70.0 ps       u_lane_2
-``sts_malformed``    out    +349.1 ps       u_lane_7    +66.2 ps       u_lane_1
-``sts_deep``         out    +353.4 ps       u_lane_7    +70.7 ps       u_lane_1
-``sts_skip``         out    +289.6 ps       u_lane_7    +61.3 ps       u_lane_5
-``rst_n``            in     +398.9 ps       u_lane_4    +78.1 ps       u_lane_6
-``scan_in``          in     +46.9 ps        u_lane_4    +63.3 ps       u_lane_7
-``scan_out``         out    +12.2 ps        u_lane_3    +86.9 ps       u_lane_6
+``ing_tvalid``       in     +39.2 ps        u_lane_3    +121.1 ps      u_lane_4
+``ing_tdata``        in     +39.7 ps        u_lane_3    +46.7 ps       u_lane_4
+``ing_tkeep``        in     +38.9 ps        u_lane_7    +51.5 ps       u_lane_4
+``ing_tlast``        in     +73.3 ps        u_lane_5    +59.5 ps       u_lane_4
+``ing_credit``       out    +167.6 ps       u_lane_3    +53.5 ps       u_lane_0
+``egr_tvalid``       out    +46.2 ps        u_lane_4    +82.4 ps       u_lane_3
+``egr_tdata``        out    +42.2 ps        u_lane_4    +46.5 ps       u_lane_3
+``egr_tlast``        out    +51.3 ps        u_lane_4    +45.8 ps       u_lane_3
+``egr_credit``       in     +395.7 ps       u_lane_5    +51.7 ps       u_lane_7
+``xout_valid``       out    +174.0 ps       u_lane_0    +80.8 ps       u_lane_2
+``xout_bank``        out    +115.3 ps       u_lane_0    +45.7 ps       u_lane_2
+``xout_column``      out    +312.6 ps       u_lane_0    +45.1 ps       u_lane_2
+``xout_rep``         out    +312.4 ps       u_lane_0    +44.2 ps       u_lane_5
+``xout_def``         out    +305.4 ps       u_lane_0    +31.5 ps       u_lane_2
+``xout_len``         out    +336.5 ps       u_lane_0    +41.7 ps       u_lane_2
+``xout_last``        out    +372.9 ps       u_lane_0    +42.5 ps       u_lane_2
+``xout_chunk``       out    +316.0 ps       u_lane_0    +22.4 ps       u_lane_5
+``xout_credit``      in     +533.6 ps       u_lane_0    +56.6 ps       u_lane_5
+``xin_valid``        in     +247.7 ps       u_lane_4    +104.5 ps      u_lane_6
+``xin_lane``         in     +244.6 ps       u_lane_0    +63.6 ps       u_lane_6
+``xin_column``       in     +272.0 ps       u_lane_4    +64.1 ps       u_lane_2
+``xin_rep``          in     +288.1 ps       u_lane_0    +62.2 ps       u_lane_2
+``xin_def``          in     +236.5 ps       u_lane_0    +64.2 ps       u_lane_1
+``xin_len``          in     +221.2 ps       u_lane_0    +58.8 ps       u_lane_2
+``xin_last``         in     +329.5 ps       u_lane_7    +76.6 ps       u_lane_6
+``xin_chunk``        in     +220.3 ps       u_lane_0    +57.1 ps       u_lane_2
+``xin_credit``       out    +462.8 ps       u_lane_7    +56.5 ps       u_lane_6
+``sch_valid``        in     +112.5 ps       u_lane_3    +81.3 ps       u_lane_1
+``sch_op``           in     +56.1 ps        u_lane_3    +97.2 ps       u_lane_1
+``sch_addr``         in     +93.9 ps        u_lane_3    +82.9 ps       u_lane_5
+``sch_data``         in     +42.5 ps        u_lane_3    +83.9 ps       u_lane_5
+``sch_ack``          out    +344.3 ps       u_lane_3    +56.2 ps       u_lane_5
+``sts_ready``        out    +332.6 ps       u_lane_3    +51.5 ps       u_lane_5
+``sts_idle``         out    +278.4 ps       u_lane_3    +45.1 ps       u_lane_1
+``sts_malformed``    out    +262.3 ps       u_lane_3    +57.2 ps       u_lane_5
+``sts_deep``         out    +334.8 ps       u_lane_3    +54.2 ps       u_lane_5
+``sts_skip``         out    +347.2 ps       u_lane_3    +61.7 ps       u_lane_4
+``rst_n``            in     +293.5 ps       u_lane_7    +68.5 ps       u_lane_1
+``scan_in``          in     +27.2 ps        u_lane_3    +36.1 ps       u_lane_6
+``scan_out``         out    +36.5 ps        u_lane_0    +59.2 ps       u_lane_5
 ===================  =====  ==============  ==========  =============  ==========
 
 No port path fails. ``scan_en`` and ``sch_bank`` have no path, because
 ``scan_en`` is held by case analysis and ``sch_bank`` is tied at the top.
-The whole design has +12.2 ps of setup at SS, on the ``scan_out[24]`` path
-of partition ``u_lane_3`` (+25.5 ps inside the partition copies, in
-``u_lane_5`` from ``u_ingress`` to ``u_classify``), and +10.5 ps of hold at
-FF, on a scan path inside a partition's stack. At the other corners the
-boundary has more room: at FF setup is at least +216.8 ps, and at SS hold is
-at least +116.2 ps. The shift mode gives at least 9,012.2 ps of setup at SS
-across the boundary, and the same hold as the functional mode. On the 1.3
-layouts the whole design had +18.8 ps of setup and +2.6 ps of hold, on the
+The whole design has +24.3 ps of setup at SS, inside partition
+``u_lane_0`` from its stack's ``close_last`` to a frame register, and
++27.2 ps across the boundary, on ``scan_in[24]`` into ``u_lane_3``. It has
++9.9 ps of hold at FF, on a scan path of the top from a crossbar head flop
+into the status bridge, and +22.4 ps across the boundary, on
+``xout_chunk``. At the other corners the boundary has more room: at FF
+setup is at least +230.1 ps, and at SS hold is at least +68.9 ps. The
+shift mode gives at least 9,027.2 ps of setup at SS across the boundary,
+and the same hold as the functional mode. On the 1.5 layouts (``fc96213``)
+the whole design had +12.2 ps of setup and +10.5 ps of hold, on the 1.3
+layouts +18.8 ps and +2.6 ps, on the
 1.1 layouts (``2a500ea``) +17.6 ps and +8.4 ps, and on the 1.0 layouts
 (``f0a0c59``) +18.8 ps and +8.2 ps.
 
 The scan ports are the closest, and the worst path of each prints in full.
 The parts below were read on the 1.0 layouts (``f0a0c59``) and not read
-again on later layouts. On the layouts of ``fc96213`` ``scan_in[32]`` into
-u_lane_4 has +46.9 ps and ``scan_out[24]`` of u_lane_3 +12.2 ps.
+again on later layouts. On the layouts of ``ac743d8`` ``scan_in[24]`` into
+u_lane_3 has +27.2 ps and ``scan_out[7]`` of u_lane_0 +36.5 ps.
 We read the arrival at the partition pin against the partition's mean clock
 arrival at SS, 458.1 to 471.9 ps over the eight copies in the clock report
 of the same layouts, and take 465 ps for all. The part of the other level is

@@ -8,10 +8,9 @@ north edge, and clocks, resets and scan are on the south edge. The block
 routes its signals on M1 to M7 and carries its power mesh on M8 and M9, so
 the chip reaches it only at its pins and at the M9 supply straps.
 
-Figures below come from the layouts of release 1.4 (runs, "Release 1.4"),
-unless a line names another run. Release 1.4 gates each memory's clock by
-its enable and gives back the faster cells that setup does not need
-(runs, "Power recovery"). Its outlines and pins are those of 1.3 and 1.2,
+Figures below come from the layouts of release 1.6 (runs, "Release 1.6"),
+unless a line names another run. Release 1.6 lays both levels out again
+with the lane's chunk mend. Its outlines and pins are those of 1.2 to 1.5,
 and only the LEF files' OBS sections differ.
 
 Outline and placement
@@ -27,7 +26,7 @@ partitions                     eight of 115.452 x 115.560 um, four columns
 channels                       11.988 um between partition columns
 spine                          36.17 um between the two partition rows
 bays                           12.636 um (west) and 12.906 um (east)
-cells of the top's own         22,815 after synthesis, 49,962 logic cells
+cells of the top's own         22,859 after synthesis, 49,053 cells
                                placed, 567 of them spares and their ties
 =============================  ==========================================
 
@@ -115,22 +114,22 @@ drop inside a partition, VSS          1.0%         0.42%, partition's sign-off
                                                    run (estimate)
 drop in the top, VDD                  2.0%         0.89%, top's sign-off run
                                                    (estimate)
-drop in the top, VSS                  2.0%         0.81%, top's sign-off run
+drop in the top, VSS                  2.0%         0.82%, top's sign-off run
                                                    (estimate)
-power on the workload at TT           282.6 mW     27.2 mW a partition, 236.5 mW
-                                                   for the block, 18.8 mW of it in
+power on the workload at TT           282.6 mW     27.4 mW a partition, 237.6 mW
+                                                   for the block, 18.7 mW of it in
                                                    the top's own cells (estimate)
 ====================================  ===========  ===============================
 
-The figures come from the ``--record`` sign-off runs of the 1.4 layouts
-(commit ``0d03a14``). The decap cells have no Liberty view, so they change neither figure.
+The figures come from the ``--record`` sign-off runs of the 1.6 layouts
+(commit ``ac743d8``). The decap cells have no Liberty view, so they change neither figure.
 
 Both drops are static. The partition's has ideal supplies on its 42 M5
 shapes a rail. The top's has them at the bump points, and sign-off draws
 each partition's current at the middle of its supply pins. The memories'
 power comes from their typical-only views and from the per-macro figures of
 the sign-off configuration (2.0, 1.2 and 0.5 mW), and it is 17.7 mW of the
-partition's 27.2 mW, so the power and drop figures are estimates. The
+partition's 27.4 mW, so the power and drop figures are estimates. The
 memories' clocks are gated by their enables, so their clock-pin energy is
 charged only in the cycles that access them.
 
@@ -148,20 +147,20 @@ section Clock report).
 =========================================  ======================  ======================
 Figure                                     SS                      FF
 =========================================  ======================  ======================
-``clk``, top's registers, min, mean, max   455.4, 461.8, 473.5 ps  267.3, 271.4, 279.6 ps
-``clk``, skew over the top's registers     18.1 ps                 12.2 ps
-``clk``, partition registers (means)       463.7 to 474.9 ps       276.1 to 284.8 ps
-``hclk``, registers, min, mean, max        143.0, 145.5, 147.0 ps  82.3, 85.2, 86.8 ps
+``clk``, top's registers, min, mean, max   481.2, 494.2, 511.7 ps  284.0, 289.0, 298.9 ps
+``clk``, skew over the top's registers     30.5 ps                 14.9 ps
+``clk``, partition registers (means)       493.1 to 505.7 ps       295.9 to 300.8 ps
+``hclk``, registers, min, mean, max        146.4, 149.6, 151.5 ps  84.9, 88.2, 90.1 ps
 =========================================  ======================  ======================
 
 The top has 9,121 registers on ``clk`` and 329 on ``hclk``.
 
 Every port budget counts from the mean arrival at the registers, so the
 chip's timing of a ``clk`` port takes the edge at the ``clk`` pin plus
-461.8 ps at SS or 271.4 ps at FF, and of an ``hclk`` port plus 145.5 ps or
-85.2 ps. The port registers lie close to that mean: 2,958 ``clk`` port
-registers within 11.7 ps at SS and 8.1 ps at FF, and 319 ``hclk`` port
-registers within 2.5 ps and 3.0 ps.
+494.2 ps at SS or 289.0 ps at FF, and of an ``hclk`` port plus 149.6 ps or
+88.2 ps. The port registers lie close to that mean: 2,957 ``clk`` port
+registers within 12.9 ps at SS and 5.4 ps at FF, and 319 ``hclk`` port
+registers within 3.2 ps at both corners.
 
 The registers at the ports are these:
 
@@ -176,15 +175,16 @@ The registers at the ports are these:
   state register, and ``ahb_hrdata`` comes through the read mux.
 
 The partition row comes from flat timing, which reads both netlists and
-both sets of parasitics. The partitions' registers come 1.9 to 13.1 ps after
-the top's mean at SS and 4.7 to 13.3 ps after it at FF, against 30 ps in
-the budgets. The top balances each partition pin with the partition's
-midway mean arrival, which is written from a clock port without a driver,
-so it reads about 5 ps below the partition's insertion behind a real
-buffer. The clock report adds the partition's own insertion to the pin's
-arrival, and that insertion is measured behind the constraints' BUFx4
-driver, so it puts the partitions 10.5 to 24.7 ps after the top's mean
-at SS, and the top's port registers that face them within 29.7 ps.
+both sets of parasitics. The partitions' registers come -1.1 to +11.6 ps
+from the top's mean at SS and +7.0 to +11.8 ps at FF, against 30 ps in the
+budgets. The top balances each partition pin with the partition's midway
+mean arrival, which is written from a clock port without a driver. The
+clock report adds the partition's own insertion to the pin's arrival, and
+that insertion is measured behind the constraints' BUFx4 driver, 196.5 ps
+against the 174.6 ps written without one. So it puts the partitions 16.8
+to 28.0 ps after the top's mean at SS, and the top's port registers that
+face them within 26.2 to 36.6 ps, over its 30 ps bound for six copies, and
+the report fails at SS. At FF it puts them within 17.5 to 21.7 ps.
 
 Resets and bring-up
 -------------------
@@ -318,40 +318,39 @@ registers, and its next value must not arrive before that edge. An ingest
 output is valid 420 ps before the next edge and changes no earlier than the
 edge itself. The unread AHB bits get no delay.
 
-The flat timing of the layouts of commit ``fc96213`` lists the worst path
+The flat timing of the layouts of commit ``ac743d8`` lists the worst path
 through every port of the top (``make flat-timing``, Own checks of the
 routed levels, section Flat timing). Each budget holds at both corners.
 
 ========================  =============  =============  ===========  ===========
 Ports                     Setup at SS    Setup at FF    Hold at SS   Hold at FF
 ========================  =============  =============  ===========  ===========
-``ing_tvalid``            +75.5 ps       +302.6 ps      +82.0 ps     +28.4 ps
-``ing_tdata``             +155.1 ps      +349.7 ps      +63.6 ps     +22.6 ps
-``ing_tkeep``             +169.6 ps      +352.3 ps      +74.0 ps     +29.2 ps
-``ing_tlast``             +209.0 ps      +377.6 ps      +84.7 ps     +30.1 ps
-``ing_tready``            +194.3 ps      +382.2 ps      +95.1 ps     +34.5 ps
-``egr_tvalid``            +164.9 ps      +321.2 ps      +112.2 ps    +49.8 ps
-``egr_tdata``             +129.7 ps      +312.7 ps      +105.8 ps    +43.1 ps
-``egr_tlast``             +169.1 ps      +326.9 ps      +89.6 ps     +41.8 ps
-``egr_tready``            +72.1 ps       +268.9 ps      +56.7 ps     +25.3 ps
-``ahb_*`` inputs          +608.4 ps      +946.1 ps      +72.8 ps     +33.5 ps
-``ahb_hrdata``            +452.3 ps      +878.3 ps      +219.1 ps    +101.7 ps
-``ahb_hreadyout``         +980.9 ps      +1,125.6 ps    +222.4 ps    +107.3 ps
-``ahb_hresp``             +872.3 ps      +1,075.5 ps    +248.6 ps    +119.0 ps
-``hresetn``               +668.6 ps      +959.4 ps      +84.2 ps     +40.0 ps
-``scan_in``               +46.9 ps       +252.3 ps      +64.5 ps     +29.1 ps
-``scan_out``              +12.2 ps       +216.8 ps      +61.8 ps     +21.1 ps
-``rst_n``                 +398.9 ps      +702.9 ps      none         none
+``ing_tvalid``            +80.5 ps       +300.4 ps      +85.2 ps     +40.1 ps
+``ing_tdata``             +103.1 ps      +312.8 ps      +58.5 ps     +34.1 ps
+``ing_tkeep``             +144.8 ps      +331.1 ps      +92.0 ps     +40.8 ps
+``ing_tlast``             +193.6 ps      +348.4 ps      +87.8 ps     +37.3 ps
+``ing_tready``            +185.0 ps      +371.2 ps      +119.6 ps    +51.6 ps
+``egr_tvalid``            +158.3 ps      +323.7 ps      +102.7 ps    +34.0 ps
+``egr_tdata``             +110.4 ps      +310.0 ps      +74.5 ps     +20.0 ps
+``egr_tlast``             +187.1 ps      +337.6 ps      +86.4 ps     +25.9 ps
+``egr_tready``            +38.4 ps       +250.0 ps      +82.9 ps     +37.0 ps
+``ahb_*`` inputs          +604.1 ps      +943.0 ps      +111.4 ps    +53.9 ps
+``ahb_hrdata``            +396.0 ps      +836.9 ps      +219.4 ps    +107.5 ps
+``ahb_hreadyout``         +977.1 ps      +1,124.6 ps    +228.2 ps    +108.8 ps
+``ahb_hresp``             +888.7 ps      +1,087.2 ps    +249.8 ps    +118.8 ps
+``hresetn``               +367.4 ps      +813.5 ps      +200.9 ps    +95.4 ps
+``scan_in``               +27.2 ps       +230.1 ps      +74.3 ps     +31.9 ps
+``scan_out``              +36.5 ps       +234.7 ps      +67.6 ps     +19.4 ps
+``rst_n``                 +338.5 ps      +683.5 ps      none         none
 ========================  =============  =============  ===========  ===========
 
 The ``ahb_*`` inputs row gives the worst of ``ahb_hsel``, ``ahb_haddr``,
 ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata`` and
 ``ahb_hready`` (``ahb_hwdata`` in every column). The least setup of the
-top's own logic is on ``egr_tready`` (+72.1 ps at SS). The worst path of
-the whole block, +12.2 ps at SS, runs from the last flop of a partition's
-scan chain in ``u_lane_3`` to ``scan_out[24]`` under the functional
-mode's 500 ps output budget, and the least hold, +10.5 ps at FF, is a
-scan path inside a partition's stack.
+top's own logic is on ``egr_tready`` (+38.4 ps at SS). The worst path of
+the whole block, +24.3 ps at SS, lies inside ``u_lane_0``'s stack, and the
+least hold, +9.9 ps at FF, is a scan path from a crossbar head flop into
+the status bridge.
 
 Spare cells and decap
 ---------------------
@@ -365,7 +364,7 @@ the DEF, the GDS and the hand-off views, outside the scan chains and the
 clock tree. An integrator must not remove them, nor treat their open outputs
 as errors. The procedure for using them is in Pilinite-SHR metal-only ECO,
 and their content and places in Pilinite-SHR plan, section Spare cells and
-decoupling. Decap cells fill 88.9% of the partition's free sites and 96.2%
+decoupling. Decap cells fill 88.3% of the partition's free sites and 96.1%
 of the top's, and plain fillers the rest; they carry no Liberty view.
 
 Hand-off views
@@ -395,8 +394,8 @@ SDC        the constraints of both modes, func and      a capture mode
            shift, with their port budgets
 =========  ===========================================  ===============================================
 
-The partition's Liberty gives its ``clk`` a minimum period of 965.6 ps at
-SS, 772.6 ps at TT and 682.5 ps at FF. Every output is driven by a buffer
+The partition's Liberty gives its ``clk`` a minimum period of 966.7 ps at
+SS, 776.4 ps at TT and 688.9 ps at FF. Every output is driven by a buffer
 of its own, so no register path sees an output's load, and each figure is
 the period less the slack of the partition's worst register path (runs,
 "Port isolation"). At TT and FF that path is a memory's own, so those two
@@ -407,15 +406,15 @@ latest register, and the latest is a memory, so its maximum insertion is an
 estimate. Every timing arc of a memory comes from a typical-only view,
 derated by 10% for it, so every slack figure inside a partition that runs
 through a memory is an estimate. The mean flop arrival written beside the
-routed partition's views, midway between early and late, is 175.1 ps at
-SS, 131.6 ps at TT and 107.8 ps at FF, and the top's clock tree was
+routed partition's views, midway between early and late, is 174.6 ps at
+SS, 131.4 ps at TT and 108.2 ps at FF, and the top's clock tree was
 balanced against the SS figure.
 
 The top's Liberty is a boundary model. Every port is timed against its own
 budget's clock, so the view writer's note that it leaves out the
 clock-crossing exceptions changes no arc (runs, "Timing views and LEF of
-shr_top"). Its ``clk`` minimum period is 959.9 ps at SS, 703.6 ps at TT and
-562.1 ps at FF, and its ``hclk`` minimum period 814.1 ps at SS. As in the
+shr_top"). Its ``clk`` minimum period is 960.0 ps at SS, 707.7 ps at TT and
+572.7 ps at FF, and its ``hclk`` minimum period 820.2 ps at SS. As in the
 partition, every output has a buffer of its own, so these are the top's
 register paths at any load up to the outputs' ``max_capacitance`` of
 184.32 fF. The attribute counts no port path and no path between the

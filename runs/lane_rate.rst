@@ -261,9 +261,9 @@ printed ``FAIL ... BENCH FAIL workload: no beat data for case workload`` for
 that seed, then ``placed-workload: FAIL, 1 of 17 runs gave no figure`` with
 exit code 1.
 
-The ``--record`` run of ``61347f4``, on the RTL of release 1.5, gave every
-seed's figure again. The row ``lane_rate_10dae28`` of ``runs/runs.csv``
-stands for both runs. Its
+The ``--record`` runs of ``61347f4`` and ``ac743d8``, on the RTL of
+releases 1.5 and 1.6, gave every seed's figure again. The row
+``lane_rate_10dae28`` of ``runs/runs.csv`` stands for these runs. Its
 columns hold timing and layout figures only, so the figures are given here.
 
 Not measured
