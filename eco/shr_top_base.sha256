@@ -1,5 +1,5 @@
-# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the release run of 1.5 (commit fc96213)
-4e937ebeb505036564671cc7cb3e9215f65a9c289585b30d4002b24d3afbb8b0  9_final.def
-c7289bf4fb2a4f11f2bbee5018d067fd6b1db0638a44a0c5b49ec7db566ea265  9_final.v
-455d5d231a36f8dd1039ed27812de5d707facecaf321739bef80f04d6ce54302  9_final_SS.spef
-455d5d231a36f8dd1039ed27812de5d707facecaf321739bef80f04d6ce54302  9_final_FF.spef
+# Written by make base-sums-top TOP_BASE_DIR=FOLDER from the top of the release run of 1.6 (commit 43a8f2d)
+e87c7958c6466f63d3a4d8df8e62874e20b390086127760d42fbab4393d3301c  9_final.def
+cb2912322034505ce253de64ca917fa694f1dc16a78b6fd091db126192c1f6c9  9_final.v
+1a3adc2af8656c773d515d0c11f29c36fb22dda23768be6497060126bbe72683  9_final_SS.spef
+1a3adc2af8656c773d515d0c11f29c36fb22dda23768be6497060126bbe72683  9_final_FF.spef
