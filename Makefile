@@ -577,9 +577,13 @@ clock-report-lane-SS clock-report-lane-FF: clock-report-lane-%:
 	@mkdir -p $(CHECKS)
 	$(call clock_report,shr_lane,$(LANE),$(LANE_SDC),$*)
 
-# The top's report needs the partition's mean insertion delay from its own.
-clock-report-top-SS clock-report-top-FF: clock-report-top-%: clock-report-lane-%
-	$(call clock_report,shr_top,$(TOP_FINAL_DIR),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_STAGE=$(TOP_FINAL) CLOCK_BLOCK_REPORT=$(CHECKS)/clock_shr_lane_$*.txt)
+# The top's report takes each partition's register arrivals from flat
+# timing of the functional mode at its corner. CLOCK_FLAT_REPORT=FILE gives
+# it another flat report, to see it fail.
+clock-report-top-SS clock-report-top-FF: clock-report-top-%: flat-timing-func-%
+	@mkdir -p $(CHECKS)
+	$(call clock_report,shr_top,$(TOP_FINAL_DIR),$(TOP_SDC),$*,BLOCK_DIR=$(LANE) CLOCK_STAGE=$(TOP_FINAL) \
+	CLOCK_FLAT_REPORT=$(or $(CLOCK_FLAT_REPORT),$(FLAT)/flat_func_$*.txt))
 
 # CHECK_DROP_ISLAND=i5 make check-layout-lane removes one island of spares
 # before the check, to see it fail.

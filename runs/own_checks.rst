@@ -5,7 +5,7 @@ These are the project's own scripts for what the sign-off command does not
 measure. The figures below come from the routed partition and top of
 release 1.1, with spare cells and decap, signed off by ``make signoff`` with
 ``--record`` on the main build of commit ``2a500ea``, unless a paragraph
-names an earlier layout. Release 1.0's figures (layouts of ``f0a0c59``) are
+names another layout. Release 1.0's figures (layouts of ``f0a0c59``) are
 given beside them where they moved.
 
 Flat timing
@@ -69,32 +69,56 @@ made first.
 Clock report
 ------------
 
-``make clock-report-top`` measures each register's clock arrival midway
-between early and late, at one corner a run.
+``make clock-report-lane`` and ``make clock-report-top`` measure each
+register's clock arrival midway between early and late, at one corner a
+run, and hold the port registers of each level within 30 ps of its mean.
+The top's report also holds each partition's registers, and the top's
+registers on that partition's port paths, within 30 ps of each other. It
+takes the partitions' registers from flat timing of the functional mode at
+the same corner (``make clock-report-top`` runs it first), which links the
+partition's netlist and parasitics behind the top's own clock drivers; it
+fails when that report is missing, lacks a copy, or gives the top's
+registers another count or mean than its own session does.
+
+The figures below come from the layouts of ``ac743d8`` (release 1.6), in
+the main build of its ``--record`` run.
 
 ==========================================  ==============  ==============
 Figure                                      SS              FF
 ==========================================  ==============  ==============
-partition insertion, min, mean, max         161, 179, 207   92, 106, 125
-partition port registers off the mean       17.2 ps         12.4 ps
-top ``clk`` insertion, min, mean, max       435.8, 450.6,   255.0, 261.7,
-                                            470.8           274.2
-top ``clk`` skew, all registers             35.1 ps         19.1 ps
-top ``clk`` port registers off the mean     16.6 ps         12.2 ps
-top ``hclk`` insertion, mean                202.9 ps        117.1 ps
-partition flops against the top's mean      -5.8 to +10.7   -1.2 to +8.0
-                                            ps              ps
-partition flops against the top's ports     up to 23.1 ps   up to 14.3 ps
+partition insertion, min, mean, max         172.0, 196.5,   98.1, 116.5,
+(alone, behind its constraints' BUFx4)      216.1           135.4
+partition port registers off the mean       23.9 ps         17.6 ps
+top ``clk`` insertion, min, mean, max       481.2, 494.2,   284.0, 289.0,
+                                            511.7           298.9
+top ``clk`` skew, all registers             30.5 ps         14.9 ps
+top ``clk`` port registers off the mean     12.9 ps         5.4 ps
+top ``hclk`` insertion, mean                149.6 ps        88.2 ps
+partition pins' arrival                     314.5 to 325.7  186.8 to 191.1
+partition registers behind the pin (flat)   178.6 to 181.9  109.0 to 109.7
+partition registers against the top's mean  -1.1 to +11.6   +7.0 to +11.8
+partition registers against the top's       up to 20.1 ps   up to 14.9 ps
+port registers on their port paths
 ==========================================  ==============  ==============
 
 Every line passes its 30 ps bound. The spare flops are left out of the
-partition's figures, since their clock pins are tied low. On the layouts of ``2aa7bb1`` the
-partitions' flops came 22 to 32 ps after the top's mean arrival at SS, and
-up to 44.6 ps from the top's port registers, because the tree stage set each
-partition pin's delay in steps of one buffer (about 29 ps) against its own
-estimate of the mean. The tree stage now sizes the last buffer to each pin's
-delay (``flow/cts.tcl``). The report was seen to fail on a leaf buffer
-swapped for a weaker one.
+partition's figures, since their clock pins are tied low. Alone, the
+partition's registers are counted from an ideal edge through the
+constraints' BUFx4 driver, whose delay into the partition's root buffer is
+17.0 ps (midway) at SS, so behind the pin they come 179.5 ps after it,
+against 178.6 to 181.9 ps in flat timing.
+
+The report was seen to fail on bad flat reports (``make
+clock-report-top-SS CLOCK_FLAT_REPORT=FILE``, on the same build): with
+``u_lane_6``'s mean moved 30 ps later, on both its lines::
+
+  FAIL: u_lane_6/clk: arrival 325.7, registers at 535.7 (210.0 behind the pin) against the top's mean 494.2 (bound 30.0)
+  FAIL: u_lane_6: 854 top port registers, arrival min 485.6, max 502.2, within 50.1 of the partition's 535.7 (bound 30.0)
+
+with it moved 10.1 ps later, on the port registers alone (30.2 ps); with the
+top's mean of another layout (470.8 ps); with ``u_lane_2``'s line taken
+out; and with no file. Earlier, it was seen to fail on a leaf buffer swapped
+for a weaker one.
 
 Layout check
 ------------

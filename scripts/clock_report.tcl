@@ -7,7 +7,7 @@ set build [setting BUILD_DIR build/$design]
 set stage_input [setting CLOCK_STAGE 9_final]
 set spef [setting CLOCK_SPEF $build/${stage_input}_$corner.spef]
 set report [setting CLOCK_REPORT build/checks/clock_${design}_$corner.txt]
-set block_report [setting CLOCK_BLOCK_REPORT build/checks/clock_shr_lane_$corner.txt]
+set flat_report [setting CLOCK_FLAT_REPORT build/flat/flat_func_$corner.txt]
 # Port registers may stand this far from the mean arrival of their clock.
 set port_window [setting CLOCK_PORT_WINDOW 30]
 
@@ -171,9 +171,11 @@ dict for {name found} $arrivals {
 }
 
 # PARTITION CLOCK PINS
-# The top's tree is balanced against the partitions' insertion delay, so each
-# partition's registers arrive at its clock pin's arrival plus the mean
-# insertion delay that the partition's own report gives.
+# A partition's registers arrive where flat timing puts them: it links the
+# partition's netlist and parasitics behind the top's own drivers, and its
+# report of the functional mode at this corner gives each copy's mean
+# midway arrival. That report must give the top's registers the count and
+# mean found here, so that both read the same layout.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $hard_blocks} continue
@@ -186,27 +188,42 @@ foreach inst [$block getInsts] {
   dict set partition_pins [$inst getName] $time
 }
 if {[llength $hard_blocks]} {
-  set inside ""
-  if {![file exists $block_report]} {
-    fail "$block_report is missing, so the partitions' insertion delay is unknown"
+  set copy_means {}
+  set top_found [lindex [figures [dict values [dict get $arrivals $clock_port]]] 0]
+  set top_mean [lindex [figures [dict values [dict get $arrivals $clock_port]]] 2]
+  if {![file exists $flat_report]} {
+    fail "$flat_report is missing, so the partitions' register arrivals are unknown"
   } else {
-    set in [open $block_report]
+    set in [open $flat_report]
     set text [read $in]
     close $in
-    if {![regexp -line "^$clock_port: insertion delay min \\S+, mean (\\S+)," $text -> inside]} {
-      fail "$block_report gives no mean insertion delay of $clock_port"
+    if {![regexp -line "^$clock_port: (\\d+) top registers, mean arrival (\\S+) ps\$" $text -> \
+        flat_count flat_mean]} {
+      fail "$flat_report gives no mean arrival of the top's registers"
+    } elseif {$flat_count != $top_found || abs($flat_mean - $top_mean) > 0.05} {
+      fail [format "%s gives the top %d registers at %.1f, here %d at %.1f, so it reads another layout" \
+        $flat_report $flat_count $flat_mean $top_found $top_mean]
+    } else {
+      result [format "partitions' registers from %s, whose top registers match (%d at %.1f)" \
+        $flat_report $flat_count $flat_mean]
+      foreach name [dict keys $partition_pins] {
+        if {[regexp -line "^$clock_port: \\d+ registers of $name, mean arrival (\\S+) ps," $text -> mean]} {
+          dict set copy_means $name $mean
+        } else {
+          fail "$flat_report gives no mean arrival of $name's registers"
+        }
+      }
     }
   }
-  set top_mean [lindex [figures [dict values [dict get $arrivals $clock_port]]] 2]
   foreach name [lsort -dictionary [dict keys $partition_pins]] {
     set time [dict get $partition_pins $name]
-    if {$inside eq ""} {
+    if {![dict exists $copy_means $name]} {
       result [format "%s/%s: arrival %.1f" $name $clock_port $time]
       continue
     }
-    set registers [expr {$time + $inside}]
-    set text [format "%s/%s: arrival %.1f, registers at %.1f against the top's mean %.1f (bound %.1f)" \
-      $name $clock_port $time $registers $top_mean $port_window]
+    set registers [dict get $copy_means $name]
+    set text [format "%s/%s: arrival %.1f, registers at %.1f (%.1f behind the pin) against the top's mean %.1f (bound %.1f)" \
+      $name $clock_port $time $registers [expr {$registers - $time}] $top_mean $port_window]
     if {abs($registers - $top_mean) > $port_window} {
       fail $text
     } else {
@@ -248,12 +265,12 @@ if {[llength $hard_blocks]} {
       continue
     }
     lassign [figures $times] count low mean high
-    if {$inside eq ""} {
+    if {![dict exists $copy_means $name]} {
       result [format "%s: %d top port registers, arrival min %.1f, mean %.1f, max %.1f" \
         $name $count $low $mean $high]
       continue
     }
-    set registers_mean [expr {[dict get $partition_pins $name] + $inside}]
+    set registers_mean [dict get $copy_means $name]
     set gap [expr {max(abs($low - $registers_mean), abs($high - $registers_mean))}]
     set text [format "%s: %d top port registers, arrival min %.1f, max %.1f, within %.1f of the partition's %.1f (bound %.1f)" \
       $name $count $low $high $gap $registers_mean $port_window]
