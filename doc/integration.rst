@@ -177,14 +177,12 @@ The registers at the ports are these:
 The partition row comes from flat timing, which reads both netlists and
 both sets of parasitics. The partitions' registers come -1.1 to +11.6 ps
 from the top's mean at SS and +7.0 to +11.8 ps at FF, against 30 ps in the
-budgets. The top balances each partition pin with the partition's midway
-mean arrival, which is written from a clock port without a driver. The
-clock report adds the partition's own insertion to the pin's arrival, and
-that insertion is measured behind the constraints' BUFx4 driver, 196.5 ps
-against the 174.6 ps written without one. So it puts the partitions 16.8
-to 28.0 ps after the top's mean at SS, and the top's port registers that
-face them within 26.2 to 36.6 ps, over its 30 ps bound for six copies, and
-the report fails at SS. At FF it puts them within 17.5 to 21.7 ps.
+budgets, 178.6 to 181.9 ps behind their clock pins at SS. The top balances
+each partition pin with the partition's midway mean arrival, which is
+written from a clock port without a driver and reads about 5 ps below
+that. The clock report takes these arrivals from flat timing, and puts the
+top's port registers that face each copy within 20.1 ps of its registers
+at SS and 14.9 ps at FF.
 
 Resets and bring-up
 -------------------

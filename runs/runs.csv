@@ -99,3 +99,5 @@ lane_rate_dab66a4,throughput,,,,,,
 groute_c08179f_shr_top,global route,-0.0506,,0.0112,,,
 signoff_ac743d8_shr_lane,sign-off,0.0366,0.000,0.0097,,0,6007
 signoff_ac743d8_shr_top,sign-off,0.0206,0.000,0.0097,,0,7318
+release_5f8cb07_shr_lane,sign-off release,0.0366,0.000,0.0097,,0,6007
+release_5f8cb07_shr_top,sign-off release,0.0206,0.000,0.0097,,0,7318
